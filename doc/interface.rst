@@ -1,0 +1,417 @@
+.. ============================================================================
+.. interface.rst        Ports, registers, streams and resets
+.. ============================================================================
+
+=========================================
+ARCATA-SRCH Cell Searcher: Interface
+=========================================
+
+1 Ports
+=======
+
+The block has the ports below. Every output comes from a register, and no path
+runs from an input port to an output port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Description
+   * - core_clk
+     - in
+     - 1
+     -
+     - core clock, 100 MHz
+   * - core_rst_n
+     - in
+     - 1
+     - async
+     - core reset, active low, asserted asynchronously, released through a synchronizer
+   * - pclk
+     - in
+     - 1
+     -
+     - register bus clock, 50 MHz, asynchronous to core_clk
+   * - presetn
+     - in
+     - 1
+     - async
+     - register bus reset, active low, asserted asynchronously, released through a synchronizer
+   * - s_axis_sample_tdata
+     - in
+     - 48
+     - core_clk
+     - sample word (section 3)
+   * - s_axis_sample_tvalid
+     - in
+     - 1
+     - core_clk
+     - sample valid
+   * - s_axis_sample_tready
+     - out
+     - 1
+     - core_clk
+     - sample ready
+   * - m_axis_report_tdata
+     - out
+     - 64
+     - core_clk
+     - report beat (section 4)
+   * - m_axis_report_tvalid
+     - out
+     - 1
+     - core_clk
+     - report valid
+   * - m_axis_report_tready
+     - in
+     - 1
+     - core_clk
+     - report ready
+   * - m_axis_report_tlast
+     - out
+     - 1
+     - core_clk
+     - last beat of a search's packet
+   * - apb_paddr
+     - in
+     - 12
+     - pclk
+     - byte address; bits [1:0] are ignored
+   * - apb_psel, apb_penable, apb_pwrite
+     - in
+     - 1 each
+     - pclk
+     - APB3 control
+   * - apb_pwdata
+     - in
+     - 32
+     - pclk
+     - write data
+   * - apb_prdata
+     - out
+     - 32
+     - pclk
+     - read data
+   * - apb_pready
+     - out
+     - 1
+     - pclk
+     - access complete
+   * - apb_pslverr
+     - out
+     - 1
+     - pclk
+     - access error, valid with PREADY
+   * - irq
+     - out
+     - 1
+     - pclk
+     - level interrupt, IRQ_STATUS and IRQ_ENABLE
+   * - test_mode
+     - in
+     - 1
+     - static
+     - test mode: bypasses reset synchronizers, holds the SRAMs disabled
+   * - scan_en
+     - in
+     - 1
+     - static
+     - scan shift enable, also the clock gates' test enable
+   * - scan_in
+     - in
+     - 8
+     - shift
+     - scan chain inputs, chains 0 to 6 on core_clk, chain 7 on pclk
+   * - scan_out
+     - out
+     - 8
+     - shift
+     - scan chain outputs (driven low in the RTL, connected when chains are stitched)
+
+2 Streams
+=========
+
+Both streams follow AXI4-Stream. A transfer happens on a rising core_clk edge
+with TVALID and TREADY high. TVALID, once high, is held with its data until the
+transfer. Each stream has a two-entry skid buffer, so TREADY and TVALID come
+from registers.
+
+The sample stream is always accepted while the core is out of reset, except
+while a correlation, the capture hold at sample F or a multi-slot capture
+write holds TREADY low (specification, sections 2.2 and 3.7). Between searches
+samples are accepted and discarded.
+
+The report stream sends one packet of eight beats for each completed search.
+TVALID may stay low between beats. Back-pressure on TREADY delays the packet
+and the end of the search, and has no other effect.
+
+3 Sample word
+=============
+
+The sample word is laid out as follows, two's complement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [11:0]
+     - antenna 0 I
+   * - [23:12]
+     - antenna 0 Q
+   * - [35:24]
+     - antenna 1 I
+   * - [47:36]
+     - antenna 1 Q
+
+4 Report beat
+=============
+
+Each beat describes one candidate. The fields are listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Description
+   * - [2:0]
+     - RANK
+     - candidate rank, 0 for the strongest PSS energy
+   * - [15:3]
+     - POSITION
+     - position p, 0 to 4,799
+   * - [17:16]
+     - NID2
+     - N_ID_2: 0, 1, 2 for roots 25, 29, 34
+   * - [20:18]
+     - OFFSET
+     - offset index 0 to 6 for -22.5 kHz to +22.5 kHz in 7.5 kHz steps
+   * - [36:21]
+     - ENERGY
+     - accumulated PSS energy (bin value)
+   * - [44:37]
+     - NID1
+     - N_ID_1, 0 to 167, 0 when not valid
+   * - [45]
+     - SUBFRAME
+     - 0: the PSS at sample 2p + w of half-frame 0 is in subframe 0; 1: in subframe 5
+   * - [61:46]
+     - METRIC
+     - SSS metric, usat16(M_o >> SSS_SHIFT)
+   * - [62]
+     - reserved
+     - 0
+   * - [63]
+     - VALID
+     - 1 when the m-sequence pair decoded to an N_ID_1
+
+A packet that ABORT closes (section 7.3) carries beats with every bit zero
+except TLAST on the eighth.
+
+5 Registers
+===========
+
+Registers are 32 bits wide at word addresses. Unused bits read 0 and ignore
+writes. An access to an address not listed completes with PSLVERR and has no
+effect. Accesses that need no core data complete with one PREADY in the access
+phase (no wait state).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ID
+     - RO
+     - 0x43530100
+     - block identifier and version
+   * - 0x004
+     - CTRL
+     - WO
+     - 0
+     - [0] START, [1] ABORT; reads 0
+   * - 0x008
+     - STATUS
+     - RO
+     - 0
+     - [0] BUSY, [1] DONE, [2] ABORTED, [3] CORE_RESET, [6:4] PHASE
+   * - 0x00C
+     - WIN_START
+     - RW
+     - 0
+     - [12:0] W0
+   * - 0x010
+     - WIN_LEN
+     - RW
+     - 64
+     - [12:0] WL
+   * - 0x014
+     - ACCUM
+     - RW
+     - 1
+     - [4:0] A
+   * - 0x018
+     - QSHIFT
+     - RW
+     - 0
+     - [2:0] quantizer shift, 0 to 6
+   * - 0x01C
+     - ESHIFT
+     - RW
+     - 16
+     - [4:0] energy shift
+   * - 0x020
+     - SSS_SHIFT
+     - RW
+     - 16
+     - [4:0] SSS metric shift
+   * - 0x024
+     - IRQ_ENABLE
+     - RW
+     - 0
+     - [0] DONE
+   * - 0x028
+     - IRQ_STATUS
+     - RW1C
+     - 0
+     - [0] DONE, set when a search completes
+   * - 0x030
+     - BIN_ADDR
+     - RW
+     - 0
+     - [12:0] position of the bin to read
+   * - 0x034
+     - BIN_DATA_LO
+     - RO
+     - 0
+     - bin word [31:0]; a read fetches the bin (section 6.2)
+   * - 0x038
+     - BIN_DATA_HI
+     - RO
+     - 0
+     - bin word [63:32] of the last BIN_DATA_LO read
+   * - 0x040 + 8k
+     - RESULT_LO k
+     - RO
+     - 0
+     - report beat [31:0] of rank k (k = 0 to 7); a read fetches the beat
+   * - 0x044 + 8k
+     - RESULT_HI k
+     - RO
+     - 0
+     - report beat [63:32] of the last RESULT_LO k read
+
+PHASE is 0 idle, 1 accumulate, 2 rank, 3 capture, 4 detect, 5 report.
+BUSY is 1 from the search's start to its end. DONE is set when the eighth
+report beat has been accepted and cleared when the next START is taken.
+ABORTED is set when a search ends by ABORT and cleared by START. CORE_RESET
+is 1 while the core is in reset as seen from pclk. IRQ is IRQ_STATUS[0] and
+IRQ_ENABLE[0].
+
+6 Access rules
+==============
+
+6.1 Configuration and START
+---------------------------
+
+WIN_START, WIN_LEN, ACCUM, QSHIFT, ESHIFT and SSS_SHIFT may be written at any
+time. A write of START copies them into a start register that presetn does
+not clear, and the core takes its configuration only from that register. The
+START write holds PREADY low until the core has acknowledged it and BUSY has
+reached the pclk side, so a STATUS read that follows shows BUSY = 1 and
+DONE = 0. The write ends with PSLVERR, and no search starts, if a search is
+running, the core is in reset, or the configuration is out of range (W0 above
+4,799, WL below 64 or above 4,800, A of 0 or above 16, QSHIFT above 6).
+
+ABORT ends a running search and completes without wait state once requested.
+ABORT with no search running has no effect. START and ABORT written together
+are treated as ABORT alone.
+
+6.2 Bin and result reads
+------------------------
+
+A read of BIN_DATA_LO fetches the bin at BIN_ADDR through a four-phase
+handshake. PREADY stays low until the word arrives. The core reads the bank
+only in a cycle in which no bin update holds it, so the word is the bin before
+or after an update, never a mix. BIN_ADDR above 4,799 gives PSLVERR. A read of
+RESULT_LO k fetches the result register of rank k the same way. Result
+registers hold the beats of the last completed search and are cleared when a
+search starts. Either read ends with PSLVERR if the core is or goes into reset
+before the data arrives.
+
+6.3 Requests that meet
+----------------------
+
+The cases where two requests can meet on one resource are settled as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - bin update and APB bin read on one bank
+     - the update goes first; the read waits for a free cycle
+   * - capture write and detector write-back on port A
+     - the capture write goes first; write-back waits
+   * - one sample in several armed capture slots
+     - written to one slot a cycle in rank order; TREADY low meanwhile
+   * - sample F before the candidate list is final
+     - TREADY held low until the list is final
+   * - START and ABORT in one write
+     - ABORT alone
+   * - START while BUSY
+     - PSLVERR, the running search is unchanged
+   * - configuration write during a search
+     - stored, used by the next START
+   * - ABORT during reporting
+     - see section 7.3
+
+7 Resets
+========
+
+7.1 Reset length
+----------------
+
+Each reset must be held low for at least 160 ns. The other domain sees a reset
+through a two-stage synchronizer of the reset flag, which takes up to three
+cycles of its clock (60 ns on pclk, 30 ns on core_clk), and the reset's own
+synchronizer needs two further cycles of its clock after release (40 ns on
+pclk). 160 ns is eight pclk cycles, which covers both with margin, and is
+sixteen core_clk cycles, which clears the longest core pipeline (the bin
+update, five cycles, and the skid buffers, two).
+
+7.2 core_rst_n alone
+--------------------
+
+The core returns to idle and any search is lost. While the core is in reset,
+S_AXIS TREADY and M_AXIS TVALID are low. An APB access that needs the core
+(START, a bin read, a result read) ends with PSLVERR. Register values on the
+pclk side are kept, and STATUS shows CORE_RESET. The first sample after the
+release is accepted and discarded, since no search runs.
+
+7.3 presetn alone
+-----------------
+
+The register file and the pclk side of every crossing are reset. A search in
+progress runs on with the configuration of its start register and sends its
+reports. STATUS then shows the core's live state. PREADY resets low, and an
+access whose setup phase fell in the first pclk cycle after presetn rose is
+completed with one wait state.
+
+An ABORT written during reporting keeps a beat that is already offered until it
+is accepted, and then closes the packet with beats whose bits are all zero,
+TLAST on the eighth.
+
+7.4 Both resets
+---------------
+
+Both sides return to their reset state. No crossing carries a request across
+the release, because each side's request and acknowledge start low.

@@ -1,0 +1,400 @@
+.. ============================================================================
+.. specification.rst        Cell searcher specification
+.. ============================================================================
+
+==============================================
+ARCATA-SRCH Cell Searcher: Block Specification
+==============================================
+
+1 Description
+=============
+
+The cell searcher finds LTE cells in the two-antenna baseband stream of the
+drive-test scanner receiver. Every sample is correlated against the three
+primary synchronization signal (PSS) roots under seven frequency-offset
+hypotheses. The energies of 4,800 timing positions are accumulated over 1 to 16
+half-frames in five single-port SRAM banks, and a sorted list keeps the eight
+strongest (position, root) pairs. The secondary synchronization signal (SSS)
+symbol of each candidate is then captured into two two-port SRAMs, transformed
+by a 128-point FFT and correlated against the m-sequences, which resolves the
+physical-layer cell identity group N_ID_1 and the frame timing. Each resolved
+candidate leaves the block as one 64-bit report beat.
+
+The block runs on ``core_clk`` (100 MHz) with a register interface on ``pclk``
+(50 MHz, asynchronous). It is built for IHP SG13G2 with five
+RM_IHPSG13_1P_1024x64_c2_bm_bist bin banks and two
+RM_IHPSG13_2P_1024x32_c2_bm_bist capture buffers. Ports, registers, the bin
+word, the report beat and reset behaviour are specified in the interface
+description (doc/interface.rst). The signal definitions follow 3GPP TS 36.211,
+*Physical channels and modulation*, section 6.11 (synchronization signals).
+
+2 Operation
+===========
+
+2.1 Search sequence
+-------------------
+
+Software writes the window start W0 (0 to 4,799), the window length WL (64 to
+4,800 positions), the number of accumulation half-frames A (1 to 16), the
+quantizer shift, the energy shift and the SSS metric shift, and then writes
+START. Sample 0 is the first sample that the core accepts after it has taken
+START. Between searches samples are accepted and discarded.
+
+Position p (0 to 4,799) of half-frame h covers the two PSS start hypotheses at
+sample indexes 9600h + 2p and 9600h + 2p + 1. A hypothesis t is correlated when
+its position lies in the window, that is (p - W0) mod 4800 < WL, and its
+half-frame floor(t / 9600) is below A. Hypotheses are processed in order of t,
+so a window that wraps past position 4,799 is processed as positions 0 upwards
+and then W0 upwards within each half-frame.
+
+A search passes through five phases.
+
+1. Accumulate. Each window position gets one bin update per half-frame for A
+   half-frames. In half-frame 0 the bin is written; later half-frames add with
+   saturation at 0xFFFF.
+2. Rank. During half-frame A-1 every bin update offers its three (position,
+   root) energies to the candidate list, which keeps the eight strongest. The
+   list is final once the last window position of that half-frame has been
+   offered.
+3. Capture. The SSS symbol of each candidate is captured at its first
+   occurrence that starts at or after sample index F (section 3.7).
+4. Detect. Each captured symbol is derotated, transformed and correlated, and
+   its N_ID_1 and subframe are decided (section 3.8).
+5. Report. One report beat is sent for each candidate in detection order, with
+   TLAST on the eighth. STATUS then shows DONE and ``irq`` rises if enabled.
+
+ABORT ends a search in any phase (doc/interface.rst, section 5).
+
+2.2 Throughput
+--------------
+
+The window holds still while the lanes correlate one hypothesis, which takes
+4 x ceil(128 / LANES) cycles (32 cycles at 16 lanes). Every other sample enters
+in one cycle. The workload of section 6 therefore needs, at 16 lanes,
+
+.. code-block:: text
+
+   accumulation half-frame   128 x 32 + 9,472         13,568 cycles
+   capture                   9,600 + 137 + 7 x 128    10,633 cycles
+   detection after capture   8 x 2,000 + 1,024        17,024 cycles
+   total                                              41,225 cycles
+
+which is 18% below the limit of 50,000 cycles. The real-time budget is 52 core
+cycles a sample (100 MHz / 1.92 Msps).
+
+3 Signal processing
+===================
+
+Every operation below is defined on integers. The reference model and the RTL
+compute the same values bit for bit. Shifts written ``>>`` are arithmetic
+(floor) shifts, ``sat(x, n)`` limits x to the signed n-bit range and
+``usat16(x)`` limits a non-negative x to 65,535.
+
+3.1 Sample word and quantizer
+-----------------------------
+
+The sample word carries antenna 0 I in bits [11:0], antenna 0 Q in [23:12],
+antenna 1 I in [35:24] and antenna 1 Q in [47:36], two's complement. The
+quantizer turns each 12-bit component x into a 6-bit value with the shift s of
+register QSHIFT (0 to 6).
+
+.. code-block:: text
+
+   s = 0:   y = sat(x, 6)
+   s > 0:   y = sat((x + 2^(s-1)) >> s, 6)
+
+3.2 PSS coefficients
+--------------------
+
+The frequency-domain sequence d_u(n), n = 0 to 61, is the Zadoff-Chu sequence
+of TS 36.211 section 6.11.1.1. Sequence element n sits on subcarrier
+f(n) = n - 31 for n < 31 and f(n) = n - 30 for n >= 31, so DC is unused. The
+time-domain symbol is
+
+.. code-block:: text
+
+   x_u(t) = sum over n of d_u(n) exp(j 2 pi f(n) t / 128),   t = 0 to 127
+
+and the correlator coefficient of tap t is
+
+.. code-block:: text
+
+   c_u(t) = round(2.5 conj(x_u(t)))      per component, half away from zero
+
+No component exceeds 29, so no coefficient saturates. Tables are stored for
+roots 25 and 29. Root 34 is never stored, because x_34(t) = conj(x_29(t))
+exactly, so c_34(t) = conj(c_29(t)).
+
+3.3 Correlation
+---------------
+
+For hypothesis h, antenna a and root u the correlation is split into four
+segments of 32 taps.
+
+.. code-block:: text
+
+   S_u,a,s(h) = sum over t = 32s to 32s+31 of r_a(h + t) c_u(t),   s = 0 to 3
+
+r_a is the quantized sample (p + jq). A lane multiplies with c_29(t) = a + jb
+and keeps the four real sums AP, BQ, BP and AQ of each segment, from which
+
+.. code-block:: text
+
+   S_29 = (AP - BQ) + j (BP + AQ)
+   S_34 = (AP + BQ) + j (AQ - BP)
+
+The sums are exact. Each segment sum fits in 18 bits signed.
+
+3.4 Offset combiner
+-------------------
+
+Offset hypothesis k (k = -3 to 3, offset index i = k + 3) stands for a
+frequency offset of 7.5 kHz x k, which turns the phase by k pi / 4 from one
+segment to the next. The combined sum is
+
+.. code-block:: text
+
+   H_u,a,k = sum over s of rot(S_u,a,s, (-k s) mod 8)
+
+where rot(z, m) turns z by m pi / 4. For even m it multiplies by j^(m/2)
+exactly. For odd m it first multiplies by j^((m-1)/2), and then turns
+z = x + jy by pi / 4 as
+
+.. code-block:: text
+
+   ((x - y) * 181) >> 8   +   j ((x + y) * 181) >> 8
+
+The energy of a hypothesis sums both antennas and is scaled by ESHIFT.
+
+.. code-block:: text
+
+   e_u,k   = sum over a of (Re H_u,a,k)^2 + (Im H_u,a,k)^2
+   E_u,k   = usat16(e_u,k >> ESHIFT)
+
+For each root the combiner keeps the largest E_u,k over the seven hypotheses
+and over the two samples 2p and 2p + 1 of a position. A tie goes to the lower
+offset index, and between the two samples to 2p. The winner gives the
+position's energy E_u, its offset index i_u and its sample bit w_u (0 for 2p,
+1 for 2p + 1). These form the energy register.
+
+3.5 Bin accumulation
+--------------------
+
+The bin word of position p holds, for root 25, 29 and 34 (N_ID_2 0, 1 and 2),
+the energy in bits [15:0], [34:19] and [53:38] and the offset index in bits
+[18:16], [37:35] and [56:54]. Bits [63:57] are zero. In half-frame 0 the bin
+is written with the new energies and offsets. In half-frame h > 0 each energy
+becomes usat16(old + new) and each offset index is replaced by the new one.
+The sample bit is not stored in the bin.
+
+Bank b = p[12:10] holds positions 1024b to 1024b + 1023 at address p[9:0].
+Bank 4 holds positions 4,096 to 4,799, so its addresses 704 to 1,023 are
+never written by a search.
+
+3.6 Candidate list
+------------------
+
+During half-frame A-1 every bin update offers three candidates, roots 25, 29
+and 34 in that order. Each carries the accumulated energy (after the update),
+the position, N_ID_2, the offset index and the sample bit of that half-frame.
+The list keeps eight entries in descending energy. A new candidate enters if
+the list holds fewer than eight entries or if its energy is strictly greater
+than that of the eighth. It is placed after every entry of equal or greater
+energy, so of equal energies the one offered first ranks higher. Rank 0 is the
+strongest.
+
+3.7 SSS capture
+---------------
+
+The last window hypothesis of half-frame A-1 is
+
+.. code-block:: text
+
+   t_last = 9600 (A - 1) + 2 p_max + 1
+   p_max  = W0 + WL - 1    if W0 + WL <= 4800, else 4799
+   F      = t_last + 127 + 64
+
+The PSS of candidate k starts at P_k = 2 p_k + w_k in half-frame 0. With
+normal cyclic prefix the 128 useful SSS samples end 10 samples before the PSS
+starts, so occurrence m of the SSS starts at 9600 m + P_k - 137. Candidate k
+is captured at the smallest m >= 0 for which that start is at or after F. If
+sample F arrives before the list is final, the intake holds TREADY low until
+it is, so the captured occurrence never depends on when samples arrive.
+
+Slot k of both capture buffers receives candidate k (rank k). Sample n
+(0 to 127) of the symbol goes to address 128 k + n as the word
+{sext16(Q), sext16(I)} of that antenna's 12-bit sample. Port A writes one word
+a cycle to each buffer, so a sample that falls into several armed slots is
+written to one slot a cycle, in rank order, while the intake holds TREADY low.
+A slot is full when its sample 127 is written. Capture writes have priority
+over the detector's write-back on port A.
+
+3.8 SSS detection
+-----------------
+
+The detector takes full slots one at a time, in the order in which they were
+filled. For slot k with offset index i_k (k_off = i_k - 3), N_ID_2 and
+occurrence m_k it computes the following for both antennas.
+
+The twiddle table is W(n) = round(4096 cos(pi n / 128)) - j round(4096
+sin(pi n / 128)), n = 0 to 255, which is exp(-j pi n / 128) in 13 fractional
+bits. Products z = x W are formed exactly and then rounded as stated.
+
+1. Derotation. Sample n (12-bit x) becomes
+   ``x'(n) = sat((x(n) W((k_off n) mod 256) + 2^9) >> 10, 16)`` per
+   component, that is 4 x(n) exp(-j pi k_off n / 128).
+2. FFT. A 128-point radix-2 decimation-in-frequency FFT runs in place, stage
+   g = 0 to 6 with half-span L = 64 >> g. For each block base b (a multiple of
+   2L) and j = 0 to L-1, with u = x[b+j] and v = x[b+j+L]:
+
+   .. code-block:: text
+
+      x[b+j]   = sat((u + v) >> 1, 16)                        per component
+      x[b+j+L] = sat(((u - v) W(2 j 2^g) + 2^12) >> 13, 16)   per component
+
+   Bin q of the result, X(q) = (1/128) sum x'(n) exp(-j 2 pi q n / 128) up to
+   rounding, lies at address bitrev7(q).
+3. Subcarriers. Y_a(n) = X_a(f(n) mod 128) for n = 0 to 61.
+4. Even search. With c0(i), c1(i), s~(i) and z~(i) the +/-1 sequences of
+   TS 36.211 section 6.11.2.1 and N_ID_2 of the candidate,
+   ``E_a(i) = Y_a(2i) c~((i + N_ID_2) mod 31)``, i = 0 to 30. For each shift
+   m = 0 to 30
+
+   .. code-block:: text
+
+      M(m) = sum over a of [ (sum_i Re E_a(i) s~((i+m) mod 31))^2
+                           + (sum_i Im E_a(i) s~((i+m) mod 31))^2 ]
+
+   m_e is the shift of the largest M, the lowest shift on a tie.
+5. Odd search. ``O_a(i) = Y_a(2i+1) c~((i + N_ID_2 + 3) mod 31)
+   z~((i + (m_e mod 8)) mod 31)``, and the same search gives m_o and its
+   metric M_o.
+6. Decision. If (m_o - m_e) mod 31 is 1 to 7 and (m0, m1) = (m_e, m_o) is a
+   pair of the N_ID_1 table, the symbol is from subframe 0. If
+   (m_e - m_o) mod 31 is 1 to 7 and (m0, m1) = (m_o, m_e) is a pair of the
+   table, it is from subframe 5. Otherwise the candidate is not valid, and
+   N_ID_1 and the subframe are reported as 0.
+7. Frame timing. The reported subframe refers to the PSS at P_k in half-frame
+   0. The decided subframe is therefore inverted (0 and 5 swapped) when m_k is
+   odd.
+8. Metric. The SSS metric is usat16(M_o >> SSS_SHIFT).
+
+Because the even sequence of subframe 0 is s0 scrambled by c0 and that of
+subframe 5 is s1 scrambled by c0, the even search finds m0 in subframe 0 and
+m1 in subframe 5, and the odd subcarriers are always descrambled with the even
+shift. The (m1 - m0) mod 31 distance of every table entry lies between 1 and
+7, so at most one of the two orders can match.
+
+3.9 Report beat
+---------------
+
+Each resolved candidate leaves as one beat, in detection order, with the
+fields of doc/interface.rst section 4. TLAST is set on the eighth beat.
+
+4 Units and pipeline
+====================
+
+Each unit is one module in one file. The table lists them in data-flow order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Function
+   * - sample_intake
+     - AXIS skid buffer, quantizer, sample index, window test, TREADY hold
+   * - sample_window
+     - 128 x 2 antennas x 6-bit I/Q shift register, clock-gated
+   * - correlator_lane (x LANES)
+     - tap select, four 6 x 6 real products, four accumulators
+   * - pss_correlator
+     - lane sequencer, coefficient tables of roots 25 and 29, segment sums
+   * - offset_combiner
+     - seven rotations, squared magnitudes, maxima, energy register
+   * - bin_accumulator, bin_bank (x 5)
+     - five-cycle read-modify-write, bank select, APB bin reads
+   * - candidate_list
+     - eight-entry sorted list with insert and extract ports
+   * - sss_capture, capture_ram (x 2)
+     - slot arming, occurrence compare, port A writes
+   * - sss_detector
+     - derotation, FFT, descrambling, m-sequence search, N_ID_1 decode
+   * - report_stream
+     - report beats, AXIS skid buffer, packet close on ABORT
+   * - search_control
+     - phase sequencer, configuration capture, F
+   * - apb_regs, cdc_handshake
+     - register file on pclk, four-phase handshakes, status synchronizers
+   * - clock_gate, sync_cell, reset_sync
+     - wrappers of the kit's clock gate, synchronizer and reset bridge
+
+4.1 Lanes
+---------
+
+With LANES lanes, LANES/4 lanes serve each segment, and lane l of segment s
+owns taps 32s + (32/(LANES/4)) l onwards (rounded up, so the last lane of a
+segment may own fewer). For each hypothesis a lane runs 2 roots x 2 antennas x
+its taps, one complex product a cycle, so a hypothesis takes 4 ceil(128/LANES)
+cycles: 44, 32, 28 or 24 cycles for 12, 16, 20 or 24 lanes. The window is laid
+along the lane array, so each lane reads only its own slice.
+
+4.2 Bin update pipeline
+-----------------------
+
+The bin update takes five cycles from the energy register to the bin written.
+The table gives the edge at which each step completes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Action
+   * - 0
+     - energy register loaded (position p, three energies, offsets, sample bits)
+   * - 1
+     - bank p[12:10] samples address, MEN and REN
+   * - 2
+     - that bank's read register captures DOUT
+   * - 3
+     - one-hot AND-OR select of the five read registers into the merge register
+   * - 4
+     - saturating adds and offset update into the write register; the candidate list sees this value
+   * - 5
+     - the bank samples WEN and DIN: bin written
+
+Consecutive positions are at least 48 cycles apart, so updates never overlap
+and no bypass is needed. An assertion in bin_accumulator holds the latency.
+
+5 Memories
+==========
+
+All seven macros sit behind wrappers. Clock to output is 7.35 ns at the slow
+corner (7.48 ns for the two-port macro), so every DOUT goes straight into a
+register beside its macro. Bit masks are tied high, BIST inputs low, and A_DLY
+and B_DLY high. In test mode the wrappers hold MEN low.
+
+The table lists the instances.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Use
+   * - bin banks 0 to 4
+     - RM_IHPSG13_1P_1024x64_c2_bm_bist
+     - bins, bank = p[12:10], address = p[9:0]
+   * - capture buffers 0, 1
+     - RM_IHPSG13_2P_1024x32_c2_bm_bist
+     - one per antenna, 8 slots x 128 words; port A writes, port B reads
+
+6 Verification
+==============
+
+A Python reference model (model/) computes every value of section 3 and writes
+the bench's cases into tests/cases/. The self-checking testbench drives AXIS
+and APB, reads the window's bins back over APB after accumulation and compares
+every bin and report beat. The workload is two half-frames with WL = 64 and
+A = 1, and the bench prints ``FIGURE cycles N`` (first sample accepted to last
+report handshake) and ``FIGURE bin_update_cycles N`` (largest bin-update
+latency seen in that run).
