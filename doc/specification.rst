@@ -237,7 +237,7 @@ filled. For slot k with offset index i_k (k_off = i_k - 3), N_ID_2 and
 occurrence m_k it computes the following for both antennas.
 
 The twiddle table is W(n) = round(4096 cos(pi n / 128)) - j round(4096
-sin(pi n / 128)), n = 0 to 255, which is exp(-j pi n / 128) in 13 fractional
+sin(pi n / 128)), n = 0 to 255, which is exp(-j pi n / 128) in 12 fractional
 bits. Products z = x W are formed exactly and then rounded as stated.
 
 1. Derotation. Sample n (12-bit x) becomes
