@@ -1,0 +1,99 @@
+# ==============================================================================
+# settings.mk        Layout settings by stage of the flow
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Technology
+# ------------------------------------------------------------------------------
+
+export SITE                  = CoreSite
+export TRACK_PITCH_X         = 0.48
+export TRACK_PITCH_Y         = 0.42
+export SIGNAL_LAYER_LOW      = Metal2
+export SIGNAL_LAYER_HIGH     = Metal5
+
+# ------------------------------------------------------------------------------
+# Constraints
+# ------------------------------------------------------------------------------
+
+# Scan enable and test mode are left free here, so that the layout also times
+# and repairs the shift paths.
+export FLOW_SDC              = constraints/func.sdc
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+# Utilization is counted on the routed design, so the outline allows for what
+# scan, the clock tree, hold padding and repair add to the synthesized cells.
+export CORE_UTILIZATION      = 52
+export UTILIZATION_MIN       = 50
+export UTILIZATION_MAX       = 54
+export CORE_ASPECT           = 1.4
+export CORE_MARGIN_X         = 10.08
+export CORE_MARGIN_Y         = 11.34
+export HOLD_PADDING_UM2      = 15500
+export REPAIR_GROWTH         = 0.15
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+
+export MACRO_HALO            = 20
+export BIN_BANK_MASTER       = RM_IHPSG13_1P_1024x64_c2_bm_bist
+export CAPTURE_MASTER        = RM_IHPSG13_2P_1024x32_c2_bm_bist
+export BIN_BANKS_SOUTH       = 3
+export BIN_ROW_GAP           = 40
+export BIN_CHANNEL_HEIGHT    = 200
+export BIN_ROW2_MIN_GAP      = 300
+export CAPTURE_GAP           = 40
+
+# ------------------------------------------------------------------------------
+# Pins
+# ------------------------------------------------------------------------------
+
+export PIN_LAYER_NORTH       = Metal4
+export PIN_LAYER_WEST        = Metal3
+export PIN_EDGE_CLEARANCE    = 20
+export PIN_ORDER_FILE        = flow/pin_order.txt
+
+# ------------------------------------------------------------------------------
+# Power grid
+# ------------------------------------------------------------------------------
+
+export RAIL_WIDTH            = 0.44
+# Metal5 straps run halfway between two rails, because a rail under a strap
+# can't reach TopMetal1 through it. Pitch and offset (to the strap's centre)
+# are counted in rows of 3.78 um.
+export STRAP_M5_WIDTH        = 2.0
+export STRAP_M5_PITCH        = 52.92
+export STRAP_M5_OFFSET       = 1.89
+export STRAP_TM1_WIDTH       = 4.0
+export STRAP_TM1_PITCH       = 100.0
+export STRAP_TM1_OFFSET      = 20.0
+export MACRO_STRAP_M5_WIDTH  = 2.0
+export MACRO_STRAP_M5_PITCH  = 25.2
+export MACRO_STRAP_M5_OFFSET = 6.0
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+export SCAN_CHAINS_CORE      = 7
+export SCAN_CHAINS_PCLK      = 1
+export SCAN_ENABLE_PORT      = scan_en
+export SCAN_FLOP_MAP         = sg13g2_dfrbp_1:sg13g2_sdfrbp_1 sg13g2_dfrbp_2:sg13g2_sdfrbp_2 \
+                               sg13g2_dfrbpq_1:sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2:sg13g2_sdfrbpq_2
+export SCAN_STRIPE_HEIGHT    = 20
+export SCAN_HOP_LIMIT        = 100
+export SCAN_HOP_BUFFER       = sg13g2_buf_1
+export SCAN_SYNC_FIRST       = u_stage_1
+export SCAN_SYNC_SECOND      = u_stage_2
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+
+export PLACE_DENSITY         = 0.60
+export PLACE_SEED            = 1
+export REPORT_PATHS          = 20
