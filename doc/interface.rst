@@ -402,9 +402,11 @@ release is accepted and discarded, since no search runs.
 
 The register file and the pclk side of every crossing are reset. A search in
 progress runs on with the configuration of its start register and sends its
-reports. STATUS then shows the core's live state. PREADY resets low, and an
-access whose setup phase fell in the first pclk cycle after presetn rose is
-completed with one wait state.
+reports. STATUS then shows the core's live state. PREADY resets low. The
+reset synchronizer holds the register file in reset for two pclk edges after
+presetn rises, so an access whose setup phase falls in the first pclk cycle
+after the release completes correctly with two wait states, one in the second
+cycle with one wait state, and later ones without.
 
 An ABORT written during reporting keeps a beat that is already offered until it
 is accepted, and then closes the packet with beats whose bits are all zero,
