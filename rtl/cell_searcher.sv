@@ -3,7 +3,7 @@
 // ============================================================================
 
 module cell_searcher #(
-  parameter int LANES = 16
+  parameter int LANES = 12
 ) (
   input  logic        core_clk,
   input  logic        core_rst_n,
