@@ -1,0 +1,198 @@
+# ==============================================================================
+# checks.mk        Scan shift, unknown-state and clock checks
+# ==============================================================================
+
+CHECKS          := $(BUILD)/checks
+CHECK_THREADS   ?= 4
+
+# The latest layout netlist: the final one once it exists, else the placed one
+LAYOUT_NETLIST  ?= $(firstword $(wildcard $(FINAL_NETLIST)) $(PLACED_NETLIST))
+SCAN_REPORT     ?= $(REPORTS)/scan_chains.rpt
+SCAN_CHAINS      = $(shell echo $$(( $(SCAN_CHAINS_CORE) + $(SCAN_CHAINS_PCLK) )))
+
+.PHONY: own-checks own-checks-bad check-models scan-sim scan-sim-bad xcheck xcheck-rtl xcheck-synth \
+        xcheck-layout xcheck-bad clock-report clock-report-bad
+
+own-checks: scan-sim xcheck xcheck-layout clock-report
+
+own-checks-bad: scan-sim-bad xcheck-bad clock-report-bad
+
+# Inputs come from the flow and are never rebuilt here, so a check stops on a
+# missing file rather than starting the layout.
+define need_files
+	$(if $(strip $(1)),,$(error no input named))
+	@for file in $(1); do \
+	    test -s $$file || { echo "missing input $$file"; exit 1; }; \
+	done
+endef
+
+# A run that must pass: $(1) file list, $(2) top, $(3) further argument
+# files, $(4) log, $(5) line that the log must hold
+define passing_run
+	$(call simulation,$(1),$(2),$(3)) > $(4) 2>&1 || { cat $(4); echo "FAIL $(2), see $(4)"; exit 1; }
+	cat $(4)
+	grep -q "$(5)" $(4) || { echo "FAIL $(2): no line '$(5)' in $(4)"; exit 1; }
+endef
+
+# A run that must fail: the same arguments, with $(5) a line that shows why
+define failing_run
+	if $(call simulation,$(1),$(2),$(3)) > $(4) 2>&1; then \
+	    cat $(4); echo "FAIL $(2) passed a bad input"; exit 1; \
+	fi
+	cat $(4)
+	grep -q "$(5)" $(4) || { echo "FAIL $(2) failed, but not with '$(5)'"; exit 1; }
+	@echo "the bad input failed as it must"
+endef
+
+# ------------------------------------------------------------------------------
+# Cell models
+# ------------------------------------------------------------------------------
+
+# Functional models of every standard cell come from the Liberty. The clock
+# gates, which it describes by a state table, are modelled in
+# tests/scan/kit_clock_gates.sv. SRAMs are ports only.
+MODELS          := $(CHECKS)/models
+CELL_MODELS     := $(MODELS)/cells.v
+MACRO_STUBS     := $(MODELS)/macro_stubs.v
+GATE_MODELS     := tests/scan/kit_clock_gates.sv
+
+$(CELL_MODELS): $(CELL_LIB_SLOW) scripts/checks.mk
+	@mkdir -p $(@D)
+	TMPDIR=/tmp yosys -q -l $(MODELS)/cells.log \
+	    -p "read_liberty -ignore_miss_func $(CELL_LIB_SLOW); write_verilog -noattr $@"
+
+$(MACRO_STUBS): $(MACRO_LIBS_SLOW) scripts/checks.mk
+	@mkdir -p $(@D)
+	TMPDIR=/tmp yosys -q -l $(MODELS)/macro_stubs.log \
+	    -p "$(foreach lib,$(MACRO_LIBS_SLOW),read_liberty -lib $(lib);) write_verilog -noattr -blackboxes $@"
+
+check-models: $(CELL_MODELS) $(MACRO_STUBS)
+
+# ------------------------------------------------------------------------------
+# Scan shift
+# ------------------------------------------------------------------------------
+
+SCAN_DIR        := $(CHECKS)/scan
+SCAN_BENCH      := tests/scan/scan_shift_tb.sv
+SCAN_BAD_CASE   := tests/cases/scan_lengths_off_by_one.txt
+
+$(SCAN_DIR)/files.f: check-models FORCE
+	$(call need_files,$(LAYOUT_NETLIST))
+	@mkdir -p $(@D)
+	printf '%s\n' $(CELL_MODELS) $(GATE_MODELS) $(MACRO_STUBS) $(LAYOUT_NETLIST) $(SCAN_BENCH) > $@
+
+scan-sim: $(SCAN_DIR)/files.f
+	$(call need_files,$(SCAN_REPORT))
+	@echo "netlist $(LAYOUT_NETLIST), chains from $(SCAN_REPORT)"
+	$(PYTHON) scripts/scan_lengths.py $(SCAN_REPORT) --chains $(SCAN_CHAINS) --out $(SCAN_DIR)/lengths.f
+	$(call passing_run,$(SCAN_DIR)/files.f,scan_shift_tb,$(SCAN_DIR)/lengths.f,$(SCAN_DIR)/scan_sim.log,^all $(SCAN_CHAINS) scan chains shift)
+
+# Every chain named in the case file must fail, and no other.
+scan-sim-bad: $(SCAN_DIR)/files.f
+	$(call need_files,$(SCAN_REPORT))
+	$(PYTHON) scripts/scan_lengths.py $(SCAN_REPORT) --chains $(SCAN_CHAINS) --changes $(SCAN_BAD_CASE) \
+	    --out $(SCAN_DIR)/lengths_bad.f
+	$(call failing_run,$(SCAN_DIR)/files.f,scan_shift_tb,$(SCAN_DIR)/lengths_bad.f,$(SCAN_DIR)/scan_sim_bad.log,scan chains failed)
+	wanted=$$(grep -v '^#' $(SCAN_BAD_CASE) | awk 'NF {print $$1}' | sort | tr '\n' ' '); \
+	failed=$$(awk '/^chain .* FAIL$$/ {print $$2}' $(SCAN_DIR)/scan_sim_bad.log | sort | tr '\n' ' '); \
+	test "$$wanted" = "$$failed" || { echo "FAIL chains $$failed failed, expected $$wanted"; exit 1; }
+
+# ------------------------------------------------------------------------------
+# Unknown control outputs after reset
+# ------------------------------------------------------------------------------
+
+XCHECK_DIR      := $(CHECKS)/xcheck
+XCHECK_BENCH    := tests/xcheck/xcheck_tb.sv
+XCHECK_BAD_CASE := tests/cases/xcheck_pslverr_no_reset.patch
+XCHECK_PASS     := ^every control output is known after reset
+
+# The RTL and its netlists run with the kit's SRAM models, so that read data
+# is modelled as the kit gives it.
+xcheck: xcheck-rtl xcheck-synth
+
+xcheck-rtl: check-models
+	@mkdir -p $(XCHECK_DIR)
+	printf '%s\n' $(CELL_MODELS) $(GATE_MODELS) $(MACRO_MODELS) $(RTL_FILES) $(XCHECK_BENCH) > $(XCHECK_DIR)/rtl.f
+	$(call passing_run,$(XCHECK_DIR)/rtl.f,xcheck_tb,,$(XCHECK_DIR)/rtl.log,$(XCHECK_PASS))
+
+xcheck-synth: check-models
+	$(call need_files,$(SYNTH_NETLIST))
+	@mkdir -p $(XCHECK_DIR)
+	printf '%s\n' $(CELL_MODELS) $(GATE_MODELS) $(MACRO_MODELS) $(SYNTH_NETLIST) $(XCHECK_BENCH) > $(XCHECK_DIR)/synth.f
+	$(call passing_run,$(XCHECK_DIR)/synth.f,xcheck_tb,,$(XCHECK_DIR)/synth.log,$(XCHECK_PASS))
+
+xcheck-layout: check-models
+	$(call need_files,$(LAYOUT_NETLIST))
+	@mkdir -p $(XCHECK_DIR)
+	@echo "netlist $(LAYOUT_NETLIST)"
+	printf '%s\n' $(CELL_MODELS) $(GATE_MODELS) $(MACRO_MODELS) $(LAYOUT_NETLIST) $(XCHECK_BENCH) > $(XCHECK_DIR)/layout.f
+	$(call passing_run,$(XCHECK_DIR)/layout.f,xcheck_tb,,$(XCHECK_DIR)/layout.log,$(XCHECK_PASS))
+
+# A copy of the RTL whose PSLVERR register has lost its reset must show
+# apb_pslverr unknown after reset.
+xcheck-bad: check-models
+	rm -rf $(XCHECK_DIR)/bad
+	mkdir -p $(XCHECK_DIR)/bad
+	cp -r rtl $(XCHECK_DIR)/bad/rtl
+	patch -d $(XCHECK_DIR)/bad -p1 --fuzz=0 --no-backup-if-mismatch < $(XCHECK_BAD_CASE)
+	printf '%s\n' $(CELL_MODELS) $(GATE_MODELS) $(MACRO_MODELS) $(addprefix $(XCHECK_DIR)/bad/,$(RTL_FILES)) \
+	    $(XCHECK_BENCH) > $(XCHECK_DIR)/bad/files.f
+	$(call failing_run,$(XCHECK_DIR)/bad/files.f,xcheck_tb,,$(XCHECK_DIR)/bad/sim.log,apb_pslverr is)
+
+# ------------------------------------------------------------------------------
+# Clock insertion delay, skew and utilization
+# ------------------------------------------------------------------------------
+
+CLOCK_DIR       := $(CHECKS)/clock
+CLOCK_DEF       ?= $(FINAL_DEF)
+CLOCK_SPEF_DIR  ?= $(FINAL_DIR)
+CLOCK_CORNERS   ?= slow typ fast
+CLOCK_SDC       ?= $(FLOW_SDC)
+CLOCK_BAD_SDC   := tests/cases/clock_sdc_no_pclk.sdc
+CLOCK_SPEF_SLOW  = $(CLOCK_SPEF_DIR)/$(DESIGN_TOP).slow.spef
+
+# One session a corner: $(1) SPEF, $(2) SDC, $(3) corner, $(4) path of the
+# report and its log without their suffixes
+define clock_report
+	TECH_TCL=$(TECH)/tech.tcl LAYOUT_DEF=$(CLOCK_DEF) LAYOUT_SPEF=$(1) CLOCK_SDC=$(2) CORNER=$(3) \
+	REPORT=$(4).rpt UTILIZATION_MIN=$(UTILIZATION_MIN) UTILIZATION_MAX=$(UTILIZATION_MAX) \
+	    $(LAYOUT_CHECK_RUN) scripts/clock_report.tcl > $(4).log 2>&1
+endef
+
+clock-report:
+	$(call need_files,$(CLOCK_DEF) $(foreach corner,$(CLOCK_CORNERS),$(CLOCK_SPEF_DIR)/$(DESIGN_TOP).$(corner).spef))
+	@mkdir -p $(CLOCK_DIR)
+	@for corner in $(CLOCK_CORNERS); do \
+	    stem=$(CLOCK_DIR)/clock_$$corner; rm -f $$stem.rpt; \
+	    spef=$(CLOCK_SPEF_DIR)/$(DESIGN_TOP).$$corner.spef; \
+	    if ! $(call clock_report,$$spef,$(CLOCK_SDC),$$corner,$$stem); then \
+	        grep -h ERROR $$stem.log || tail -n 5 $$stem.log; \
+	        test ! -s $$stem.rpt || cat $$stem.rpt; \
+	        echo "FAIL clock report at the $$corner corner, see $$stem.log"; exit 1; \
+	    fi; \
+	    cat $$stem.rpt; echo; \
+	done
+
+# Three bad inputs, each of which must stop the report with its own message:
+# a missing SPEF, the slow SPEF cut after half its nets, and constraints that
+# leave pclk out.
+clock-report-bad:
+	$(call need_files,$(CLOCK_DEF) $(CLOCK_SPEF_SLOW))
+	@mkdir -p $(CLOCK_DIR)/bad
+	nets=$$(grep -c '^\*D_NET' $(CLOCK_SPEF_SLOW)); \
+	cut=$$(grep -n '^\*D_NET' $(CLOCK_SPEF_SLOW) | sed -n "$$((nets / 2))p" | cut -d: -f1); \
+	head -n $$((cut - 1)) $(CLOCK_SPEF_SLOW) > $(CLOCK_DIR)/bad/half.spef
+	@set -- "$(CLOCK_DIR)/bad/none.spef|$(CLOCK_SDC)|no LAYOUT_SPEF file" \
+	       "$(CLOCK_DIR)/bad/half.spef|$(CLOCK_SDC)|loaded nets have no parasitics" \
+	       "$(CLOCK_SPEF_SLOW)|$(CLOCK_BAD_SDC)|reached by no clock"; \
+	index=0; \
+	for case in "$$@"; do \
+	    IFS='|' read -r spef sdc message <<< "$$case"; \
+	    index=$$((index + 1)); stem=$(CLOCK_DIR)/bad/case_$$index; \
+	    if $(call clock_report,$$spef,$$sdc,slow,$$stem); then \
+	        echo "FAIL clock report passed bad input $$index ($$spef, $$sdc)"; exit 1; \
+	    fi; \
+	    grep -q "$$message" $$stem.log \
+	        || { echo "FAIL bad input $$index stopped the report without '$$message'"; exit 1; }; \
+	    echo "bad input $$index ($$spef, $$sdc): $$(grep -h -m1 ERROR $$stem.log)"; \
+	done
