@@ -29,27 +29,73 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 10, "target_ns": 10},
-    {"port": "pclk", "period_ns": 20, "target_ns": 20}
+    {
+      "port": "core_clk",
+      "period_ns": 10,
+      "target_ns": 10
+    },
+    {
+      "port": "pclk",
+      "period_ns": 20,
+      "target_ns": 20
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "presetn", "active": "low", "sync": false}
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "cell_searcher_tb",
-    "files": ["tb/cell_searcher_tb.sv"],
+    "files": [
+      "tb/cell_searcher_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=fullwin",
+      "+test=fullwin +gaps=25 +seed=3",
+      "+test=accum16",
+      "+test=wrap",
+      "+test=overlap",
+      "+test=offsets",
+      "+test=backpressure +gaps=30 +stall=60 +seed=7",
+      "+test=abort",
+      "+test=resets",
+      "+test=registers"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/cell_searcher_model.py",
-  "macros": ["RM_IHPSG13_1P_1024x64_c2_bm_bist", "RM_IHPSG13_2P_1024x32_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_1024x64_c2_bm_bist",
+    "RM_IHPSG13_2P_1024x32_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/settings.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/settings.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

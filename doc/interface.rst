@@ -343,8 +343,8 @@ handshake. PREADY stays low until the word arrives. The core reads the bank
 only in a cycle in which no bin update holds it, so the word is the bin before
 or after an update, never a mix. BIN_ADDR above 4,799 gives PSLVERR. A read of
 RESULT_LO k fetches the result register of rank k the same way. Result
-registers hold the beats of the last completed search and are cleared when a
-search starts. Either read ends with PSLVERR if the core is or goes into reset
+registers hold the beats of the last completed search. They are cleared when
+a search starts and by core_rst_n. Either read ends with PSLVERR if the core is or goes into reset
 before the data arrives.
 
 6.3 Requests that meet
@@ -393,8 +393,9 @@ update, five cycles, and the skid buffers, two).
 
 The core returns to idle and any search is lost. While the core is in reset,
 S_AXIS TREADY and M_AXIS TVALID are low. An APB access that needs the core
-(START, a bin read, a result read) ends with PSLVERR. Register values on the
-pclk side are kept, and STATUS shows CORE_RESET. The first sample after the
+(START, a bin read, a result read) ends with PSLVERR. The result registers
+are cleared. Register values on the pclk side are kept, and STATUS shows
+CORE_RESET. The first sample after the
 release is accepted and discarded, since no search runs.
 
 7.3 presetn alone
