@@ -41,7 +41,7 @@ gives the case, its severity, the fix and the test or run that covers it.
        sequences and gives a wrong N_ID_1.
      - high
      - Each captured sample n is turned by exp(-j pi k n / 128) before the
-       FFT, in the RTL and the model (specification, section 3.8).
+       FFT, in the RTL and the model (*Block Specification*, section 3.8).
      - bench run ``offsets`` (one cell at each of the seven offsets)
    * - R3
      - With W0 = 0, WL = 4,800 and A = 1 the SSS of a candidate at position
@@ -49,7 +49,7 @@ gives the case, its severity, the fix and the test or run that covers it.
        depending on source gaps.
      - medium
      - An occurrence is eligible from sample F, and the intake holds sample F
-       until the list is final (specification, section 3.7).
+       until the list is final (*Block Specification*, section 3.7).
      - bench runs ``fullwin`` with and without TVALID gaps, identical reports
    * - R4
      - presetn alone during reporting dropped TVALID before its handshake or
@@ -104,7 +104,7 @@ gives the case, its severity, the fix and the test or run that covers it.
      - high
      - The reported subframe refers to the PSS of half-frame 0; the decided
        subframe is swapped when the captured occurrence is odd
-       (specification, section 3.8, step 7).
+       (*Block Specification*, section 3.8, step 7).
      - bench runs ``fullwin``: frame-aligned cells at positions 135 and
        1,500 are captured at occurrences 2 and 1 and both report subframe 0
    * - R11
@@ -113,7 +113,7 @@ gives the case, its severity, the fix and the test or run that covers it.
        reset values or a torn mix.
      - medium
      - START copies the configuration into a start register that presetn
-       does not clear, and the core captures only from it (interface,
+       does not clear, and the core captures only from it (*Interface*,
        section 6.1).
      - bench run ``resets`` (presetn right after a START write)
    * - R12
@@ -123,7 +123,7 @@ gives the case, its severity, the fix and the test or run that covers it.
      - medium
      - The combiner records which sample won for each root, the candidate
        list carries that bit, and the capture starts at 2p + w exactly
-       (specification, sections 3.4 and 3.7).
+       (*Block Specification*, sections 3.4 and 3.7).
      - model cases with odd PSS starts; bench runs ``workload`` and
        ``offsets``
    * - R13
@@ -132,5 +132,5 @@ gives the case, its severity, the fix and the test or run that covers it.
        reached the core.
      - medium
      - The START write holds PREADY low until the core has acknowledged it
-       and BUSY has reached the pclk side (interface, section 6.1).
+       and BUSY has reached the pclk side (*Interface*, section 6.1).
      - bench run ``resets`` (second search, STATUS read right after START)

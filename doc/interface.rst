@@ -141,7 +141,7 @@ from registers.
 
 The sample stream is always accepted while the core is out of reset, except
 while a correlation, the capture hold at sample F or a multi-slot capture
-write holds TREADY low (specification, sections 2.2 and 3.7). Between searches
+write holds TREADY low (*Block Specification*, sections 2.2 and 3.7). Between searches
 samples are accepted and discarded.
 
 The report stream sends one packet of eight beats for each completed search.

@@ -24,8 +24,8 @@ The block runs on ``core_clk`` (100 MHz) with a register interface on ``pclk``
 (50 MHz, asynchronous). It is built for IHP SG13G2 with five
 RM_IHPSG13_1P_1024x64_c2_bm_bist bin banks and two
 RM_IHPSG13_2P_1024x32_c2_bm_bist capture buffers. Ports, registers, the bin
-word, the report beat and reset behaviour are specified in the interface
-description (doc/interface.rst). The signal definitions follow 3GPP TS 36.211,
+word, the report beat and reset behaviour are specified in *ARCATA-SRCH Cell
+Searcher: Interface*. The signal definitions follow 3GPP TS 36.211,
 *Physical channels and modulation*, section 6.11 (synchronization signals).
 
 2 Operation
@@ -63,24 +63,29 @@ A search passes through five phases.
 5. Report. One report beat is sent for each candidate in detection order, with
    TLAST on the eighth. STATUS then shows DONE and ``irq`` rises if enabled.
 
-ABORT ends a search in any phase (doc/interface.rst, section 5).
+ABORT ends a search in any phase (*ARCATA-SRCH Cell Searcher: Interface*,
+section 6.1).
 
 2.2 Throughput
 --------------
 
 The window holds still while the lanes correlate one hypothesis, which takes
-4 x ceil(128 / LANES) cycles (32 cycles at 16 lanes). Every other sample enters
-in one cycle. The workload of section 6 therefore needs, at 16 lanes,
+4 x ceil(128 / LANES) cycles (44 cycles at the chosen 12 lanes). Every other
+sample enters in one cycle. The workload of section 10 therefore needs at
+most
 
 .. code-block:: text
 
-   accumulation half-frame   128 x 32 + 9,472         13,568 cycles
+   accumulation half-frame   128 x 44 + 9,472         15,104 cycles
    capture                   9,600 + 137 + 7 x 128    10,633 cycles
    detection after capture   8 x 2,000 + 1,024        17,024 cycles
-   total                                              41,225 cycles
+   total                                              42,761 cycles
 
-which is 18% below the limit of 50,000 cycles. The real-time budget is 52 core
-cycles a sample (100 MHz / 1.92 Msps).
+which is 14% below the limit of 50,000 cycles. The bound counts every capture
+after the list is final and the detector's full budget for each candidate. In
+the workload the captures overlap the first half-frame's tail and the detector
+needs 1,696 cycles a candidate, so the bench measures less (README). The
+real-time budget is 52 core cycles a sample (100 MHz / 1.92 Msps).
 
 3 Signal processing
 ===================
@@ -289,7 +294,7 @@ shift. The (m1 - m0) mod 31 distance of every table entry lies between 1 and
 ---------------
 
 Each resolved candidate leaves as one beat, in detection order, with the
-fields of doc/interface.rst section 4. TLAST is set on the eighth beat.
+fields of *ARCATA-SRCH Cell Searcher: Interface*, section 4. TLAST is set on the eighth beat.
 
 4 Units and pipeline
 ====================
@@ -388,8 +393,182 @@ The table lists the instances.
      - RM_IHPSG13_2P_1024x32_c2_bm_bist
      - one per antenna, 8 slots x 128 words; port A writes, port B reads
 
-6 Verification
-==============
+6 Timing plan
+=============
+
+6.1 Clocks and budgets
+----------------------
+
+core_clk runs at 100 MHz and pclk at 50 MHz in the functional mode, both at
+25 MHz in the shift mode. Setup uncertainty is 300 ps on core_clk and 600 ps
+on pclk, hold uncertainty 50 ps, and on-chip variation is modelled by 5%
+derates, early and late, on cells and nets. Timing is closed at the slow corner
+(1.08 V, 125 C) for setup and at the fast corner for hold.
+
+Every port is registered inside the block, so an input budget leaves the
+period less the external delay for the first register stage. The table gives
+the budgets, counted from the mean clock arrival at the block's registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - External delay
+     - Left inside at the slow corner
+   * - sample stream (core_clk)
+     - 4.0 ns in, 4.0 ns out
+     - 10 - 4.0 - 0.3 = 5.7 ns
+   * - report stream (core_clk)
+     - 4.5 ns in, 4.5 ns out
+     - 10 - 4.5 - 0.3 = 5.2 ns
+   * - APB and irq (pclk)
+     - 10 ns in, 10 ns out
+     - 20 - 10 - 0.6 = 9.4 ns
+   * - test ports
+     - 40% of the period
+     - 60% of the period less uncertainty
+
+APB read data is loaded in the setup phase, so PRDATA, PREADY and PSLVERR leave
+from registers. Both streams have two-entry skid buffers, so TREADY comes from
+a register.
+
+6.2 Memory paths
+----------------
+
+The single-port macro's clock to output is 7.35 ns at the slow corner and the
+two-port macro's 7.48 ns. With 300 ps of uncertainty and the register's setup
+this leaves about 2 ns, so every DOUT goes straight into a read register
+placed beside its macro. Address and data hold at the slow corner reach 1.38 ns
+and 1.22 ns, so the layout adds delay cells at the SRAM inputs and keeps a
+0.1 ns hold margin there at both corners.
+
+6.3 Crossings and resets
+------------------------
+
+Configuration is held in the start register during a search. Status levels
+cross through two-flop synchronizers, and START, ABORT, bin reads and result
+reads through four-phase request and acknowledge handshakes whose data is held
+stable from before the request until the acknowledge. The crossing paths are
+bounded by set_max_delay of one core_clk period (10 ns) in both directions,
+without clock latency, and have no hold check. The bound keeps the data of a
+handshake within one destination cycle of its request, which is less than the
+two synchronizer cycles that the request needs. Both asynchronous resets are
+bounded the same way, by one period of their own clock.
+
+Each reset clears its own domain and its side of every crossing, never a
+crossing's data register. The minimum reset length of 160 ns is derived in
+*ARCATA-SRCH Cell Searcher: Interface*, section 7.1.
+
+7 Floorplan
+===========
+
+7.1 Outline
+-----------
+
+Utilization is the standard-cell and macro area over the core area of the
+routed design, with a target of 52% (50 to 54% accepted). The outline is
+derived from the first synthesis at LANES = 12, as the table shows (placed
+design of commit ad8773a).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Area (um2)
+   * - synthesized cells
+     - 931,390
+   * - scan flop growth
+     - 142,162
+   * - hold padding at the SRAM inputs
+     - 15,500
+   * - repair and clock tree, 15% of the above
+     - 163,358
+   * - standard cells after repair
+     - 1,252,409
+   * - macros
+     - 1,848,065
+   * - core at 52%
+     - 5,963,788
+
+The core is 2,889.6 x 2,063.9 um (aspect 1.400, long edge north), with
+10.08 um and 11.34 um of margin to the die of 2,909.8 x 2,086.6 um. The routed
+design of that commit reached 50.4% utilization.
+
+7.2 Macros and regions
+----------------------
+
+The macros block Metal1 to Metal4 and have their pins on one edge, and only
+Metal5 crosses them, so they are placed facing the logic that uses them. The
+table lists the rows, with 20 um halos around every macro.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Contents
+   * - south row, orientation MX (pins north)
+     - bin banks 0, 1, 2 side by side
+   * - bin channel, about 200 um high
+     - bin accumulator, the five read registers, the write bus
+   * - second row, orientation R0 (pins south)
+     - bin banks 3 and 4, with more than 300 um free at each end and between them
+   * - north edge, orientation R0 (pins south)
+     - capture buffers 0 and 1, side by side in the middle of the edge
+   * - below the capture buffers
+     - SSS capture and detector
+   * - east of the capture buffers
+     - sample intake, window and correlator lanes
+   * - centre
+     - offset combiner, candidate list, search control
+   * - west of the capture buffers
+     - report stream and APB registers
+
+7.3 Pins
+--------
+
+The north edge carries, west to east, m_axis_report_tdata[0] to [63],
+m_axis_report_tvalid, _tready and _tlast, then s_axis_sample_tdata[0] to [47],
+s_axis_sample_tvalid and _tready, on Metal4. The report bus lies west of the
+capture buffers and the sample bus east of them. The west edge carries the APB
+bus, irq, both clocks, both resets and the test ports on Metal3, above the
+second macro row. The pin-order file (flow/pin_order.txt) is written by the
+same script that places the pins.
+
+7.4 Power grid
+--------------
+
+Metal1 follow-pins feed the rows. Metal5 straps 2 um wide run east to west at a
+52.92 um pitch over the core, halfway between two rails, and at a 25.2 um pitch
+over every macro, where they join the macros' Metal4 VDD, VDDARRAY and VSS
+pins. TopMetal1 straps 4 um wide at a 100 um pitch run north to south and are
+the block's supply pins. TopMetal2 is left to the chip. The static IR drop is
+at most 3% per rail.
+
+8 Clocking
+==========
+
+core_clk enters on the west edge and one tree serves about 9,300 flops, the
+clock gates and the seven macros' clock pins. pclk has its own tree in the
+west, for about 480 flops. Leaf clusters hold at most eight sinks, because
+the library's fanout limit of 8 also binds clock nets, and the tree builder's
+skew is bounded to 150 ps. Clock gates are instantiated through clock_gate
+(the kit's sg13g2_slgcp_1) for the window, the lanes and the combiner, and
+synthesis infers more. In the shift mode every gate is transparent through its
+test enable, which scan_en drives.
+
+9 Test
+======
+
+Every flop becomes a scan flop after the floorplan, and the chains are
+stitched by location after global placement. Chains 0 to 6 are on core_clk
+and chain 7 on pclk, so no chain mixes clocks, and no chain ends on a
+synchronizer's first stage. In the shift mode scan_en and test_mode are 1,
+test_mode bypasses the reset synchronizers and the wrappers hold the SRAMs
+disabled. The scan ports exist in the RTL, with scan_out driven low until the
+chains are stitched.
+
+10 Verification
+===============
 
 A Python reference model (model/) computes every value of section 3 and writes
 the bench's cases into tests/cases/. The self-checking testbench drives AXIS
