@@ -233,12 +233,14 @@ module cell_searcher #(
     .rst_out_n (bus_reset_n)
   );
 
-  // The register bus learns of a core reset through this flag
-  sync_cell u_core_up_sync (
-    .clk   (pclk),
-    .rst_n (bus_reset_n),
-    .d     (core_reset_n),
-    .q     (core_up)
+  // The register bus learns of a core reset through its own bridge of the
+  // core reset pin. presetn does not clear it, so an access right after the
+  // register bus leaves reset still sees the core as it is.
+  reset_sync u_core_up_sync (
+    .clk       (pclk),
+    .rst_in_n  (core_rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (core_up)
   );
 
   // --------------------------------------------------------------------------
