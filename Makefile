@@ -25,8 +25,9 @@ export TECH_TCL := $(TECH)/tech.tcl
 export REPORTS
 export DESIGN_TOP
 
-.PHONY: all tech synth floorplan place eqcheck early check-floorplan check-floorplan-bad \
-        check-constraints-bad pin-order picture flow-ci clean-flow FORCE
+.PHONY: all tech synth floorplan place cts grt drt eco final gds views signoff signoff-slack \
+        layout-picture eqcheck early check-floorplan check-floorplan-bad \
+        check-constraints-bad pin-order picture flow-ci ci ci-function model-tests clean-flow FORCE
 FORCE:
 
 all: place
@@ -145,6 +146,116 @@ $(FLOW)/7_detail_place.odb $(PLACED_DEF) $(PLACED_NETLIST) &: $(FLOW)/7_detail_p
 place: $(FLOW)/7_detail_place.odb
 
 # ------------------------------------------------------------------------------
+# Clock trees and timing repair
+# ------------------------------------------------------------------------------
+
+$(FLOW)/8_cts.stamp: FORCE $(FLOW)/7_detail_place.odb
+	@$(STAMP) $@ $(FLOW)/7_detail_place.odb flow/cts.tcl $(LAYOUT_COMMON)
+
+$(FLOW)/8_cts.odb: $(FLOW)/8_cts.stamp
+	$(call layout_stage,cts,$(FLOW)/7_detail_place.odb,$@)
+
+cts: $(FLOW)/8_cts.odb
+
+# ------------------------------------------------------------------------------
+# Global route
+# ------------------------------------------------------------------------------
+
+$(FLOW)/9_grt.stamp: FORCE $(FLOW)/8_cts.odb
+	@$(STAMP) $@ $(FLOW)/8_cts.odb flow/grt.tcl $(LAYOUT_COMMON)
+
+$(FLOW)/9_grt.odb: $(FLOW)/9_grt.stamp
+	$(call layout_stage,grt,$(FLOW)/8_cts.odb,$@)
+
+grt: $(FLOW)/9_grt.odb
+
+# ------------------------------------------------------------------------------
+# Detailed route and fill
+# ------------------------------------------------------------------------------
+
+SPEF_DIR := $(FLOW)/spef
+
+$(FLOW)/10_drt.stamp: FORCE $(FLOW)/9_grt.odb
+	@$(STAMP) $@ $(FLOW)/9_grt.odb flow/drt.tcl $(LAYOUT_COMMON)
+
+$(FLOW)/10_drt.odb: $(FLOW)/10_drt.stamp
+	$(call layout_stage,drt,$(FLOW)/9_grt.odb,$@,SPEF_DIR=$(SPEF_DIR)/drt)
+
+drt: $(FLOW)/10_drt.odb
+
+# ------------------------------------------------------------------------------
+# ECO on the routed design
+# ------------------------------------------------------------------------------
+
+$(FLOW)/11_eco.stamp: FORCE $(FLOW)/10_drt.odb
+	@$(STAMP) $@ $(FLOW)/10_drt.odb flow/eco.tcl $(LAYOUT_COMMON)
+
+$(FLOW)/11_eco.odb: $(FLOW)/11_eco.stamp
+	$(call layout_stage,eco,$(FLOW)/10_drt.odb,$@,IN_SPEF_DIR=$(SPEF_DIR)/drt SPEF_DIR=$(SPEF_DIR)/eco)
+
+eco: $(FLOW)/11_eco.odb
+
+# ------------------------------------------------------------------------------
+# Final layout, netlist, constraints and parasitics
+# ------------------------------------------------------------------------------
+
+FINAL_DIR     := $(FLOW)/final
+FINAL_DEF     := $(FINAL_DIR)/$(DESIGN_TOP).def
+FINAL_NETLIST := $(FINAL_DIR)/$(DESIGN_TOP).v
+FINAL_GDS     := $(FINAL_DIR)/$(DESIGN_TOP).gds
+VIEW_CORNERS  := slow typ fast
+
+$(FINAL_DIR)/final.stamp: FORCE $(FLOW)/11_eco.odb
+	@$(STAMP) $@ $(FLOW)/11_eco.odb flow/final.tcl constraints/shift.sdc $(LAYOUT_COMMON)
+
+$(FINAL_DEF) $(FINAL_NETLIST) &: $(FINAL_DIR)/final.stamp
+	$(call layout_stage,final,$(FLOW)/11_eco.odb,,FINAL_DIR=$(FINAL_DIR))
+
+final: $(FINAL_DEF)
+
+# The SRAMs' layouts hold empty placeholder cells of their bit arrays.
+GDS_ALLOW_EMPTY = RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+
+$(FINAL_GDS): $(FINAL_DEF) scripts/def2gds.py $(TECH)/tech.mk
+	$(PYTHON) scripts/def2gds.py --def $(FINAL_DEF) --lyt $(TECH)/klayout/sg13g2.lyt \
+	    --top $(DESIGN_TOP) --allow-empty '$(GDS_ALLOW_EMPTY)' \
+	    $(addprefix --lef ,$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)) \
+	    $(addprefix --gds ,$(CELL_GDS) $(MACRO_GDS)) --out $@ > $(LOGS)/gds.log 2>&1 \
+	    || { tail -n 5 $(LOGS)/gds.log; exit 1; }
+
+gds: $(FINAL_GDS)
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+
+VIEWS := $(BUILD)/views
+
+# Timing models are written one corner a session, because with several
+# corners loaded the fast model takes the slow clock-to-output. Their
+# constraints leave out the driving cells, whose delay would otherwise be
+# counted into every arc.
+$(VIEWS)/$(DESIGN_TOP).model.sdc: $(FINAL_DEF)
+	@mkdir -p $(VIEWS)
+	grep -v '^set_driving_cell' $(FINAL_DIR)/$(DESIGN_TOP).func.sdc > $@
+
+$(VIEWS)/$(DESIGN_TOP)_%.lib: $(VIEWS)/$(DESIGN_TOP).model.sdc flow/views.tcl
+	CORNER=$* FLOW_SDC=$< VIEWS=$(VIEWS) IN_DB=$(FLOW)/11_eco.odb OUT_DB= SPEF_DIR=$(FINAL_DIR) \
+	    $(PNR_RUN) -log $(LOGS)/views_$*.log flow/views.tcl > /dev/null \
+	    || { tail -n 20 $(LOGS)/views_$*.log; exit 1; }
+	$(PYTHON) scripts/check_log.py $(LOGS)/views_$*.log $(PNR_LOG_ERRORS)
+
+VIEW_FILES = $(FINAL_GDS) $(FINAL_NETLIST) $(FINAL_DIR)/$(DESIGN_TOP).func.sdc \
+             $(FINAL_DIR)/$(DESIGN_TOP).shift.sdc $(PIN_ORDER_FILE) \
+             $(foreach corner,$(VIEW_CORNERS),$(FINAL_DIR)/$(DESIGN_TOP).$(corner).spef)
+
+$(VIEWS)/$(DESIGN_TOP).lef: $(VIEWS)/$(DESIGN_TOP)_slow.lib
+
+views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN_TOP)_$(corner).lib) $(VIEWS)/$(DESIGN_TOP).lef $(VIEW_FILES)
+	cp $(VIEW_FILES) $(VIEWS)/
+	ls -l $(VIEWS)
+
+# ------------------------------------------------------------------------------
 # Floorplan and scan check
 # ------------------------------------------------------------------------------
 
@@ -211,19 +322,104 @@ early: $(PLACED_DEF)
 	signoff run signoff/$(DESIGN_TOP).toml --early $(PLACED_DEF) --out $(FLOW)/early -j $(THREADS)
 
 # ------------------------------------------------------------------------------
-# Layout picture
+# Sign-off
 # ------------------------------------------------------------------------------
 
-picture: $(FLOW)/placed.png
+SIGNOFF_CONFIG := signoff/$(DESIGN_TOP).toml
+SIGNOFF_OUT    := $(BUILD)/signoff
+SIGNOFF_ARGS   ?=
+
+# Checks of the project's own that run after the sign-off command, as make
+# targets. Each reads the final layout that this recipe has just built.
+SIGNOFF_SCRIPTS ?= own-checks
+
+# Setup, hold and electrical limits alone, on the present layout, between
+# layout runs.
+signoff-slack: $(FINAL_DEF)
+	@mkdir -p $(SIGNOFF_OUT)
+	signoff run $(SIGNOFF_CONFIG) --only slack,electrical --out $(SIGNOFF_OUT)/slack -j $(THREADS) $(SIGNOFF_ARGS) \
+	    > $(SIGNOFF_OUT)/slack.log 2>&1 || true
+	tail -n 40 $(SIGNOFF_OUT)/slack.log
+
+# The whole sign-off from a clean build. The command needs up to 31 GB and,
+# with the DRC deck's extra rules, close to two hours, so its log goes to the
+# build folder and the recipe can run unattended (make signoff > /dev/null
+# 2>&1 &). The verdict and the project's checks decide the exit status.
+signoff:
+	rm -rf $(FLOW) $(TECH) $(VIEWS)
+	$(MAKE) gds views
+	@mkdir -p $(SIGNOFF_OUT)
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) > $(SIGNOFF_OUT)/signoff.log 2>&1; status=$$?; \
+	    tail -n 60 $(SIGNOFF_OUT)/signoff.log; \
+	    for target in $(SIGNOFF_SCRIPTS); do $(MAKE) $$target || status=1; done; \
+	    exit $$status
+
+# ------------------------------------------------------------------------------
+# Layout pictures
+# ------------------------------------------------------------------------------
+
+LAYOUT_PICTURE := doc/layout.png
+
+picture: $(FLOW)/placed.png $(FINAL_DIR)/routed.png
 
 $(FLOW)/placed.png: $(PLACED_DEF) flow/picture.tcl
-	IN_DEF=$(PLACED_DEF) OUT_IMAGE=$@ $(PICTURE_RUN) flow/picture.tcl > $(LOGS)/picture.log 2>&1
+	IN_DEF=$(PLACED_DEF) OUT_IMAGE=$@ IMAGE_WIDTH=1600 IMAGE_LAYERS='*' $(PICTURE_RUN) flow/picture.tcl > $(LOGS)/picture.log 2>&1
+
+$(FINAL_DIR)/routed.png: $(FINAL_DEF) flow/picture.tcl
+	IN_DEF=$(FINAL_DEF) OUT_IMAGE=$@ IMAGE_WIDTH=1600 IMAGE_LAYERS='*' $(PICTURE_RUN) flow/picture.tcl > $(LOGS)/picture_routed.log 2>&1
+
+# The committed picture is small enough to keep in the repository.
+layout-picture: $(FINAL_DEF) flow/picture.tcl
+	IN_DEF=$(FINAL_DEF) OUT_IMAGE=$(LAYOUT_PICTURE) IMAGE_WIDTH=600 IMAGE_LAYERS='Metal5' \
+	    $(PICTURE_RUN) flow/picture.tcl \
+	    > $(LOGS)/picture_doc.log 2>&1
+	@size=$$(stat -c %s $(LAYOUT_PICTURE)); echo "$(LAYOUT_PICTURE): $$size bytes"; \
+	    test $$size -lt 307200 || { echo "$(LAYOUT_PICTURE) is over 300 KB"; exit 1; }
+
+# ------------------------------------------------------------------------------
+# Project checks beside the sign-off command
+# ------------------------------------------------------------------------------
+
+include tools/checks.mk
+include scripts/checks.mk
 
 # ------------------------------------------------------------------------------
 # Continuous integration and housekeeping
 # ------------------------------------------------------------------------------
 
 flow-ci: place check-floorplan check-floorplan-bad check-constraints-bad eqcheck early
+
+# The sign-off command's function checks, on the sources alone
+CI_OUT          := $(BUILD)/ci
+CI_SIGNOFF_ONLY ?= lock,design,bench,mutants,coverage
+
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF_ONLY) --out $(BUILD)/signoff/ci -j $(THREADS)
+
+# The reference model's own tests, and the committed cases regenerated
+# byte for byte
+model-tests:
+	$(PYTHON) -m pytest -q -p no:cacheprovider tests/test_model.py
+	$(PYTHON) model/gen_cases.py
+	git diff --exit-code --stat -- tests/cases
+
+# Every step runs even after a failure, so that one CI run reports them all.
+CI_STEPS ?= model-tests ci-function unit-bench flow-ci xcheck xcheck-bad scan-sim scan-sim-bad
+
+ci:
+	@mkdir -p $(CI_OUT); passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	    start=$$(date +%s); \
+	    if $(MAKE) --no-print-directory $$step > $(CI_OUT)/$$step.log 2>&1; then \
+	        passed=$$((passed + 1)); verdict=PASS; \
+	    else \
+	        failed=$$((failed + 1)); verdict=FAIL; tail -n 40 $(CI_OUT)/$$step.log; \
+	    fi; \
+	    echo "$$verdict $$step ($$(( $$(date +%s) - start )) s)"; \
+	done; \
+	grep -h "^SIGNOFF" $(CI_OUT)/ci-function.log $(CI_OUT)/flow-ci.log || true; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 clean-flow:
 	rm -rf $(FLOW)

@@ -5,6 +5,17 @@
 set core_clk_period 10.0
 set pclk_period     20.0
 
+# ------------------------------------------------------------------------------
+# Mode
+# ------------------------------------------------------------------------------
+
+# Functional mode holds test_mode at zero. Left free, it opens the reset
+# synchronizers' bypass, which times core_rst_n and presetn straight into the
+# reset pins of every flop and the test_mode port into all of them as well,
+# paths that exist only in test. scan_en stays free so that capture and shift
+# paths are both timed here.
+set_case_analysis 0 [get_ports test_mode]
+
 source constraints/clocks.sdc
 
 # ------------------------------------------------------------------------------

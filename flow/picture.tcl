@@ -11,17 +11,65 @@ foreach lef $macro_lefs {
 }
 read_def $::env(IN_DEF)
 
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ------------------------------------------------------------------------------
+# Display
+# ------------------------------------------------------------------------------
+
+# The committed picture shows fewer layers, which keeps its file small.
 gui::set_display_controls "*" visible false
-gui::set_display_controls "Layers/*" visible true
+foreach layer $::env(IMAGE_LAYERS) {
+    gui::set_display_controls "Layers/$layer" visible true
+}
 gui::set_display_controls "Instances/*" visible true
+gui::set_display_controls "Instances/Physical/*" visible false
+gui::set_display_controls "Nets/*" visible true
 gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
+gui::set_display_controls "Shape Types/*" visible true
+gui::set_display_controls "Misc/Instances/*" visible true
+gui::set_display_controls "Misc/Regions" visible true
+gui::set_display_controls "Misc/Labels" visible true
+
+# ------------------------------------------------------------------------------
+# Units
+# ------------------------------------------------------------------------------
+
+# Each main unit's cells get a colour of their own and a label at their centre,
+# so that the regions of the floorplan show. The highlighter has eight colours.
+set units {u_correlator u_window u_combiner u_detector u_bins u_capture u_list u_regs}
+set sums {}
+foreach inst [$block getInsts] {
+    set name  [$inst getName]
+    set unit  [lindex [split $name .] 0]
+    set group [lsearch -exact $units $unit]
+    if {$group < 0 || [[$inst getMaster] isBlock]} {
+        continue
+    }
+    gui::highlight_inst $name $group
+    lassign [$inst getLocation] x y
+    if {[dict exists $sums $unit]} {
+        lassign [dict get $sums $unit] count sum_x sum_y
+        dict set sums $unit [list [incr count] [expr {$sum_x + $x}] [expr {$sum_y + $y}]]
+    } else {
+        dict set sums $unit [list 1 $x $y]
+    }
+}
+dict for {unit values} $sums {
+    lassign $values count sum_x sum_y
+    gui::add_label [expr {$sum_x / $count / double($dbu)}] [expr {$sum_y / $count / double($dbu)}] $unit
+}
+
+# ------------------------------------------------------------------------------
+# Image
+# ------------------------------------------------------------------------------
 
 # Offscreen there is no visible region, so the die is named as the area.
-set die [[ord::get_db_block] getDieArea]
-set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set die  [$block getDieArea]
 set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { expr {double($value) / $dbu} }]
-save_image -area $area -width 1600 $::env(OUT_IMAGE)
+save_image -area $area -width $::env(IMAGE_WIDTH) $::env(OUT_IMAGE)
 if {![file exists $::env(OUT_IMAGE)]} {
     puts "ERROR: no picture written"
     exit 1

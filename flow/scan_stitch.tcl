@@ -94,22 +94,55 @@ proc split_bands {units count} {
     return $bands
 }
 
+# A flop whose reset pin is tied off, straight or through buffers and
+# inverters, has no reset.
+proc has_reset {inst} {
+    set net [[$inst findITerm RESET_B] getNet]
+    while {$net ne "NULL"} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return 1
+        }
+        set master [[[$driver getInst] getMaster] getName]
+        if {$master eq "sg13g2_tiehi"} {
+            return 0
+        }
+        if {![regexp {^sg13g2_(buf|inv)_\d+$} $master]} {
+            return 1
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return 0
+}
+
 proc walk_band {band stripe_height} {
     set stripes {}
     foreach unit $band {
         dict lappend stripes [expr {int([lindex $unit 1] / $stripe_height)}] $unit
     }
-    set order   {}
+    set walk    {}
     set reverse 0
     foreach stripe [lsort -integer [dict keys $stripes]] {
         set row [lsort -real -index 0 [dict get $stripes $stripe]]
         if {$reverse} {
             set row [lreverse $row]
         }
-        foreach unit $row {
-            lappend order {*}[lindex $unit 2]
-        }
+        lappend walk {*}$row
         set reverse [expr {!$reverse}]
+    }
+
+    # The chain ends on a flop with a reset, so that its scan output is known
+    # once reset is released. The last such unit of the walk moves to its end.
+    for {set index [expr {[llength $walk] - 1}]} {$index >= 0} {incr index -1} {
+        if {[has_reset [lindex $walk $index 2 end]]} {
+            set walk [concat [lreplace $walk $index $index] [list [lindex $walk $index]]]
+            break
+        }
+    }
+
+    set order {}
+    foreach unit $walk {
+        lappend order {*}[lindex $unit 2]
     }
     return $order
 }

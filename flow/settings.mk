@@ -12,12 +12,17 @@ export TRACK_PITCH_Y         = 0.42
 export SIGNAL_LAYER_LOW      = Metal2
 export SIGNAL_LAYER_HIGH     = Metal5
 
+# Repairs use no tri-state or bus-hold cell, no clock gate (those come from the
+# netlist alone) and not the platform's excluded flop.
+export DONT_USE_CELLS        = sg13g2_ebufn_* sg13g2_einvn_* sg13g2_sighold \
+                               sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dfrbp_2
+
 # ------------------------------------------------------------------------------
 # Constraints
 # ------------------------------------------------------------------------------
 
-# Scan enable and test mode are left free here, so that the layout also times
-# and repairs the shift paths.
+# Scan enable is left free in the functional constraints, so that the layout
+# also times and repairs the shift paths.
 export FLOW_SDC              = constraints/func.sdc
 
 # ------------------------------------------------------------------------------
@@ -97,3 +102,57 @@ export SCAN_SYNC_SECOND      = u_stage_2
 export PLACE_DENSITY         = 0.60
 export PLACE_SEED            = 1
 export REPORT_PATHS          = 20
+
+# ------------------------------------------------------------------------------
+# Clock tree and repair
+# ------------------------------------------------------------------------------
+
+# The Liberty fanout limit of 8 holds on clock nets too, so leaf clusters are
+# no larger than that. Skew is bounded so that the tree builder does not trade
+# it for data slack.
+export CTS_CLUSTER_SIZE      = 8
+export CTS_MAX_SKEW          = 0.15
+export CTS_BUFFERS           = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+export SCAN_TREE_BUFFERS     = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+export SETUP_MARGIN          = 0.05
+export HOLD_MARGIN           = 0.02
+
+# The SRAMs' inputs need up to 1.38 ns of hold at the slow corner. Behind the
+# tree the repairs widen their hold window from the constraints' uncertainty
+# by a further margin.
+export HOLD_UNCERTAINTY      = 0.05
+export SRAM_HOLD_MARGIN      = 0.10
+
+# ------------------------------------------------------------------------------
+# Global route
+# ------------------------------------------------------------------------------
+
+# Share of each layer's tracks kept back from the global router. Metal2 carries
+# most pin access and Metal3 the rest, so both are held back more.
+export GRT_ADJUST_METAL2     = 0.65
+export GRT_ADJUST_METAL3     = 0.50
+export GRT_ADJUST_METAL4     = 0.15
+export GRT_ADJUST_METAL5     = 0.15
+export ANTENNA_CELL          = sg13g2_antennanp
+export ANTENNA_MARGIN        = 30
+
+# ------------------------------------------------------------------------------
+# Detailed route and fill
+# ------------------------------------------------------------------------------
+
+export DRT_END_ITER          = 64
+
+# Decap cells break Metal1 spacing (M1.b) beside some cells, so the rows are
+# filled with plain fill cells only.
+export FILL_CELLS            = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+
+# ------------------------------------------------------------------------------
+# Extraction
+# ------------------------------------------------------------------------------
+
+# Factors on resistance and capacitance of the nominal extraction for each
+# corner. Sign-off takes maximum RC with the slow corner and minimum RC with
+# the fast one as the nominal capacitance times 1.12 and 0.88.
+export RC_SCALE_SLOW         = 1.00 1.12
+export RC_SCALE_TYP          = 1.00 1.00
+export RC_SCALE_FAST         = 1.00 0.88
