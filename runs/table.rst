@@ -1,0 +1,64 @@
+.. ============================================================================
+.. table.rst        Runs of the cell searcher flow
+.. ============================================================================
+
+==================
+Runs of the Flow
+==================
+
+Each run of the flow that decided something has a row here and a record of
+its own in this folder. Setup figures are taken at the slow corner, hold at
+the worse of the slow and fast corners, both in the functional mode. Up to
+the ECO stage the flow's hold figures count the 0.1 ns window at the SRAM
+inputs, so a sign-off figure is given where one was run. Overflow is that of
+the last global route, DRC the router's markers after the last detailed
+route, and area the utilization of the core (cells and macros).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area
+     - Cells
+   * - 01
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 57,362
+   * - 02
+     - clock trees (stopped at the constraint check)
+     - -0.513 before repair, 1.292 after
+     - -0.546, 0
+     - -0.616, 0.053
+     - n/a
+     - n/a
+     - 50.33%
+     - 65,921
+   * - 03
+     - ECO (final stage stopped at the constraint check)
+     - -7.162
+     - -1,096.8
+     - 0.092
+     - 0
+     - 0
+     - 50.41%
+     - 66,542
+   * - 04
+     - hand-off views, sign-off slack and electrical
+     - 1.341 (sign-off 1.378)
+     - 0
+     - 0.105 (sign-off 0.097)
+     - 0
+     - 0
+     - 50.41%
+     - 66,561
