@@ -196,3 +196,17 @@ clock-report-bad:
 	        || { echo "FAIL bad input $$index stopped the report without '$$message'"; exit 1; }; \
 	    echo "bad input $$index ($$spef, $$sdc): $$(grep -h -m1 ERROR $$stem.log)"; \
 	done
+
+# ------------------------------------------------------------------------------
+# Bin accumulator unit bench
+# ------------------------------------------------------------------------------
+
+UNIT_DIR        := $(CHECKS)/unit
+UNIT_FILES      := rtl/bin_bank.sv rtl/bin_accumulator.sv tb/bench_pkg.sv tb/sram_1p_model.sv \
+                   tb/bin_accumulator_tb.sv
+
+.PHONY: unit-bench
+unit-bench:
+	@mkdir -p $(UNIT_DIR)
+	printf '%s\n' $(UNIT_FILES) > $(UNIT_DIR)/files.f
+	$(call passing_run,$(UNIT_DIR)/files.f,bin_accumulator_tb,,$(UNIT_DIR)/unit.log,^BENCH PASS)

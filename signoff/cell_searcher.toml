@@ -11,7 +11,18 @@ design  = "design.json"
 
 [files]
 synth = "build/flow/synth/cell_searcher.v"
-def   = "build/flow/placed.def"
+def   = "build/flow/final/cell_searcher.def"
+gds   = "build/flow/final/cell_searcher.gds"
+
+# ------------------------------------------------------------------------------
+# Platform
+# ------------------------------------------------------------------------------
+
+# The layout is made with the open flow's views of the kit, whose technology
+# LEF differs from the kit's in its TopMetal vias and tracks.
+[platform]
+lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef"]
+gds = ["$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds"]
 
 # ------------------------------------------------------------------------------
 # Modes
@@ -50,3 +61,70 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "every flop becomes a scan flop after the floorplan and the chains are stitched after global placement; scan_out is driven low in the RTL"
+
+# ------------------------------------------------------------------------------
+# Coverage
+# ------------------------------------------------------------------------------
+
+# The last window hypothesis holds the window for 4 x ceil(128 / LANES) cycles
+# and sample F follows it by 63 more samples, at most one a cycle, while the
+# list is final about 75 cycles after that hypothesis starts. So sample F never
+# reaches the capture before the list is final.
+[[coverage.exclude]]
+module = "sss_capture"
+text   = ["end else if (hold_first && (smp_index == first_index)) begin"]
+reason = "sample F arrives at least 107 core cycles after the last window hypothesis starts and the list is final within about 75, at every legal LANES"
+
+# ------------------------------------------------------------------------------
+# Allowed structure
+# ------------------------------------------------------------------------------
+
+# Registers are at word addresses and at most 13 bits wide, with unused bits
+# ignoring writes (the interface description, sections 1 and 5).
+[[allow]]
+what   = "unread_input"
+names  = ["apb_paddr[0]", "apb_paddr[1]",
+          "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "APB byte address bits [1:0] are ignored at word addresses, and no register holds a bit above [12]"
+
+# ------------------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = [
+          "apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]",
+          "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]",
+          "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]",
+          "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"
+]
+reason = "registers are word aligned, so the byte address bits are ignored, and no register is wider than 13 writable bits"
+
+# ------------------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_*_crossing.request", "u_*_crossing.acknowledge"]
+reason = "four-phase handshake levels, each into a two-flop synchronizer of the other clock"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_*_crossing.request_hold", "u_*_crossing.response_hold"]
+reason = "handshake words, held from before the request until the acknowledge and taken only when the synchronized level arrives"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["core_rst_n", "presetn"]
+reason = "reset pins, asserted asynchronously and released through a reset bridge of each clock"
+
+# In shift mode test_mode bypasses the reset bridges, and the scan tester holds
+# both resets high, so the pins are static there.
+[[crossing]]
+scheme = "static"
+modes  = ["shift"]
+from   = ["core_rst_n", "presetn"]
+reason = "the tester holds both resets inactive while shifting"
