@@ -52,10 +52,17 @@ set core_area   [expr {($final_cells + $macro_area) / ($::env(CORE_UTILIZATION) 
 # Outline
 # ------------------------------------------------------------------------------
 
-# Long edge north, both sides rounded to the site grid.
+# Long edge north, both sides rounded to the site grid. Once the outline is
+# frozen with the RTL, its core size is given and the estimate above is only
+# reported.
 set aspect      $::env(CORE_ASPECT)
-set core_height [expr {round(sqrt($core_area / $aspect) / $row_height) * $row_height}]
-set core_width  [expr {round($core_height * $aspect / $site_width) * $site_width}]
+if {[info exists ::env(CORE_WIDTH)] && $::env(CORE_WIDTH) ne ""} {
+    set core_width  $::env(CORE_WIDTH)
+    set core_height $::env(CORE_HEIGHT)
+} else {
+    set core_height [expr {round(sqrt($core_area / $aspect) / $row_height) * $row_height}]
+    set core_width  [expr {round($core_height * $aspect / $site_width) * $site_width}]
+}
 set margin_x    $::env(CORE_MARGIN_X)
 set margin_y    $::env(CORE_MARGIN_Y)
 set die_width   [expr {$core_width + 2 * $margin_x}]

@@ -40,6 +40,10 @@ export CORE_MARGIN_Y         = 11.34
 export HOLD_PADDING_UM2      = 15500
 export REPAIR_GROWTH         = 0.15
 
+# Frozen outline: the core that the rule above gave for the RTL at its freeze
+export CORE_WIDTH            = 2889.6
+export CORE_HEIGHT           = 2063.88
+
 # ------------------------------------------------------------------------------
 # Macros
 # ------------------------------------------------------------------------------
