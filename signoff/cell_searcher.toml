@@ -128,3 +128,13 @@ scheme = "static"
 modes  = ["shift"]
 from   = ["core_rst_n", "presetn"]
 reason = "the tester holds both resets inactive while shifting"
+
+# ------------------------------------------------------------------------------
+# Decks
+# ------------------------------------------------------------------------------
+
+# The kit's extra rules took 98 minutes on this die and found nothing on the
+# layout of commit ad8773a (run 05). A release above 10,000 cells leaves them
+# out as well, so routine runs do too.
+[decks]
+extra_rules = false
