@@ -490,9 +490,11 @@ design of commit ad8773a).
    * - core at 52%
      - 5,963,788
 
-The core is 2,889.6 x 2,063.9 um (aspect 1.400, long edge north), with
-10.08 um and 11.34 um of margin to the die of 2,909.8 x 2,086.6 um. The routed
-design of that commit reached 50.4% utilization.
+The core is 2,889.6 x 2,063.88 um (aspect 1.400, long edge north), with
+10.08 um and 11.34 um of margin to the die of 2,909.76 x 2,086.56 um. The
+routed design of that commit reached 50.4% utilization. The outline is frozen
+with the RTL at commit 601379f: the flow takes this core size as given and
+reports the estimate beside it.
 
 7.2 Macros and regions
 ----------------------
