@@ -71,7 +71,7 @@
       "+test=wrap",
       "+test=overlap",
       "+test=offsets",
-      "+test=backpressure +gaps=30 +stall=60 +seed=7",
+      "+test=backpressure +case=early +gaps=30 +stall=60 +seed=7",
       "+test=abort",
       "+test=resets",
       "+test=registers"

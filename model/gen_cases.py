@@ -134,6 +134,15 @@ CASE_TABLE = [
                 cell(2,   0, 9600 + 4897, 4, (160, 135), (140, -15), 1.0)],
          noise_rms=25.0, seed=15, flags=FLAG_RESET_RUN,
          purpose="Short search for the reset and protocol runs."),
+
+    Case(name="early",
+         config=model.SearchConfig(w0=100, wl=64, accum=1, qshift=5, eshift=13, sss_shift=9),
+         cells=[cell(17,  0,        240, 3, (150,  40), (140, 110), 1.0),
+                cell(93,  1, 9600 + 281, 2, (140, -60), (150,  15), 1.0),
+                cell(150, 2,        300, 4, (160, 200), (130,  70), 1.0)],
+         noise_rms=25.0, seed=16,
+         purpose="Window of positions 100 to 163, so F is 518 and every cell's SSS, starting "
+                 "before F in half-frame 0, is captured at occurrence 1. Run with back-pressure."),
 ]
 
 
