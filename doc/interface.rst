@@ -218,7 +218,8 @@ except TLAST on the eighth.
 Registers are 32 bits wide at word addresses. Unused bits read 0 and ignore
 writes. An access to an address not listed completes with PSLVERR and has no
 effect. Accesses that need no core data complete with one PREADY in the access
-phase (no wait state).
+phase (no wait state). PRDATA changes only in a cycle in which PREADY is high,
+so it holds its last value during wait states and between accesses.
 
 .. list-table::
    :header-rows: 1
@@ -393,8 +394,9 @@ update, five cycles, and the skid buffers, two).
 
 The core returns to idle and any search is lost. While the core is in reset,
 S_AXIS TREADY and M_AXIS TVALID are low. An APB access that needs the core
-(START, a bin read, a result read) ends with PSLVERR. The result registers
-are cleared. Register values on the pclk side are kept, and STATUS shows
+(START, a bin read, a result read) ends with PSLVERR, and one set up while
+CORE_RESET reads 1 ends so without wait state. The result registers are
+cleared. Register values on the pclk side are kept, and STATUS shows
 CORE_RESET. The first sample after the
 release is accepted and discarded, since no search runs.
 
