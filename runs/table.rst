@@ -62,3 +62,21 @@ route, and area the utilization of the core (cells and macros).
      - 0
      - 50.41%
      - 66,561
+   * - 05
+     - whole sign-off, FAIL (netlist names, bench build)
+     - 1.341 (sign-off 1.378)
+     - 0
+     - 0.105 (sign-off 0.097)
+     - 0
+     - 0 (deck 0, extra rules included)
+     - 50.41%
+     - 66,561
+   * - 06
+     - whole sign-off, stopped in DRC at the RTL freeze
+     - 1.287 (sign-off 1.371)
+     - 0
+     - 0.058 (sign-off 0.059)
+     - 0
+     - 0
+     - 50.41%
+     - 66,687

@@ -76,18 +76,6 @@ text   = ["end else if (hold_first && (smp_index == first_index)) begin"]
 reason = "sample F arrives at least 107 core cycles after the last window hypothesis starts and the list is final within about 75, at every legal LANES"
 
 # ------------------------------------------------------------------------------
-# Allowed structure
-# ------------------------------------------------------------------------------
-
-# Registers are at word addresses and at most 13 bits wide, with unused bits
-# ignoring writes (the interface description, sections 1 and 5).
-[[allow]]
-what   = "unread_input"
-names  = ["apb_paddr[0]", "apb_paddr[1]",
-          "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
-reason = "APB byte address bits [1:0] are ignored at word addresses, and no register holds a bit above [12]"
-
-# ------------------------------------------------------------------------------
 # Structure
 # ------------------------------------------------------------------------------
 
