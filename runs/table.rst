@@ -80,3 +80,12 @@ route, and area the utilization of the core (cells and macros).
      - 0
      - 50.41%
      - 66,687
+   * - 07
+     - whole sign-off of the frozen RTL, FAIL on record only
+     - 1.538 (sign-off)
+     - 0
+     - 0.093 (sign-off)
+     - 0
+     - 0 (main rules)
+     - 50.43%
+     - 66,705
