@@ -22,8 +22,8 @@ write_verilog -remove_cells $::env(FILL_CELLS) $out/$top.v
 # ------------------------------------------------------------------------------
 
 # Written with the port budgets resolved against this tree, so that the copies
-# need neither the project's scripts nor its helpers. The shift mode is read
-# last, after the functional checks below.
+# stand alone, without the procedures that the constraint files source. The
+# shift mode is read last, after the functional checks below.
 write_sdc $out/$top.func.sdc
 
 # ------------------------------------------------------------------------------

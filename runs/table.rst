@@ -89,3 +89,21 @@ route, and area the utilization of the core (cells and macros).
      - 0 (main rules)
      - 50.43%
      - 66,705
+   * - 08
+     - whole sign-off with record, PASS
+     - 1.517 (sign-off 1.538)
+     - 0
+     - 0.095 (sign-off 0.093)
+     - 0
+     - 0 (main rules)
+     - 50.43%
+     - 66,705
+   * - 09
+     - whole sign-off in a clean clone against the recorded figures, SIGNOFF PASS (30 checks)
+     - 1.538 (sign-off)
+     - 0
+     - 0.093 (sign-off)
+     - 0
+     - 0 (main rules)
+     - 50.43%
+     - 66,705
