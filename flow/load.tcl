@@ -62,7 +62,7 @@ foreach inst [$block getInsts] {
 }
 
 # ------------------------------------------------------------------------------
-# Helpers shared by the stages
+# Procedures shared by the stages
 # ------------------------------------------------------------------------------
 
 proc microns {value} {
