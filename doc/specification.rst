@@ -466,9 +466,11 @@ crossing's data register. The minimum reset length of 160 ns is derived in
 -----------
 
 Utilization is the standard-cell and macro area over the core area of the
-routed design, with a target of 52% (50 to 54% accepted). The outline is
-derived from the first synthesis at LANES = 12, as the table shows (placed
-design of commit ad8773a).
+routed design, with a target of 52%. The floorplan check holds the routed
+design to 52% within half a point. The 50 to 54% band of the sign-off limits
+is the tolerance of a layout and not a second target. The outline is derived
+from the routed design of the frozen RTL (commit 601379f), as measured in
+run 08 on the outline used until then. The table gives the derivation.
 
 .. list-table::
    :header-rows: 1
@@ -476,25 +478,26 @@ design of commit ad8773a).
    * - Item
      - Area (um2)
    * - synthesized cells
-     - 931,390
+     - 930,938
    * - scan flop growth
      - 142,162
-   * - hold padding at the SRAM inputs
-     - 15,500
-   * - repair and clock tree, 15% of the above
-     - 163,358
-   * - standard cells after repair
-     - 1,252,409
+   * - placed cells, run 08
+     - 1,123,427
+   * - clock trees, hold buffers and repair after placement, run 08
+     - 36,337
+   * - routed standard cells, run 08
+     - 1,159,764
    * - macros
      - 1,848,065
    * - core at 52%
-     - 5,963,788
+     - 5,784,287
 
-The core is 2,889.6 x 2,063.88 um (aspect 1.400, long edge north), with
-10.08 um and 11.34 um of margin to the die of 2,909.76 x 2,086.56 um. The
-routed design of that commit reached 50.4% utilization. The outline is frozen
-with the RTL at commit 601379f: the flow takes this core size as given and
-reports the estimate beside it.
+The core is 2,846.88 x 2,033.64 um (538 rows, aspect 1.400, long edge north),
+with 10.08 um and 11.34 um of margin to the die of 2,867.04 x 2,056.32 um
+(5,895,552 um2). This is the outline of the release. The flow takes the core
+size as given and stops if the rule above gives another one. On the placed
+design the floorplan check adds the measured 36,337 um2 of growth after
+placement before it compares with the target.
 
 7.2 Macros and regions
 ----------------------

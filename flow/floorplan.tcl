@@ -45,23 +45,24 @@ foreach pair $::env(SCAN_FLOP_MAP) {
     set scan_growth [expr {$scan_growth + [dict get $cell_count $plain] * $growth * $row_height}]
 }
 
-set final_cells [expr {($cell_area + $scan_growth + $::env(HOLD_PADDING_UM2)) * (1.0 + $::env(REPAIR_GROWTH))}]
+# The routed cell area is the one measured on the frozen RTL's routed design.
+set final_cells $::env(ROUTED_CELL_AREA_UM2)
 set core_area   [expr {($final_cells + $macro_area) / ($::env(CORE_UTILIZATION) / 100.0)}]
 
 # ------------------------------------------------------------------------------
 # Outline
 # ------------------------------------------------------------------------------
 
-# Long edge north, both sides rounded to the site grid. Once the outline is
-# frozen with the RTL, its core size is given and the estimate above is only
-# reported.
-set aspect      $::env(CORE_ASPECT)
-if {[info exists ::env(CORE_WIDTH)] && $::env(CORE_WIDTH) ne ""} {
-    set core_width  $::env(CORE_WIDTH)
-    set core_height $::env(CORE_HEIGHT)
-} else {
-    set core_height [expr {round(sqrt($core_area / $aspect) / $row_height) * $row_height}]
-    set core_width  [expr {round($core_height * $aspect / $site_width) * $site_width}]
+# Long edge north, both sides rounded to the site grid. The release's core
+# size is given in the settings; the rule above must give the same one.
+set aspect       $::env(CORE_ASPECT)
+set rule_height  [expr {round(sqrt($core_area / $aspect) / $row_height) * $row_height}]
+set rule_width   [expr {round($rule_height * $aspect / $site_width) * $site_width}]
+set core_width   $::env(CORE_WIDTH)
+set core_height  $::env(CORE_HEIGHT)
+if {abs($core_width - $rule_width) > 0.001 || abs($core_height - $rule_height) > 0.001} {
+    stop [format "the core of %.2f x %.2f um is not the %.2f x %.2f um that %g%% of the measured cells gives" \
+        $core_width $core_height $rule_width $rule_height $::env(CORE_UTILIZATION)]
 }
 set margin_x    $::env(CORE_MARGIN_X)
 set margin_y    $::env(CORE_MARGIN_Y)
@@ -192,8 +193,7 @@ cut_rows -halo_width_x $::env(MACRO_HALO) -halo_width_y $::env(MACRO_HALO)
 set report [open $::env(REPORTS)/floorplan.rpt w]
 puts $report [format "%-28s %12.1f um2" "synthesized cells" $cell_area]
 puts $report [format "%-28s %12.1f um2" "scan growth" $scan_growth]
-puts $report [format "%-28s %12.1f um2" "hold padding" $::env(HOLD_PADDING_UM2)]
-puts $report [format "%-28s %12.1f um2" "cells after repair" $final_cells]
+puts $report [format "%-28s %12.1f um2" "routed cells (measured)" $final_cells]
 puts $report [format "%-28s %12.1f um2" "macros" $macro_area]
 puts $report [format "%-28s %12.1f x %.2f um" "core" $core_width $core_height]
 puts $report [format "%-28s %12.1f x %.2f um" "die" $die_width $die_height]

@@ -29,20 +29,27 @@ export FLOW_SDC              = constraints/func.sdc
 # Floorplan
 # ------------------------------------------------------------------------------
 
-# Utilization is counted on the routed design, so the outline allows for what
-# scan, the clock tree, hold padding and repair add to the synthesized cells.
+# Utilization is counted on the routed design: standard cells (fill left out)
+# and macros over the core. The target is 52%; the own floorplan check holds
+# the routed design to it within half a point, and the placed design once the
+# measured growth after placement (clock trees, hold and repair buffers) is
+# added. 50 to 54% is the tolerance of the sign-off limits, not a target.
 export CORE_UTILIZATION      = 52
-export UTILIZATION_MIN       = 50
-export UTILIZATION_MAX       = 54
+export UTILIZATION_MIN       = 51.5
+export UTILIZATION_MAX       = 52.5
 export CORE_ASPECT           = 1.4
 export CORE_MARGIN_X         = 10.08
 export CORE_MARGIN_Y         = 11.34
-export HOLD_PADDING_UM2      = 15500
-export REPAIR_GROWTH         = 0.15
 
-# Frozen outline: the core that the rule above gave for the RTL at its freeze
-export CORE_WIDTH            = 2889.6
-export CORE_HEIGHT           = 2063.88
+# Measured on the routed design of the frozen RTL (run 08): standard cells
+# after routing, and their growth from the placed design.
+export ROUTED_CELL_AREA_UM2  = 1159764
+export POST_PLACE_GROWTH_UM2 = 36337
+
+# Outline of the release: the core that 52% of the measured routed cells and
+# the macros gives, at aspect 1.4 on the row and site grid
+export CORE_WIDTH            = 2846.88
+export CORE_HEIGHT           = 2033.64
 
 # ------------------------------------------------------------------------------
 # Macros
