@@ -26,7 +26,7 @@ export REPORTS
 export DESIGN_TOP
 
 .PHONY: all tech synth floorplan place cts grt drt eco final gds views signoff signoff-slack \
-        layout-picture eqcheck early check-floorplan check-floorplan-bad \
+        layout-picture eqcheck early check-floorplan check-floorplan-routed check-floorplan-bad \
         check-constraints-bad pin-order picture flow-ci ci ci-function model-tests clean-flow FORCE
 FORCE:
 
@@ -259,20 +259,41 @@ views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN_TOP)_$(corner).lib) $(
 # Floorplan and scan check
 # ------------------------------------------------------------------------------
 
-CHECK_FLOORPLAN = $(PYTHON) scripts/check_floorplan.py --def $(PLACED_DEF) --settings flow/settings.mk \
+CHECK_FLOORPLAN = $(PYTHON) scripts/check_floorplan.py --settings flow/settings.mk \
                   --lef $(TECH_LEF) --lef $(CELL_LEF) $(addprefix --lef ,$(MACRO_LEFS))
+OUTLINE_BAD_CASE := tests/cases/outline_before_release.txt
 
 # The committed pin-order file must be the one that the pin script writes.
+# The placed design is held to the utilization target once the measured
+# growth after placement is added.
 check-floorplan: $(PLACED_DEF)
 	diff -u $(PIN_ORDER_FILE) $(REPORTS)/pin_order.txt
-	$(CHECK_FLOORPLAN) --pin-order $(PIN_ORDER_FILE)
+	$(CHECK_FLOORPLAN) --def $(PLACED_DEF) --stage placed --pin-order $(PIN_ORDER_FILE)
 
-# A pin-order file with two pins swapped must fail the check on pin order.
+# The routed design, read by the project's own checks after sign-off; it
+# reads the final layout and never rebuilds it.
+check-floorplan-routed:
+	$(call need_files,$(FINAL_DEF) $(REPORTS)/pin_order.txt)
+	diff -u $(PIN_ORDER_FILE) $(REPORTS)/pin_order.txt
+	$(CHECK_FLOORPLAN) --def $(FINAL_DEF) --stage routed --pin-order $(PIN_ORDER_FILE)
+
+# Two bad inputs: a pin-order file with two pins swapped must fail the check
+# on pin order, and the placed design on the outline used before the release
+# (its die area in the case file) must fail it on utilization.
 check-floorplan-bad: $(PLACED_DEF)
-	@if $(CHECK_FLOORPLAN) --pin-order tests/cases/pin_order_swapped.txt > $(REPORTS)/check_floorplan_bad.log 2>&1; then \
+	@if $(CHECK_FLOORPLAN) --def $(PLACED_DEF) --stage placed --pin-order tests/cases/pin_order_swapped.txt \
+	        > $(REPORTS)/check_floorplan_bad.log 2>&1; then \
 	    echo "check_floorplan passed a swapped pin order"; exit 1; \
 	fi
 	grep "FAIL pin_order" $(REPORTS)/check_floorplan_bad.log
+	@die=$$(grep -v '^#' $(OUTLINE_BAD_CASE) | grep DIEAREA) || { echo "no DIEAREA in $(OUTLINE_BAD_CASE)"; exit 1; }; \
+	sed "s/^DIEAREA .*/$$die/" $(PLACED_DEF) > $(REPORTS)/outline_bad.def; \
+	grep -q "^$$die" $(REPORTS)/outline_bad.def || { echo "the case's die area was not written"; exit 1; }; \
+	if $(CHECK_FLOORPLAN) --def $(REPORTS)/outline_bad.def --stage placed --pin-order $(PIN_ORDER_FILE) \
+	        > $(REPORTS)/check_outline_bad.log 2>&1; then \
+	    echo "check_floorplan passed the outline before the release"; exit 1; \
+	fi
+	grep "FAIL utilization" $(REPORTS)/check_outline_bad.log
 
 # Constraints that match nothing, or that leave an endpoint untimed, must stop
 # a stage. Each case runs the floorplan stage alone in a scratch folder.

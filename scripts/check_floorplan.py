@@ -16,7 +16,7 @@ from pathlib import Path
 
 SUPPLY_LAYERS = {"Metal1", "Metal5", "TopMetal1"}
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
-FILL_PREFIXES = ("sg13g2_fill", "sg13g2_decap", "sg13g2_antenna")
+FILL_PREFIXES = ("sg13g2_fill", "sg13g2_decap")
 
 
 # ------------------------------------------------------------------------------
@@ -200,8 +200,9 @@ def check_outline(check, layout, cells, settings, core, stage):
     low, high = float(settings["UTILIZATION_MIN"]), float(settings["UTILIZATION_MAX"])
     now = 100.0 * (cell_area + macro_area) / core_area
     if stage == "placed":
-        # The clock tree, hold padding and repair are still to come.
-        later = (cell_area + float(settings["HOLD_PADDING_UM2"])) * (1.0 + float(settings["REPAIR_GROWTH"]))
+        # The clock trees, hold buffers and later repair are still to come:
+        # they add the growth measured from placement to routing.
+        later = cell_area + float(settings["POST_PLACE_GROWTH_UM2"])
         projected = 100.0 * (later + macro_area) / core_area
         check.result("utilization", now <= high and low <= projected <= high,
                      f"{now:.2f}% placed, {projected:.2f}% projected after routing, target {low:g}-{high:g}%")
@@ -353,16 +354,24 @@ def check_scan(check, layout, cells, settings):
         master = components[inst]["master"]
         return master.startswith("sg13g2_buf_") or master.startswith("sg13g2_dlygate")
 
-    def next_flops(net, seen):
-        """Scan inputs and ports that a net reaches through buffers."""
+    def is_inverter(inst):
+        return components[inst]["master"].startswith("sg13g2_inv_")
+
+    def next_flops(net, seen, inverted=False):
+        """Scan inputs and ports that a net reaches through buffers and
+        through pairs of inverters, which timing repair puts on scan paths.
+        A load behind an odd number of inverters does not count."""
         found = []
-        ports = [inst_pin for inst, inst_pin in nets.get(net, []) if inst == "PIN"]
+        ports = [] if inverted else [inst_pin for inst, inst_pin in nets.get(net, []) if inst == "PIN"]
         for inst, pin in loads[net]:
             if pin == "SCD" and inst in flops:
-                found.append(inst)
-            elif is_buffer(inst) and pin == "A" and inst not in seen:
+                if not inverted:
+                    found.append(inst)
+            elif pin == "A" and inst not in seen and (is_buffer(inst) or is_inverter(inst)):
                 seen.add(inst)
-                sub_found, sub_ports = next_flops(pin_net.get((inst, "X")), seen)
+                flip = inverted != is_inverter(inst)
+                output = "X" if is_buffer(inst) else "Y"
+                sub_found, sub_ports = next_flops(pin_net.get((inst, output)), seen, flip)
                 found += sub_found
                 ports += sub_ports
         return found, ports

@@ -13,7 +13,7 @@ SCAN_CHAINS      = $(shell echo $$(( $(SCAN_CHAINS_CORE) + $(SCAN_CHAINS_PCLK) )
 .PHONY: own-checks own-checks-bad check-models scan-sim scan-sim-bad xcheck xcheck-rtl xcheck-synth \
         xcheck-layout xcheck-bad clock-report clock-report-bad
 
-own-checks: scan-sim xcheck xcheck-layout clock-report
+own-checks: scan-sim xcheck xcheck-layout clock-report check-floorplan-routed
 
 own-checks-bad: scan-sim-bad xcheck-bad clock-report-bad
 
