@@ -26,7 +26,7 @@ export REPORTS
 export DESIGN_TOP
 
 .PHONY: all tech synth floorplan place cts grt drt eco final gds views signoff signoff-slack \
-        layout-picture eqcheck early check-floorplan check-floorplan-routed check-floorplan-bad \
+        layout-picture equivalence early check-floorplan check-floorplan-routed check-floorplan-bad \
         check-constraints-bad pin-order picture flow-ci ci ci-function model-tests clean-flow FORCE
 FORCE:
 
@@ -333,7 +333,7 @@ $(EQ_DIR)/placed.done: $(EQ_DIR)/placed.stamp
 	$(call equivalence_check,placed,$(PLACED_NETLIST))
 	touch $@
 
-eqcheck: $(EQ_DIR)/synth.done $(EQ_DIR)/placed.done
+equivalence: $(EQ_DIR)/synth.done $(EQ_DIR)/placed.done
 
 # ------------------------------------------------------------------------------
 # Early sign-off on the placed layout
@@ -408,7 +408,7 @@ include scripts/checks.mk
 # Continuous integration and housekeeping
 # ------------------------------------------------------------------------------
 
-flow-ci: place check-floorplan check-floorplan-bad check-constraints-bad eqcheck early
+flow-ci: place check-floorplan check-floorplan-bad check-constraints-bad equivalence early
 
 # The sign-off command's function checks, on the sources alone
 CI_OUT          := $(BUILD)/ci
