@@ -26,7 +26,7 @@ export REPORTS
 export DESIGN_TOP
 
 .PHONY: all tech synth floorplan place cts grt drt eco final gds views signoff signoff-slack \
-        layout-picture equivalence early check-floorplan check-floorplan-routed check-floorplan-bad \
+        handoff handoff-bad integration-read drc-full layout-picture equivalence early check-floorplan check-floorplan-routed check-floorplan-bad \
         check-constraints-bad pin-order picture flow-ci ci ci-function model-tests clean-flow FORCE
 FORCE:
 
@@ -256,6 +256,77 @@ views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN_TOP)_$(corner).lib) $(
 	ls -l $(VIEWS)
 
 # ------------------------------------------------------------------------------
+# Hand-off to chip integration
+# ------------------------------------------------------------------------------
+
+HANDOFF       := $(BUILD)/handoff
+HANDOFF_NOTE  := doc/bank_map.rst
+HANDOFF_FILES  = $(FLOW)/11_eco.odb $(FINAL_DEF) $(VIEW_FILES) $(VIEWS)/$(DESIGN_TOP).lef \
+                 $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN_TOP)_$(corner).lib) $(HANDOFF_NOTE)
+
+# Every view from the committed files, collected with a manifest of sizes and
+# checksums under the commit that built them. The constraints by mode must
+# stand alone, with numbers only and nothing sourced.
+handoff: views
+	$(PYTHON) scripts/check_sdc_standalone.py $(FINAL_DIR)/$(DESIGN_TOP).func.sdc
+	$(PYTHON) scripts/check_sdc_standalone.py $(FINAL_DIR)/$(DESIGN_TOP).shift.sdc
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)
+	cp $(HANDOFF_FILES) $(HANDOFF)/
+	mv $(HANDOFF)/11_eco.odb $(HANDOFF)/$(DESIGN_TOP).odb
+	$(PYTHON) scripts/handoff_manifest.py --commit $$(git rev-parse HEAD) \
+	    $$(test -z "$$(git status --porcelain)" || echo --dirty) --out $(HANDOFF)/MANIFEST.txt \
+	    $(HANDOFF)/$(DESIGN_TOP).odb $(addprefix $(HANDOFF)/,$(notdir $(filter-out $(FLOW)/11_eco.odb,$(HANDOFF_FILES))))
+	cat $(HANDOFF)/MANIFEST.txt
+
+# Both hand-off scripts on bad inputs, without a layout: constraints that
+# source a file and compute their values, and a manifest with a view missing.
+handoff-bad:
+	@mkdir -p $(CI_OUT)
+	@if $(PYTHON) scripts/check_sdc_standalone.py tests/cases/sdc_not_standalone.sdc > $(CI_OUT)/sdc_bad.log 2>&1; then \
+	    cat $(CI_OUT)/sdc_bad.log; echo "the standalone check passed tests/cases/sdc_not_standalone.sdc"; exit 1; \
+	fi
+	grep "^FAIL" $(CI_OUT)/sdc_bad.log
+	@if $(PYTHON) scripts/handoff_manifest.py --commit $$(git rev-parse HEAD) --out $(CI_OUT)/manifest_bad.txt \
+	        $(HANDOFF_NOTE) $(CI_OUT)/no_such_view.lib > $(CI_OUT)/manifest_bad.log 2>&1; then \
+	    cat $(CI_OUT)/manifest_bad.log; echo "the manifest passed a missing view"; exit 1; \
+	fi
+	cat $(CI_OUT)/manifest_bad.log
+	test ! -e $(CI_OUT)/manifest_bad.txt
+
+# The block read back as a macro from its LEF and one Liberty view a session,
+# with the port budgets set at the top, as chip integration would read it.
+INTEGRATION := $(HANDOFF)/integration
+
+integration-read: handoff
+	@mkdir -p $(INTEGRATION)
+	@for corner in $(VIEW_CORNERS); do \
+	    CORNER=$$corner BLOCK_LEF=$(HANDOFF)/$(DESIGN_TOP).lef BLOCK_LIB=$(HANDOFF)/$(DESIGN_TOP)_$$corner.lib \
+	    OUT_DIR=$(INTEGRATION)/$$corner REPORT=$(INTEGRATION)/integration_$$corner.rpt \
+	        $(PNR_RUN) -log $(INTEGRATION)/integration_$$corner.log flow/integration_read.tcl > /dev/null \
+	        || { tail -n 20 $(INTEGRATION)/integration_$$corner.log; exit 1; }; \
+	    $(PYTHON) scripts/check_log.py $(INTEGRATION)/integration_$$corner.log $(PNR_LOG_ERRORS); \
+	    cat $(INTEGRATION)/integration_$$corner.rpt; \
+	done
+
+# ------------------------------------------------------------------------------
+# DRC with the kit's extra rules
+# ------------------------------------------------------------------------------
+
+# The routine configuration leaves the extra rules out, as a release of this
+# size does. This copy of it turns them on for a run of the DRC check alone,
+# about 100 minutes.
+DRC_FULL := $(BUILD)/drc_full
+
+drc-full: $(FINAL_GDS)
+	rm -rf $(DRC_FULL)
+	mkdir -p $(DRC_FULL)
+	sed 's/^extra_rules *= *false/extra_rules = true/' $(SIGNOFF_CONFIG) > $(DRC_FULL)/$(DESIGN_TOP).toml
+	grep -q '^extra_rules = true' $(DRC_FULL)/$(DESIGN_TOP).toml
+	signoff run $(DRC_FULL)/$(DESIGN_TOP).toml --only drc --out $(DRC_FULL)/out -j $(THREADS) \
+	    > $(DRC_FULL)/drc.log 2>&1; status=$$?; tail -n 20 $(DRC_FULL)/drc.log; exit $$status
+
+# ------------------------------------------------------------------------------
 # Floorplan and scan check
 # ------------------------------------------------------------------------------
 
@@ -425,7 +496,7 @@ model-tests:
 	git diff --exit-code --stat -- tests/cases
 
 # Every step runs even after a failure, so that one CI run reports them all.
-CI_STEPS ?= model-tests ci-function unit-bench flow-ci xcheck xcheck-bad scan-sim scan-sim-bad
+CI_STEPS ?= model-tests ci-function unit-bench flow-ci xcheck xcheck-bad scan-sim scan-sim-bad handoff-bad
 
 ci:
 	@mkdir -p $(CI_OUT); passed=0; failed=0; \
