@@ -115,6 +115,35 @@ proc has_reset {inst} {
     return 0
 }
 
+# A flop stays known after reset if it has a reset and so has every register
+# that feeds its data input, with no SRAM among them. Ports count as known.
+proc known_after_reset {inst} {
+    if {![has_reset $inst]} {
+        return 0
+    }
+    set name [string map {\\ {}} [$inst getName]]
+    set pins [get_pins [string map {[ ? ] ?} $name]/D]
+    set pin  {}
+    foreach candidate $pins {
+        if {[get_full_name $candidate] eq "$name/D"} {
+            set pin $candidate
+        }
+    }
+    if {$pin eq ""} {
+        stop "no data pin found for $name"
+    }
+    foreach start [get_fanin -to $pin -startpoints_only -flat] {
+        if {[$start is_top_level_port]} {
+            continue
+        }
+        set source [sta::sta_to_db_inst [$start instance]]
+        if {[[$source getMaster] getName] ni $::scan_masters || ![has_reset $source]} {
+            return 0
+        }
+    }
+    return 1
+}
+
 proc walk_band {band stripe_height} {
     set stripes {}
     foreach unit $band {
@@ -131,13 +160,19 @@ proc walk_band {band stripe_height} {
         set reverse [expr {!$reverse}]
     }
 
-    # The chain ends on a flop with a reset, so that its scan output is known
-    # once reset is released. The last such unit of the walk moves to its end.
+    # The chain ends on a flop that stays known after reset, so that its scan
+    # output is known in the functional mode even after a read of an SRAM
+    # that was never written. The last such unit of the walk moves to its end.
+    set found 0
     for {set index [expr {[llength $walk] - 1}]} {$index >= 0} {incr index -1} {
-        if {[has_reset [lindex $walk $index 2 end]]} {
+        if {[known_after_reset [lindex $walk $index 2 end]]} {
             set walk [concat [lreplace $walk $index $index] [list [lindex $walk $index]]]
+            set found 1
             break
         }
+    }
+    if {!$found} {
+        stop "no flop of the band stays known after reset to end its chain"
     }
 
     set order {}
