@@ -452,7 +452,14 @@ signoff:
 
 LAYOUT_PICTURE := doc/layout.png
 
-picture: $(FLOW)/placed.png $(FINAL_DIR)/routed.png
+picture: $(FLOW)/placed.png $(FINAL_DIR)/routed.png $(FLOW)/congestion.png
+
+# Congestion map of the final layout, routed globally again in the picture
+# session
+$(FLOW)/congestion.png: $(FINAL_DEF) flow/congestion.tcl
+	IN_DEF=$(FINAL_DEF) OUT_IMAGE=$@ IMAGE_WIDTH=1200 \
+	    $(PICTURE_RUN) flow/congestion.tcl > $(LOGS)/picture_congestion.log 2>&1 \
+	    || { tail -n 20 $(LOGS)/picture_congestion.log; exit 1; }
 
 $(FLOW)/placed.png: $(PLACED_DEF) flow/picture.tcl
 	IN_DEF=$(PLACED_DEF) OUT_IMAGE=$@ IMAGE_WIDTH=1600 IMAGE_LAYERS='*' $(PICTURE_RUN) flow/picture.tcl > $(LOGS)/picture.log 2>&1
