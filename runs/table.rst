@@ -107,3 +107,21 @@ route, and area the utilization of the core (cells and macros).
      - 0 (main rules)
      - 50.43%
      - 66,705
+   * - 10
+     - whole sign-off on the release outline, PASS; own four-state check failed on scan_out[7]
+     - 1.282 (sign-off 1.359)
+     - 0
+     - 0.074 (sign-off 0.098)
+     - 0
+     - 0 (main rules)
+     - 51.89%
+     - 66,597
+   * - 11
+     - whole sign-off with record after the scan-stitch fix, PASS, own checks pass
+     - 1.452 (sign-off 1.481)
+     - 0
+     - 0.092 (sign-off 0.090)
+     - 0
+     - 0 (main rules)
+     - 51.92%
+     - 66,622
