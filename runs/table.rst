@@ -125,3 +125,12 @@ route, and area the utilization of the core (cells and macros).
      - 0 (main rules)
      - 51.92%
      - 66,622
+   * - 12
+     - release 1.0 from a clean clone: whole sign-off with record and --release, both PASS; hand-off; extra DRC rules
+     - 1.452 (sign-off 1.481)
+     - 0
+     - 0.092 (sign-off 0.090)
+     - 0
+     - 0 (extra rules included)
+     - 51.92%
+     - 66,622
