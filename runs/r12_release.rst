@@ -10,7 +10,7 @@ Run 12: Release 1.0, Clean Clone
 =====
 
 A clean clone of commit 6a765d3, the release commit, ran four steps in a row
-on eight threads, with ../shared absent:
+on eight threads, without the locked limits beside the checkout:
 
 #. ``make signoff``, which rebuilt the layout from the committed files, ran
    the whole sign-off with runs/signoff.csv compared, and then the project's

@@ -121,8 +121,8 @@ reason = "the tester holds both resets inactive while shifting"
 # Decks
 # ------------------------------------------------------------------------------
 
-# The kit's extra rules took 98 minutes on this die and found nothing on the
-# layout of commit ad8773a (run 05). A release above 10,000 cells leaves them
-# out as well, so routine runs do too.
+# The kit's extra rules took 74 minutes and found nothing on the release 1.0
+# layout (run 12, make drc-full). A release above 10,000 cells leaves them out
+# as well, so routine runs do too.
 [decks]
 extra_rules = false
