@@ -88,7 +88,9 @@ gives the case, its severity, the fix and the test or run that covers it.
        2,860 cycles a candidate.
      - low
      - At least four shifts are tested per subcarrier read, 496 reads for
-       both searches, at most 2,000 cycles a candidate.
+       both searches, at most 2,000 cycles a candidate. Release 1.1 tests two
+       shifts a read, 992 reads for both searches, at most 2,200 cycles a
+       candidate (A3).
      - workload cycles figure
    * - R9
      - The plan understated SRAM input hold: the slow tables give up to
@@ -134,3 +136,60 @@ gives the case, its severity, the fix and the test or run that covers it.
      - The START write holds PREADY low until the core has acknowledged it
        and BUSY has reached the pclk side (*Interface*, section 6.1).
      - bench run ``resets`` (second search, STATUS read right after START)
+
+2 Release 1.1 review
+====================
+
+The plan of release 1.1 (*Block Specification*, sections 2.2 and 4.3 to 4.8)
+was read against the requirements and the released specification, hunting
+faults between the units in ordinary operation, at limits and mode changes,
+and against the budgets. The table gives each fault with its failing case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 29
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A1
+     - Two squarers at LANES 12 move the last hypothesis's list final from
+       cycle 75 to 89 and PHASE 3 to 90. The bench sees PHASE 3 12 to 31
+       cycles late, so with sample F at 107 most snapshot phases fail its
+       sample-F check in every gapless run.
+     - high
+     - The list is final no later than in release 1.0 at every legal LANES,
+       so the combiner keeps four squares a cycle at LANES 12 and the cell
+       target is 50,000 with unit budgets (sections 4.3 and 4.7).
+     - the locked bench's gapless runs, and ``make timing-probe`` at every
+       legal LANES
+   * - A2
+     - Three squarers at LANES 20: roots 29 and 34 need 2 + ceil(56/3) = 21
+       cycles, but the next hypothesis replaces their antenna 0 sums 21
+       cycles after they arrive, so root 34 of the next position reads
+       replaced sums.
+     - high
+     - Any sharing is derived from LANES by both throughput conditions of
+       section 4.3; N = 4 meets them at every legal LANES.
+     - ``make lanes-bench`` (workload and fullwin at LANES 12, 16, 20 and
+       24) and the combiner's sum-overwrite assertions
+   * - A3
+     - The named cuts could not reach 47,000 cells: the report stream and
+       the capture give about 300 cells each, the detector about 1,100 and
+       the combiner with its squarers kept a few thousand.
+     - high
+     - The lanes are named as the largest lever, each unit gets a budget,
+       and the target is 50,000 (section 4.8).
+     - the synthesis unit report of release 1.1 against the budget table
+   * - A4
+     - The coverage exclusion on sss_capture gave 107 cycles to sample F at
+       every legal LANES, but it is 95, 91 and 87 at LANES 16, 20 and 24,
+       and the hold depends on the armed time. Removing the exclusion would
+       fail branch coverage, because no case reaches the branch.
+     - medium
+     - The exclusion stays, with its reason derived for each LANES from the
+       armed time (section 4.7).
+     - ``make timing-probe`` at every legal LANES, and the derivation in the
+       specification

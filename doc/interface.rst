@@ -136,8 +136,10 @@ runs from an input port to an output port.
 
 Both streams follow AXI4-Stream. A transfer happens on a rising core_clk edge
 with TVALID and TREADY high. TVALID, once high, is held with its data until the
-transfer. Each stream has a two-entry skid buffer, so TREADY and TVALID come
-from registers.
+transfer. The sample stream has a two-entry skid buffer, so its TREADY comes
+from a register. The report stream sends from one output register, so TVALID,
+TDATA and TLAST come from registers, and its TREADY reaches only that
+register's load enable. No path runs from an input port to an output port.
 
 The sample stream is always accepted while the core is out of reset, except
 while a correlation, the capture hold at sample F or a multi-slot capture
@@ -387,7 +389,7 @@ cycles of its clock (60 ns on pclk, 30 ns on core_clk), and the reset's own
 synchronizer needs two further cycles of its clock after release (40 ns on
 pclk). 160 ns is eight pclk cycles, which covers both with margin, and is
 sixteen core_clk cycles, which clears the longest core pipeline (the bin
-update, five cycles, and the skid buffers, two).
+update, five cycles, and the sample stream's skid buffer, two).
 
 7.2 core_rst_n alone
 --------------------

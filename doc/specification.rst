@@ -78,14 +78,16 @@ most
 
    accumulation half-frame   128 x 44 + 9,472         15,104 cycles
    capture                   9,600 + 137 + 7 x 128    10,633 cycles
-   detection after capture   8 x 2,000 + 1,024        17,024 cycles
-   total                                              42,761 cycles
+   detection after capture   8 x 2,200 + 1,024        18,624 cycles
+   total                                              44,361 cycles
 
-which is 14% below the limit of 50,000 cycles. The bound counts every capture
-after the list is final and the detector's full budget for each candidate. In
-the workload the captures overlap the first half-frame's tail and the detector
-needs 1,696 cycles a candidate, so the bench measures less (README). The
-real-time budget is 52 core cycles a sample (100 MHz / 1.92 Msps).
+which is 11% below the limit of 50,000 cycles and inside the 47,500 cycles
+that keep 5% of margin. The bound counts every capture after the list is
+final and the detector's full budget of 2,200 cycles for each candidate
+(section 4.5). In the workload the captures overlap the first half-frame's
+tail and the detector needs 2,176 cycles a candidate, so the bench measures
+less (README). The real-time budget is 52 core cycles a sample (100 MHz /
+1.92 Msps).
 
 3 Signal processing
 ===================
@@ -140,7 +142,7 @@ segments of 32 taps.
 
    S_u,a,s(h) = sum over t = 32s to 32s+31 of r_a(h + t) c_u(t),   s = 0 to 3
 
-r_a is the quantized sample (p + jq). A lane multiplies with c_29(t) = a + jb
+r_a is the quantized sample (p + jq). The correlator multiplies with c_29(t) = a + jb
 and keeps the four real sums AP, BQ, BP and AQ of each segment, from which
 
 .. code-block:: text
@@ -148,7 +150,8 @@ and keeps the four real sums AP, BQ, BP and AQ of each segment, from which
    S_29 = (AP - BQ) + j (BP + AQ)
    S_34 = (AP + BQ) + j (AQ - BP)
 
-The sums are exact. Each segment sum fits in 18 bits signed.
+The sums are exact. Each component of a segment sum lies in -25,305 to
+25,335, so it fits in 16 bits signed.
 
 3.4 Offset combiner
 -------------------
@@ -311,21 +314,21 @@ Each unit is one module in one file. The table lists them in data-flow order.
    * - sample_window
      - 128 x 2 antennas x 6-bit I/Q shift register, clock-gated
    * - correlator_lane (x LANES)
-     - tap select, four 6 x 6 real products, four accumulators
+     - tap select, coefficient digits, operand registers
    * - pss_correlator
-     - lane sequencer, coefficient tables of roots 25 and 29, segment sums
+     - lane sequencer, segment accumulators, segment sums
    * - offset_combiner
-     - seven rotations, squared magnitudes, maxima, energy register
+     - seven rotations, sum of squares, maxima, energy register
    * - bin_accumulator, bin_bank (x 5)
      - five-cycle read-modify-write, bank select, APB bin reads
    * - candidate_list
      - eight-entry sorted list with insert and extract ports
    * - sss_capture, capture_ram (x 2)
-     - slot arming, occurrence compare, port A writes
+     - half-frame cursor, slot opening, port A writes
    * - sss_detector
      - derotation, FFT, descrambling, m-sequence search, N_ID_1 decode
    * - report_stream
-     - report beats, AXIS skid buffer, packet close on ABORT
+     - results by rank, AXIS output register, packet close on ABORT
    * - search_control
      - phase sequencer, configuration capture, F
    * - apb_regs, cdc_handshake
@@ -337,11 +340,45 @@ Each unit is one module in one file. The table lists them in data-flow order.
 ---------
 
 With LANES lanes, LANES/4 lanes serve each segment, and lane l of segment s
-owns taps 32s + (32/(LANES/4)) l onwards (rounded up, so the last lane of a
-segment may own fewer). For each hypothesis a lane runs 2 roots x 2 antennas x
-its taps, one complex product a cycle, so a hypothesis takes 4 ceil(128/LANES)
-cycles: 44, 32, 28 or 24 cycles for 12, 16, 20 or 24 lanes. The window is laid
-along the lane array, so each lane reads only its own slice.
+owns taps 32s + ceil(32/(LANES/4)) l onwards (rounded up, so the last lane of
+a segment may own fewer). A hypothesis runs four phases (root 25 antenna 0,
+root 25 antenna 1, root 29 antenna 0, root 29 antenna 1) of T = ceil(128/LANES)
+cycles each, so it takes 4T cycles: 44, 32, 28 or 24 cycles for 12, 16, 20 or
+24 lanes. The window is laid along the lane array, so each lane reads only its
+own slice.
+
+In every cycle of a phase a lane selects one of its taps for the phase's
+antenna and the coefficient of that tap, and registers the sample p + jq and
+the coefficient a + jb. Each coefficient component is stored in the table as
+three radix-4 Booth digits, so no recoding lies in the product path. A cycle
+past the lane's last tap reads zero digits.
+
+Each segment has four accumulators, AP, BQ, BP and AQ. In each cycle an
+accumulator adds the products of all lanes of its segment as one sum of Booth
+rows. A row has its sign bit inverted rather than extended, which adds a fixed
+1,344 for each lane and cycle, so the first cycle of a phase loads
+-T x LANES/4 x 1,344 in place of zero. That start value is right only for a
+phase of exactly T cycles, which an assertion holds. The widths follow from
+the coefficient tables of section 3.2 and are derived from them at
+elaboration. The table gives them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Value
+     - Range
+     - Width
+   * - accumulator AP, BQ, BP or AQ
+     - -13,687 to 13,529
+     - 15 bits
+   * - segment sum component of S_25, S_29 or S_34
+     - -25,305 to 25,335
+     - 16 bits, sign-extended to the 17-bit outputs
+
+A partial sum may wrap, and the phase sum is exact because it lies within
+the accumulator's range. The operands of a phase's last tap are registered at
+edge 0, the accumulators hold the phase sums after edge 1, and the sum
+registers load S_25, or S_29 and S_34, at edge 2, as in release 1.0.
 
 4.2 Bin update pipeline
 -----------------------
@@ -369,6 +406,291 @@ The table gives the edge at which each step completes.
 
 Consecutive positions are at least 48 cycles apart, so updates never overlap
 and no bypass is needed. An assertion in bin_accumulator holds the latency.
+
+4.3 Offset combiner
+-------------------
+
+The combiner works a hypothesis as three runs, one for each root. A run takes
+its root through the seven offsets, one offset a cycle for both antennas, so
+four real squares are formed every cycle. A root 25 run is launched once both
+root 25 phases have arrived. The root 29 run is launched with the last phase,
+and the root 34 run follows it without a gap. A root 29 run goes before a
+waiting root 25 run, because it belongs to the older hypothesis.
+
+A run is launched three cycles before its first offset. In the four cycles
+after the launch, two multipliers by 181 write the pi/4 turns of segments 1
+and 3 of both antennas of the run's root into four slots. The turn depends
+only on root, antenna and segment, so four slots serve all seven offsets of a
+run. Offsets 1, 3 and 5 come first, because they read the turns last written,
+and offsets 0, 2, 4 and 6 follow. A run may be launched while the run before
+is on its last three offsets, and a slot is rewritten only after that run's
+last odd offset has read it.
+
+The combined sums of C0 are registered. C1 forms the sum of the four squares
+of both antennas as one tree. C2 scales and limits the energy and compares it
+with the root's maximum. The energy register is loaded at the end of the C2
+cycle of offset 6 of the root 34 run of sample 2p + 1.
+
+The combiner reads the correlator's sum registers directly, and the next
+hypothesis replaces their antenna 0 half 3T cycles after they arrive. With N
+real squares a cycle a root run takes ceil(28/N) cycles, and the runs of a
+hypothesis must fit into its 4T cycles, so the combiner needs
+
+.. code-block:: text
+
+   3 + ceil(56/N)                              <= 3T
+   ceil(56/N) + ceil(28/N) + job switches       <= 4T
+
+A launch overlaps the run before, so no cycle is lost between the runs of one
+hypothesis, and the switch to the next hypothesis's root 25 run costs at most
+three cycles. The table gives both conditions for N = 4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - LANES
+     - T
+     - first condition
+     - second condition
+     - smallest N by throughput
+   * - 12
+     - 11
+     - 17 <= 33
+     - 24 <= 44
+     - 2
+   * - 16
+     - 8
+     - 17 <= 24
+     - 24 <= 32
+     - 3
+   * - 20
+     - 7
+     - 17 <= 21
+     - 24 <= 28
+     - 4
+   * - 24
+     - 6
+     - 17 <= 18
+     - 24 <= 24
+     - 4
+
+N is 4 at every legal LANES, so no sharing is derived from LANES. At LANES
+20 and 24 throughput needs four squares a cycle. At LANES 12 two would meet
+throughput, but the list would then be final 89 cycles after the last
+hypothesis starts, later than in release 1.0, and the bench's check at sample
+F would fail (section 4.7). Three squares do not divide the four squares of
+one offset.
+
+4.4 SSS capture
+---------------
+
+The capture keeps one half-frame cursor in place of eight absolute slot
+starts. The cursor holds (n + 137) mod 9600 for the offered sample n, and a
+parity bit holds floor((n + 137) / 9600) mod 2. Occurrence m of candidate k
+starts at 9600 m + P_k - 137, so slot k opens on the first sample from F
+whose cursor equals P_k, and the parity bit then gives the parity of m. The
+slots compare the cursor with the entries of the candidate list, which holds
+still from list final to the end of the search. The capture runs as follows.
+
+#. At list final the cursor is loaded with (r + 137) mod 9600 for
+   F = 9600 q + r, and its parity with (q + [r + 137 >= 9600]) mod 2. The
+   capture is armed in the next cycle.
+#. While the search runs and the capture is not armed, sample F is held with
+   TREADY low. From F on, every transfer steps the cursor by one, wrapping
+   from 9,599 to 0.
+#. A slot that has not opened opens on the sample whose cursor equals its
+   P_k, and takes every sample until its word 127 is written. The word number
+   is (cursor - P_k) mod 128, which is exact because 9600 is a multiple of
+   128.
+#. A sample wanted by several open slots is written to one slot a cycle in
+   rank order while TREADY is low. A slot is full in the cycle after its
+   word 127 is written and joins the fill order then.
+
+The capture adds no cycle to the search. A sample in j open slots holds
+TREADY low for j - 1 cycles. Capture writes keep priority over the detector's
+write-back on port A. Assertions hold the cursor against the offered index,
+no write before F and the list still while the capture is armed.
+
+4.5 SSS detector
+----------------
+
+The detector takes one full slot at a time. The transform reads 1,152 words:
+256 for the derotation (each sample is read twice and the first read is used)
+and 128 for each of the seven butterfly stages. Then come the even and the
+odd search. Each search reads 496 words, 16 passes over the 31 subcarriers,
+and each read serves two shifts. Two lanes keep the four real sums (two
+antennas, I and Q) of their current shift. Lane 0 tests the even shifts and
+lane 1, four reads later, the odd shifts. The sums finish in ascending shift
+order at least four reads apart, so one squarer on the shared complex
+multiplier serves both lanes. With 12-bit captured samples a sum stays within
+64,709 and a metric below 2^33, so the sums are 18 bits and the metric 34.
+The table gives the cycles of a candidate without stalls.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Reads
+     - Cycles
+   * - transform
+     - 1,152
+     - 1,160
+   * - even search
+     - 496
+     - 507
+   * - odd search and result
+     - 496
+     - 508
+   * - candidate
+     - 2,144
+     - 2,175
+
+Counted from the cycle that takes the slot to the cycle with the result, both
+included, a candidate takes 2,176 cycles. Each cycle in which a capture write
+stalls the write-back delays the candidate by one cycle, and the reads
+restart three cycles after a stall. The budget is 2,200 cycles a candidate.
+Testing one shift a read would make the bound of section 2.2 51,609 cycles,
+and four shifts a read cost about 1,900 cells more.
+
+4.6 Report stream
+-----------------
+
+The report stream keeps the results by rank (216 bits), the detection order
+(24 bits) and its control (17 bits), and sends its beats from one output
+register. A beat is loaded when a result is waiting, no register read holds
+the beat multiplexer, and the output register is empty or its beat is taken
+in the same cycle. TVALID, TDATA and TLAST leave from that register, and
+TREADY reaches only its load enable and the counters behind it. With TREADY
+high the stream sends one beat a cycle. A register read holds the multiplexer
+for one cycle, and if that cycle is also an accepting one, TVALID stays low
+for a cycle. After ABORT the offered beat stays until it is taken, and zero
+beats follow until the packet holds eight, TLAST on the eighth.
+
+4.7 Timing after the last hypothesis
+------------------------------------
+
+The last window hypothesis holds the window for 4T cycles, and sample F
+follows it by 63 more samples, at most one a cycle. The candidate list must
+be final, and the capture armed, before sample F can be taken, and the
+bench's gapless runs check that STATUS showed PHASE 3 before sample F was
+accepted or that TREADY was held at F. PHASE 3 reaches the bench 12 to 31
+cycles after it is set, through the status crossing and APB reads. The table
+gives the cycles from the start of the last hypothesis, as planned from the
+sequences above and as measured for release 1.0 by the timing probe
+(``make timing-probe``, run 13).
+
+.. list-table::
+   :header-rows: 1
+
+   * - LANES
+     - list final, release 1.0
+     - list final (4T + 29)
+     - PHASE 3 (4T + 30)
+     - armed, release 1.0
+     - armed (4T + 30)
+     - sample F at the earliest (4T + 63)
+   * - 12
+     - 75
+     - 73
+     - 74
+     - 84
+     - 74
+     - 107
+   * - 16
+     - 63
+     - 61
+     - 62
+     - 72
+     - 62
+     - 95
+   * - 20
+     - 59
+     - 57
+     - 58
+     - 68
+     - 58
+     - 91
+   * - 24
+     - 55
+     - 53
+     - 54
+     - 64
+     - 54
+     - 87
+
+The list is final two cycles earlier than in release 1.0 at every legal LANES,
+because the combiner's pipeline from C0 to the energy register is three
+cycles shorter and a run from idle starts one cycle later. PHASE 3 is 33
+cycles ahead of sample F, against 31 in release 1.0.
+
+The capture's hold branch (sample F offered while the capture is not armed)
+is therefore unreachable in any search at any legal LANES: the capture is
+armed at 4T + 30 cycles and sample F comes no earlier than 4T + 63, 33 cycles
+later (74 against 107, 62 against 95, 58 against 91 and 54 against 87 at
+LANES 12, 16, 20 and 24). The branch stays in the RTL, because the
+specification holds sample F until the list is final whatever its arrival, and
+it is excluded from branch coverage with this reason.
+
+4.8 Cells by unit
+-----------------
+
+Release 1.0 synthesized to 57,285 cells at LANES 12 (run 11, with the
+register policy and corner of every later synthesis), against an estimate of
+31,000. The table gives what the cells of the five largest units held, against
+what the function needs, from the synthesis reports by submodule and cell type
+of that run, and the budget of release 1.1. A unit may trade cells with
+another as long as the total stays at 50,000 or fewer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Release 1.0 cells (flops)
+     - Held beyond the need
+     - Budget
+   * - u_correlator
+     - 19,130 (1,902)
+     - Each of the 12 lanes (about 1,160 cells, 84 flops) kept four 6 x 6
+       products fused with 15-bit accumulators and recoded its coefficient
+       every cycle, and the segment tree added the lanes' complete sums again.
+       Only the segment's sum of products is needed, and the coefficients
+       are table constants.
+     - 16,800
+   * - u_detector
+     - 12,308 (1,132)
+     - The search kept sixteen 20-bit sums (four shifts a read) with a read
+       counter of its own, where two shifts a read meet the cycle bound; the
+       sums need 18 bits and the metric 34 rather than 40. A 64-bit register
+       held the halved butterfly sum only until the write-back register was
+       free.
+     - 11,200
+   * - u_combiner
+     - 10,381 (1,166)
+     - Twelve rotation slots (456 flops) held the turns of all three roots,
+       where a run reads only its own root's four. The four squares were built
+       as twelve partial products with 232 part flops and 76 magnitude flops,
+       where only their sum is needed.
+     - 7,000
+   * - u_capture
+     - 1,761 (341)
+     - Eight 18-bit slot starts, each loaded with 9600 q + P_k - 137 and a
+       multiple of 9600 through an 8:1 select of the list, about 900 cells,
+       where one half-frame cursor compared with the list serves every slot.
+     - 1,500
+   * - u_report
+     - 1,576 (389)
+     - A 66-flop skid register behind the output register, about 300 cells,
+       which the output timing does not need.
+     - 1,300
+   * - all other units and the top
+     - 12,129
+     - unchanged
+     - 12,129
+
+The four squares a cycle of the combiner take about 3,400 cells and its C0
+selects and sums about 2,500, which leaves the combiner above its budget at
+four squares a cycle. The correlator and the detector give more than their
+budgets, so the total holds.
 
 5 Memories
 ==========
@@ -429,8 +751,9 @@ the budgets, counted from the mean clock arrival at the block's registers.
      - 60% of the period less uncertainty
 
 APB read data is loaded in the setup phase, so PRDATA, PREADY and PSLVERR leave
-from registers. Both streams have two-entry skid buffers, so TREADY comes from
-a register.
+from registers. The sample stream has a two-entry skid buffer, so its TREADY
+comes from a register. The report stream's TVALID, TDATA and TLAST leave from
+its output register, and its TREADY reaches only that register's load enable.
 
 6.2 Memory paths
 ----------------
