@@ -71,3 +71,9 @@ EQUIV_LIBERTY = $(subst $(space),$(comma)$(space),$(strip $(foreach lib,$(CELL_L
 # ------------------------------------------------------------------------------
 
 SIM_TOOL        = poppy
+
+# Several tops in one run, the further ones bound to the first by name. The
+# build takes as many threads as the run, so that runs can go side by side:
+# $(1) file list, $(2) tops, $(3) further argument files
+simulation_tops = timeout $(SIM_WALL_S) $(SIM_RUN) --build-threads $(CHECK_THREADS) --seed $(SIM_SEED) \
+                  $(addprefix --top ,$(2)) -f $(1) $(addprefix -f ,$(3))
