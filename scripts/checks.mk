@@ -210,3 +210,150 @@ unit-bench:
 	@mkdir -p $(UNIT_DIR)
 	printf '%s\n' $(UNIT_FILES) > $(UNIT_DIR)/files.f
 	$(call passing_run,$(UNIT_DIR)/files.f,bin_accumulator_tb,,$(UNIT_DIR)/unit.log,^BENCH PASS)
+
+# ------------------------------------------------------------------------------
+# Locked bench at every legal LANES
+# ------------------------------------------------------------------------------
+
+.PHONY: lanes-bench lanes-bench-bad timing-probe timing-probe-bad
+
+LANES_DIR       := $(CHECKS)/lanes
+LANES_VALUES    := 12 16 20 24
+LANES_JOBS      ?= 4
+LANES_THREADS   ?= 2
+LANES_TOPS      := tests/probe/lanes.sv
+LANES_BAD_CASE  := tests/cases/workload_bad_report
+LANES_BAD_LINE  := report beat 4 of case workload_bad_report: got
+
+# The bin banks run on the bench's own model, which logs every access for the
+# bench's checks, so the kit's single-port model is left out. LANES is set by
+# naming one module of $(LANES_TOPS) as a further top.
+BENCH_FILES      = $(CELL_MODELS) $(GATE_MODELS) \
+                   $(foreach model,$(MACRO_MODELS),$(if $(findstring /RM_IHPSG13_1P_,$(model)),,$(model))) \
+                   $(RTL_FILES) tb/bench_pkg.sv tb/sram_1p_model.sv tb/cell_searcher_tb.sv $(LANES_TOPS)
+
+# Runs are named LANES_TEST, and the fullwin runs, the longest, go first.
+LANES_RUNS      := $(foreach test,fullwin workload,$(foreach lanes,$(LANES_VALUES),$(LANES_DIR)/run/$(lanes)_$(test).pass))
+run_lanes        = $(word 1,$(subst _, ,$(1)))
+run_test         = $(word 2,$(subst _, ,$(1)))
+
+# Runs side by side in a make of their own, each with its own thread count,
+# and all of them even after a failure
+LANES_MAKE       = $(MAKE) --no-print-directory -k -O -j $(LANES_JOBS) CHECK_THREADS=$(LANES_THREADS)
+
+$(LANES_DIR)/files.f: check-models FORCE
+	@mkdir -p $(@D)
+	printf '%s\n' $(BENCH_FILES) > $@
+
+$(LANES_DIR)/run/%.pass: FORCE
+	$(call need_files,$(LANES_DIR)/files.f)
+	@mkdir -p $(@D)
+	printf '%s\n' +test=$(call run_test,$*) +cases=tests/cases > $(@D)/$*.args
+	$(call simulation_tops,$(LANES_DIR)/files.f,cell_searcher_tb lanes_$(call run_lanes,$*),$(@D)/$*.args) \
+	    > $(@D)/$*.log 2>&1 || { tail -n 20 $(@D)/$*.log; echo "FAIL LANES $(call run_lanes,$*) $(call run_test,$*), see $(@D)/$*.log"; exit 1; }
+	grep -qx 'LANES $(call run_lanes,$*)' $(@D)/$*.log \
+	    || { echo "FAIL the device of $(@D)/$*.log did not run at LANES $(call run_lanes,$*)"; exit 1; }
+	grep -q '^BENCH PASS' $(@D)/$*.log || { tail -n 20 $(@D)/$*.log; echo "FAIL no line 'BENCH PASS' in $(@D)/$*.log"; exit 1; }
+	@echo "PASS LANES $(call run_lanes,$*) $(call run_test,$*) $$(grep -h '^FIGURE' $(@D)/$*.log | tr '\n' ' ')"
+	@touch $@
+
+# Workload and fullwin at every legal LANES, about ten seconds with four runs
+# side by side
+lanes-bench: $(LANES_DIR)/files.f
+	rm -rf $(LANES_DIR)/run
+	@start=$$(date +%s); status=0; \
+	$(LANES_MAKE) $(LANES_RUNS) || status=1; \
+	echo; echo "lanes-bench: $$(( $$(date +%s) - start )) s, $(LANES_JOBS) runs side by side, $(LANES_THREADS) threads each"; \
+	printf '%-6s  %-8s  %-8s  %s\n' LANES workload fullwin "workload cycles"; \
+	for lanes in $(LANES_VALUES); do \
+	    verdicts=""; \
+	    for test in workload fullwin; do \
+	        test -e $(LANES_DIR)/run/$${lanes}_$$test.pass && verdicts="$$verdicts PASS" || verdicts="$$verdicts FAIL"; \
+	    done; \
+	    cycles=$$(awk '/^FIGURE cycles/ {print $$3}' $(LANES_DIR)/run/$${lanes}_workload.log 2>/dev/null); \
+	    printf '%-6s  %-8s  %-8s  %s\n' $$lanes $$verdicts "$${cycles:--}"; \
+	done; \
+	exit $$status
+
+# The workload run against expected reports with one word changed must stop
+# on that word at every LANES. The samples, configuration and bins come from
+# the workload case, so the bad case holds its reports alone.
+$(LANES_DIR)/bad/%.bad: FORCE
+	$(call need_files,$(LANES_DIR)/files.f $(LANES_DIR)/bad/cases/workload_bad_report/samples.hex)
+	printf '%s\n' +test=workload +cases=$(LANES_DIR)/bad/cases +case=workload_bad_report > $(@D)/$*.args
+	@status=0; \
+	$(call simulation_tops,$(LANES_DIR)/files.f,cell_searcher_tb lanes_$*,$(@D)/$*.args) > $(@D)/$*.log 2>&1 || status=$$?; \
+	if [ $$status -eq 0 ]; then tail -n 20 $(@D)/$*.log; echo "FAIL LANES $* passed a bad input"; exit 1; fi; \
+	grep -qx 'LANES $*' $(@D)/$*.log || { tail -n 20 $(@D)/$*.log; echo "FAIL the device did not run at LANES $*"; exit 1; }; \
+	grep -q '^BENCH FAIL' $(@D)/$*.log && grep -q '$(LANES_BAD_LINE)' $(@D)/$*.log \
+	    || { tail -n 20 $(@D)/$*.log; echo "FAIL LANES $* failed (exit $$status), but not with '$(LANES_BAD_LINE)'"; exit 1; }; \
+	echo "LANES $*, exit $$status: $$(grep -m1 '$(LANES_BAD_LINE)' $(@D)/$*.log)"
+	@touch $@
+
+lanes-bench-bad: $(LANES_DIR)/files.f
+	rm -rf $(LANES_DIR)/bad
+	mkdir -p $(LANES_DIR)/bad/cases/workload_bad_report
+	cp tests/cases/workload/config.hex tests/cases/workload/samples.hex tests/cases/workload/bins.hex \
+	    $(LANES_BAD_CASE)/reports.hex $(LANES_DIR)/bad/cases/workload_bad_report/
+	$(LANES_MAKE) $(foreach lanes,$(LANES_VALUES),$(LANES_DIR)/bad/$(lanes).bad)
+	@echo "the bad input failed as it must at LANES $(LANES_VALUES)"
+
+# ------------------------------------------------------------------------------
+# Timing of the search end and the detector
+# ------------------------------------------------------------------------------
+
+PROBE_DIR       := $(CHECKS)/probe
+PROBE_TOP       := tests/probe/timing_probe.sv
+
+$(PROBE_DIR)/files.f: check-models FORCE
+	@mkdir -p $(@D)
+	printf '%s\n' $(BENCH_FILES) $(PROBE_TOP) > $@
+
+# The probe is a top beside the bench that reads the device by name.
+$(PROBE_DIR)/run/%.pass: FORCE
+	$(call need_files,$(PROBE_DIR)/files.f)
+	@mkdir -p $(@D)
+	printf '%s\n' +test=workload +cases=tests/cases > $(@D)/$*.args
+	@status=0; \
+	$(call simulation_tops,$(PROBE_DIR)/files.f,cell_searcher_tb lanes_$* timing_probe,$(@D)/$*.args) \
+	    > $(@D)/$*.log 2>&1 || status=$$?; \
+	grep '^PROBE' $(@D)/$*.log || true; \
+	grep -q '^PROBE PASS' $(@D)/$*.log || { tail -n 20 $(@D)/$*.log; echo "FAIL timing probe at LANES $*, see $(@D)/$*.log"; exit 1; }; \
+	grep -q '^BENCH PASS' $(@D)/$*.log || { tail -n 20 $(@D)/$*.log; echo "FAIL bench at LANES $*, see $(@D)/$*.log"; exit 1; }; \
+	test $$status -eq 0 || { tail -n 20 $(@D)/$*.log; echo "FAIL exit status $$status at LANES $*"; exit 1; }
+	@touch $@
+
+# Workload at every legal LANES, a few seconds. Cycles are counted from
+# the start of the last window hypothesis.
+timing-probe: $(PROBE_DIR)/files.f
+	rm -rf $(PROBE_DIR)/run
+	@start=$$(date +%s); status=0; \
+	$(LANES_MAKE) $(foreach lanes,$(LANES_VALUES),$(PROBE_DIR)/run/$(lanes).pass) || status=1; \
+	echo; echo "timing-probe: $$(( $$(date +%s) - start )) s"; \
+	printf '%-6s  %-16s  %-11s  %-10s  %-7s  %-13s  %-8s  %s\n' LANES "last hypothesis" "after START" \
+	    "list final" "PHASE 3" "capture armed" "sample F" "F at port"; \
+	for lanes in $(LANES_VALUES); do \
+	    row=$$(grep -h '^PROBE ROW' $(PROBE_DIR)/run/$$lanes.log 2>/dev/null) || row="PROBE ROW $$lanes - - - - - - -"; \
+	    printf '%-6s  %-16s  %-11s  %-10s  %-7s  %-13s  %-8s  %s\n' $${row#PROBE ROW }; \
+	done; \
+	echo "Detector cycles a candidate (slot:cycles/write-back stall cycles), in detection order:"; \
+	for lanes in $(LANES_VALUES); do \
+	    grep -h '^PROBE DETECTOR' $(PROBE_DIR)/run/$$lanes.log 2>/dev/null | sed 's/.*detection order:/LANES '$$lanes':/' \
+	        || echo "LANES $$lanes: -"; \
+	done; \
+	exit $$status
+
+# The registers run starts a search and aborts it before any hypothesis, so
+# the probe must fail on the signals that never show.
+timing-probe-bad: $(PROBE_DIR)/files.f
+	rm -rf $(PROBE_DIR)/bad
+	mkdir -p $(PROBE_DIR)/bad
+	printf '%s\n' +test=registers +cases=tests/cases > $(PROBE_DIR)/bad/12.args
+	@status=0; \
+	$(call simulation_tops,$(PROBE_DIR)/files.f,cell_searcher_tb lanes_12 timing_probe,$(PROBE_DIR)/bad/12.args) \
+	    > $(PROBE_DIR)/bad/12.log 2>&1 || status=$$?; \
+	grep '^PROBE' $(PROBE_DIR)/bad/12.log || true; \
+	if [ $$status -eq 0 ]; then echo "FAIL the timing probe passed a run without a search end"; exit 1; fi; \
+	grep -q '^PROBE FAIL: never seen last hypothesis' $(PROBE_DIR)/bad/12.log \
+	    || { tail -n 20 $(PROBE_DIR)/bad/12.log; echo "FAIL the timing probe failed (exit $$status), but not on the last hypothesis"; exit 1; }
+	@echo "the bad input failed as it must"
