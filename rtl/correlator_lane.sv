@@ -13,55 +13,59 @@ module correlator_lane #(
   input  logic [3:0]                tap_select,
   input  logic                      root_select,
   input  logic                      antenna_select,
-  input  logic                      clear,
 
   input  logic [TAP_COUNT*24-1:0]   window_slice,
 
-  output logic signed [14:0]        sum_ap,
-  output logic signed [14:0]        sum_bq,
-  output logic signed [14:0]        sum_bp,
-  output logic signed [14:0]        sum_aq
+  // Operands of the current tap
+  output logic signed [5:0]         sample_p,
+  output logic signed [5:0]         sample_q,
+  output logic [2:0][2:0]           digits_a,
+  output logic [2:0][2:0]           digits_b
 );
 
   import pss_coeffs_pkg::*;
 
   localparam int SLOTS = 16;
 
+  // Radix-4 Booth digits of a coefficient, lowest first, each as
+  // {negative, two, one}
+  function automatic logic [8:0] booth(logic signed [5:0] value);
+    logic [6:0] bits;
+    logic [8:0] code;
+    int         digit;
+    bits = {value, 1'b0};
+    for (int k = 0; k < 3; k++) begin
+      digit = -2 * int'(bits[2*k + 2]) + int'(bits[2*k + 1]) + int'(bits[2*k]);
+      code[3*k +: 3] = {digit < 0, digit == 2 || digit == -2, digit == 1 || digit == -1};
+    end
+    return code;
+  endfunction
+
   logic        [23:0] tap_word   [SLOTS];
-  logic        [11:0] coeff25    [SLOTS];
-  logic        [11:0] coeff29    [SLOTS];
+  logic        [17:0] digits25    [SLOTS];
+  logic        [17:0] digits29    [SLOTS];
   logic        [23:0] word;
-  logic        [11:0] coeff;
-
-  logic signed [5:0]  sample_p;
-  logic signed [5:0]  sample_q;
-  logic signed [5:0]  coeff_a;
-  logic signed [5:0]  coeff_b;
-
-  logic signed [11:0] product_ap;
-  logic signed [11:0] product_bq;
-  logic signed [11:0] product_bp;
-  logic signed [11:0] product_aq;
+  logic        [17:0] digits;
 
   // --------------------------------------------------------------------------
   // Tap slice and coefficients
   // --------------------------------------------------------------------------
 
-  // Slots past the lane's last tap read zero coefficients, so they add nothing
+  // Slots past the lane's last tap read zero digits, so they add nothing
   for (genvar j = 0; j < SLOTS; j++) begin : g_slot
     if (j < TAP_COUNT) begin : g_tap
       assign tap_word[j] = window_slice[j*24 +: 24];
-      assign coeff25[j]  = {ROOT25_IM[TAP_BASE + j], ROOT25_RE[TAP_BASE + j]};
-      assign coeff29[j]  = {ROOT29_IM[TAP_BASE + j], ROOT29_RE[TAP_BASE + j]};
+      assign digits25[j]  = {booth(ROOT25_IM[TAP_BASE + j]), booth(ROOT25_RE[TAP_BASE + j])};
+      assign digits29[j]  = {booth(ROOT29_IM[TAP_BASE + j]), booth(ROOT29_RE[TAP_BASE + j])};
     end else begin : g_empty
       assign tap_word[j] = '0;
-      assign coeff25[j]  = '0;
-      assign coeff29[j]  = '0;
+      assign digits25[j]  = '0;
+      assign digits29[j]  = '0;
     end
   end
 
   assign word  = tap_word[tap_select];
-  assign coeff = root_select ? coeff29[tap_select] : coeff25[tap_select];
+  assign digits = root_select ? digits29[tap_select] : digits25[tap_select];
 
   // --------------------------------------------------------------------------
   // Operand registers
@@ -71,43 +75,13 @@ module correlator_lane #(
     if (!rst_n) begin
       sample_p <= '0;
       sample_q <= '0;
-      coeff_a  <= '0;
-      coeff_b  <= '0;
+      digits_a <= '0;
+      digits_b <= '0;
     end else begin
       sample_p <= antenna_select ? word[17:12] : word[5:0];
       sample_q <= antenna_select ? word[23:18] : word[11:6];
-      coeff_a  <= coeff[5:0];
-      coeff_b  <= coeff[11:6];
-    end
-  end
-
-  // --------------------------------------------------------------------------
-  // Products and accumulators
-  // --------------------------------------------------------------------------
-
-  assign product_ap = coeff_a * sample_p;
-  assign product_bq = coeff_b * sample_q;
-  assign product_bp = coeff_b * sample_p;
-  assign product_aq = coeff_a * sample_q;
-
-  // The accumulators also run in the cycle before a hypothesis; the clear of
-  // its first tap discards that sum.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      sum_ap <= '0;
-      sum_bq <= '0;
-      sum_bp <= '0;
-      sum_aq <= '0;
-    end else if (clear) begin
-      sum_ap <= 15'(product_ap);
-      sum_bq <= 15'(product_bq);
-      sum_bp <= 15'(product_bp);
-      sum_aq <= 15'(product_aq);
-    end else begin
-      sum_ap <= sum_ap + 15'(product_ap);
-      sum_bq <= sum_bq + 15'(product_bq);
-      sum_bp <= sum_bp + 15'(product_bp);
-      sum_aq <= sum_aq + 15'(product_aq);
+      digits_a <= digits[8:0];
+      digits_b <= digits[17:9];
     end
   end
 

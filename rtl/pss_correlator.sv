@@ -44,6 +44,108 @@ module pss_correlator #(
   localparam int         GROUPS        = LANES / 4;
   localparam logic [3:0] LAST_TAP      = 4'(TAPS - 1);
 
+  import pss_coeffs_pkg::*;
+
+  // --------------------------------------------------------------------------
+  // Sum widths and Booth rows
+  // --------------------------------------------------------------------------
+
+  // Range of c x over the 6-bit samples x
+  function automatic int term_low(int c);
+    return c >= 0 ? -32 * c : 31 * c;
+  endfunction
+
+  function automatic int term_high(int c);
+    return c >= 0 ? 31 * c : -32 * c;
+  endfunction
+
+  function automatic int range_width(int low, int high);
+    int width;
+    width = 1;
+    while (low < -(1 << (width - 1)) || high >= (1 << (width - 1))) begin
+      width++;
+    end
+    return width;
+  endfunction
+
+  // Widest segment sum of one real product (AP, BQ, BP or AQ) of either root
+  function automatic int product_width();
+    int width;
+    width = 1;
+    for (int s = 0; s < 4; s++) begin
+      for (int part = 0; part < 4; part++) begin
+        int low;
+        int high;
+        int c;
+        low  = 0;
+        high = 0;
+        for (int t = 32 * s; t < 32 * s + 32; t++) begin
+          case (part)
+            0:       c = int'(ROOT25_RE[t]);
+            1:       c = int'(ROOT25_IM[t]);
+            2:       c = int'(ROOT29_RE[t]);
+            default: c = int'(ROOT29_IM[t]);
+          endcase
+          low  += term_low(c);
+          high += term_high(c);
+        end
+        if (range_width(low, high) > width) width = range_width(low, high);
+      end
+    end
+    return width;
+  endfunction
+
+  // Widest component of a segment sum of root 25, 29 or 34
+  function automatic int sum_width();
+    int width;
+    width = 1;
+    for (int s = 0; s < 4; s++) begin
+      for (int root = 0; root < 2; root++) begin
+        for (int sign = -1; sign <= 1; sign += 2) begin
+          int low;
+          int high;
+          int a;
+          int b;
+          low  = 0;
+          high = 0;
+          for (int t = 32 * s; t < 32 * s + 32; t++) begin
+            a = root == 0 ? int'(ROOT25_RE[t]) : int'(ROOT29_RE[t]);
+            b = root == 0 ? int'(ROOT25_IM[t]) : int'(ROOT29_IM[t]);
+            low  += term_low(a) + term_low(sign * b);
+            high += term_high(a) + term_high(sign * b);
+          end
+          if (range_width(low, high) > width) width = range_width(low, high);
+        end
+      end
+    end
+    return width;
+  endfunction
+
+  localparam int PRODUCT_WIDTH = product_width();
+  localparam int SUM_WIDTH     = sum_width();
+
+  // Row k of a product: Booth digit k {negative, two, one} times the sample,
+  // inverted when negative, at weight 4^k. Its sign bit is flipped instead of
+  // extended, which adds 64 x 4^k, and the negative bit of digit k - 1 fills
+  // the two free bits below. The three rows of a lane therefore add 1,344
+  // more than the product, less the negative bit of digit 2.
+  function automatic logic [PRODUCT_WIDTH-1:0] booth_row(logic [2:0][2:0] digits,
+                                                         logic signed [5:0] sample,
+                                                         int k);
+    logic [6:0] magnitude;
+    logic [6:0] row;
+    logic [2:0] below;
+    magnitude = digits[k][0] ? {sample[5], sample} : digits[k][1] ? {sample, 1'b0} : '0;
+    row       = magnitude ^ {7{digits[k][2]}};
+    below     = {digits[1][2], digits[0][2], 1'b0};
+    return (PRODUCT_WIDTH'({~row[6], row[5:0]}) << (2 * k))
+         | ((PRODUCT_WIDTH'(below[k]) << (2 * k)) >> 2);
+  endfunction
+
+  // A phase sum starts from this value, which cancels the row offset of its
+  // TAPS cycles
+  localparam logic [PRODUCT_WIDTH-1:0] ROW_OFFSET = PRODUCT_WIDTH'(-TAPS * SEGMENT_LANES * 1344);
+
   // Sequencer
   logic             seq_valid;
   logic [1:0]       seq_phase;
@@ -78,19 +180,19 @@ module pss_correlator #(
   logic             tag_rank;
   logic             tag_last;
 
-  // Lane sums and segment sums
-  logic signed [14:0] lane_ap [LANES];
-  logic signed [14:0] lane_bq [LANES];
-  logic signed [14:0] lane_bp [LANES];
-  logic signed [14:0] lane_aq [LANES];
-  logic signed [15:0] segment_ap [4];
-  logic signed [15:0] segment_bq [4];
-  logic signed [15:0] segment_bp [4];
-  logic signed [15:0] segment_aq [4];
-  logic signed [16:0] direct_re [4];
-  logic signed [16:0] direct_im [4];
-  logic signed [16:0] conjugate_re [4];
-  logic signed [16:0] conjugate_im [4];
+  // Lane operands and segment sums
+  logic signed [5:0]               lane_p [LANES];
+  logic signed [5:0]               lane_q [LANES];
+  logic [2:0][2:0]                 lane_a [LANES];
+  logic [2:0][2:0]                 lane_b [LANES];
+  logic signed [PRODUCT_WIDTH-1:0] segment_ap [4];
+  logic signed [PRODUCT_WIDTH-1:0] segment_bq [4];
+  logic signed [PRODUCT_WIDTH-1:0] segment_bp [4];
+  logic signed [PRODUCT_WIDTH-1:0] segment_aq [4];
+  logic signed [SUM_WIDTH-1:0]     direct_re [4];
+  logic signed [SUM_WIDTH-1:0]     direct_im [4];
+  logic signed [SUM_WIDTH-1:0]     conjugate_re [4];
+  logic signed [SUM_WIDTH-1:0]     conjugate_im [4];
 
   // --------------------------------------------------------------------------
   // Sequencer
@@ -193,8 +295,20 @@ module pss_correlator #(
   end
 
   // Lane l of segment s owns taps 32s + TAPS*l onwards, so the last lane of
-  // a segment may own fewer than TAPS.
+  // a segment may own fewer than TAPS. The four accumulators of a segment
+  // (AP, BQ, BP, AQ) add one product of each of its lanes every cycle.
   for (genvar s = 0; s < 4; s++) begin : g_segment
+    localparam int FIRST_GROUP = s * SEGMENT_LANES / 4;
+
+    logic        [PRODUCT_WIDTH-1:0] next_ap;
+    logic        [PRODUCT_WIDTH-1:0] next_bq;
+    logic        [PRODUCT_WIDTH-1:0] next_bp;
+    logic        [PRODUCT_WIDTH-1:0] next_aq;
+    logic signed [PRODUCT_WIDTH-1:0] sum_ap;
+    logic signed [PRODUCT_WIDTH-1:0] sum_bq;
+    logic signed [PRODUCT_WIDTH-1:0] sum_bp;
+    logic signed [PRODUCT_WIDTH-1:0] sum_aq;
+
     for (genvar l = 0; l < SEGMENT_LANES; l++) begin : g_lane
       localparam int LANE      = s * SEGMENT_LANES + l;
       localparam int GROUP     = LANE / 4;
@@ -210,14 +324,57 @@ module pss_correlator #(
         .tap_select     (group_tap[GROUP]),
         .root_select    (group_root[GROUP]),
         .antenna_select (group_antenna[GROUP]),
-        .clear          (group_clear[GROUP]),
         .window_slice   (window_taps[TAP_BASE*24 +: TAP_COUNT*24]),
-        .sum_ap         (lane_ap[LANE]),
-        .sum_bq         (lane_bq[LANE]),
-        .sum_bp         (lane_bp[LANE]),
-        .sum_aq         (lane_aq[LANE])
+        .sample_p       (lane_p[LANE]),
+        .sample_q       (lane_q[LANE]),
+        .digits_a       (lane_a[LANE]),
+        .digits_b       (lane_b[LANE])
       );
     end
+
+    // Three rows per lane and the negative bit of its last digit
+    always_comb begin
+      next_ap = group_clear[FIRST_GROUP] ? ROW_OFFSET : sum_ap;
+      next_bq = group_clear[FIRST_GROUP] ? ROW_OFFSET : sum_bq;
+      next_bp = group_clear[FIRST_GROUP] ? ROW_OFFSET : sum_bp;
+      next_aq = group_clear[FIRST_GROUP] ? ROW_OFFSET : sum_aq;
+      for (int l = s * SEGMENT_LANES; l < (s + 1) * SEGMENT_LANES; l++) begin
+        for (int k = 0; k < 3; k++) begin
+          next_ap = next_ap + booth_row(lane_a[l], lane_p[l], k);
+          next_bq = next_bq + booth_row(lane_b[l], lane_q[l], k);
+          next_bp = next_bp + booth_row(lane_b[l], lane_p[l], k);
+          next_aq = next_aq + booth_row(lane_a[l], lane_q[l], k);
+        end
+        next_ap = next_ap + (PRODUCT_WIDTH'(lane_a[l][2][2]) << 4);
+        next_bq = next_bq + (PRODUCT_WIDTH'(lane_b[l][2][2]) << 4);
+        next_bp = next_bp + (PRODUCT_WIDTH'(lane_b[l][2][2]) << 4);
+        next_aq = next_aq + (PRODUCT_WIDTH'(lane_a[l][2][2]) << 4);
+      end
+    end
+
+    // The accumulators also run in the cycle before a hypothesis; the clear
+    // of its first tap discards that sum. A partial sum may wrap, and the
+    // phase sum still ends exact, because it fits PRODUCT_WIDTH. Every group
+    // gate has the same enable, so the gate of the segment's first lane
+    // clocks them.
+    always_ff @(posedge lane_clk[FIRST_GROUP] or negedge rst_n) begin
+      if (!rst_n) begin
+        sum_ap <= '0;
+        sum_bq <= '0;
+        sum_bp <= '0;
+        sum_aq <= '0;
+      end else begin
+        sum_ap <= next_ap;
+        sum_bq <= next_bq;
+        sum_bp <= next_bp;
+        sum_aq <= next_aq;
+      end
+    end
+
+    assign segment_ap[s] = sum_ap;
+    assign segment_bq[s] = sum_bq;
+    assign segment_bp[s] = sum_bp;
+    assign segment_aq[s] = sum_aq;
   end
 
   // --------------------------------------------------------------------------
@@ -267,28 +424,13 @@ module pss_correlator #(
   // Segment sums
   // --------------------------------------------------------------------------
 
-  always_comb begin
-    for (int s = 0; s < 4; s++) begin
-      segment_ap[s] = '0;
-      segment_bq[s] = '0;
-      segment_bp[s] = '0;
-      segment_aq[s] = '0;
-      for (int l = 0; l < SEGMENT_LANES; l++) begin
-        segment_ap[s] = segment_ap[s] + 16'(lane_ap[s*SEGMENT_LANES + l]);
-        segment_bq[s] = segment_bq[s] + 16'(lane_bq[s*SEGMENT_LANES + l]);
-        segment_bp[s] = segment_bp[s] + 16'(lane_bp[s*SEGMENT_LANES + l]);
-        segment_aq[s] = segment_aq[s] + 16'(lane_aq[s*SEGMENT_LANES + l]);
-      end
-    end
-  end
-
   // Root 25 and root 29 take the direct form, root 34 the conjugate
   always_comb begin
     for (int s = 0; s < 4; s++) begin
-      direct_re[s]    = 17'(segment_ap[s]) - 17'(segment_bq[s]);
-      direct_im[s]    = 17'(segment_bp[s]) + 17'(segment_aq[s]);
-      conjugate_re[s] = 17'(segment_ap[s]) + 17'(segment_bq[s]);
-      conjugate_im[s] = 17'(segment_aq[s]) - 17'(segment_bp[s]);
+      direct_re[s]    = SUM_WIDTH'(segment_ap[s]) - SUM_WIDTH'(segment_bq[s]);
+      direct_im[s]    = SUM_WIDTH'(segment_bp[s]) + SUM_WIDTH'(segment_aq[s]);
+      conjugate_re[s] = SUM_WIDTH'(segment_ap[s]) + SUM_WIDTH'(segment_bq[s]);
+      conjugate_im[s] = SUM_WIDTH'(segment_aq[s]) - SUM_WIDTH'(segment_bp[s]);
     end
   end
 
@@ -300,12 +442,12 @@ module pss_correlator #(
   for (genvar a = 0; a < 2; a++) begin : g_antenna
     logic               root25_clk;
     logic               root29_clk;
-    logic signed [16:0] root25_re [4];
-    logic signed [16:0] root25_im [4];
-    logic signed [16:0] root29_re [4];
-    logic signed [16:0] root29_im [4];
-    logic signed [16:0] root34_re [4];
-    logic signed [16:0] root34_im [4];
+    logic signed [SUM_WIDTH-1:0] root25_re [4];
+    logic signed [SUM_WIDTH-1:0] root25_im [4];
+    logic signed [SUM_WIDTH-1:0] root29_re [4];
+    logic signed [SUM_WIDTH-1:0] root29_im [4];
+    logic signed [SUM_WIDTH-1:0] root34_re [4];
+    logic signed [SUM_WIDTH-1:0] root34_im [4];
 
     clock_gate u_root25_gate (
       .clk         (clk),
@@ -346,12 +488,12 @@ module pss_correlator #(
     end
 
     for (genvar s = 0; s < 4; s++) begin : g_out
-      assign sum25_re[a*4 + s] = root25_re[s];
-      assign sum25_im[a*4 + s] = root25_im[s];
-      assign sum29_re[a*4 + s] = root29_re[s];
-      assign sum29_im[a*4 + s] = root29_im[s];
-      assign sum34_re[a*4 + s] = root34_re[s];
-      assign sum34_im[a*4 + s] = root34_im[s];
+      assign sum25_re[a*4 + s] = 17'(root25_re[s]);
+      assign sum25_im[a*4 + s] = 17'(root25_im[s]);
+      assign sum29_re[a*4 + s] = 17'(root29_re[s]);
+      assign sum29_im[a*4 + s] = 17'(root29_im[s]);
+      assign sum34_re[a*4 + s] = 17'(root34_re[s]);
+      assign sum34_im[a*4 + s] = 17'(root34_im[s]);
     end
   end
 
@@ -367,6 +509,17 @@ module pss_correlator #(
   // A new hypothesis may only start in the last tap cycle of the previous one
   start_when_free : assert property (@(posedge clk) disable iff (!rst_n)
     hyp_start |-> !seq_valid || hypothesis_end);
+
+  // The accumulators start a phase from ROW_OFFSET, which is right only if
+  // every phase adds exactly TAPS cycles: the taps run 0 to TAPS - 1 without
+  // a gap, and a phase starts only at tap 0.
+  phase_length : assert property (@(posedge clk) disable iff (!rst_n)
+    group_valid[0] && group_tap[0] != 4'(TAPS - 1) |=> group_valid[0] && group_tap[0] == $past(group_tap[0]) + 4'd1);
+
+  phase_start : assert property (@(posedge clk) disable iff (!rst_n)
+    group_valid[0] && !$past(group_valid[0]) |-> group_tap[0] == 4'd0);
   /* verilator lint_on SYNCASYNCNET */
+
+  sums_fit : assert property (@(posedge clk) PRODUCT_WIDTH <= SUM_WIDTH && SUM_WIDTH <= 17);
 
 endmodule
