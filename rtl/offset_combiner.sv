@@ -56,29 +56,47 @@ module offset_combiner (
   logic signed [16:0] sum_re [4][8];
   logic signed [16:0] sum_im [4][8];
 
-  // Rotation products
+  // Run launch
+  logic               pending25;
+  logic               pending29;
+  logic               want25;
+  logic               want29;
+  logic               launch_next34;
+  logic               launch_free;
+  logic               launch;
+  logic [1:0]         launch_root;
+
+  // Rotation products, slot antenna * 2 + (segment 3)
   logic               rotate_active;
   logic [1:0]         rotate_step;
-  logic               rotate_group;
-  logic               rotate_antenna;
-  logic               rotate_last;
   logic [1:0]         rotate_root;
   logic [2:0]         rotate_element;
   logic               rotate_clk;
   logic               rotate_write;
-  logic [3:0]         rotate_slot;
+  logic [1:0]         rotate_slot;
   logic signed [17:0] rotate_d;
   logic signed [17:0] rotate_s;
+  logic signed [20:0] five_d;
+  logic signed [20:0] five_s;
   logic signed [25:0] product_d;
   logic signed [25:0] product_s;
-  logic signed [17:0] turned_d         [16];
-  logic signed [17:0] turned_s         [16];
-  logic               turned_d_inexact [16];
-  logic               turned_s_inexact [16];
+  logic signed [17:0] turned_d         [4];
+  logic signed [17:0] turned_s         [4];
+  logic               turned_d_inexact [4];
+  logic               turned_s_inexact [4];
 
-  // Job control
-  logic               pending25;
-  logic               pending29;
+  // Runs and job tags
+  logic               run_start;
+  logic               run_active;
+  logic [1:0]         run_root;
+  logic [2:0]         run_step;
+  logic [2:0]         run_offset;
+  logic               run_sample;
+  logic               run_active_next;
+  logic [1:0]         run_root_next;
+  logic [2:0]         run_step_next;
+  logic [2:0]         offset_next;
+  logic [2:0]         turn_next;
   logic               job25_sample;
   logic [12:0]        job_position;
   logic [3:0]         job_halfframe;
@@ -86,47 +104,26 @@ module offset_combiner (
   logic               job_first;
   logic               job_rank;
   logic               job_last;
-  logic               job_active;
-  logic               job_root29;
-  logic [1:0]         job_root;
-  logic [2:0]         job_step;
-  logic               job_end;
-  logic [2:0]         job_offset;
-  logic               pending25_next;
-  logic               pending29_next;
-  logic               job_active_next;
-  logic               job_root29_next;
-  logic [1:0]         job_root_next;
-  logic [2:0]         job_step_next;
-  logic [2:0]         offset_next;
-  logic [2:0]         turn_next;
 
   // Segment s turns by (-k s) mod 8 eighths of a circle, k = offset - 3
   logic [2:0]         turn1;
   logic [2:0]         turn2;
   logic [2:0]         turn3;
 
-  // Pipeline: C0 sums, C1 partial products, C2 magnitudes, C3 antennas
-  // summed, C4 energy
+  // Pipeline: C0 sums, C1 sum of squares, C2 maxima
   logic               pipe_clk;
-  logic [4:0]         stage_valid;
-  logic [4:0][1:0]    stage_root;
-  logic [4:0][2:0]    stage_offset;
-  logic [4:0]         stage_sample;
-  logic [4:0]         stage_init;
-  logic [4:0]         stage_final;
+  logic [1:0]         stage_valid;
+  logic [1:0][1:0]    stage_root;
+  logic [1:0][2:0]    stage_offset;
+  logic [1:0]         stage_sample;
+  logic [1:0]         stage_init;
+  logic [1:0]         stage_final;
   logic [19:0]        h_re_next [2];
   logic [19:0]        h_im_next [2];
   logic signed [19:0] h_value [4];
-  logic signed [9:0]  high    [4];
-  logic        [9:0]  low     [4];
-  logic        [18:0] part_hh [4];
-  logic signed [19:0] part_hl [4];
-  logic        [19:0] part_ll [4];
-  logic signed [39:0] square  [4];
-  logic        [37:0] magnitude [2];
   logic        [38:0] energy_sum;
   logic        [38:0] energy_scaled;
+  logic        [38:0] energy_over;
   logic        [15:0] energy;
 
   // Maxima
@@ -155,34 +152,68 @@ module offset_combiner (
   end
 
   // --------------------------------------------------------------------------
-  // Rotation products
+  // Run launch
   // --------------------------------------------------------------------------
 
-  // Segments 1 and 3 of every root and antenna need (x - y) 181 and
-  // (x + y) 181 for the odd turns. Two multipliers work through the slots of
-  // each phase as it arrives: two for root 25, four for roots 29 and 34.
-  assign rotate_last    = rotate_group ? rotate_step == 2'd3 : rotate_step == 2'd1;
-  assign rotate_root    = rotate_group ? (rotate_step[1] ? 2'd2 : 2'd1) : 2'd0;
-  assign rotate_element = {rotate_antenna, rotate_step[0], 1'b1};
+  // A run takes one root through its seven offsets. It is launched three
+  // cycles before its first offset, so that its turns are in the slots by
+  // its first odd offset, and it may be launched while the run before is on
+  // its last three offsets. Root 34 follows root 29 without a gap. A root 29
+  // job goes before root 25, because it belongs to the older hypothesis.
+  assign want25        = pending25 || (sum_valid && sum_phase == 2'd1);
+  assign want29        = pending29 || (sum_valid && sum_phase == 2'd3);
+  assign launch_next34 = run_active && run_root == 2'd1 && run_step == 3'd4;
+  assign launch_free   = !rotate_active && (!run_active || (run_step >= 3'd4 && run_root != 2'd1));
+  assign launch        = !search_abort && (launch_next34 || (launch_free && (want25 || want29)));
+
+  always_comb begin
+    if (launch_next34) begin
+      launch_root = 2'd2;
+    end else if (want29) begin
+      launch_root = 2'd1;
+    end else begin
+      launch_root = 2'd0;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      rotate_active  <= 1'b0;
-      rotate_step    <= '0;
-      rotate_group   <= 1'b0;
-      rotate_antenna <= 1'b0;
-      rotate_write   <= 1'b0;
+      pending25 <= 1'b0;
+      pending29 <= 1'b0;
+    end else if (search_abort) begin
+      pending25 <= 1'b0;
+      pending29 <= 1'b0;
+    end else begin
+      pending25 <= want25 && !(launch && launch_root == 2'd0);
+      pending29 <= want29 && !(launch && launch_root == 2'd1);
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Rotation products
+  // --------------------------------------------------------------------------
+
+  // Segments 1 and 3 of each antenna need (x - y) 181 and (x + y) 181 for the
+  // odd turns. In the four cycles after a launch the two multipliers fill
+  // the four slots of the run's root, one slot a cycle.
+  assign rotate_element = {rotate_step, 1'b1};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rotate_active <= 1'b0;
+      rotate_step   <= '0;
+      rotate_root   <= '0;
+      rotate_write  <= 1'b0;
     end else begin
       rotate_write <= rotate_active && !search_abort;
       if (search_abort) begin
         rotate_active <= 1'b0;
-      end else if (sum_valid) begin
-        rotate_active  <= 1'b1;
-        rotate_step    <= '0;
-        rotate_group   <= sum_phase[1];
-        rotate_antenna <= sum_phase[0];
+      end else if (launch) begin
+        rotate_active <= 1'b1;
+        rotate_step   <= '0;
+        rotate_root   <= launch_root;
       end else if (rotate_active) begin
-        rotate_active <= !rotate_last;
+        rotate_active <= rotate_step != 2'd3;
         rotate_step   <= rotate_step + 2'd1;
       end
     end
@@ -203,15 +234,19 @@ module offset_combiner (
     end else begin
       rotate_d    <= 18'(sum_re[rotate_root][rotate_element]) - 18'(sum_im[rotate_root][rotate_element]);
       rotate_s    <= 18'(sum_re[rotate_root][rotate_element]) + 18'(sum_im[rotate_root][rotate_element]);
-      rotate_slot <= {rotate_root, rotate_antenna, rotate_step[0]};
+      rotate_slot <= rotate_step;
     end
   end
 
-  assign product_d = 26'(rotate_d) * 26'sd181;
-  assign product_s = 26'(rotate_s) * 26'sd181;
+  // 181 v = 36 (5 v) + v
+  assign five_d    = (21'(rotate_d) <<< 2) + 21'(rotate_d);
+  assign five_s    = (21'(rotate_s) <<< 2) + 21'(rotate_s);
+  assign product_d = (26'(five_d) <<< 5) + (26'(five_d) <<< 2) + 26'(rotate_d);
+  assign product_s = (26'(five_s) <<< 5) + (26'(five_s) <<< 2) + 26'(rotate_s);
 
-  // Slot root * 4 + antenna * 2 + (segment 3), one clock gate each
-  for (genvar k = 0; k < 12; k++) begin : g_turned
+  // The inexact flags are taken from the factors: 181 is odd, so a product
+  // is a multiple of 256 exactly when its factor is.
+  for (genvar k = 0; k < 4; k++) begin : g_turned
     logic               slot_clk;
     logic signed [17:0] slot_d;
     logic signed [17:0] slot_s;
@@ -220,7 +255,7 @@ module offset_combiner (
 
     clock_gate u_slot_gate (
       .clk         (clk),
-      .enable      (rotate_write && rotate_slot == 4'(k)),
+      .enable      (rotate_write && rotate_slot == 2'(k)),
       .test_enable (test_enable),
       .gated_clk   (slot_clk)
     );
@@ -234,8 +269,8 @@ module offset_combiner (
       end else begin
         slot_d         <= product_d[25:8];
         slot_s         <= product_s[25:8];
-        slot_d_inexact <= |product_d[7:0];
-        slot_s_inexact <= |product_s[7:0];
+        slot_d_inexact <= |rotate_d[7:0];
+        slot_s_inexact <= |rotate_s[7:0];
       end
     end
 
@@ -245,93 +280,49 @@ module offset_combiner (
     assign turned_s_inexact[k] = slot_s_inexact;
   end
 
-  for (genvar k = 12; k < 16; k++) begin : g_unused_slot
-    assign turned_d[k]         = '0;
-    assign turned_s[k]         = '0;
-    assign turned_d_inexact[k] = 1'b0;
-    assign turned_s_inexact[k] = 1'b0;
-  end
-
   // --------------------------------------------------------------------------
-  // Job control
+  // Runs and job tags
   // --------------------------------------------------------------------------
 
-  // Root 25 is worked as soon as both of its phases are in, roots 29 and 34
-  // after the last phase. A root 29 job goes first, because it belongs to
-  // the older hypothesis. Offsets run 1, 3, 5 before 0, 2, 4, 6, so the even
-  // turns cover the latency of the last rotation products.
-  assign job_end = job_step == 3'd6 && (!job_root29 || job_root == 2'd2);
+  // Offsets run 1, 3, 5 before 0, 2, 4, 6, so the even turns cover the
+  // latency of the last rotation products.
+  assign run_start = rotate_active && rotate_step == 2'd1;
 
   always_comb begin
-    pending25_next  = pending25;
-    pending29_next  = pending29;
-    job_active_next = job_active;
-    job_root29_next = job_root29;
-    job_root_next   = job_root;
-    job_step_next   = job_step;
+    run_active_next = run_active && run_step != 3'd6;
+    run_root_next   = run_root;
+    run_step_next   = run_active ? run_step + 3'd1 : run_step;
 
-    if (!job_active) begin
-      if (pending29) begin
-        pending29_next  = 1'b0;
-        job_active_next = 1'b1;
-        job_root29_next = 1'b1;
-        job_root_next   = 2'd1;
-        job_step_next   = '0;
-      end else if (pending25) begin
-        pending25_next  = 1'b0;
-        job_active_next = 1'b1;
-        job_root29_next = 1'b0;
-        job_root_next   = 2'd0;
-        job_step_next   = '0;
-      end
-    end else if (job_step == 3'd6) begin
-      job_step_next   = '0;
-      job_root_next   = job_root + 2'd1;
-      job_active_next = !job_end;
-    end else begin
-      job_step_next = job_step + 3'd1;
-    end
-
-    if (sum_valid && sum_phase == 2'd1) begin
-      pending25_next = 1'b1;
-    end
-
-    if (sum_valid && sum_phase == 2'd3) begin
-      pending29_next = 1'b1;
+    if (run_start) begin
+      run_active_next = 1'b1;
+      run_root_next   = rotate_root;
+      run_step_next   = '0;
     end
 
     if (search_abort) begin
-      pending25_next  = 1'b0;
-      pending29_next  = 1'b0;
-      job_active_next = 1'b0;
+      run_active_next = 1'b0;
     end
   end
 
   // The offset and the turns of the next step are registered, so the sums
   // of C0 start from decoded selects.
-  assign offset_next = (job_step_next < 3'd3) ? {job_step_next[1:0], 1'b1} : {2'(job_step_next - 3'd3), 1'b0};
+  assign offset_next = (run_step_next < 3'd3) ? {run_step_next[1:0], 1'b1} : {2'(run_step_next - 3'd3), 1'b0};
   assign turn_next   = 3'(3'd3 - offset_next);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pending25  <= 1'b0;
-      pending29  <= 1'b0;
-      job_active <= 1'b0;
-      job_root29 <= 1'b0;
-      job_root   <= '0;
-      job_step   <= '0;
-      job_offset <= '0;
+      run_active <= 1'b0;
+      run_root   <= '0;
+      run_step   <= '0;
+      run_offset <= '0;
       turn1      <= '0;
       turn2      <= '0;
       turn3      <= '0;
     end else begin
-      pending25  <= pending25_next;
-      pending29  <= pending29_next;
-      job_active <= job_active_next;
-      job_root29 <= job_root29_next;
-      job_root   <= job_root_next;
-      job_step   <= job_step_next;
-      job_offset <= offset_next;
+      run_active <= run_active_next;
+      run_root   <= run_root_next;
+      run_step   <= run_step_next;
+      run_offset <= offset_next;
       turn1      <= turn_next;
       turn2      <= 3'(turn_next << 1);
       turn3      <= 3'(turn_next + (turn_next << 1));
@@ -362,10 +353,15 @@ module offset_combiner (
     end
   end
 
+  assign run_sample = (run_root == 2'd0) ? job25_sample : job_sample;
+
   // --------------------------------------------------------------------------
   // C0: combined sums
   // --------------------------------------------------------------------------
 
+  // Turn m takes x, d, y or s (by m mod 4) into the real part and y, s, x or
+  // d into the imaginary part. The real part is negated for m = 2 to 5, the
+  // imaginary part for m = 4 to 7.
   function automatic term_t rotate(
     input logic signed [16:0] x,
     input logic signed [16:0] y,
@@ -375,24 +371,44 @@ module offset_combiner (
     input logic               s_inexact,
     input logic [2:0]         turn
   );
-    logic [19:0] xe;
-    logic [19:0] ye;
-    logic [19:0] de;
-    logic [19:0] se;
-    xe = 20'(x);
-    ye = 20'(y);
-    de = 20'(d);
-    se = 20'(s);
-    case (turn)
-      3'd0    : rotate = '{re: xe,  re_carry: 1'b0,       im: ye,  im_carry: 1'b0};
-      3'd1    : rotate = '{re: de,  re_carry: 1'b0,       im: se,  im_carry: 1'b0};
-      3'd2    : rotate = '{re: ~ye, re_carry: 1'b1,       im: xe,  im_carry: 1'b0};
-      3'd3    : rotate = '{re: ~se, re_carry: !s_inexact, im: de,  im_carry: 1'b0};
-      3'd4    : rotate = '{re: ~xe, re_carry: 1'b1,       im: ~ye, im_carry: 1'b1};
-      3'd5    : rotate = '{re: ~de, re_carry: !d_inexact, im: ~se, im_carry: !s_inexact};
-      3'd6    : rotate = '{re: ye,  re_carry: 1'b0,       im: ~xe, im_carry: 1'b1};
-      default : rotate = '{re: se,  re_carry: 1'b0,       im: ~de, im_carry: !d_inexact};
+    logic [19:0] re_value;
+    logic [19:0] im_value;
+    logic        re_inexact;
+    logic        im_inexact;
+    logic        re_negate;
+    logic        im_negate;
+    case (turn[1:0])
+      2'd0    : begin
+        re_value   = 20'(x);
+        im_value   = 20'(y);
+        re_inexact = 1'b0;
+        im_inexact = 1'b0;
+      end
+      2'd1    : begin
+        re_value   = 20'(d);
+        im_value   = 20'(s);
+        re_inexact = d_inexact;
+        im_inexact = s_inexact;
+      end
+      2'd2    : begin
+        re_value   = 20'(y);
+        im_value   = 20'(x);
+        re_inexact = 1'b0;
+        im_inexact = 1'b0;
+      end
+      default : begin
+        re_value   = 20'(s);
+        im_value   = 20'(d);
+        re_inexact = s_inexact;
+        im_inexact = d_inexact;
+      end
     endcase
+    re_negate = turn[2] ^ turn[1];
+    im_negate = turn[2];
+    rotate = '{re:       re_value ^ {20{re_negate}},
+               re_carry: re_negate && !re_inexact,
+               im:       im_value ^ {20{im_negate}},
+               im_carry: im_negate && !im_inexact};
   endfunction
 
   for (genvar a = 0; a < 2; a++) begin : g_combine
@@ -403,21 +419,21 @@ module offset_combiner (
     term_t term2;
     term_t term3;
 
-    assign term1 = rotate(sum_re[job_root][4*a + 1], sum_im[job_root][4*a + 1],
-                          turned_d[4*job_root + SLOT1], turned_d_inexact[4*job_root + SLOT1],
-                          turned_s[4*job_root + SLOT1], turned_s_inexact[4*job_root + SLOT1],
+    assign term1 = rotate(sum_re[run_root][4*a + 1], sum_im[run_root][4*a + 1],
+                          turned_d[SLOT1], turned_d_inexact[SLOT1],
+                          turned_s[SLOT1], turned_s_inexact[SLOT1],
                           turn1);
-    assign term2 = rotate(sum_re[job_root][4*a + 2], sum_im[job_root][4*a + 2],
+    assign term2 = rotate(sum_re[run_root][4*a + 2], sum_im[run_root][4*a + 2],
                           18'sd0, 1'b0, 18'sd0, 1'b0,
                           turn2);
-    assign term3 = rotate(sum_re[job_root][4*a + 3], sum_im[job_root][4*a + 3],
-                          turned_d[4*job_root + SLOT3], turned_d_inexact[4*job_root + SLOT3],
-                          turned_s[4*job_root + SLOT3], turned_s_inexact[4*job_root + SLOT3],
+    assign term3 = rotate(sum_re[run_root][4*a + 3], sum_im[run_root][4*a + 3],
+                          turned_d[SLOT3], turned_d_inexact[SLOT3],
+                          turned_s[SLOT3], turned_s_inexact[SLOT3],
                           turn3);
 
-    assign h_re_next[a] = 20'(sum_re[job_root][4*a]) + term1.re + term2.re + term3.re
+    assign h_re_next[a] = 20'(sum_re[run_root][4*a]) + term1.re + term2.re + term3.re
                         + 20'(term1.re_carry) + 20'(term2.re_carry) + 20'(term3.re_carry);
-    assign h_im_next[a] = 20'(sum_im[job_root][4*a]) + term1.im + term2.im + term3.im
+    assign h_im_next[a] = 20'(sum_im[run_root][4*a]) + term1.im + term2.im + term3.im
                         + 20'(term1.im_carry) + 20'(term2.im_carry) + 20'(term3.im_carry);
   end
 
@@ -434,76 +450,57 @@ module offset_combiner (
       stage_init   <= '0;
       stage_final  <= '0;
     end else begin
-      stage_valid  <= search_abort ? '0 : {stage_valid[3:0], job_active};
-      stage_root   <= {stage_root[3:0], job_root};
-      stage_offset <= {stage_offset[3:0], job_offset};
-      stage_sample <= {stage_sample[3:0], job_root29 ? job_sample : job25_sample};
-      stage_init   <= {stage_init[3:0], !(job_root29 ? job_sample : job25_sample) && job_step == 3'd0};
-      stage_final  <= {stage_final[3:0], job_root29 && job_sample && job_end};
+      stage_valid  <= search_abort ? '0 : {stage_valid[0], run_active};
+      stage_root   <= {stage_root[0], run_root};
+      stage_offset <= {stage_offset[0], run_offset};
+      stage_sample <= {stage_sample[0], run_sample};
+      stage_init   <= {stage_init[0], !run_sample && run_step == 3'd0};
+      stage_final  <= {stage_final[0], run_root == 2'd2 && run_sample && run_step == 3'd6};
     end
   end
 
   clock_gate u_pipe_gate (
     .clk         (clk),
-    .enable      (job_active || (|stage_valid[3:0])),
+    .enable      (run_active || stage_valid[0]),
     .test_enable (test_enable),
     .gated_clk   (pipe_clk)
   );
 
   // --------------------------------------------------------------------------
-  // C0 to C4: squares in two stages, antennas, scale and limit
+  // C0 and C1: squares and antennas
   // --------------------------------------------------------------------------
 
-  // A square of v = 1024 high + low (high signed, low unsigned) is
-  // high^2 2^20 + high low 2^11 + low^2; the three parts come first.
+  // The four squares are written as one sum, which synthesis builds as one
+  // tree with a single carry chain. The sum of four squares of C0 results
+  // stays below 2^39.
   always_ff @(posedge pipe_clk or negedge rst_n) begin
     if (!rst_n) begin
-      h_value       <= '{default: '0};
-      part_hh       <= '{default: '0};
-      part_hl       <= '{default: '0};
-      part_ll       <= '{default: '0};
-      magnitude     <= '{default: '0};
-      energy_sum    <= '0;
-      energy        <= '0;
+      h_value    <= '{default: '0};
+      energy_sum <= '0;
     end else begin
       h_value[0] <= signed'(h_re_next[0]);
       h_value[1] <= signed'(h_im_next[0]);
       h_value[2] <= signed'(h_re_next[1]);
       h_value[3] <= signed'(h_im_next[1]);
 
-      for (int i = 0; i < 4; i++) begin
-        part_hh[i] <= 19'(high[i] * high[i]);
-        part_hl[i] <= high[i] * signed'({1'b0, low[i]});
-        part_ll[i] <= low[i] * low[i];
-      end
-
-      magnitude[0] <= 38'(square[0] + square[1]);
-      magnitude[1] <= 38'(square[2] + square[3]);
-
-      energy_sum <= 39'(magnitude[0]) + 39'(magnitude[1]);
-
-      energy <= (|energy_scaled[38:16]) ? 16'hffff : energy_scaled[15:0];
+      energy_sum <= 39'(h_value[0] * h_value[0]) + 39'(h_value[1] * h_value[1])
+                  + 39'(h_value[2] * h_value[2]) + 39'(h_value[3] * h_value[3]);
     end
   end
 
-  always_comb begin
-    for (int i = 0; i < 4; i++) begin
-      high[i]   = h_value[i][19:10];
-      low[i]    = h_value[i][9:0];
-      square[i] = (40'(part_hh[i]) << 20) + (40'(part_hl[i]) <<< 11) + 40'(part_ll[i]);
-    end
-  end
+  // --------------------------------------------------------------------------
+  // C2: scale and limit, maxima and energy register
+  // --------------------------------------------------------------------------
 
+  // The limit is tested on the unshifted sum against 2^(16 + ESHIFT)
   assign energy_scaled = energy_sum >> cfg_eshift;
-
-  // --------------------------------------------------------------------------
-  // C5: maxima and energy register
-  // --------------------------------------------------------------------------
+  assign energy_over   = {39{1'b1}} << (6'(cfg_eshift) + 6'd16);
+  assign energy        = (|(energy_sum & energy_over)) ? 16'hffff : energy_scaled[15:0];
 
   // The results of sample 2p come before those of 2p + 1, so a strictly
   // greater energy is needed to move to 2p + 1. Within one sample the lower
   // offset index wins a tie, whatever the order of the offsets.
-  assign root = stage_root[4];
+  assign root = stage_root[1];
 
   always_comb begin
     case (root)
@@ -525,9 +522,9 @@ module offset_combiner (
     endcase
   end
 
-  assign replace = stage_init[4]
+  assign replace = stage_init[1]
                 || energy > held_energy
-                || (energy == held_energy && stage_sample[4] == held_sample && stage_offset[4] < held_offset);
+                || (energy == held_energy && stage_sample[1] == held_sample && stage_offset[1] < held_offset);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -536,10 +533,10 @@ module offset_combiner (
       best_sample <= '{default: 1'b0};
     end else begin
       for (int r = 0; r < 3; r++) begin
-        if (stage_valid[4] && replace && root == 2'(r)) begin
+        if (stage_valid[1] && replace && root == 2'(r)) begin
           best_energy[r] <= energy;
-          best_offset[r] <= stage_offset[4];
-          best_sample[r] <= stage_sample[4];
+          best_offset[r] <= stage_offset[1];
+          best_sample[r] <= stage_sample[1];
         end
       end
     end
@@ -564,8 +561,8 @@ module offset_combiner (
       en_sample1   <= 1'b0;
       en_sample2   <= 1'b0;
     end else begin
-      en_valid <= stage_valid[4] && stage_final[4] && !search_abort;
-      if (stage_valid[4] && stage_final[4]) begin
+      en_valid <= stage_valid[1] && stage_final[1] && !search_abort;
+      if (stage_valid[1] && stage_final[1]) begin
         en_position  <= job_position;
         en_halfframe <= job_halfframe;
         en_first     <= job_first;
@@ -576,10 +573,10 @@ module offset_combiner (
         en_energy2   <= replace ? energy : best_energy[2];
         en_offset0   <= best_offset[0];
         en_offset1   <= best_offset[1];
-        en_offset2   <= replace ? stage_offset[4] : best_offset[2];
+        en_offset2   <= replace ? stage_offset[1] : best_offset[2];
         en_sample0   <= best_sample[0];
         en_sample1   <= best_sample[1];
-        en_sample2   <= replace ? stage_sample[4] : best_sample[2];
+        en_sample2   <= replace ? stage_sample[1] : best_sample[2];
       end
     end
   end
@@ -591,16 +588,22 @@ module offset_combiner (
   // The reset is also read by the assertions' disable condition
   /* verilator lint_off SYNCASYNCNET */
 
-  // Phases arrive at least six cycles apart, and a phase needs four steps
-  rotate_free : assert property (@(posedge clk) disable iff (!rst_n)
-    sum_valid |-> !rotate_active);
+  // A run starts only as the run before ends
+  run_free : assert property (@(posedge clk) disable iff (!rst_n)
+    run_start |-> !run_active || run_step == 3'd6);
 
-  // A phase may only overwrite sums that no job still has to read
+  // No slot is written while a run reads its odd offsets
+  slots_held : assert property (@(posedge clk) disable iff (!rst_n)
+    run_active && run_step >= 3'd3 && run_step <= 3'd5 |-> !rotate_write);
+
+  // A phase may only overwrite sums that no run or rotation still has to read
   root25_read : assert property (@(posedge clk) disable iff (!rst_n)
-    sum_valid && !sum_phase[1] |-> !pending25 && !(job_active && !job_root29));
+    sum_valid && !sum_phase[1] |-> !pending25 && !(run_active && run_root == 2'd0)
+                                   && !(rotate_active && rotate_root == 2'd0));
 
   root29_read : assert property (@(posedge clk) disable iff (!rst_n)
-    sum_valid && sum_phase[1] |-> !pending29 && !(job_active && job_root29));
+    sum_valid && sum_phase[1] |-> !pending29 && !(run_active && run_root != 2'd0)
+                                  && !(rotate_active && rotate_root != 2'd0));
 
   // The job tag must last until the final result has left the pipeline
   tag_read : assert property (@(posedge clk) disable iff (!rst_n)
@@ -608,7 +611,7 @@ module offset_combiner (
 
   // Root 34 results end every position
   final_root : assert property (@(posedge clk) disable iff (!rst_n)
-    stage_valid[4] && stage_final[4] |-> root == 2'd2);
+    stage_valid[1] && stage_final[1] |-> root == 2'd2);
   /* verilator lint_on SYNCASYNCNET */
 
 endmodule
