@@ -77,17 +77,18 @@ module sss_butterfly (
   logic signed [15:0] diff_im [2];
   logic signed [16:0] diff_total [2];
 
-  // The halved sum of two 16-bit values always fits 16 bits.
+  // The halved sum of two 16-bit values always fits 16 bits. It goes to the
+  // write-back register as v is taken.
   for (genvar a = 0; a < 2; a++) begin : g_pair
     assign sum_re[a]        = 17'(u_re[a]) + 17'(v_re[a]);
     assign sum_im[a]        = 17'(u_im[a]) + 17'(v_im[a]);
+    assign half_re[a]       = sum_re[a][16:1];
+    assign half_im[a]       = sum_im[a][16:1];
     assign difference_re[a] = u_re[a] - v_re[a];
     assign difference_im[a] = u_im[a] - v_im[a];
 
     always_ff @(posedge clk) begin
       if (advance && take_v) begin
-        half_re[a]    <= sum_re[a][16:1];
-        half_im[a]    <= sum_im[a][16:1];
         diff_re[a]    <= difference_re[a];
         diff_im[a]    <= difference_im[a];
         diff_total[a] <= 17'(difference_re[a]) + 17'(difference_im[a]);
@@ -103,7 +104,6 @@ module sss_butterfly (
   logic signed [13:0] twiddle_c;
   logic signed [13:0] twiddle_d_minus_c;
   logic signed [13:0] twiddle_c_plus_d;
-  logic [6:0]         pair_u_address;
   logic [6:0]         pair_v_address;
   logic               pair_derotate;
   logic               pair_valid;
@@ -120,7 +120,6 @@ module sss_butterfly (
       twiddle_c         <= twiddle_re;
       twiddle_d_minus_c <= twiddle_im - twiddle_re;
       twiddle_c_plus_d  <= twiddle_re + twiddle_im;
-      pair_u_address    <= u_address;
       pair_v_address    <= v_address;
       pair_derotate     <= derotate;
     end
@@ -203,12 +202,13 @@ module sss_butterfly (
   // Write-back word
   // --------------------------------------------------------------------------
 
-  // The pair's sum goes out in its second cycle and the product one cycle
-  // later, so consecutive pairs never meet on the output.
+  // The sum is loaded as v is taken and the product three cycles later.
+  // Pairs take v two cycles apart, and after a stall the reads restart three
+  // cycles late, so the two loads never meet.
   logic write_sum;
   logic write_product;
 
-  assign write_sum     = pair_second & ~pair_derotate;
+  assign write_sum     = take_v & ~derotate;
   assign write_product = product_valid & product_second;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -223,7 +223,7 @@ module sss_butterfly (
 
   always_ff @(posedge clk) begin
     if (advance && write_sum) begin
-      out_address <= pair_u_address;
+      out_address <= u_address;
       out_data0   <= {half_im[0], half_re[0]};
       out_data1   <= {half_im[1], half_re[1]};
     end else if (advance && write_product) begin
@@ -234,5 +234,16 @@ module sss_butterfly (
   end
 
   assign busy = pair_valid | pair_second | product_valid | out_valid;
+
+  // --------------------------------------------------------------------------
+  // Assertions
+  // --------------------------------------------------------------------------
+
+  // The reset is also read by the assertions' disable condition
+  /* verilator lint_off SYNCASYNCNET */
+
+  loads_apart : assert property (@(posedge clk) disable iff (!rst_n)
+    !(write_sum && write_product));
+  /* verilator lint_on SYNCASYNCNET */
 
 endmodule

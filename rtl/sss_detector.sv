@@ -41,7 +41,8 @@ module sss_detector (
   // A transform is one derotation pass (stage 0) and seven butterfly passes
   // (stages 1 to 7) of 256 and 128 steps. Every step reads one word: a
   // butterfly reads u then v, a derotation reads its sample twice and uses
-  // the first. A search pass is 256 steps.
+  // the first. A search pass is 496 steps, read r at step 32 (r / 31) +
+  // r mod 31, so the low five bits give the subcarrier.
   function automatic logic [6:0] butterfly_address(input logic [2:0] stage, input logic [5:0] pair, input logic upper);
     case (stage)
       3'd1    : butterfly_address = {upper, pair[5:0]};
@@ -58,21 +59,26 @@ module sss_detector (
     stage_wraps = (stage == 3'd0) ? (step == 8'd255) : (step[6:0] == 7'd127);
   endfunction
 
+  // A search never reaches subcarrier 31, so its stage stays 0
+  function automatic logic [8:0] next_step(input logic search, input logic [2:0] stage, input logic [8:0] step);
+    if (search) begin
+      next_step = step + ((step[4:0] == 5'd30) ? 9'd2 : 9'd1);
+    end else begin
+      next_step = stage_wraps(stage, step[7:0]) ? 9'd0 : step + 9'd1;
+    end
+  endfunction
+
   function automatic logic [6:0] reverse7(input logic [6:0] value);
     for (int b = 0; b < 7; b++) begin
       reverse7[b] = value[6 - b];
     end
   endfunction
 
-  // Address of Y(2i + odd), i = read mod 31, which is bin f(n) mod 128 at
-  // bit-reversed address.
-  function automatic logic [6:0] subcarrier_address(input logic [7:0] read, input logic odd);
-    logic [5:0] folded;
-    logic [4:0] index;
+  // Address of Y(2i + odd), which is bin f(n) mod 128 at bit-reversed
+  // address.
+  function automatic logic [6:0] subcarrier_address(input logic [4:0] index, input logic odd);
     logic [5:0] n;
     logic [6:0] bin;
-    folded = 6'(read[7:5]) + 6'(read[4:0]);
-    index  = (folded >= 6'd31) ? 5'(folded - 6'd31) : folded[4:0];
     n      = {index, odd};
     bin    = (n < 6'd31) ? 7'(n) + 7'd97 : 7'(n) - 7'd30;
     subcarrier_address = reverse7(bin);
@@ -103,7 +109,7 @@ module sss_detector (
   logic        butterfly_busy;
   logic        search_done;
   logic [4:0]  search_shift;
-  logic [39:0] search_metric;
+  logic [33:0] search_metric;
   logic        transform_end;
   logic        even_end;
   logic        odd_end;
@@ -161,13 +167,16 @@ module sss_detector (
   // 127 steps after the pass before it read the word, and a word is written
   // back within 12 steps of its read, stalls included. The search starts only
   // after the last write-back has been taken.
+  // Read 495 of a search, group 15 and subcarrier 30
+  localparam logic [8:0] SEARCH_LAST = 9'd510;
+
   logic       restart;
   logic       issue_enable;
   logic [2:0] issue_stage;
-  logic [7:0] issue_step;
+  logic [8:0] issue_step;
   logic       issue_done;
   logic [2:0] consume_stage;
-  logic [7:0] consume_step;
+  logic [8:0] consume_step;
   logic       read_pending;
   logic       data_valid;
   logic [6:0] issue_address;
@@ -178,12 +187,12 @@ module sss_detector (
   assign restart      = accept | transform_end | even_end;
   assign searching    = (state == EVEN) | (state == ODD);
   assign issue_enable = ((state == TRANSFORM) | searching) & ~issue_done;
-  assign issue_last   = searching ? (issue_step == 8'd255) : (issue_stage == 3'd7) & (issue_step[6:0] == 7'd127);
-  assign consume_last = searching ? (consume_step == 8'd255) : (consume_stage == 3'd7) & (consume_step[6:0] == 7'd127);
+  assign issue_last   = searching ? (issue_step == SEARCH_LAST) : (issue_stage == 3'd7) & (issue_step[6:0] == 7'd127);
+  assign consume_last = searching ? (consume_step == SEARCH_LAST) : (consume_stage == 3'd7) & (consume_step[6:0] == 7'd127);
 
   always_comb begin
     if (searching) begin
-      issue_address = subcarrier_address(issue_step, state == ODD);
+      issue_address = subcarrier_address(issue_step[4:0], state == ODD);
     end else if (issue_stage == 3'd0) begin
       issue_address = issue_step[7:1];
     end else begin
@@ -194,13 +203,13 @@ module sss_detector (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       issue_stage <= 3'd0;
-      issue_step  <= 8'd0;
+      issue_step  <= 9'd0;
       issue_done  <= 1'b0;
       pb_en       <= 1'b0;
       pb_addr     <= 10'd0;
     end else if (search_abort || restart) begin
       issue_stage <= 3'd0;
-      issue_step  <= 8'd0;
+      issue_step  <= 9'd0;
       issue_done  <= 1'b0;
       pb_en       <= 1'b0;
     end else if (!advance) begin
@@ -209,8 +218,8 @@ module sss_detector (
       issue_done  <= consume_done;
       pb_en       <= 1'b0;
     end else if (issue_enable) begin
-      issue_stage <= issue_stage + 3'(stage_wraps(issue_stage, issue_step));
-      issue_step  <= stage_wraps(issue_stage, issue_step) ? 8'd0 : issue_step + 8'd1;
+      issue_stage <= issue_stage + 3'(stage_wraps(issue_stage, issue_step[7:0]));
+      issue_step  <= next_step(searching, issue_stage, issue_step);
       issue_done  <= issue_last;
       pb_en       <= 1'b1;
       pb_addr     <= {slot, issue_address};
@@ -250,15 +259,15 @@ module sss_detector (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       consume_stage <= 3'd0;
-      consume_step  <= 8'd0;
+      consume_step  <= 9'd0;
       consume_done  <= 1'b0;
     end else if (search_abort || restart) begin
       consume_stage <= 3'd0;
-      consume_step  <= 8'd0;
+      consume_step  <= 9'd0;
       consume_done  <= 1'b0;
     end else if (consume) begin
-      consume_stage <= consume_stage + 3'(stage_wraps(consume_stage, consume_step));
-      consume_step  <= stage_wraps(consume_stage, consume_step) ? 8'd0 : consume_step + 8'd1;
+      consume_stage <= consume_stage + 3'(stage_wraps(consume_stage, consume_step[7:0]));
+      consume_step  <= next_step(searching, consume_stage, consume_step);
       consume_done  <= consume_last;
     end
   end
@@ -355,6 +364,8 @@ module sss_detector (
     .nid2        (nid2),
     .z_shift     (search_shift[2:0]),
     .take        (consume & searching),
+    .read_group  (consume_step[8:5]),
+    .read_index  (consume_step[4:0]),
     .data0       (pb_data0),
     .data1       (pb_data1),
     .x1          (search_x1),
@@ -405,7 +416,7 @@ module sss_detector (
   logic        decoded_valid;
   logic [7:0]  decoded_nid1;
   logic        decoded_subframe;
-  logic [39:0] scaled_metric;
+  logic [33:0] scaled_metric;
 
   nid1_decode u_nid1_decode (
     .even_shift (even_shift),
@@ -431,7 +442,7 @@ module sss_detector (
         res_slot     <= slot;
         res_nid1     <= decoded_nid1;
         res_subframe <= decoded_valid & (decoded_subframe ^ odd_occurrence);
-        res_metric   <= (scaled_metric > 40'd65535) ? 16'hffff : scaled_metric[15:0];
+        res_metric   <= (scaled_metric > 34'd65535) ? 16'hffff : scaled_metric[15:0];
         res_ok       <= decoded_valid;
       end
     end
