@@ -50,34 +50,36 @@ module sss_capture (
   output logic             capture_done
 );
 
+  localparam logic [13:0] HALFFRAME_LAST = 14'd9599;
+
   // Search state
   logic             searching;
-  logic             arming;
   logic             armed;
-  logic [2:0]       arm_rank;
+  logic             past_first;
+  logic             at_first;
+  logic             eligible;
+
+  // Half-frame cursor
+  logic [13:0]      cursor;
+  logic             cursor_odd;
+  logic [14:0]      remainder_guard;
+  logic             guard_wraps;
+  logic [13:0]      cursor_first;
 
   // Slots
-  logic [7:0][17:0] slot_start;
+  logic [7:0][13:0] pss_start;
+  logic [7:0]       opened;
+  logic [7:0]       active;
   logic [7:0]       slot_odd;
   logic [7:0]       written;
 
-  // Occurrence selection
-  logic [13:0]      pss_start;
-  logic [14:0]      remainder_guard;
-  logic             same_halfframe;
-  logic             next_halfframe;
-  logic [1:0]       extra_halfframes;
-  logic [17:0]      halfframe_base;
-  logic [18:0]      occurrence_start;
-
   // Sample selection
   logic [7:0]       at_start;
-  logic [7:0]       active;
-  logic [7:0][6:0]  count;
   logic [7:0]       in_slot;
   logic [7:0]       need;
   logic [7:0]       pick;
   logic [2:0]       pick_slot;
+  logic [6:0]       pick_word;
   logic             capture_write;
   logic             transfer;
   logic             several;
@@ -95,25 +97,6 @@ module sss_capture (
   // Arming
   // --------------------------------------------------------------------------
 
-  // Occurrence m of candidate k starts at 9600 m + P - 137 with P = 2p + w.
-  // With F = 9600 q + r the first start at or after F lies in half-frame
-  // q, q + 1 or q + 2, found by two compares against r + 137.
-  assign pss_start        = {entry_position[arm_rank], entry_sample[arm_rank]};
-  assign remainder_guard  = {1'b0, first_remainder} + 15'd137;
-  assign same_halfframe   = {1'b0, pss_start} >= remainder_guard;
-  assign next_halfframe   = ({1'b0, pss_start} + 15'd9600) >= remainder_guard;
-  assign extra_halfframes = same_halfframe ? 2'd0 : (next_halfframe ? 2'd1 : 2'd2);
-  assign halfframe_base   = 18'd9600 * 18'(first_halfframe);
-
-  always_comb begin
-    occurrence_start = {1'b0, halfframe_base} + {5'd0, pss_start} - 19'd137;
-    if (extra_halfframes == 2'd1) begin
-      occurrence_start = occurrence_start + 19'd9600;
-    end else if (extra_halfframes == 2'd2) begin
-      occurrence_start = occurrence_start + 19'd19200;
-    end
-  end
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       searching <= 1'b0;
@@ -126,29 +109,51 @@ module sss_capture (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      arming   <= 1'b0;
-      armed    <= 1'b0;
-      arm_rank <= 3'd0;
+      armed      <= 1'b0;
+      past_first <= 1'b0;
     end else if (search_start || search_abort) begin
-      arming   <= 1'b0;
-      armed    <= 1'b0;
-      arm_rank <= 3'd0;
-    end else if (list_final) begin
-      arming   <= 1'b1;
-      arm_rank <= 3'd0;
-    end else if (arming) begin
-      arm_rank <= arm_rank + 3'd1;
-      if (arm_rank == 3'd7) begin
-        arming <= 1'b0;
-        armed  <= 1'b1;
+      armed      <= 1'b0;
+      past_first <= 1'b0;
+    end else begin
+      if (list_final) begin
+        armed <= 1'b1;
+      end
+      if (transfer && eligible) begin
+        past_first <= 1'b1;
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (arming) begin
-      slot_start[arm_rank] <= occurrence_start[17:0];
-      slot_odd[arm_rank]   <= first_halfframe[0] ^ extra_halfframes[0];
+  // Capture runs from sample F on, and F itself is held until the list is final
+  assign at_first = smp_index == first_index;
+  assign eligible = armed && (past_first || at_first);
+
+  // --------------------------------------------------------------------------
+  // Half-frame cursor
+  // --------------------------------------------------------------------------
+
+  // Occurrence m of candidate k starts at 9600 m + P - 137 with P = 2p + w.
+  // The cursor holds (n + 137) mod 9600 of the offered sample n from F on, so
+  // slot k opens at the first sample from F whose cursor equals P, and the
+  // cursor's half-frame parity is that of m. It is loaded from F = 9600 q + r.
+  assign remainder_guard = {1'b0, first_remainder} + 15'd137;
+  assign guard_wraps     = remainder_guard >= 15'd9600;
+  assign cursor_first    = guard_wraps ? 14'(remainder_guard - 15'd9600) : remainder_guard[13:0];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cursor     <= 14'd0;
+      cursor_odd <= 1'b0;
+    end else if (list_final) begin
+      cursor     <= cursor_first;
+      cursor_odd <= first_halfframe[0] ^ guard_wraps;
+    end else if (transfer && eligible) begin
+      if (cursor == HALFFRAME_LAST) begin
+        cursor     <= 14'd0;
+        cursor_odd <= !cursor_odd;
+      end else begin
+        cursor <= cursor + 14'd1;
+      end
     end
   end
 
@@ -156,13 +161,14 @@ module sss_capture (
   // Sample selection
   // --------------------------------------------------------------------------
 
-  // The offered index rises by one a transfer, so a slot opens on an equal
-  // compare and then counts its 128 words. This keeps a subtractor out of
-  // the ready path into the intake.
+  // The list stays as it is from list final to the end of the search, so the
+  // slots compare against its entries directly. A slot opens once and then
+  // takes its 128 words.
   always_comb begin
     for (int k = 0; k < 8; k++) begin
-      at_start[k] = smp_index == slot_start[k];
-      in_slot[k]  = armed && (active[k] || at_start[k]);
+      pss_start[k] = {entry_position[k], entry_sample[k]};
+      at_start[k]  = cursor == pss_start[k];
+      in_slot[k]   = eligible && (active[k] || (at_start[k] && !opened[k]));
     end
   end
 
@@ -182,13 +188,16 @@ module sss_capture (
     end
   end
 
+  // 9600 is a multiple of 128, so the word number is the difference of the
+  // low seven bits
+  assign pick_word     = cursor[6:0] - pss_start[pick_slot][6:0];
   assign several       = (need & ~pick) != 8'd0;
   assign capture_write = smp_valid && (need != 8'd0);
-  assign last_sample   = count[pick_slot] == 7'd127;
+  assign last_sample   = pick_word == 7'd127;
   assign transfer      = smp_valid && smp_ready;
 
-  // Sample F waits until every slot has its occurrence. Indexes arrive in
-  // order, so the first one held is F itself.
+  // Sample F waits until the list is final. Indexes arrive in order, so the
+  // first one held is F itself.
   assign hold_first = searching && !armed;
 
   always_comb begin
@@ -203,18 +212,20 @@ module sss_capture (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      opened <= 8'd0;
       active <= 8'd0;
-      count  <= '0;
     end else if (search_start || search_abort) begin
+      opened <= 8'd0;
       active <= 8'd0;
-      count  <= '0;
-    end else if (transfer) begin
-      for (int k = 0; k < 8; k++) begin
-        if (in_slot[k]) begin
-          active[k] <= count[k] != 7'd127;
-          count[k]  <= count[k] + 7'd1;
-        end
-      end
+    end else if (capture_write) begin
+      opened[pick_slot] <= 1'b1;
+      active[pick_slot] <= !last_sample;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (capture_write && !opened[pick_slot]) begin
+      slot_odd[pick_slot] <= cursor_odd;
     end
   end
 
@@ -247,7 +258,7 @@ module sss_capture (
 
   always_ff @(posedge clk) begin
     if (capture_write) begin
-      pa_addr  <= {pick_slot, count[pick_slot]};
+      pa_addr  <= {pick_slot, pick_word};
       pa_data0 <= {{4{smp_data[23]}}, smp_data[23:12], {4{smp_data[11]}}, smp_data[11:0]};
       pa_data1 <= {{4{smp_data[47]}}, smp_data[47:36], {4{smp_data[35]}}, smp_data[35:24]};
     end else if (wb_valid) begin
@@ -297,5 +308,25 @@ module sss_capture (
   assign job_nid2     = entry_nid2[job_slot];
   assign job_odd      = slot_odd[job_slot];
   assign capture_done = filled[3];
+
+  // --------------------------------------------------------------------------
+  // Assertions
+  // --------------------------------------------------------------------------
+
+  // The reset is also read by the assertions' disable condition
+  /* verilator lint_off SYNCASYNCNET */
+
+  // The cursor follows the offered index, which rises by one a transfer
+  cursor_tracks_index : assert property (@(posedge clk) disable iff (!rst_n)
+    smp_valid && eligible |-> (32'(cursor) == (32'(smp_index) + 32'd137) % 32'd9600)
+                              && (cursor_odd == ((32'(smp_index) + 32'd137) / 32'd9600) % 2));
+
+  // No sample before F is captured, and the list holds still once final
+  opens_from_first : assert property (@(posedge clk) disable iff (!rst_n)
+    capture_write |-> armed && smp_index >= first_index);
+
+  list_held : assert property (@(posedge clk) disable iff (!rst_n)
+    armed |-> $stable(pss_start));
+  /* verilator lint_on SYNCASYNCNET */
 
 endmodule
