@@ -56,26 +56,25 @@ module report_stream (
   logic             read_busy;
   logic [2:0]       read_slot;
   logic [2:0]       beat_rank;
+  logic             blank;
+  logic [7:0]       beat_select;
   logic [63:0]      beat;
 
   // Packet
   logic [3:0]       beat_count;
   logic             closing;
+  logic             out_free;
   logic             push_result;
   logic             push_zero;
   logic             push;
-  logic [63:0]      push_data;
   logic             push_last;
   logic             accept;
   logic             accept_last;
 
-  // Skid buffer
-  logic             main_valid;
-  logic [63:0]      main_data;
-  logic             main_last;
-  logic             skid_valid;
-  logic [63:0]      skid_data;
-  logic             skid_last;
+  // Output register
+  logic             out_valid;
+  logic [63:0]      out_data;
+  logic             out_last;
 
   // --------------------------------------------------------------------------
   // Results
@@ -125,23 +124,27 @@ module report_stream (
   // --------------------------------------------------------------------------
 
   // Register reads and the stream share one beat multiplexer, and a read
-  // holds the stream for its one cycle
+  // holds the stream for its one cycle. A rank not yet written and the zero
+  // beats of a closing packet both select nothing.
   assign beat_rank = read_busy ? read_slot : detect_order[send_count[2:0]];
+  assign blank     = closing && !read_busy;
 
   always_comb begin
-    if (written[beat_rank]) begin
-      beat = {result_ok[beat_rank],
-              1'b0,
-              result_metric[beat_rank],
-              result_subframe[beat_rank],
-              result_nid1[beat_rank],
-              entry_energy[beat_rank],
-              entry_offset[beat_rank],
-              entry_nid2[beat_rank],
-              entry_position[beat_rank],
-              beat_rank};
-    end else begin
-      beat = 64'd0;
+    beat = 64'd0;
+    for (int k = 0; k < 8; k++) begin
+      beat_select[k] = (beat_rank == 3'(k)) && written[k] && !blank;
+      if (beat_select[k]) begin
+        beat = beat | {result_ok[k],
+                       1'b0,
+                       result_metric[k],
+                       result_subframe[k],
+                       result_nid1[k],
+                       entry_energy[k],
+                       entry_offset[k],
+                       entry_nid2[k],
+                       entry_position[k],
+                       3'(k)};
+      end
     end
   end
 
@@ -168,31 +171,25 @@ module report_stream (
   // Packet
   // --------------------------------------------------------------------------
 
-  // After ABORT the offered beat stays, a beat not yet offered is dropped
-  // and zero beats fill the packet to eight
-  assign push_result = !closing && !read_busy && !search_abort && !skid_valid && (send_count != result_count);
-  assign push_zero   = closing && !skid_valid && (beat_count != 4'd8);
+  // A beat is pushed only into a free output register. After ABORT the
+  // offered beat stays, and zero beats fill the packet to eight.
+  assign out_free    = !out_valid || m_tready;
+  assign push_result = !closing && !read_busy && !search_abort && out_free && (send_count != result_count);
+  assign push_zero   = closing && !read_busy && out_free && (beat_count != 4'd8);
   assign push        = push_result || push_zero;
-  assign push_data   = push_zero ? 64'd0 : beat;
   assign push_last   = beat_count == 4'd7;
-  assign accept      = main_valid && m_tready;
-  assign accept_last = accept && main_last;
+  assign accept      = out_valid && m_tready;
+  assign accept_last = accept && out_last;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       beat_count <= 4'd0;
       closing    <= 1'b0;
-    end else if (search_abort) begin
-      if (accept_last) begin
-        beat_count <= 4'd0;
-        closing    <= 1'b0;
-      end else begin
-        beat_count <= beat_count - {3'd0, skid_valid};
-        closing    <= (beat_count - {3'd0, skid_valid}) != 4'd0;
-      end
     end else if (accept_last) begin
       beat_count <= 4'd0;
       closing    <= 1'b0;
+    end else if (search_abort) begin
+      closing <= beat_count != 4'd0;
     end else if (push) begin
       beat_count <= beat_count + 4'd1;
     end
@@ -202,52 +199,47 @@ module report_stream (
   assign stream_idle = beat_count == 4'd0;
 
   // --------------------------------------------------------------------------
-  // Skid buffer
+  // Output register
   // --------------------------------------------------------------------------
 
+  // TREADY reaches only the load enable of this register, so TVALID, TDATA
+  // and TLAST still leave from flops
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      main_valid <= 1'b0;
-      main_last  <= 1'b0;
-      skid_valid <= 1'b0;
-    end else if (search_abort) begin
-      skid_valid <= 1'b0;
-      if (accept) begin
-        main_valid <= 1'b0;
-      end
-    end else if (accept) begin
-      if (skid_valid) begin
-        main_last  <= skid_last;
-        skid_valid <= 1'b0;
-      end else if (push) begin
-        main_last <= push_last;
-      end else begin
-        main_valid <= 1'b0;
-      end
-    end else if (!main_valid) begin
-      if (push) begin
-        main_valid <= 1'b1;
-        main_last  <= push_last;
-      end
+      out_valid <= 1'b0;
+      out_last  <= 1'b0;
     end else if (push) begin
-      skid_valid <= 1'b1;
+      out_valid <= 1'b1;
+      out_last  <= push_last;
+    end else if (accept) begin
+      out_valid <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (accept && skid_valid) begin
-      main_data <= skid_data;
-    end else if (push && (accept || !main_valid)) begin
-      main_data <= push_data;
-    end
-    if (push && main_valid && !accept) begin
-      skid_data <= push_data;
-      skid_last <= push_last;
+    if (push) begin
+      out_data <= beat;
     end
   end
 
-  assign m_tdata  = main_data;
-  assign m_tvalid = main_valid;
-  assign m_tlast  = main_last;
+  assign m_tdata  = out_data;
+  assign m_tvalid = out_valid;
+  assign m_tlast  = out_last;
+
+  // --------------------------------------------------------------------------
+  // Assertions
+  // --------------------------------------------------------------------------
+
+  // The reset is also read by the assertions' disable condition
+  /* verilator lint_off SYNCASYNCNET */
+
+  // An offered beat stays, unchanged, until it is accepted
+  offer_held : assert property (@(posedge clk) disable iff (!rst_n)
+    out_valid && !m_tready |=> out_valid && $stable({out_last, out_data}));
+
+  // A packet never holds more than eight beats
+  packet_bound : assert property (@(posedge clk) disable iff (!rst_n)
+    push |-> beat_count < 4'd8);
+  /* verilator lint_on SYNCASYNCNET */
 
 endmodule
