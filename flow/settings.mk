@@ -41,15 +41,16 @@ export CORE_ASPECT           = 1.4
 export CORE_MARGIN_X         = 10.08
 export CORE_MARGIN_Y         = 11.34
 
-# Measured on the routed design of the frozen RTL (run 08): standard cells
-# after routing, and their growth from the placed design.
-export ROUTED_CELL_AREA_UM2  = 1159764
-export POST_PLACE_GROWTH_UM2 = 36337
+# Measured on the routed design of the release 1.1 RTL, laid out on release
+# 1.0's outline (run 13): standard cells after routing, and their growth from
+# the placed design.
+export ROUTED_CELL_AREA_UM2  = 960961
+export POST_PLACE_GROWTH_UM2 = 29960
 
-# Outline of the release: the core that 52% of the measured routed cells and
-# the macros gives, at aspect 1.4 on the row and site grid
-export CORE_WIDTH            = 2846.88
-export CORE_HEIGHT           = 2033.64
+# Outline: the core that 52% of the measured routed cells and the macros
+# gives, at aspect 1.4 on the row and site grid
+export CORE_WIDTH            = 2751.84
+export CORE_HEIGHT           = 1965.60
 
 # ------------------------------------------------------------------------------
 # Macros
