@@ -140,10 +140,16 @@ gives the case, its severity, the fix and the test or run that covers it.
 2 Release 1.1 review
 ====================
 
-The plan of release 1.1 (*Block Specification*, sections 2.2 and 4.3 to 4.8)
+The plan of release 1.1 (*Block Specification*, sections 2.2 and 4.1 to 4.8)
 was read against the requirements and the released specification, hunting
 faults between the units in ordinary operation, at limits and mode changes,
-and against the budgets. The table gives each fault with its failing case.
+and against the budgets. A1 to A4 were found in the architecture plan before
+the specification was written. A5 to A12 were found by a second reading of
+the written plan, given only the requirements, the specification and the
+interface, which worked concrete cases and a cycle model of the combiner
+through it. Each was a fault of the plan's text; the RTL already followed the
+fixed text, as the tests named in the last column show. The table gives each
+fault with its failing case.
 
 .. list-table::
    :header-rows: 1
@@ -193,3 +199,70 @@ and against the budgets. The table gives each fault with its failing case.
        armed time (section 4.7).
      - ``make timing-probe`` at every legal LANES, and the derivation in the
        specification
+   * - A5
+     - The plan said offsets 1, 3 and 5 read the pi/4 turns and that the
+       multipliers wrote them in the four cycles after the launch. Built so,
+       the root 34 run rewrites the slots while offset 6 of root 29 still
+       reads them, which changes E_29,6 at every legal LANES.
+     - high
+     - Offsets 0, 2, 4 and 6 read the slots, in L + 6 to L + 9; the products
+       land in L + 2 to L + 5 and the next run's first product at the end of
+       L + 9 (section 4.3).
+     - the combiner's slots_held assertion in every bench run; bench run
+       ``offsets`` (a cell at each offset) and ``make lanes-bench``
+   * - A6
+     - A slot holding "the pi/4 turn" cannot give every odd rotation exactly:
+       for S = 100 + 50j at offset 0 section 3.4 gives -107 + 35j, and j times
+       the floored turn gives -106 + 35j.
+     - medium
+     - The slot holds both floored products with a bit each for a non-zero
+       remainder, and the negated terms use
+       floor(-A / 256) = -floor(A / 256) - [A mod 256 != 0] (section 4.3).
+     - bench runs ``offsets`` and ``workload``, bins and reports bit-identical
+   * - A7
+     - With offsets visited 1, 3, 5, 0, 2, 4, 6, a plain compare keeps offset
+       1 where section 3.4 gives offset 0 on a tie, for example with every
+       energy saturated at ESHIFT = 0.
+     - medium
+     - The replace rule states the tie order: greater, or equal from the same
+       sample with a lower offset index (section 4.3), as in release 1.0.
+     - the rule is release 1.0's, unchanged; no bench case has ties across
+       offsets, so this stays untested (README)
+   * - A8
+     - ABORT outside reporting had no stated outcome: the plan sent zero beats
+       after any ABORT, the interface a packet only for a completed search,
+       and beats leave from PHASE 4 with no closing rule there.
+     - medium
+     - One rule in the interface's table of requests that meet, followed by
+       the plan: no packet before the first beat, a closed packet after it,
+       DONE and ABORTED never both, the eighth handshake against ABORT in
+       free order.
+     - bench run ``abort``; the case of ABORT in the eighth handshake is
+       settled by reading the RTL only
+   * - A9
+     - The plan gave two squares as the smallest N at LANES 12, but its
+       second condition gives 28 + 14 + 3 = 45 > 44.
+     - low
+     - Three at LANES 12 and 16 (section 4.3); the choice of four is
+       unchanged.
+     - the table of section 4.3
+   * - A10
+     - One shift a read was quoted as 51,609 cycles with 2,176 cycles a
+       candidate, where the bound uses the 2,200 budget.
+     - low
+     - 51,801 cycles (section 4.5).
+     - the bound of section 2.2
+   * - A11
+     - The workload left W0 free. With a wrapping window (W0 = 4,790) a
+       capture runs to sample 19,296, past the two half-frames.
+     - low
+     - The workload has W0 = 200 (section 10), as its case does.
+     - the workload case and its cycles figure
+   * - A12
+     - The cursor steps did not toggle the parity bit at the wrap. With
+       W0 = 0 every candidate opens after the wrap at m = 1, so every beat
+       would carry an uninverted subframe.
+     - low
+     - The parity bit toggles at the wrap, and an assertion holds it against
+       the offered index (section 4.4).
+     - the capture's cursor assertion, bench runs ``fullwin`` (W0 = 0)

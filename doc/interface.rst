@@ -374,8 +374,17 @@ The cases where two requests can meet on one resource are settled as follows.
      - PSLVERR, the running search is unchanged
    * - configuration write during a search
      - stored, used by the next START
-   * - ABORT during reporting
-     - see section 7.3
+   * - ABORT before the first report beat is loaded
+     - no packet; the search ends with ABORTED
+   * - ABORT after the first report beat is loaded (PHASE 4 or 5)
+     - the offered beat is kept until accepted, then zero beats close the
+       packet, TLAST on the eighth; the search ends with ABORTED (section 7.3)
+   * - ABORT in the cycle of the eighth handshake
+     - order free: the search ends with DONE or with ABORTED, with its eight
+       result beats sent either way
+   * - DONE and ABORTED
+     - never both; DONE and IRQ_STATUS[0] are set only by a packet of eight
+       result beats
 
 7 Resets
 ========

@@ -417,19 +417,29 @@ root 25 phases have arrived. The root 29 run is launched with the last phase,
 and the root 34 run follows it without a gap. A root 29 run goes before a
 waiting root 25 run, because it belongs to the older hypothesis.
 
-A run is launched three cycles before its first offset. In the four cycles
-after the launch, two multipliers by 181 write the pi/4 turns of segments 1
-and 3 of both antennas of the run's root into four slots. The turn depends
-only on root, antenna and segment, so four slots serve all seven offsets of a
-run. Offsets 1, 3 and 5 come first, because they read the turns last written,
-and offsets 0, 2, 4 and 6 follow. A run may be launched while the run before
-is on its last three offsets, and a slot is rewritten only after that run's
-last odd offset has read it.
+A run launched in cycle L has its first offset in cycle L + 3. In cycles
+L + 1 to L + 4 two multipliers by 181 take x - y and x + y of segment 1 or 3
+of one antenna of the run's root, and each pair of products is written into
+its slot one cycle later, in L + 2 to L + 5. A slot holds
+floor((x - y) 181 / 256) and floor((x + y) 181 / 256), 18 bits each, and for
+each a bit that is 1 when the product's low eight bits are not zero. The
+negated terms of the odd rotations use
+floor(-A / 256) = -floor(A / 256) - [A mod 256 != 0], so four slots give
+rot(S, m) of section 3.4 exactly for every odd m and all seven offsets of a
+run. Offsets 1, 3 and 5 (even k) read no slot and come first, in L + 3 to
+L + 5. Offsets 0, 2, 4 and 6 (odd k) read the slots in L + 6 to L + 9. The
+next run is launched at L + 7 at the earliest, so its first product lands at
+the end of L + 9, after offset 6 has read the slot, and an assertion holds
+every slot unchanged from L + 6 to L + 8.
 
 The combined sums of C0 are registered. C1 forms the sum of the four squares
 of both antennas as one tree. C2 scales and limits the energy and compares it
-with the root's maximum. The energy register is loaded at the end of the C2
-cycle of offset 6 of the root 34 run of sample 2p + 1.
+with the root's maximum. A new energy replaces the maximum when it is greater,
+or when it is equal, comes from the same sample and has a lower offset index.
+The results of sample 2p come before those of 2p + 1, so the tie rule of
+section 3.4 holds whatever the order of the offsets. The energy register is
+loaded at the end of the C2 cycle of offset 6, the last of the run, of the
+root 34 run of sample 2p + 1.
 
 The combiner reads the correlator's sum registers directly, and the next
 hypothesis replaces their antenna 0 half 3T cycles after they arrive. With N
@@ -457,7 +467,7 @@ three cycles. The table gives both conditions for N = 4.
      - 11
      - 17 <= 33
      - 24 <= 44
-     - 2
+     - 3
    * - 16
      - 8
      - 17 <= 24
@@ -475,11 +485,11 @@ three cycles. The table gives both conditions for N = 4.
      - 4
 
 N is 4 at every legal LANES, so no sharing is derived from LANES. At LANES
-20 and 24 throughput needs four squares a cycle. At LANES 12 two would meet
-throughput, but the list would then be final 89 cycles after the last
-hypothesis starts, later than in release 1.0, and the bench's check at sample
-F would fail (section 4.7). Three squares do not divide the four squares of
-one offset.
+20 and 24 throughput needs four squares a cycle. At LANES 12 and 16 three
+would meet throughput, but three squares do not divide the four squares of
+one offset, and fewer squares make the list final later than in release 1.0
+(89 cycles after the last hypothesis starts with two at LANES 12), so that the
+bench's check at sample F would fail (section 4.7).
 
 4.4 SSS capture
 ---------------
@@ -496,8 +506,8 @@ still from list final to the end of the search. The capture runs as follows.
    F = 9600 q + r, and its parity with (q + [r + 137 >= 9600]) mod 2. The
    capture is armed in the next cycle.
 #. While the search runs and the capture is not armed, sample F is held with
-   TREADY low. From F on, every transfer steps the cursor by one, wrapping
-   from 9,599 to 0.
+   TREADY low. From F on, every transfer steps the cursor by one. It wraps
+   from 9,599 to 0, and the parity bit toggles at the wrap.
 #. A slot that has not opened opens on the sample whose cursor equals its
    P_k, and takes every sample until its word 127 is written. The word number
    is (cursor - P_k) mod 128, which is exact because 9600 is a multiple of
@@ -508,8 +518,8 @@ still from list final to the end of the search. The capture runs as follows.
 
 The capture adds no cycle to the search. A sample in j open slots holds
 TREADY low for j - 1 cycles. Capture writes keep priority over the detector's
-write-back on port A. Assertions hold the cursor against the offered index,
-no write before F and the list still while the capture is armed.
+write-back on port A. Assertions hold the cursor and its parity against the offered index, no write
+before F and the list still while the capture is armed.
 
 4.5 SSS detector
 ----------------
@@ -549,28 +559,34 @@ Counted from the cycle that takes the slot to the cycle with the result, both
 included, a candidate takes 2,176 cycles. Each cycle in which a capture write
 stalls the write-back delays the candidate by one cycle, and the reads
 restart three cycles after a stall. The budget is 2,200 cycles a candidate.
-Testing one shift a read would make the bound of section 2.2 51,609 cycles,
-and four shifts a read cost about 1,900 cells more.
+Testing one shift a read adds 930 reads a candidate and would make the bound
+of section 2.2 51,801 cycles, and four shifts a read cost about 1,900 cells
+more.
 
 4.6 Report stream
 -----------------
 
 The report stream keeps the results by rank (216 bits), the detection order
 (24 bits) and its control (17 bits), and sends its beats from one output
-register. A beat is loaded when a result is waiting, no register read holds
-the beat multiplexer, and the output register is empty or its beat is taken
-in the same cycle. TVALID, TDATA and TLAST leave from that register, and
+register. Results arrive in detection order from PHASE 4 on, and each is sent
+as it arrives. A beat is loaded when a result is waiting, no register read
+holds the beat multiplexer, and the output register is empty or its beat is
+taken in the same cycle. TVALID, TDATA and TLAST leave from that register, and
 TREADY reaches only its load enable and the counters behind it. With TREADY
 high the stream sends one beat a cycle. A register read holds the multiplexer
 for one cycle, and if that cycle is also an accepting one, TVALID stays low
-for a cycle. After ABORT the offered beat stays until it is taken, and zero
-beats follow until the packet holds eight, TLAST on the eighth.
+for a cycle. An ABORT taken before the first beat is loaded sends no packet.
+An ABORT taken after it keeps the offered beat until it is taken, and zero
+beats follow until the packet holds eight, TLAST on the eighth
+(*ARCATA-SRCH Cell Searcher: Interface*, section 6.3).
 
 4.7 Timing after the last hypothesis
 ------------------------------------
 
 The last window hypothesis holds the window for 4T cycles, and sample F
-follows it by 63 more samples, at most one a cycle. The candidate list must
+follows it by 63 more samples, at most one a cycle, counted where the intake
+takes the sample from its skid buffer (one cycle after the port's
+handshake). The candidate list must
 be final, and the capture armed, before sample F can be taken, and the
 bench's gapless runs check that STATUS showed PHASE 3 before sample F was
 accepted or that TREADY was held at F. PHASE 3 reaches the bench 12 to 31
@@ -901,7 +917,7 @@ chains are stitched.
 A Python reference model (model/) computes every value of section 3 and writes
 the bench's cases into tests/cases/. The self-checking testbench drives AXIS
 and APB, reads the window's bins back over APB after accumulation and compares
-every bin and report beat. The workload is two half-frames with WL = 64 and
-A = 1, and the bench prints ``FIGURE cycles N`` (first sample accepted to last
+every bin and report beat. The workload is two half-frames with W0 = 200,
+WL = 64 and A = 1, so no capture runs past the two half-frames, and the bench prints ``FIGURE cycles N`` (first sample accepted to last
 report handshake) and ``FIGURE bin_update_cycles N`` (largest bin-update
 latency seen in that run).
