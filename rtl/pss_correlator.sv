@@ -513,8 +513,10 @@ module pss_correlator #(
   // The accumulators start a phase from ROW_OFFSET, which is right only if
   // every phase adds exactly TAPS cycles: the taps run 0 to TAPS - 1 without
   // a gap, and a phase starts only at tap 0.
+  // A reset or an abort may cut a phase, and its sums are then discarded.
   phase_length : assert property (@(posedge clk) disable iff (!rst_n)
-    group_valid[0] && group_tap[0] != 4'(TAPS - 1) |=> group_valid[0] && group_tap[0] == $past(group_tap[0]) + 4'd1);
+    $past(rst_n) && $past(group_valid[0]) && $past(group_tap[0]) != 4'(TAPS - 1) && !$past(search_abort)
+      |-> group_valid[0] && group_tap[0] == $past(group_tap[0]) + 4'd1);
 
   phase_start : assert property (@(posedge clk) disable iff (!rst_n)
     group_valid[0] && !$past(group_valid[0]) |-> group_tap[0] == 4'd0);
