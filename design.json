@@ -71,6 +71,7 @@
       "+test=wrap",
       "+test=overlap",
       "+test=offsets",
+      "+test=offsets +case=ties",
       "+test=backpressure +case=early +gaps=30 +stall=60 +seed=7",
       "+test=abort",
       "+test=resets",

@@ -19,6 +19,8 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
+import numpy as np
+
 import cell_searcher_model as model
 import lte_signal as signal
 
@@ -143,6 +145,21 @@ CASE_TABLE = [
          noise_rms=25.0, seed=16,
          purpose="Window of positions 100 to 163, so F is 518 and every cell's SSS, starting "
                  "before F in half-frame 0, is captured at occurrence 1. Run with back-pressure."),
+
+    Case(name="ties",
+         config=model.SearchConfig(w0=300, wl=128, accum=1, qshift=6, eshift=0, sss_shift=9),
+         cells=[cell(40,  1,  2 * 300, 0, (150,  30), (140, 100)),
+                cell(151, 2,     1101, 5, (60,  200), (50,   10))],
+         noise_rms=0.0, seed=17, required=(0,),
+         purpose="Combiner ties. ESHIFT is 0 and there is no noise. Cell 0 starts its PSS at the "
+                 "window start and saturates nearly every energy of the positions that see it, so "
+                 "most of them tie at 65,535 over all seven offsets. The tail of its PSS then reaches "
+                 "segment 0 alone, which gives seven-way ties below saturation, and the window goes "
+                 "on over zero samples, where every energy is 0. The last hypotheses reach the first "
+                 "samples of cell 1 in segment 3 alone, where offsets 1, 3 and 5 tie. The saturated "
+                 "entries fill the list in offer order with positions 300 to 302, and cell 1 stays "
+                 "out of it. Cell 0 lies at -22.5 kHz, the offset index 0 that its saturated ties "
+                 "give."),
 ]
 
 
@@ -161,6 +178,70 @@ def resolved(result, target):
                     and fields["offset"] == target.offset_index):
                 return fields
     return None
+
+
+# ------------------------------------------------------------------------------
+# Combiner ties
+# ------------------------------------------------------------------------------
+
+TIE_CLASSES = (
+    ("saturated",   "all seven offsets of the winning sample at 65,535"),
+    ("zero",        "all fourteen energies 0"),
+    ("seven-way",   "all seven offsets of the winning sample equal, between 0 and 65,535"),
+    ("partial",     "two to six offsets of the winning sample equal to the maximum"),
+    ("sample rule", "2p + 1 reaches the maximum at a lower offset than 2p"),
+    ("no tie",      "one offset of the winning sample holds the maximum"),
+)
+
+
+def tie_classes(result, iq):
+    """Tie class of every (position, root) of the last half-frame, with the bin offsets."""
+    config = result.config
+    register = result.registers[-1]
+    hyps = model.hypotheses(register.positions, register.half_frame)
+    real, imag = model.segment_sums(model.quantize(iq, config.qshift), hyps)
+    energies = model.hypothesis_energies(real, imag, config.eshift)
+
+    words = dict(zip(model.window_bin_positions(config).tolist(), result.bin_words))
+    entries = []
+    for n, position in enumerate(register.positions.tolist()):
+        for root in range(len(model.ROOTS)):
+            table = energies[root, :, 2 * n:2 * n + 2]
+            energy = register.energy[n, root]
+            sample = register.sample[n, root]
+            tied = np.flatnonzero(table[:, sample] == energy)
+            other = np.flatnonzero(table[:, 1] == energy)
+            if (table == 0).all():
+                kind = "zero"
+            elif energy == model.ENERGY_MAX and len(tied) == model.OFFSETS:
+                kind = "saturated"
+            elif len(tied) == model.OFFSETS:
+                kind = "seven-way"
+            elif sample == 0 and len(other) and other[0] < tied[0]:
+                kind = "sample rule"
+            elif len(tied) > 1:
+                kind = "partial"
+            else:
+                kind = "no tie"
+            bin_offset = (words[position] >> (19 * root + 16)) & 0x7
+            entries.append((kind, position, root, int(tied[0]), int(sample), bin_offset, table))
+    return entries
+
+
+def check_ties(case, entries):
+    def require(condition, text):
+        if not condition:
+            raise AssertionError(f"{case.name}: {text}")
+
+    counts = {name: sum(e[0] == name for e in entries) for name, _ in TIE_CLASSES}
+    for name in ("saturated", "zero", "seven-way", "partial", "sample rule"):
+        require(counts[name] > 0, f"no {name} tie")
+    for kind, position, root, lowest, sample, bin_offset, table in entries:
+        if (table == model.ENERGY_MAX).all() or (table == 0).all():
+            require(bin_offset == 0 and sample == 0,
+                    f"position {position} root {root} ties over all hypotheses, bin offset {bin_offset}")
+        require(bin_offset == lowest, f"position {position} root {root}: bin offset {bin_offset}, "
+                                      f"lowest tied offset {lowest}")
 
 
 def check_intent(case, result, iq):
@@ -191,6 +272,8 @@ def check_intent(case, result, iq):
         require(all(positions.count(p) >= 2 for p in window), "a position ranks under fewer than two roots")
         starts = sorted(slot.start for slot in result.slots)
         require(starts[-1] - starts[0] < model.TAPS, "captures do not all share samples")
+    if case.name == "ties":
+        check_ties(case, tie_classes(result, iq))
     if case.name == "offsets":
         offsets = sorted(c.offset for c in result.candidates
                          if any(c.position == t.position and c.nid2 == t.nid2 for t in case.cells))
@@ -244,7 +327,7 @@ def config_words(case, result, sample_count):
     return words + [0] * (CONFIG_WORDS - len(words))
 
 
-def info_text(case, result, sample_count):
+def info_text(case, result, sample_count, ties=None):
     config = result.config
     lines = [HEADER, "", f"Case {case.name}", "", case.purpose, ""]
 
@@ -288,6 +371,17 @@ def info_text(case, result, sample_count):
               "Every cell's exact candidate decodes to its own N_ID_1 and subframe. A sidelobe, "
               "ghost or cross-root candidate can decode to no pair (VALID 0) or to an unrelated pair, "
               "and the bench compares it bit for bit like any other beat.", ""]
+
+    if ties:
+        lines += ["Energy register ties (position and root pairs of the last half-frame)"]
+        for name, text in TIE_CLASSES:
+            count = sum(entry[0] == name for entry in ties)
+            lines.append(f"  {name:11s} {count:4d}  {text}")
+        offsets = [entry[5] for entry in ties]
+        lines += ["  bin offsets " + "  ".join(f"{index}: {offsets.count(index)}"
+                                               for index in range(model.OFFSETS)),
+                  "Every bin holds the lowest tied offset of its winning sample, and offset 0 with "
+                  "sample bit 0 where all fourteen energies are equal.", ""]
     return "\n".join(lines)
 
 
@@ -308,7 +402,8 @@ def generate_case(case):
     write_hex(folder / "samples.hex", model.pack_samples(iq).tolist(), 12)
     write_hex(folder / "bins.hex", result.bin_words, 16)
     write_hex(folder / "reports.hex", result.reports, 16)
-    (folder / "info.txt").write_text(info_text(case, result, sample_count))
+    ties = tie_classes(result, iq) if case.name == "ties" else None
+    (folder / "info.txt").write_text(info_text(case, result, sample_count, ties))
     return result
 
 
