@@ -72,7 +72,9 @@
       "+test=overlap",
       "+test=offsets",
       "+test=offsets +case=ties",
+      "+test=offsets +case=late",
       "+test=backpressure +case=early +gaps=30 +stall=60 +seed=7",
+      "+test=backpressure +case=offsets +gaps=30 +stall=60 +seed=1",
       "+test=abort",
       "+test=resets",
       "+test=registers"

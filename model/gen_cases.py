@@ -146,6 +146,16 @@ CASE_TABLE = [
          purpose="Window of positions 100 to 163, so F is 518 and every cell's SSS, starting "
                  "before F in half-frame 0, is captured at occurrence 1. Run with back-pressure."),
 
+    Case(name="late",
+         config=model.SearchConfig(w0=4600, wl=64, accum=1, qshift=5, eshift=13, sss_shift=9),
+         cells=[cell(61,  0, 9210, 3, (150,  20), (140, 100), 1.0),
+                cell(122, 1, 9263, 1, (140, -40), (150,  60), 1.0),
+                cell(7,   2, 9301, 5, (160, 120), (130, -10), 1.0)],
+         noise_rms=25.0, seed=18,
+         purpose="Window of positions 4,600 to 4,663, so F is 9,518 and F + 137 passes the "
+                 "half-frame boundary: the capture's cursor starts at 55 in odd parity. Every "
+                 "cell's SSS is captured at occurrence 1, late in half-frame 1."),
+
     Case(name="ties",
          config=model.SearchConfig(w0=300, wl=128, accum=1, qshift=6, eshift=0, sss_shift=9),
          cells=[cell(40,  1,  2 * 300, 0, (150,  30), (140, 100)),
