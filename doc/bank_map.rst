@@ -8,7 +8,9 @@ ARCATA-SRCH Cell Searcher: Bin Bank Map and Figures
 
 The block keeps the 64-bit bins of 4,800 timing positions in five
 RM_IHPSG13_1P_1024x64_c2_bm_bist single-port banks. It runs core_clk at
-100 MHz with 12 correlator lanes, and its RTL is frozen at commit 601379f.
+100 MHz with 12 correlator lanes. This note belongs to release 1.0, whose
+RTL is frozen at commit 601379f; the bank map and the bin-update pipeline are
+unchanged in the release 1.1 candidate, whose figures are in the README.
 The kit's 2048x64 single-port macro is withdrawn and the flow refuses a design
 that names it, so the bins sit in five 1024x64 banks instead of three 2048x64
 banks. This note gives the bank map, the banks' places in the release layout
