@@ -70,9 +70,7 @@
       "+test=accum16",
       "+test=wrap",
       "+test=overlap",
-      "+test=offsets",
       "+test=offsets +case=ties",
-      "+test=offsets +case=late",
       "+test=backpressure +case=early +gaps=30 +stall=60 +seed=7",
       "+test=backpressure +case=offsets +gaps=30 +stall=60 +seed=1",
       "+test=abort",

@@ -146,20 +146,10 @@ CASE_TABLE = [
          purpose="Window of positions 100 to 163, so F is 518 and every cell's SSS, starting "
                  "before F in half-frame 0, is captured at occurrence 1. Run with back-pressure."),
 
-    Case(name="late",
-         config=model.SearchConfig(w0=4600, wl=64, accum=1, qshift=5, eshift=13, sss_shift=9),
-         cells=[cell(61,  0, 9210, 3, (150,  20), (140, 100), 1.0),
-                cell(122, 1, 9263, 1, (140, -40), (150,  60), 1.0),
-                cell(7,   2, 9301, 5, (160, 120), (130, -10), 1.0)],
-         noise_rms=25.0, seed=18,
-         purpose="Window of positions 4,600 to 4,663, so F is 9,518 and F + 137 passes the "
-                 "half-frame boundary: the capture's cursor starts at 55 in odd parity. Every "
-                 "cell's SSS is captured at occurrence 1, late in half-frame 1."),
-
     Case(name="ties",
-         config=model.SearchConfig(w0=300, wl=128, accum=1, qshift=6, eshift=0, sss_shift=9),
-         cells=[cell(40,  1,  2 * 300, 0, (150,  30), (140, 100)),
-                cell(151, 2,     1101, 5, (60,  200), (50,   10))],
+         config=model.SearchConfig(w0=4520, wl=128, accum=1, qshift=6, eshift=0, sss_shift=9),
+         cells=[cell(40,  1, 2 * 4520, 0, (150,  30), (140, 100)),
+                cell(151, 2,     9541, 5, (60,  200), (50,   10))],
          noise_rms=0.0, seed=17, required=(0,),
          purpose="Combiner ties. ESHIFT is 0 and there is no noise. Cell 0 starts its PSS at the "
                  "window start and saturates nearly every energy of the positions that see it, so "
@@ -167,9 +157,10 @@ CASE_TABLE = [
                  "segment 0 alone, which gives seven-way ties below saturation, and the window goes "
                  "on over zero samples, where every energy is 0. The last hypotheses reach the first "
                  "samples of cell 1 in segment 3 alone, where offsets 1, 3 and 5 tie. The saturated "
-                 "entries fill the list in offer order with positions 300 to 302, and cell 1 stays "
+                 "entries fill the list in offer order with positions 4,520 to 4,522, and cell 1 stays "
                  "out of it. Cell 0 lies at -22.5 kHz, the offset index 0 that its saturated ties "
-                 "give."),
+                 "give. F is 9,486, so F + 137 passes the half-frame boundary and the capture's "
+                 "cursor starts at 23 in odd parity."),
 ]
 
 
