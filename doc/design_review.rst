@@ -42,7 +42,8 @@ gives the case, its severity, the fix and the test or run that covers it.
      - high
      - Each captured sample n is turned by exp(-j pi k n / 128) before the
        FFT, in the RTL and the model (*Block Specification*, section 3.8).
-     - bench run ``offsets`` (one cell at each of the seven offsets)
+     - case offsets (one cell at each of the seven offsets), run with
+       back-pressure and TVALID gaps
    * - R3
      - With W0 = 0, WL = 4,800 and A = 1 the SSS of a candidate at position
        135 starts at sample 9,733, before or after the list is final
@@ -126,8 +127,8 @@ gives the case, its severity, the fix and the test or run that covers it.
      - The combiner records which sample won for each root, the candidate
        list carries that bit, and the capture starts at 2p + w exactly
        (*Block Specification*, sections 3.4 and 3.7).
-     - model cases with odd PSS starts; bench runs ``workload`` and
-       ``offsets``
+     - model cases with odd PSS starts; bench runs of cases workload and
+       offsets
    * - R13
      - After a first search, a STATUS poll right after a new START still
        showed DONE from the previous search, because the request had not
@@ -209,7 +210,7 @@ fault with its failing case.
        land in L + 2 to L + 5 and the next run's first product at the end of
        L + 9 (section 4.3).
      - the combiner's slots_held assertion in every bench run; bench run
-       ``offsets`` (a cell at each offset) and ``make lanes-bench``
+       of case offsets (a cell at each offset) and ``make lanes-bench``
    * - A6
      - A slot holding "the pi/4 turn" cannot give every odd rotation exactly:
        for S = 100 + 50j at offset 0 section 3.4 gives -107 + 35j, and j times
@@ -218,7 +219,8 @@ fault with its failing case.
      - The slot holds both floored products with a bit each for a non-zero
        remainder, and the negated terms use
        floor(-A / 256) = -floor(A / 256) - [A mod 256 != 0] (section 4.3).
-     - bench runs ``offsets`` and ``workload``, bins and reports bit-identical
+     - bench runs of cases offsets and workload, bins and reports
+       bit-identical
    * - A7
      - With offsets visited 1, 3, 5, 0, 2, 4, 6, a plain compare keeps offset
        1 where section 3.4 gives offset 0 on a tie, for example with every
@@ -226,8 +228,8 @@ fault with its failing case.
      - medium
      - The replace rule states the tie order: greater, or equal from the same
        sample with a lower offset index (section 4.3), as in release 1.0.
-     - the rule is release 1.0's, unchanged; no bench case has ties across
-       offsets, so this stays untested (README)
+     - bench run of case ties (ESHIFT 0, W0 4,520), which fails with the
+       rule's offset or sample clause dropped
    * - A8
      - ABORT outside reporting had no stated outcome: the plan sent zero beats
        after any ABORT, the interface a packet only for a completed search,

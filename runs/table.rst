@@ -134,3 +134,48 @@ route, and area the utilization of the core (cells and macros).
      - 0 (extra rules included)
      - 51.92%
      - 66,622
+   * - 13
+     - release 1.0 RTL through the LANES bench and timing probe; release 1.1 RTL laid out on release 1.0's outline
+     - 1.458
+     - 0
+     - 0.011 (flow, with the SRAM window)
+     - 0
+     - 0 (main rules)
+     - 48.52%
+     - 54,803
+   * - 14
+     - whole sign-off with record on the derived outline, FAIL on a new assertion in the bench's resets run
+     - 1.211 (sign-off 1.263)
+     - 0
+     - 0.004 (flow, with the SRAM window; sign-off 0.084)
+     - 0
+     - 0 (main rules)
+     - 52.02%
+     - 55,015
+   * - 15
+     - whole sign-off with record after the assertion fix, OPEN (die-area goal pending), own checks pass
+     - 1.211 (sign-off 1.263)
+     - 0
+     - 0.004 (flow, with the SRAM window; sign-off 0.084)
+     - 0
+     - 0 (main rules)
+     - 52.02%
+     - 55,015
+   * - 16
+     - whole sign-off with the record compared, FAIL on the bench's run count (fourteen of twelve)
+     - 1.211 (sign-off 1.263)
+     - 0
+     - 0.004 (flow, with the SRAM window; sign-off 0.084)
+     - 0
+     - 0 (main rules)
+     - 52.02%
+     - 55,015
+   * - 17
+     - release 1.1 candidate: whole sign-off with the record compared, OPEN (die-area goal pending), own checks pass
+     - 1.211 (sign-off 1.263)
+     - 0
+     - 0.004 (flow, with the SRAM window; sign-off 0.084)
+     - 0
+     - 0 (main rules)
+     - 52.02%
+     - 55,015
