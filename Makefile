@@ -503,7 +503,7 @@ model-tests:
 	git diff --exit-code --stat -- tests/cases
 
 # Every step runs even after a failure, so that one CI run reports them all.
-CI_STEPS ?= model-tests ci-function unit-bench lanes-bench lanes-bench-bad timing-probe timing-probe-bad \
+CI_STEPS ?= model-tests ci-function unit-bench lanes-bench lanes-bench-bad timing-probe timing-probe-bad pair-probe pair-probe-bad \
             flow-ci xcheck xcheck-bad scan-sim scan-sim-bad handoff-bad
 
 ci:

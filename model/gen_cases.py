@@ -129,6 +129,20 @@ CASE_TABLE = [
          purpose="Seven cells, one at each offset index from -22.5 kHz to +22.5 kHz. The two cells at "
                  "22.5 kHz sit at the window edges so that their ghosts at 13 positions fall outside."),
 
+    Case(name="pairs",
+         config=model.SearchConfig(w0=500, wl=1200, accum=1, qshift=4, eshift=15, sss_shift=9),
+         cells=[cell(21,  0,        2 * 520,     3, (150,  10), (140,  70), 0.5),
+                cell(88,  1,        2 * 820 + 1, 2, (145, 100), (150, -30), 0.5),
+                cell(130, 2, 9600 + 2 * 1120,    4, (150, 200), (135,  40), 0.5),
+                cell(47,  0,        2 * 1420 + 1, 3, (140, -60), (150, 160), 0.5),
+                cell(160, 1, 9600 + 2 * 1650,    1, (150,  45), (145, 250), 0.5)],
+         noise_rms=25.0, seed=22,
+         purpose="Captures during the detector's butterfly stages. The cells lie 600 and 601 "
+                 "samples apart, so each later candidate's SSS is captured while the detector "
+                 "transforms an earlier one, 470 to 1,100 cycles into its job at one sample a "
+                 "cycle: its capture writes stall the write-back on pair cycles and between them. "
+                 "Run it without gaps, so the phases are the same in every simulator."),
+
     Case(name="resets",
          config=model.SearchConfig(w0=2400, wl=64, accum=1, qshift=5, eshift=13, sss_shift=9),
          cells=[cell(129, 2, 9600 + 4815, 3, (150, 300), (150,  20), 1.0),
@@ -275,6 +289,10 @@ def check_intent(case, result, iq):
         require(starts[-1] - starts[0] < model.TAPS, "captures do not all share samples")
     if case.name == "ties":
         check_ties(case, tie_classes(result, iq))
+    if case.name == "pairs":
+        starts = sorted(slot.start for slot in result.slots)
+        gaps = [b - a for a, b in zip(starts, starts[1:])]
+        require(sum(400 <= g <= 1100 for g in gaps) >= 4, f"fewer than four captures 400 to 1,100 samples apart: {gaps}")
     if case.name == "offsets":
         offsets = sorted(c.offset for c in result.candidates
                          if any(c.position == t.position and c.nid2 == t.nid2 for t in case.cells))

@@ -215,7 +215,7 @@ unit-bench:
 # Locked bench at every legal LANES
 # ------------------------------------------------------------------------------
 
-.PHONY: lanes-bench lanes-bench-bad timing-probe timing-probe-bad
+.PHONY: lanes-bench lanes-bench-bad timing-probe timing-probe-bad pair-probe pair-probe-bad
 
 LANES_DIR       := $(CHECKS)/lanes
 LANES_VALUES    := 12 16 20 24
@@ -356,4 +356,66 @@ timing-probe-bad: $(PROBE_DIR)/files.f
 	if [ $$status -eq 0 ]; then echo "FAIL the timing probe passed a run without a search end"; exit 1; fi; \
 	grep -q '^PROBE FAIL: never seen last hypothesis' $(PROBE_DIR)/bad/12.log \
 	    || { tail -n 20 $(PROBE_DIR)/bad/12.log; echo "FAIL the timing probe failed (exit $$status), but not on the last hypothesis"; exit 1; }
+	@echo "the bad input failed as it must"
+
+# ------------------------------------------------------------------------------
+# Write-back stalls on the detector's pair cycles
+# ------------------------------------------------------------------------------
+
+# The probe counts the write-back stalls of each detector job, the stalled
+# pair cycles among them, and the write-backs that the job takes, which must
+# be 1,024. Case pairs is run without gaps and must stall the write-back on a
+# pair cycle; the back-pressure run of case offsets does so at random.
+PAIR_DIR        := $(CHECKS)/pairs
+PAIR_TOP        := tests/probe/pair_stall_probe.sv
+PAIR_RUNS       := pairs offsets_gaps
+PAIR_ARGS_pairs        := +test=offsets +case=pairs
+PAIR_ARGS_offsets_gaps := +test=backpressure +case=offsets +gaps=30 +stall=60 +seed=1
+PAIR_BAD_CASE   := tests/cases/pair_valid_set_on_stall.patch
+
+# $(1) file list, $(2) run name, $(3) folder of its log
+define pair_run
+	$(call need_files,$(1))
+	@mkdir -p $(3)
+	printf '%s\n' $(PAIR_ARGS_$(2)) +cases=tests/cases > $(3)/$(2).args
+	@status=0; \
+	$(call simulation_tops,$(1),cell_searcher_tb lanes_12 pair_stall_probe,$(3)/$(2).args) \
+	    > $(3)/$(2).log 2>&1 || status=$$?; \
+	grep '^PROBE' $(3)/$(2).log || true; \
+	echo "exit status $$status" >> $(3)/$(2).log
+endef
+
+$(PAIR_DIR)/files.f: check-models FORCE
+	@mkdir -p $(@D)
+	printf '%s\n' $(BENCH_FILES) $(PAIR_TOP) > $@
+
+$(PAIR_DIR)/run/%.pass: FORCE
+	$(call pair_run,$(PAIR_DIR)/files.f,$*,$(@D))
+	grep -q '^BENCH PASS' $(@D)/$*.log || { tail -n 20 $(@D)/$*.log; echo "FAIL bench in run $*, see $(@D)/$*.log"; exit 1; }
+	grep -q '^PROBE PASS' $(@D)/$*.log || { echo "FAIL pair probe in run $*, see $(@D)/$*.log"; exit 1; }
+	grep -qx 'exit status 0' $(@D)/$*.log || { tail -n 20 $(@D)/$*.log; echo "FAIL run $* did not exit cleanly"; exit 1; }
+	@starts=$$(sed -n 's/^PROBE PAIRS total .*stalls that start on one \([0-9]*\)$$/\1/p' $(@D)/$*.log); \
+	test -n "$$starts" || { echo "FAIL no count of stalls on a pair cycle in $(@D)/$*.log"; exit 1; }; \
+	test "$$starts" -gt 0 || { echo "FAIL run $* stalled no write-back on a pair cycle"; exit 1; }
+	@touch $@
+
+pair-probe: $(PAIR_DIR)/files.f
+	rm -rf $(PAIR_DIR)/run
+	$(LANES_MAKE) $(foreach run,$(PAIR_RUNS),$(PAIR_DIR)/run/$(run).pass)
+	@echo "pair-probe: every job took 1,024 write-backs, and each run stalled the write-back on a pair cycle"
+
+# The butterfly with its pair flag set on every stall, a change that leaves
+# every report as it was, must fail the write-back count in case pairs.
+pair-probe-bad: check-models
+	rm -rf $(PAIR_DIR)/bad
+	mkdir -p $(PAIR_DIR)/bad
+	cp -r rtl $(PAIR_DIR)/bad/rtl
+	patch -d $(PAIR_DIR)/bad -p1 --fuzz=0 --no-backup-if-mismatch < $(PAIR_BAD_CASE)
+	printf '%s\n' $(filter-out $(RTL_FILES),$(BENCH_FILES)) > $(PAIR_DIR)/bad/files.f
+	printf '%s\n' $(addprefix $(PAIR_DIR)/bad/,$(RTL_FILES)) $(PAIR_TOP) >> $(PAIR_DIR)/bad/files.f
+	$(call pair_run,$(PAIR_DIR)/bad/files.f,pairs,$(PAIR_DIR)/bad)
+	grep -q '^BENCH PASS' $(PAIR_DIR)/bad/pairs.log || { tail -n 20 $(PAIR_DIR)/bad/pairs.log; echo "FAIL the bench itself failed on the changed butterfly"; exit 1; }
+	@if grep -q '^PROBE PASS' $(PAIR_DIR)/bad/pairs.log; then echo "FAIL the pair probe passed the changed butterfly"; exit 1; fi
+	grep -q '^PROBE FAIL: .* did not take 1024 write-backs' $(PAIR_DIR)/bad/pairs.log \
+	    || { echo "FAIL the pair probe failed, but not on the write-back count"; exit 1; }
 	@echo "the bad input failed as it must"
