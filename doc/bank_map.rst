@@ -8,14 +8,14 @@ ARCATA-SRCH Cell Searcher: Bin Bank Map and Figures
 
 The block keeps the 64-bit bins of 4,800 timing positions in five
 RM_IHPSG13_1P_1024x64_c2_bm_bist single-port banks. It runs core_clk at
-100 MHz with 12 correlator lanes. This note belongs to release 1.0, whose
-RTL is frozen at commit 601379f; the bank map and the bin-update pipeline are
-unchanged in the release 1.1 candidate, whose figures are in the README.
-The kit's 2048x64 single-port macro is withdrawn and the flow refuses a design
-that names it, so the bins sit in five 1024x64 banks instead of three 2048x64
-banks. This note gives the bank map, the banks' places in the release layout
-(runs 10 and 11: core 2,846.88 x 2,033.64 um, die 2,867.04 x 2,056.32 um), and how the
-bench measured the workload cycles and the bin-update latency.
+100 MHz with 12 correlator lanes. This note belongs to release 1.1. The bank
+map and the bin-update pipeline are those of release 1.0; the banks stand in
+the same rows of a smaller outline. The kit's 2048x64 single-port macro is
+withdrawn and the flow refuses a design that names it, so the bins sit in five
+1024x64 banks instead of three 2048x64 banks. This note gives the bank map,
+the banks' places in the release layout (run 18: core 2,751.84 x 1,965.60 um,
+die 2,772.00 x 1,988.28 um), and how the bench measured the workload cycles
+and the bin-update latency.
 
 1 Bank map
 ==========
@@ -58,8 +58,8 @@ therefore unchanged by the move to five banks.
 2 Placement
 ===========
 
-The table gives each bank as the floorplan report of runs 10 and 11 measured it, the
-release layout on the new outline. Coordinates are in um from the die's
+The table gives each bank as the released DEF of run 18 places it, the
+release layout on its own outline. Coordinates are in um from the die's
 lower-left corner, and each bank is 784.48 x 336.46 um. Orientations use the
 DEF names: N is the macro as drawn, pins on its south edge, and FS is N
 mirrored about the x axis, pins north. The flow script and its floorplan
@@ -74,29 +74,31 @@ report call the same two R0 and MX.
      - x1, y1
    * - u_bins.u_bank_0.u_sram
      - FS
-     - 216.96, 11.34
-     - 1,001.44, 347.80
+     - 169.44, 11.34
+     - 953.92, 347.80
    * - u_bins.u_bank_1.u_sram
      - FS
-     - 1,041.60, 11.34
-     - 1,826.08, 347.80
+     - 994.08, 11.34
+     - 1,778.56, 347.80
    * - u_bins.u_bank_2.u_sram
      - FS
-     - 1,866.24, 11.34
-     - 2,650.72, 347.80
+     - 1,818.72, 11.34
+     - 2,603.20, 347.80
    * - u_bins.u_bank_3.u_sram
      - N
-     - 435.84, 548.10
-     - 1,220.32, 884.56
+     - 404.16, 548.10
+     - 1,188.64, 884.56
    * - u_bins.u_bank_4.u_sram
      - N
-     - 1,646.40, 548.10
-     - 2,430.88, 884.56
+     - 1,583.04, 548.10
+     - 2,367.52, 884.56
 
 Banks 0 to 2 stand on the core's south edge, 40.16 um apart, facing the bin
 channel of 200.30 um above them. Banks 3 and 4 face it from the second row,
-with about 426 um free at each end and between them. The placed design of
-runs 10 and 11 holds the same positions.
+with 394.08 um free at the west end and 394.40 um between them and at the
+east end; the floorplan check of the routed design requires more than 300.
+Release 1.0 had the same rows on its larger outline (banks 0 to 2 from x =
+216.96 um, banks 3 and 4 at x = 435.84 and 1,646.40 um).
 
 3 Workload cycles
 =================
@@ -113,25 +115,29 @@ its SRAM model (address p[9:0], one value of p[12:10] per bank, WL x A
 writes), of every window bin read back over APB after accumulation, of every
 report beat as accepted, with TLAST on the eighth alone, and of the eight
 RESULT registers. An unknown bit counts as a difference, and any difference
-fails the run. The table gives the figures of run 11, the sign-off of the
-release layout at commit 91d7ccc with the RTL of commit 601379f. Runs 08 and
-09 gave the same figures on the earlier outline.
+fails the run. The table gives the figures of run 18, the release sign-off,
+beside release 1.0's of run 11.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Limit
-     - Measured (run 11, RTL bench)
+     - Release 1.0 (run 11)
+     - Release 1.1 (run 18, RTL bench)
    * - workload cycles
      - at most 50,000
      - 29,959
+     - 33,799
    * - bins and report beats against the model
      - bit-identical
      - identical in all eleven bench runs
+     - identical in all twelve bench runs
 
-The RTL, the bench and its cases are unchanged since commit d35d9b2, and no
-layout enters the RTL bench, so the outline does not alter these figures.
+The workload takes 3,840 cycles more in release 1.1, 480 for each of the
+eight candidates, in the detector's searches (*Block Specification*, section
+4.5). No layout enters the RTL bench, so the outline does not alter these
+figures.
 
 4 Bin-update latency
 ====================
@@ -143,7 +149,7 @@ of its word, and its latency is the cycles from that read to the write plus
 one, the cycle by which the RTL's read follows the energy register. The RTL
 reads at edge 1 and writes at edge 5, so an update counts 5 against the limit
 of 5. A run fails if an update takes longer or a write has no read before it.
-The table lists the views that ran the bench in run 11, the sign-off of the
+The table lists the views that ran the bench in run 18, the sign-off of the
 release layout.
 
 .. list-table::
@@ -153,15 +159,14 @@ release layout.
      - What ran
      - Bin-update figure
    * - RTL
-     - eleven bench runs
+     - twelve bench runs
      - 5 cycles in every run that writes bins, recorded and held to the
        limit by sign-off
-   * - synthesized netlist and final netlist, run 11
-     - the same eleven runs, each from three random and one all-ones initial
+   * - synthesized netlist and final netlist, run 18
+     - the same twelve runs, each from three random and one all-ones initial
        state, zero delay
-     - every run passed, so no update exceeded 5 cycles, and the logs print
-       5 in every run that writes bins (29,959 cycles for the workload)
-       where sign-off records pass or fail only
+     - every run passed, so no update exceeded 5 cycles; sign-off records
+       pass or fail only
 
 Two points rest on the behavioural model rather than the macro. The latency is counted at the edge
 where the model samples MEN and WEN, so the macro's own access time (DOUT

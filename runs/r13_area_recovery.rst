@@ -155,15 +155,26 @@ stall cycles), against 1,695 in release 1.0, within the budget of 2,200.
 5 Before and after
 ==================
 
-The table compares run 11 (release 1.0) with run 17. Figures are sign-off's
-unless marked otherwise.
+The table compares release 1.0 (run 11) with the candidate (runs 15 and 17).
+Figures are sign-off's unless marked otherwise. Runs 15 and 17 built the same
+layout (one DEF checksum), so their layout figures are the same: the candidate
+column gives the sign-off figures that run 15 recorded in runs/signoff.csv
+(cells, area, die, slack, wire length, power), which run 17's record check
+compared and passed (17 of 17). The other layout figures (registers, unit
+counts, placed cells, utilization, overflow, IR drop and both clock rows) come
+from the reports of that one layout; run 18 rebuilt it from a clean build
+folder with the same checksums and gives the same figures
+(runs/r18_release_1_1.rst). Coverage and mutants are run 17's: run 15
+missed one branch (section 3). Workload cycles are the bench's in run 17, and
+the detector cycles and list final come from ``make timing-probe`` on commit
+d060e23.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Run 11
-     - Run 15
+     - Release 1.0, run 11
+     - Candidate, runs 15 and 17
    * - synthesized cells
      - 57,285
      - 46,508
