@@ -162,9 +162,9 @@ column gives the sign-off figures that run 15 recorded in runs/signoff.csv
 (cells, area, die, slack, wire length, power), which run 17's record check
 compared and passed (17 of 17). The other layout figures (registers, unit
 counts, placed cells, utilization, overflow, IR drop and both clock rows) come
-from the reports of that one layout; run 18 rebuilt it from a clean build
-folder with the same checksums and gives the same figures
-(runs/r18_release_1_1.rst). Coverage and mutants are run 17's: run 15
+from the reports of that one layout. Run 18 built the layout again from a
+clean build folder for release 1.1, and its figures equal these to every
+digit given here (runs/r18_release_1_1.rst). Coverage and mutants are run 17's: run 15
 missed one branch (section 3). Workload cycles are the bench's in run 17, and
 the detector cycles and list final come from ``make timing-probe`` on commit
 d060e23.

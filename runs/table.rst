@@ -179,3 +179,12 @@ route, and area the utilization of the core (cells and macros).
      - 0 (main rules)
      - 52.02%
      - 55,015
+   * - 18
+     - release 1.1 from a clean clone: whole sign-off and --release, PASS twice; extra DRC rules clean; hand-off and read-back
+     - 1.211 (sign-off 1.263)
+     - 0
+     - 0.004 (flow, with the SRAM window; sign-off 0.084)
+     - 0
+     - 0 (main rules, extra rules clean)
+     - 52.02%
+     - 55,015
