@@ -69,6 +69,15 @@ module sample_intake (
   logic        advance;
   logic        primed;
 
+  // Shift test, on the hypothesis that the head sample starts
+  logic [12:0] lead_position;
+  logic        lead_odd;
+  logic [4:0]  lead_halfframe;
+  logic        lead_correlate_q;
+  logic [6:0]  reach;
+  logic        needed;
+  logic        count_enable;
+
   // Next state of the head sample
   logic        in_search_next;
   logic [17:0] index_next;
@@ -81,6 +90,12 @@ module sample_intake (
   logic        in_window;
   logic        accumulating;
   logic        rank_next;
+  logic [12:0] lead_position_next;
+  logic        lead_odd_next;
+  logic [4:0]  lead_halfframe_next;
+  logic        lead_window;
+  logic        lead_accumulating;
+  logic [6:0]  reach_next;
 
   // --------------------------------------------------------------------------
   // Quantizer
@@ -151,7 +166,7 @@ module sample_intake (
 
   assign transfer      = smp_valid && smp_ready;
   assign advance       = transfer && in_search;
-  assign window_shift  = advance;
+  assign window_shift  = advance && needed;
 
   // --------------------------------------------------------------------------
   // Hypothesis counters
@@ -200,6 +215,16 @@ module sample_intake (
   // Window test
   // --------------------------------------------------------------------------
 
+  function automatic logic in_window_at(input logic [12:0] at);
+    logic [13:0] offset;
+    if (at >= cfg_win_start) begin
+      offset = {1'b0, at} - {1'b0, cfg_win_start};
+    end else begin
+      offset = {1'b0, at} + POSITIONS - {1'b0, cfg_win_start};
+    end
+    return offset < {1'b0, cfg_win_len};
+  endfunction
+
   always_comb begin
     if (position_next >= cfg_win_start) begin
       window_offset = {1'b0, position_next} - {1'b0, cfg_win_start};
@@ -220,30 +245,92 @@ module sample_intake (
   assign rank_next    = halfframe_next == cfg_accum - 5'd1;
 
   // --------------------------------------------------------------------------
+  // Shift test
+  // --------------------------------------------------------------------------
+
+  // Correlated hypothesis t reads samples t to t + 127, so the window shifts
+  // only where such a hypothesis starts or within the 127 samples after it.
+  // The lead counters place hypothesis t = n at head sample n, and reach
+  // counts the samples still owed to the last correlated one.
+  always_comb begin
+    lead_position_next  = lead_position;
+    lead_odd_next       = lead_odd;
+    lead_halfframe_next = lead_halfframe;
+    reach_next          = reach;
+
+    if (advance) begin
+      lead_odd_next = !lead_odd;
+      if (lead_odd) begin
+        if (lead_position == LAST_INDEX) begin
+          lead_position_next  = '0;
+          lead_halfframe_next = lead_halfframe + 5'(!lead_halfframe[4]);
+        end else begin
+          lead_position_next = lead_position + 13'd1;
+        end
+      end
+      if (lead_correlate_q) begin
+        reach_next = 7'd127;
+      end else if (reach != 7'd0) begin
+        reach_next = reach - 7'd1;
+      end
+    end
+
+    if (search_start) begin
+      lead_position_next  = '0;
+      lead_odd_next       = 1'b0;
+      lead_halfframe_next = '0;
+      reach_next          = '0;
+    end
+  end
+
+  assign lead_window       = in_window_at(lead_position_next);
+  assign lead_accumulating = lead_halfframe_next < cfg_accum;
+  assign needed            = lead_correlate_q || (reach != 7'd0);
+
+  // --------------------------------------------------------------------------
   // Registers
   // --------------------------------------------------------------------------
 
+  // Counters move only on a search sample or START
+  assign count_enable = advance || search_start;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      in_search   <= 1'b0;
-      index       <= '0;
-      position    <= '0;
-      odd         <= 1'b0;
-      halfframe   <= '0;
-      correlate_q <= 1'b0;
-      first_q     <= 1'b0;
-      rank_q      <= 1'b0;
-      last_q      <= 1'b0;
+      index          <= '0;
+      position       <= '0;
+      odd            <= 1'b0;
+      halfframe      <= '0;
+      lead_position  <= '0;
+      lead_odd       <= 1'b0;
+      lead_halfframe <= '0;
+      reach          <= '0;
+    end else if (count_enable) begin
+      index          <= index_next;
+      position       <= position_next;
+      odd            <= odd_next;
+      halfframe      <= halfframe_next;
+      lead_position  <= lead_position_next;
+      lead_odd       <= lead_odd_next;
+      lead_halfframe <= lead_halfframe_next;
+      reach          <= reach_next;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_search        <= 1'b0;
+      correlate_q      <= 1'b0;
+      first_q          <= 1'b0;
+      rank_q           <= 1'b0;
+      last_q           <= 1'b0;
+      lead_correlate_q <= 1'b0;
     end else begin
-      in_search   <= in_search_next;
-      index       <= index_next;
-      position    <= position_next;
-      odd         <= odd_next;
-      halfframe   <= halfframe_next;
-      correlate_q <= in_search_next && index_next >= WINDOW_FULL && in_window && accumulating;
-      first_q     <= halfframe_next == 5'd0;
-      rank_q      <= rank_next;
-      last_q      <= rank_next && position_next == last_position;
+      in_search        <= in_search_next;
+      correlate_q      <= in_search_next && index_next >= WINDOW_FULL && in_window && accumulating;
+      first_q          <= halfframe_next == 5'd0;
+      rank_q           <= rank_next;
+      last_q           <= rank_next && position_next == last_position;
+      lead_correlate_q <= in_search_next && lead_window && lead_accumulating;
     end
   end
 
@@ -265,6 +352,10 @@ module sample_intake (
   // A hypothesis starts only with the window full of search samples
   window_full : assert property (@(posedge clk) disable iff (!rst_n)
     hyp_start |-> in_search && primed && !window_hold);
+
+  // The window holds the samples of every correlated hypothesis
+  window_kept : assert property (@(posedge clk) disable iff (!rst_n)
+    hyp_start |-> window_shift);
 
   // The skid entry is written only while empty
   skid_free : assert property (@(posedge clk) disable iff (!rst_n)
