@@ -215,14 +215,16 @@ module sample_intake (
   // Window test
   // --------------------------------------------------------------------------
 
-  function automatic logic in_window_at(input logic [12:0] at);
+  function automatic logic in_window_at(input logic [12:0] at,
+                                        input logic [12:0] start,
+                                        input logic [12:0] length);
     logic [13:0] offset;
-    if (at >= cfg_win_start) begin
-      offset = {1'b0, at} - {1'b0, cfg_win_start};
+    if (at >= start) begin
+      offset = {1'b0, at} - {1'b0, start};
     end else begin
-      offset = {1'b0, at} + POSITIONS - {1'b0, cfg_win_start};
+      offset = {1'b0, at} + POSITIONS - {1'b0, start};
     end
-    return offset < {1'b0, cfg_win_len};
+    return offset < {1'b0, length};
   endfunction
 
   always_comb begin
@@ -283,7 +285,7 @@ module sample_intake (
     end
   end
 
-  assign lead_window       = in_window_at(lead_position_next);
+  assign lead_window       = in_window_at(lead_position_next, cfg_win_start, cfg_win_len);
   assign lead_accumulating = lead_halfframe_next < cfg_accum;
   assign needed            = lead_correlate_q || (reach != 7'd0);
 
