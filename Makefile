@@ -71,15 +71,16 @@ tech: $(TECH)/tech.mk
 
 SYNTH_DIR      := $(FLOW)/synth
 SYNTH_NETLIST  := $(SYNTH_DIR)/$(DESIGN_TOP).v
+SYNTH_SDC      := constraints/synth.sdc
 
 $(SYNTH_DIR)/synth.stamp: FORCE $(TECH)/tech.mk
-	@$(STAMP) $@ $(RTL_FILES) $(SYNTH_SCRIPT) $(FLOW_SDC) constraints/clocks.sdc \
+	@$(STAMP) $@ $(RTL_FILES) $(SYNTH_SCRIPT) $(SYNTH_SDC) $(FLOW_SDC) constraints/clocks.sdc \
 	    constraints/exceptions.sdc $(TECH)/tech.tcl --text "$(SYNTH_RUN) $(CLOCK_GATE_MIN_BITS)"
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/synth.stamp
 	@mkdir -p $(LOGS)
 	rm -rf $(SYNTH_DIR)/stages $(SYNTH_DIR)/hints
-	SYNTH_OUT=$(SYNTH_DIR) SYNTH_SDC=$(FLOW_SDC) RTL_FILES="$(RTL_FILES)" \
+	SYNTH_OUT=$(SYNTH_DIR) SYNTH_SDC=$(SYNTH_SDC) RTL_FILES="$(RTL_FILES)" \
 	RTL_INCLUDES="$(RTL_INCLUDES)" CLOCK_GATE_MIN_BITS=$(CLOCK_GATE_MIN_BITS) \
 	    $(SYNTH_RUN) 2>&1 | tee $(LOGS)/synth.log
 	@mkdir -p $(REPORTS)

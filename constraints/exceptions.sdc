@@ -6,16 +6,33 @@
 # Asynchronous resets
 # ------------------------------------------------------------------------------
 
+# Synthesis reads the same one-period bounds as input delays at the clock
+# edge. It keeps the hold multiplexer of every enable on a path that an
+# exception names, and every enable is reached from these ports through the
+# clear-to-output arcs of the flops that the synchronizers reset, so with the
+# bounds below it would gate no register of either clock.
+if {![info exists resets_as_inputs]} {
+    set resets_as_inputs 0
+}
+
 # core_rst_n is asserted without a clock and released through the reset
 # synchronizer, so its input is bounded to one core_clk period instead of being
 # timed against a clock edge.
-set_max_delay $core_clk_period -ignore_clock_latency -from [get_ports core_rst_n]
+if {$resets_as_inputs} {
+    set_input_delay 0.0 -clock core_clk [get_ports core_rst_n]
+} else {
+    set_max_delay $core_clk_period -ignore_clock_latency -from [get_ports core_rst_n]
+}
 # No clock edge launches the reset, so it has no hold check.
 set_false_path -hold -from [get_ports core_rst_n]
 
 # presetn is asserted without a clock and released through the pclk reset
 # synchronizer, so its input is bounded to one pclk period.
-set_max_delay $pclk_period -ignore_clock_latency -from [get_ports presetn]
+if {$resets_as_inputs} {
+    set_input_delay 0.0 -clock pclk [get_ports presetn]
+} else {
+    set_max_delay $pclk_period -ignore_clock_latency -from [get_ports presetn]
+}
 # No clock edge launches the reset, so it has no hold check.
 set_false_path -hold -from [get_ports presetn]
 
