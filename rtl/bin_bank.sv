@@ -13,6 +13,7 @@ module bin_bank (
 );
 
   logic        enable;
+  logic        read_q;
   logic [63:0] dout;
 
   // The array stays disabled in test mode
@@ -39,9 +40,16 @@ module bin_bank (
   );
 
   // DOUT arrives 7.35 ns after the edge at the slow corner, so it meets
-  // nothing but this register
+  // nothing but this register. The array holds DOUT until its next read, so
+  // the register loads only in the cycle after a read.
   always_ff @(posedge clk) begin
-    rdata <= dout;
+    read_q <= enable && !we;
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_q) begin
+      rdata <= dout;
+    end
   end
 
 endmodule

@@ -15,6 +15,7 @@ module capture_ram (
 
   logic        write_enable;
   logic        read_enable;
+  logic        read_q;
   logic [31:0] dout;
   logic [31:0] port_a_unused;
 
@@ -60,9 +61,16 @@ module capture_ram (
   );
 
   // DOUT arrives 7.48 ns after the edge at the slow corner, so it meets
-  // nothing but this register
+  // nothing but this register. Port B holds DOUT until its next read, so the
+  // register loads only in the cycle after a read.
   always_ff @(posedge clk) begin
-    pb_data <= dout;
+    read_q <= read_enable;
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_q) begin
+      pb_data <= dout;
+    end
   end
 
 endmodule
