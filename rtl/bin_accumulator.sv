@@ -150,6 +150,7 @@ module bin_accumulator (
 
   bin_bank u_bank_0 (
     .clk       (clk),
+    .rst_n     (rst_n),
     .test_mode (test_mode),
     .en        (bank_en[0]),
     .we        (bank_we),
@@ -160,6 +161,7 @@ module bin_accumulator (
 
   bin_bank u_bank_1 (
     .clk       (clk),
+    .rst_n     (rst_n),
     .test_mode (test_mode),
     .en        (bank_en[1]),
     .we        (bank_we),
@@ -170,6 +172,7 @@ module bin_accumulator (
 
   bin_bank u_bank_2 (
     .clk       (clk),
+    .rst_n     (rst_n),
     .test_mode (test_mode),
     .en        (bank_en[2]),
     .we        (bank_we),
@@ -180,6 +183,7 @@ module bin_accumulator (
 
   bin_bank u_bank_3 (
     .clk       (clk),
+    .rst_n     (rst_n),
     .test_mode (test_mode),
     .en        (bank_en[3]),
     .we        (bank_we),
@@ -190,6 +194,7 @@ module bin_accumulator (
 
   bin_bank u_bank_4 (
     .clk       (clk),
+    .rst_n     (rst_n),
     .test_mode (test_mode),
     .en        (bank_en[4]),
     .we        (bank_we),

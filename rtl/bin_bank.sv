@@ -4,6 +4,7 @@
 
 module bin_bank (
   input  logic        clk,
+  input  logic        rst_n,
   input  logic        test_mode,
   input  logic        en,
   input  logic        we,
@@ -41,14 +42,17 @@ module bin_bank (
 
   // DOUT arrives 7.35 ns after the edge at the slow corner, so it meets
   // nothing but this register. The array holds DOUT until its next read, so
-  // the register loads only in the cycle after a read.
-  always_ff @(posedge clk) begin
-    read_q <= enable && !we;
-  end
-
-  always_ff @(posedge clk) begin
-    if (read_q) begin
-      rdata <= dout;
+  // the register loads only in the cycle after a read. It is reset, so that
+  // a bank that was never read still gives a known word.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_q <= 1'b0;
+      rdata  <= 64'd0;
+    end else begin
+      read_q <= enable && !we;
+      if (read_q) begin
+        rdata <= dout;
+      end
     end
   end
 

@@ -4,6 +4,7 @@
 
 module capture_ram (
   input  logic        clk,
+  input  logic        rst_n,
   input  logic        test_mode,
   input  logic        pa_en,
   input  logic [9:0]  pa_addr,
@@ -62,14 +63,17 @@ module capture_ram (
 
   // DOUT arrives 7.48 ns after the edge at the slow corner, so it meets
   // nothing but this register. Port B holds DOUT until its next read, so the
-  // register loads only in the cycle after a read.
-  always_ff @(posedge clk) begin
-    read_q <= read_enable;
-  end
-
-  always_ff @(posedge clk) begin
-    if (read_q) begin
-      pb_data <= dout;
+  // register loads only in the cycle after a read. It is reset, so that a
+  // slot that was never read still gives a known word.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_q  <= 1'b0;
+      pb_data <= 32'd0;
+    end else begin
+      read_q <= read_enable;
+      if (read_q) begin
+        pb_data <= dout;
+      end
     end
   end
 

@@ -449,6 +449,7 @@ module cell_searcher #(
 
   capture_ram u_capture_ram_0 (
     .clk       (core_clk),
+    .rst_n     (core_reset_n),
     .test_mode (test_mode),
     .pa_en     (pa_en),
     .pa_addr   (pa_addr),
@@ -460,6 +461,7 @@ module cell_searcher #(
 
   capture_ram u_capture_ram_1 (
     .clk       (core_clk),
+    .rst_n     (core_reset_n),
     .test_mode (test_mode),
     .pa_en     (pa_en),
     .pa_addr   (pa_addr),
