@@ -5,6 +5,7 @@
 module apb_regs (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
   input  logic        core_up,
 
   // APB
@@ -100,6 +101,11 @@ module apb_regs (
   logic [12:0]      bin_addr;
   logic [31:0]      bin_high;
   logic [7:0][31:0] result_high;
+  logic             bin_load;
+  logic [7:0]       result_load;
+  logic             read_clk;
+  logic             bin_clk;
+  logic [7:0]       result_clk;
   logic [2:0]       result_rank;
 
   // Core status as last seen
@@ -302,14 +308,25 @@ module apb_regs (
       state   <= BUS_IDLE;
       pready  <= 1'b0;
       pslverr <= 1'b0;
-      prdata  <= 32'd0;
     end else begin
       state   <= state_next;
       pready  <= complete;
       pslverr <= error;
-      if (load_data) begin
-        prdata <= data_next;
-      end
+    end
+  end
+
+  clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (load_data),
+    .test_enable (test_enable),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      prdata <= 32'd0;
+    end else begin
+      prdata <= data_next;
     end
   end
 
@@ -420,17 +437,44 @@ module apb_regs (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       result_rank <= 3'd0;
-      bin_high    <= 32'd0;
-      result_high <= '0;
+    end else if (access_start && is_result) begin
+      result_rank <= word[3:1];
+    end
+  end
+
+  // Upper words of bin and result reads
+  assign bin_load = (state == BIN_WAIT) && bin_done;
+
+  clock_gate u_bin_gate (
+    .clk         (clk),
+    .enable      (bin_load),
+    .test_enable (test_enable),
+    .gated_clk   (bin_clk)
+  );
+
+  always_ff @(posedge bin_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bin_high <= 32'd0;
     end else begin
-      if (access_start && is_result) begin
-        result_rank <= word[3:1];
-      end
-      if (state == BIN_WAIT && bin_done) begin
-        bin_high <= bin_response[63:32];
-      end
-      if (state == RESULT_WAIT && result_done) begin
-        result_high[result_rank] <= result_response[63:32];
+      bin_high <= bin_response[63:32];
+    end
+  end
+
+  for (genvar k = 0; k < 8; k++) begin : g_result
+    assign result_load[k] = (state == RESULT_WAIT) && result_done && (result_rank == 3'(k));
+
+    clock_gate u_result_gate (
+      .clk         (clk),
+      .enable      (result_load[k]),
+      .test_enable (test_enable),
+      .gated_clk   (result_clk[k])
+    );
+
+    always_ff @(posedge result_clk[k] or negedge rst_n) begin
+      if (!rst_n) begin
+        result_high[k] <= 32'd0;
+      end else begin
+        result_high[k] <= result_response[63:32];
       end
     end
   end

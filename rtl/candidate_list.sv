@@ -5,6 +5,7 @@
 module candidate_list (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             test_enable,
   input  logic             search_start,
 
   // Insert port
@@ -27,6 +28,8 @@ module candidate_list (
   logic [7:0] ahead;
   logic [7:0] take;
   logic [7:1] shift;
+  logic       valid_load;
+  logic       valid_clk;
 
   // --------------------------------------------------------------------------
   // Insertion point
@@ -53,7 +56,16 @@ module candidate_list (
   // Entries
   // --------------------------------------------------------------------------
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign valid_load = search_start || offer_valid;
+
+  clock_gate u_valid_gate (
+    .clk         (clk),
+    .enable      (valid_load),
+    .test_enable (test_enable),
+    .gated_clk   (valid_clk)
+  );
+
+  always_ff @(posedge valid_clk or negedge rst_n) begin
     if (!rst_n) begin
       entry_valid <= '0;
     end else if (search_start) begin

@@ -9,6 +9,7 @@ module cdc_handshake #(
   // Source side
   input  logic                      src_clk,
   input  logic                      src_rst_n,
+  input  logic                      src_test_enable,
   input  logic                      src_peer_up,
   input  logic                      src_valid,
   output logic                      src_ready,
@@ -38,6 +39,7 @@ module cdc_handshake #(
   logic                      acknowledge;
   logic                      acknowledge_seen;
   logic [REQUEST_WIDTH-1:0]  request_hold;
+  logic                      request_load;
   logic [RESPONSE_WIDTH-1:0] response_hold;
 
   // --------------------------------------------------------------------------
@@ -84,10 +86,27 @@ module cdc_handshake #(
     end
   end
 
-  // Held data, no reset
-  always_ff @(posedge src_clk) begin
-    if (src_valid && src_ready) begin
+  // Held data, no reset. A word of eight bits or more gets a clock gate.
+  assign request_load = src_valid && src_ready;
+
+  if (REQUEST_WIDTH >= 8) begin : g_request_gate
+    logic request_clk;
+
+    clock_gate u_request_gate (
+      .clk         (src_clk),
+      .enable      (request_load),
+      .test_enable (src_test_enable),
+      .gated_clk   (request_clk)
+    );
+
+    always_ff @(posedge request_clk) begin
       request_hold <= src_request;
+    end
+  end else begin : g_request_plain
+    always_ff @(posedge src_clk) begin
+      if (request_load) begin
+        request_hold <= src_request;
+      end
     end
   end
 

@@ -393,6 +393,7 @@ module cell_searcher #(
   candidate_list u_list (
     .clk            (core_clk),
     .rst_n          (core_reset_n),
+    .test_enable    (scan_en),
     .search_start   (search_start),
     .offer_valid    (offer_valid),
     .offer_energy   (offer_energy),
@@ -415,6 +416,7 @@ module cell_searcher #(
   sss_capture u_capture (
     .clk             (core_clk),
     .rst_n           (core_reset_n),
+    .test_enable     (scan_en),
     .search_start    (search_start),
     .search_abort    (search_abort),
     .first_index     (capture_first),
@@ -506,6 +508,7 @@ module cell_searcher #(
   report_stream u_report (
     .clk              (core_clk),
     .rst_n            (core_reset_n),
+    .test_enable      (scan_en),
     .search_start     (search_start),
     .search_abort     (search_abort),
     .res_valid        (res_valid),
@@ -534,6 +537,7 @@ module cell_searcher #(
   search_control u_control (
     .clk               (core_clk),
     .rst_n             (core_reset_n),
+    .test_enable       (scan_en),
     .command_valid     (command_dst_valid),
     .command_request   (command_dst_request),
     .command_ready     (command_dst_ready),
@@ -568,6 +572,7 @@ module cell_searcher #(
   apb_regs u_regs (
     .clk              (pclk),
     .rst_n            (bus_reset_n),
+    .test_enable      (scan_en),
     .core_up          (core_up),
     .paddr            (apb_paddr),
     .psel             (apb_psel),
@@ -609,6 +614,7 @@ module cell_searcher #(
   ) u_command_crossing (
     .src_clk      (pclk),
     .src_rst_n    (bus_reset_n),
+    .src_test_enable (scan_en),
     .src_peer_up  (core_up),
     .src_valid    (command_src_valid),
     .src_ready    (command_src_ready),
@@ -630,6 +636,7 @@ module cell_searcher #(
   ) u_bin_crossing (
     .src_clk      (pclk),
     .src_rst_n    (bus_reset_n),
+    .src_test_enable (scan_en),
     .src_peer_up  (core_up),
     .src_valid    (bin_src_valid),
     .src_ready    (bin_src_ready),
@@ -651,6 +658,7 @@ module cell_searcher #(
   ) u_result_crossing (
     .src_clk      (pclk),
     .src_rst_n    (bus_reset_n),
+    .src_test_enable (scan_en),
     .src_peer_up  (core_up),
     .src_valid    (result_src_valid),
     .src_ready    (result_src_ready),
@@ -672,6 +680,7 @@ module cell_searcher #(
   ) u_status_crossing (
     .src_clk      (pclk),
     .src_rst_n    (bus_reset_n),
+    .src_test_enable (scan_en),
     .src_peer_up  (core_up),
     .src_valid    (status_src_valid),
     .src_ready    (status_src_ready),

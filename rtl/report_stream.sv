@@ -5,6 +5,7 @@
 module report_stream (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             test_enable,
   input  logic             search_start,
   input  logic             search_abort,
 
@@ -71,6 +72,11 @@ module report_stream (
   logic             accept;
   logic             accept_last;
 
+  // Gated clocks
+  logic             written_load;
+  logic             written_clk;
+  logic             order_clk;
+
   // Output register
   logic             out_valid;
   logic [63:0]      out_data;
@@ -80,7 +86,16 @@ module report_stream (
   // Results
   // --------------------------------------------------------------------------
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign written_load = search_start || res_valid;
+
+  clock_gate u_written_gate (
+    .clk         (clk),
+    .enable      (written_load),
+    .test_enable (test_enable),
+    .gated_clk   (written_clk)
+  );
+
+  always_ff @(posedge written_clk or negedge rst_n) begin
     if (!rst_n) begin
       written <= 8'd0;
     end else if (search_start) begin
@@ -96,8 +111,18 @@ module report_stream (
       result_subframe[res_slot] <= res_subframe;
       result_metric[res_slot]   <= res_metric;
       result_ok[res_slot]       <= res_ok;
-      detect_order[result_count[2:0]] <= res_slot;
     end
+  end
+
+  clock_gate u_order_gate (
+    .clk         (clk),
+    .enable      (res_valid),
+    .test_enable (test_enable),
+    .gated_clk   (order_clk)
+  );
+
+  always_ff @(posedge order_clk) begin
+    detect_order[result_count[2:0]] <= res_slot;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

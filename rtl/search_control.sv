@@ -5,6 +5,7 @@
 module search_control (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
 
   // Commands from the register bus
   input  logic        command_valid,
@@ -64,6 +65,10 @@ module search_control (
   logic [14:0] tail;
   logic [14:0] tail_next;
   logic        tail_wraps;
+  logic [1:0]  settle;
+  logic        config_clk;
+  logic        tail_clk;
+  logic        threshold_clk;
 
   // --------------------------------------------------------------------------
   // Commands
@@ -77,7 +82,14 @@ module search_control (
   assign command_ready    = command_valid;
   assign command_response = take_start;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_config_gate (
+    .clk         (clk),
+    .enable      (take_start),
+    .test_enable (test_enable),
+    .gated_clk   (config_clk)
+  );
+
+  always_ff @(posedge config_clk or negedge rst_n) begin
     if (!rst_n) begin
       cfg_win_start <= 13'd0;
       cfg_win_len   <= 13'd64;
@@ -85,7 +97,7 @@ module search_control (
       cfg_qshift    <= 3'd0;
       cfg_eshift    <= 5'd16;
       cfg_sss_shift <= 5'd16;
-    end else if (take_start) begin
+    end else begin
       cfg_win_start <= command_request[12:0];
       cfg_win_len   <= command_request[25:13];
       cfg_accum     <= command_request[30:26];
@@ -173,14 +185,40 @@ module search_control (
 
   // F = 9600 (A - 1) + 2 p_max + 192, kept as 9600 x halfframe + remainder.
   // The configuration is static in a search, so two register stages are
-  // settled long before the list is final.
+  // settled long before the list is final. They load in the two cycles after
+  // the configuration does, and after reset.
   assign window_end    = {1'b0, cfg_win_start} + {1'b0, cfg_win_len};
   assign last_position = (window_end <= 14'd4800) ? window_end[12:0] - 13'd1 : 13'd4799;
   assign tail_next     = {1'b0, last_position, 1'b0} + 15'd192;
   assign tail_wraps    = tail >= 15'd9600;
 
-  always_ff @(posedge clk) begin
-    tail              <= tail_next;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      settle <= 2'b11;
+    end else begin
+      settle <= {settle[0], take_start};
+    end
+  end
+
+  clock_gate u_tail_gate (
+    .clk         (clk),
+    .enable      (settle[0]),
+    .test_enable (test_enable),
+    .gated_clk   (tail_clk)
+  );
+
+  clock_gate u_threshold_gate (
+    .clk         (clk),
+    .enable      (settle[1]),
+    .test_enable (test_enable),
+    .gated_clk   (threshold_clk)
+  );
+
+  always_ff @(posedge tail_clk) begin
+    tail <= tail_next;
+  end
+
+  always_ff @(posedge threshold_clk) begin
     capture_remainder <= tail_wraps ? 14'(tail - 15'd9600) : tail[13:0];
     capture_halfframe <= cfg_accum - 5'd1 + {4'd0, tail_wraps};
     capture_first     <= 18'd9600 * 18'(cfg_accum - 5'd1) + {3'd0, tail};

@@ -5,6 +5,7 @@
 module sss_capture (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             test_enable,
   input  logic             search_start,
   input  logic             search_abort,
 
@@ -90,6 +91,13 @@ module sss_capture (
 
   // Fill order
   logic [7:0][2:0]  fill_order;
+
+  // Gated clocks
+  logic             slot_load;
+  logic             slot_clk;
+  logic             written_load;
+  logic             written_clk;
+  logic             order_clk;
   logic [3:0]       filled;
   logic [3:0]       taken;
 
@@ -210,7 +218,17 @@ module sss_capture (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Slot flags and the parity of each slot's occurrence
+  assign slot_load = search_start || search_abort || capture_write;
+
+  clock_gate u_slot_gate (
+    .clk         (clk),
+    .enable      (slot_load),
+    .test_enable (test_enable),
+    .gated_clk   (slot_clk)
+  );
+
+  always_ff @(posedge slot_clk or negedge rst_n) begin
     if (!rst_n) begin
       opened <= 8'd0;
       active <= 8'd0;
@@ -223,13 +241,22 @@ module sss_capture (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge slot_clk) begin
     if (capture_write && !opened[pick_slot]) begin
       slot_odd[pick_slot] <= cursor_odd;
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign written_load = search_start || search_abort || transfer || capture_write;
+
+  clock_gate u_written_gate (
+    .clk         (clk),
+    .enable      (written_load),
+    .test_enable (test_enable),
+    .gated_clk   (written_clk)
+  );
+
+  always_ff @(posedge written_clk or negedge rst_n) begin
     if (!rst_n) begin
       written <= 8'd0;
     end else if (search_start || search_abort) begin
@@ -297,9 +324,17 @@ module sss_capture (
     if (capture_write) begin
       last_slot <= pick_slot;
     end
-    if (last_pending) begin
-      fill_order[filled[2:0]] <= last_slot;
-    end
+  end
+
+  clock_gate u_order_gate (
+    .clk         (clk),
+    .enable      (last_pending),
+    .test_enable (test_enable),
+    .gated_clk   (order_clk)
+  );
+
+  always_ff @(posedge order_clk) begin
+    fill_order[filled[2:0]] <= last_slot;
   end
 
   assign job_valid    = taken != filled;
