@@ -160,6 +160,27 @@ CASE_TABLE = [
          purpose="Window of positions 100 to 163, so F is 518 and every cell's SSS, starting "
                  "before F in half-frame 0, is captured at occurrence 1. Run with back-pressure."),
 
+    Case(name="edge0",
+         config=model.SearchConfig(w0=0, wl=64, accum=2, qshift=4, eshift=15, sss_shift=9),
+         cells=[cell(12,  1,          0, 3, (150,  20), (140,  80), 0.5),
+                cell(101, 0, 9600 +  61, 2, (140, 110), (150, -30), 0.5),
+                cell(149, 2,        127, 4, (150, 250), (130,  40), 0.5)],
+         noise_rms=25.0, seed=23,
+         purpose="Window of positions 0 to 63 over two half-frames. Cell 0 starts its PSS at "
+                 "sample 0, so the first sample of the search starts a correlated hypothesis, "
+                 "and cell 2 starts its PSS at sample 127, the last hypothesis of the window."),
+
+    Case(name="edge4799",
+         config=model.SearchConfig(w0=4736, wl=64, accum=2, qshift=4, eshift=15, sss_shift=9),
+         cells=[cell(30,  0,       9472, 3, (150,  60), (140, 190), 0.5),
+                cell(75,  2, 9600 + 9530, 5, (140, -40), (150,  95), 0.5),
+                cell(158, 1,       9599, 1, (150, 130), (135,  10), 0.5)],
+         noise_rms=25.0, seed=24,
+         purpose="Window of positions 4,736 to 4,799 over two half-frames, which ends at the last "
+                 "position without wrapping. Cell 0 starts its PSS at the window start and cell 2 "
+                 "at sample 9,599, the last hypothesis of a half-frame, whose samples run 127 past "
+                 "the half-frame boundary. Position 0 lies outside the window."),
+
     Case(name="ties",
          config=model.SearchConfig(w0=4520, wl=128, accum=1, qshift=6, eshift=0, sss_shift=9),
          cells=[cell(40,  1, 2 * 4520, 0, (150,  30), (140, 100)),
@@ -287,6 +308,12 @@ def check_intent(case, result, iq):
         require(all(positions.count(p) >= 2 for p in window), "a position ranks under fewer than two roots")
         starts = sorted(slot.start for slot in result.slots)
         require(starts[-1] - starts[0] < model.TAPS, "captures do not all share samples")
+    if case.name in ("edge0", "edge4799"):
+        first, last = config.w0, config.w0 + config.wl - 1
+        require(last < model.POSITIONS, "the window wraps")
+        require(first in positions and last in positions,
+                f"no candidate at the window's first and last positions {first} and {last}: {positions}")
+        require(all(first <= p <= last for p in positions), f"candidates outside the window: {positions}")
     if case.name == "ties":
         check_ties(case, tie_classes(result, iq))
     if case.name == "pairs":

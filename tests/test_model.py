@@ -8,6 +8,7 @@ import os
 for _name in ("OMP_NUM_THREADS", "OPENBLAS_NUM_THREADS", "MKL_NUM_THREADS"):
     os.environ.setdefault(_name, "4")
 
+import dataclasses
 import shutil
 import sys
 from pathlib import Path
@@ -23,7 +24,7 @@ import gen_cases
 import lte_signal as signal
 
 CASES      = ROOT / "tests" / "cases"
-CASE_NAMES = ("workload", "fullwin", "accum16", "wrap", "overlap", "offsets", "resets")
+CASE_NAMES = ("workload", "fullwin", "accum16", "wrap", "overlap", "offsets", "resets", "edge0", "edge4799")
 
 # N_ID_1 to (m0, m1) rows typed from TS 36.211, Physical channels and
 # modulation, section 6.11.2.1, Table 6.11.2.1-1.
@@ -282,4 +283,13 @@ def test_intent_check_fails_on_wrong_case():
     iq = signal.generate(case.cells[:3], model.samples_needed(case.config), case.noise_rms, case.seed)
     result = model.run_search(iq, case.config)
     with pytest.raises(AssertionError):
+        gen_cases.check_intent(case, result, iq)
+
+
+def test_edge_check_fails_on_wrapped_window():
+    case = next(c for c in gen_cases.CASE_TABLE if c.name == "edge4799")
+    config = dataclasses.replace(case.config, w0=case.config.w0 + 1)
+    iq = signal.generate(case.cells, model.samples_needed(config), case.noise_rms, case.seed)
+    result = model.run_search(iq, config)
+    with pytest.raises(AssertionError, match="wraps"):
         gen_cases.check_intent(case, result, iq)
