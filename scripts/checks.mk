@@ -419,3 +419,74 @@ pair-probe-bad: check-models
 	grep -q '^PROBE FAIL: .* did not take 1024 write-backs' $(PAIR_DIR)/bad/pairs.log \
 	    || { echo "FAIL the pair probe failed, but not on the write-back count"; exit 1; }
 	@echo "the bad input failed as it must"
+
+# ------------------------------------------------------------------------------
+# Window shifts against the samples that hypotheses read
+# ------------------------------------------------------------------------------
+
+.PHONY: shift-probe
+
+# The probe holds every search of a run to the rule that the window shifts on
+# exactly the samples that a correlated hypothesis reads. Each run reaches a
+# window edge, an A at either end of its range, source gaps, or a search that
+# ABORT or a reset ends. In the abort run with case edge0 a START is taken
+# while samples stream, and the first samples of that search must shift.
+SHIFT_DIR       := $(CHECKS)/shift
+SHIFT_TOP       := tests/probe/shift_probe.sv
+SHIFT_RUNS      := resets fullwin_gaps accum16 abort abort_edge0 edge0 edge4799 wrap workload \
+                   backpressure overlap registers
+
+SHIFT_ARGS_resets       := +test=resets
+SHIFT_ARGS_fullwin_gaps := +test=fullwin +gaps=30
+SHIFT_ARGS_accum16      := +test=accum16
+SHIFT_ARGS_abort        := +test=abort
+SHIFT_ARGS_abort_edge0  := +test=abort +case=edge0
+SHIFT_ARGS_edge0        := +test=wrap +case=edge0
+SHIFT_ARGS_edge4799     := +test=wrap +case=edge4799
+SHIFT_ARGS_wrap         := +test=wrap
+SHIFT_ARGS_workload     := +test=workload
+SHIFT_ARGS_backpressure := +test=backpressure
+SHIFT_ARGS_overlap      := +test=overlap
+SHIFT_ARGS_registers    := +test=registers
+
+# $(1) file list, $(2) run name, $(3) folder of its log
+define shift_run
+	$(if $(SHIFT_ARGS_$(2)),,$(error no bench arguments for shift run $(2)))
+	$(call need_files,$(1))
+	@mkdir -p $(3)
+	printf '%s\n' $(SHIFT_ARGS_$(2)) +cases=tests/cases > $(3)/$(2).args
+	@status=0; \
+	$(call simulation_tops,$(1),cell_searcher_tb lanes_12 shift_probe,$(3)/$(2).args) \
+	    > $(3)/$(2).log 2>&1 || status=$$?; \
+	grep '^PROBE FAIL' $(3)/$(2).log || true; \
+	echo "exit status $$status" >> $(3)/$(2).log
+endef
+
+$(SHIFT_DIR)/files.f: check-models FORCE
+	@mkdir -p $(@D)
+	printf '%s\n' $(BENCH_FILES) $(SHIFT_TOP) > $@
+
+$(SHIFT_DIR)/run/%.pass: FORCE
+	$(call shift_run,$(SHIFT_DIR)/files.f,$*,$(@D))
+	grep -q '^BENCH PASS' $(@D)/$*.log || { tail -n 20 $(@D)/$*.log; echo "FAIL bench in run $*, see $(@D)/$*.log"; exit 1; }
+	grep -q '^PROBE PASS' $(@D)/$*.log || { echo "FAIL shift probe in run $*, see $(@D)/$*.log"; exit 1; }
+	grep -qx 'exit status 0' $(@D)/$*.log || { tail -n 20 $(@D)/$*.log; echo "FAIL run $* did not exit cleanly"; exit 1; }
+	@touch $@
+
+# Every run side by side, then each run's verdict and its searches, with
+# repeated searches counted
+shift-probe: $(SHIFT_DIR)/files.f
+	rm -rf $(SHIFT_DIR)/run
+	@start=$$(date +%s); status=0; \
+	$(LANES_MAKE) $(foreach run,$(SHIFT_RUNS),$(SHIFT_DIR)/run/$(run).pass) || status=1; \
+	echo; echo "shift-probe: $$(( $$(date +%s) - start )) s, $(LANES_JOBS) runs side by side, $(LANES_THREADS) threads each"; \
+	for run in $(SHIFT_RUNS); do \
+	    log=$(SHIFT_DIR)/run/$$run.log; \
+	    test -e $(SHIFT_DIR)/run/$$run.pass && verdict=PASS || verdict=FAIL; \
+	    summary=$$(grep -h -m1 '^PROBE \(PASS\|FAIL\)' $$log 2>/dev/null) || summary="no probe verdict"; \
+	    args=$$(grep -v '^+cases=' $(SHIFT_DIR)/run/$$run.args 2>/dev/null | tr '\n' ' '); \
+	    echo "$$verdict $$run ($${args% }): $$summary" | cut -c1-160; \
+	    sed -n 's/^PROBE SEARCH [0-9]* \(W0 .*\), [0-9]* idle samples before START, \(ended by .*\)$$/\1, \2/p' $$log 2>/dev/null \
+	        | uniq -c | sed 's/^ *\([0-9]*\) /    \1 x /'; \
+	done; \
+	exit $$status
