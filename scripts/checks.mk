@@ -424,7 +424,7 @@ pair-probe-bad: check-models
 # Window shifts against the samples that hypotheses read
 # ------------------------------------------------------------------------------
 
-.PHONY: shift-probe
+.PHONY: shift-probe shift-probe-bad
 
 # The probe holds every search of a run to the rule that the window shifts on
 # exactly the samples that a correlated hypothesis reads. Each run reaches a
@@ -433,6 +433,8 @@ pair-probe-bad: check-models
 # while samples stream, and the first samples of that search must shift.
 SHIFT_DIR       := $(CHECKS)/shift
 SHIFT_TOP       := tests/probe/shift_probe.sv
+SHIFT_BAD_CASE  := tests/cases/window_shift_every_sample.patch
+SHIFT_BAD_RUN   := edge4799
 SHIFT_RUNS      := resets fullwin_gaps accum16 abort abort_edge0 edge0 edge4799 wrap workload \
                    backpressure overlap registers
 
@@ -490,3 +492,22 @@ shift-probe: $(SHIFT_DIR)/files.f
 	        | uniq -c | sed 's/^ *\([0-9]*\) /    \1 x /'; \
 	done; \
 	exit $$status
+
+# The RTL with the window shifted on every search sample, as in release 1.1,
+# leaves every bin and report as it was, so the bench passes. The probe must
+# fail on the count of search 1.
+shift-probe-bad: check-models
+	rm -rf $(SHIFT_DIR)/bad
+	mkdir -p $(SHIFT_DIR)/bad
+	cp -r rtl $(SHIFT_DIR)/bad/rtl
+	patch -d $(SHIFT_DIR)/bad -p1 --fuzz=0 --no-backup-if-mismatch < $(SHIFT_BAD_CASE)
+	printf '%s\n' $(filter-out $(RTL_FILES),$(BENCH_FILES)) > $(SHIFT_DIR)/bad/files.f
+	printf '%s\n' $(addprefix $(SHIFT_DIR)/bad/,$(RTL_FILES)) $(SHIFT_TOP) >> $(SHIFT_DIR)/bad/files.f
+	$(call shift_run,$(SHIFT_DIR)/bad/files.f,$(SHIFT_BAD_RUN),$(SHIFT_DIR)/bad)
+	grep -q '^BENCH PASS' $(SHIFT_DIR)/bad/$(SHIFT_BAD_RUN).log \
+	    || { tail -n 20 $(SHIFT_DIR)/bad/$(SHIFT_BAD_RUN).log; echo "FAIL the bench itself failed on the changed intake"; exit 1; }
+	@if grep -q '^PROBE PASS' $(SHIFT_DIR)/bad/$(SHIFT_BAD_RUN).log; then echo "FAIL the shift probe passed the changed intake"; exit 1; fi
+	grep -q '^PROBE FAIL: search 1 .* shifted the window [0-9]* times' $(SHIFT_DIR)/bad/$(SHIFT_BAD_RUN).log \
+	    || { echo "FAIL the shift probe failed, but not on the shift count"; exit 1; }
+	@if grep -qx 'exit status 0' $(SHIFT_DIR)/bad/$(SHIFT_BAD_RUN).log; then echo "FAIL the run exited with status 0"; exit 1; fi
+	@echo "the bad input failed as it must"
