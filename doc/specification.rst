@@ -929,3 +929,64 @@ every bin and report beat. The workload is two half-frames with W0 = 200,
 WL = 64 and A = 1, so no capture runs past the two half-frames, and the bench prints ``FIGURE cycles N`` (first sample accepted to last
 report handshake) and ``FIGURE bin_update_cycles N`` (largest bin-update
 latency seen in that run).
+
+A shift probe beside the bench checks the sample window. Correlated
+hypothesis t reads samples t to t + 127, so sample n of a search is shifted
+into the window exactly when some correlated hypothesis t has
+t <= n <= t + 127. Samples between searches are never shifted, and with
+WL = 4,800 every sample from 0 to 9,600 A + 126 is shifted. The probe numbers
+the samples that leave the intake after START, applies this rule with the W0,
+WL and A that the core took at START, and compares the result with the
+window's shift enable sample by sample. ABORT, a new START, a core reset,
+DONE or the end of the run closes a search, and the probe prints one line for
+each search and fails the run on any count or sample that differs.
+
+Cases edge0 (W0 = 0, WL = 64, A = 2) and edge4799 (W0 = 4,736, WL = 64,
+A = 2) place cells on the first and last hypotheses of windows that start at
+position 0 and end at position 4,799 without wrapping. ``make shift-probe``
+runs the probe with the bench in the runs below, and ``make shift-probe-bad``
+requires it to fail on an intake that shifts on every search sample, which
+the bench alone passes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Bench arguments
+     - Edge reached
+   * - edge0
+     - ``+test=wrap +case=edge0``
+     - W0 = 0 below the full window, samples before START
+   * - edge4799
+     - ``+test=wrap +case=edge4799``
+     - window ending at position 4,799 without wrapping
+   * - wrap
+     - ``+test=wrap``
+     - window wrapping past position 4,799
+   * - fullwin_gaps
+     - ``+test=fullwin +gaps=30``
+     - WL = 4,800 and W0 = 0, with source gaps
+   * - accum16
+     - ``+test=accum16``
+     - A = 16
+   * - workload
+     - ``+test=workload``
+     - A = 1
+   * - backpressure
+     - ``+test=backpressure``
+     - source gaps and report back-pressure, WL = 906
+   * - overlap
+     - ``+test=overlap``
+     - configuration written again after START
+   * - abort
+     - ``+test=abort``
+     - ABORT in every phase, and a START taken while samples stream
+   * - abort_edge0
+     - ``+test=abort +case=edge0``
+     - the same with W0 = 0, so the first samples after that START are shifted
+   * - registers
+     - ``+test=registers``
+     - searches without samples, one with W0 = 4,799, WL = 4,800 and A = 16
+   * - resets
+     - ``+test=resets``
+     - searches that a core reset ends
