@@ -310,7 +310,8 @@ Each unit is one module in one file. The table lists them in data-flow order.
    * - Module
      - Function
    * - sample_intake
-     - AXIS skid buffer, quantizer, sample index, window test, TREADY hold
+     - AXIS skid buffer, quantizer, sample index, window and shift tests,
+       TREADY hold
    * - sample_window
      - 128 x 2 antennas x 6-bit I/Q shift register, clock-gated
    * - correlator_lane (x LANES)
@@ -899,14 +900,169 @@ at most 3% per rail.
 8 Clocking
 ==========
 
-core_clk enters on the west edge and one tree serves about 9,300 flops, the
-clock gates and the seven macros' clock pins. pclk has its own tree in the
-west, for about 480 flops. Leaf clusters hold at most eight sinks, because
-the library's fanout limit of 8 also binds clock nets, and the tree builder's
-skew is bounded to 150 ps. Clock gates are instantiated through clock_gate
-(the kit's sg13g2_slgcp_1) for the window, the lanes and the combiner, and
-synthesis infers more. In the shift mode every gate is transparent through its
-test enable, which scan_en drives.
+8.1 Clock trees
+---------------
+
+core_clk enters on the west edge, and its tree serves the clock gates, the
+flops that run in every cycle and the seven macros' clock pins. Each gate
+drives a tree of its own below it. pclk has its own tree in the west, for
+about 480 flops and their gates. Leaf clusters hold at most eight sinks,
+because the library's fanout limit of 8 also binds clock nets, and the tree
+builder's skew is bounded to 150 ps. In the shift mode every gate is
+transparent through its test enable, which scan_en drives.
+
+8.2 Clock gates
+---------------
+
+Every register bank of eight bits or more that holds its value in some cycles
+is behind a clock gate (the kit's sg13g2_slgcp_1) whose enable is the bank's
+own load condition, so no register changes value in another cycle than it
+would without the gate. No gate serves a whole unit. Most gates are inferred
+by synthesis from enables that the RTL states plainly, and the rest are
+instantiated through clock_gate where the enable is the OR of several loads
+of one bank or comes from the other clock. Of 8,175 flops, 7,849 are behind a
+gate. The 326 that run in every cycle are one-bit control flops, the
+synchronizers and reset bridges, and short counters. The table lists the
+gates by unit, from the synthesis of release 1.2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Instantiated
+     - Inferred
+     - Gated flops
+     - Free-running flops
+   * - u_window
+     - 1
+     - 0
+     - 3,072
+     - 0
+   * - u_correlator
+     - 7
+     - 6
+     - 1,402
+     - 44
+   * - u_combiner
+     - 6
+     - 22
+     - 462
+     - 46
+   * - u_detector
+     - 0
+     - 105
+     - 793
+     - 48
+   * - u_bins (with the bank read registers)
+     - 0
+     - 69
+     - 542
+     - 29
+   * - u_list
+     - 1
+     - 40
+     - 288
+     - 0
+   * - u_report
+     - 2
+     - 41
+     - 305
+     - 18
+   * - u_capture, capture_ram (x 2)
+     - 3
+     - 21
+     - 208
+     - 19
+   * - u_intake
+     - 0
+     - 19
+     - 140
+     - 28
+   * - u_control
+     - 3
+     - 0
+     - 92
+     - 9
+   * - u_regs (pclk)
+     - 10
+     - 6
+     - 359
+     - 37
+   * - crossings and reset bridges
+     - 2
+     - 16
+     - 186
+     - 48
+
+The instantiated gates and their enables are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Registers
+     - Enable
+   * - u_window.u_clock_gate
+     - the 128 window taps
+     - the window shift of section 8.3
+   * - u_correlator lane and root gates
+     - a lane group's operands, and the root 25 and 29 sums of an antenna
+     - the group's hypothesis valid or busy, and the sum's slot write
+   * - u_combiner rotation, slot and pipeline gates
+     - rotation registers, the four turned slots, the squares pipeline
+     - rotation active, the slot's write, and a run or its first stage
+   * - u_regs.u_read_gate
+     - PRDATA
+     - the bus state machine's data load
+   * - u_regs.u_bin_gate, g_result[k].u_result_gate
+     - upper words of a bin read and of result rank k
+     - the crossing's done in BIN_WAIT or RESULT_WAIT for rank k
+   * - u_command_crossing and u_bin_crossing request gates
+     - request words of 45 and 13 bits
+     - the request handshake on pclk
+   * - u_control.u_config_gate
+     - the search configuration
+     - START taken
+   * - u_control.u_tail_gate, u_threshold_gate
+     - the two stages of the capture threshold F
+     - the first and second cycle after START taken, and after reset
+   * - u_list.u_valid_gate
+     - the entry valid bits
+     - START or an offer
+   * - u_report.u_written_gate, u_order_gate
+     - written flags, detection order
+     - START or a result, and a result
+   * - u_capture.u_slot_gate, u_written_gate, u_order_gate
+     - slot flags and parities, written flags, fill order
+     - START, ABORT or a capture write (with a transfer for the written
+       flags), and a filled slot
+
+The SRAM read registers of the five bin banks and both capture buffers load
+only in the cycle after their array was read, because an array holds its
+output until its next read. A one-bit read flag, reset like the registers,
+gives that cycle, and synthesis gates each register on it.
+
+8.3 Window shift
+----------------
+
+The window shifts only on samples that some correlated hypothesis reads.
+Correlated hypothesis t reads samples t to t + 127, so sample n of a search is
+shifted exactly when some correlated hypothesis t has t <= n <= t + 127
+(section 2.1 gives which hypotheses are correlated). Every correlated
+hypothesis then finds its 128 samples in the window in order, as when every
+sample shifted. Samples between searches, in the capture and detect phases
+and before the window in each half-frame are not shifted. A window that wraps
+past position 4,799 shifts across the half-frame boundary, and with
+WL = 4,800 every sample from 0 to 9,600 A + 126 is shifted.
+
+The intake places hypothesis t = n at head sample n with lead counters of the
+position, sample bit and half-frame, applies the window test of section 2.1
+to them and registers the result. A 7-bit count is set to 127 on each
+correlated lead hypothesis and counts down on every later search sample, and
+the window shifts on a search sample whose lead hypothesis is correlated or
+whose count is not zero. START clears both, and an assertion holds that every
+hypothesis start shifts its last sample in. The intake's counters load only
+on a search sample or START.
 
 9 Test
 ======
@@ -930,14 +1086,11 @@ WL = 64 and A = 1, so no capture runs past the two half-frames, and the bench pr
 report handshake) and ``FIGURE bin_update_cycles N`` (largest bin-update
 latency seen in that run).
 
-A shift probe beside the bench checks the sample window. Correlated
-hypothesis t reads samples t to t + 127, so sample n of a search is shifted
-into the window exactly when some correlated hypothesis t has
-t <= n <= t + 127. Samples between searches are never shifted, and with
-WL = 4,800 every sample from 0 to 9,600 A + 126 is shifted. The probe numbers
-the samples that leave the intake after START, applies this rule with the W0,
-WL and A that the core took at START, and compares the result with the
-window's shift enable sample by sample. ABORT, a new START, a core reset,
+A shift probe beside the bench checks the sample window against the shift
+rule of section 8.3. The probe numbers the samples that leave the intake after
+START, applies the rule with the W0, WL and A that the core took at START, and
+compares the result with the window's shift enable sample by sample. A shift
+that no hypothesis needs changes no bin, so the bench alone cannot see it. ABORT, a new START, a core reset,
 DONE or the end of the run closes a search, and the probe prints one line for
 each search and fails the run on any count or sample that differs.
 
