@@ -268,3 +268,62 @@ fault with its failing case.
      - The parity bit toggles at the wrap, and an assertion holds it against
        the offered index (section 4.4).
      - the capture's cursor assertion, bench runs ``fullwin`` (W0 = 0)
+
+3 Release 1.2 review
+====================
+
+The plan of release 1.2 (*Block Specification*, sections 8.2 and 8.3) was
+read against the requirements, the released specification and RTL, and the
+per-instance power table of release 1.1, hunting faults between the units in
+ordinary operation, at limits and mode changes, and against the budgets. The
+per-unit split, the budget sum, the window shift rule at every edge of
+section 8.3, the enable timing of the gates and the cell bound were
+recomputed and found right. The table gives each fault with its failing case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 29
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - A unit-level gate whose enable names a busy period misses loads. The
+       bin accumulator gated between updates stops at the edges where the
+       candidate offers step their root and list final is set, so the root-29
+       offer fills the list and capture never arms; the report stream gated
+       between results sends the last beat again, the detector gated between
+       jobs never starts, and the capture gated on armed or written misses
+       its arming edge.
+     - high
+     - Every gate's enable is its own bank's load condition (section 8.2),
+       and no gate serves a whole unit. Where one bank has several loads,
+       the enable is their OR, START, ABORT and the sequence ends included.
+     - bench runs workload, backpressure and registers (bin reads over APB
+       after accumulation and in test mode), ``make timing-probe``
+   * - P2
+     - The fixed die leaves little room below release 1.1's cells. The
+       floorplan check holds the routed design to 52% within half a point,
+       which on release 1.1's core is 937,579 to 991,669 um2 of routed
+       cells, and removing the hold multiplexers of the gated flops can take
+       out 23,000 to 30,000 um2.
+     - medium
+     - The band and the cell window are stated in the plan. If the routed
+       cells leave the band, the outline is derived again at 52% inside the
+       die-area goal, with pin order and edges kept, and the integration
+       notes list the change. No register is left ungated and no cell is
+       added to keep an area.
+     - the floorplan check of the routed design and the die-area goal
+   * - P3
+     - A mutant that widens an enable (the shift test stuck at 1, a bound
+       moved outward, a read register loaded in every cycle) keeps every
+       output bit-identical, so no bench run catches it, and the mutation
+       check's proof may not finish on it.
+     - low
+     - Such survivors are listed with their reason. A shift probe counts the
+       window shifts of each search against the rule of section 8.3 and
+       fails on any other count; it fails on release 1.1's intake.
+     - ``make shift-probe`` and ``make shift-probe-bad`` in CI, and the
+       mutants check
