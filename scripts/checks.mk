@@ -11,11 +11,11 @@ SCAN_REPORT     ?= $(REPORTS)/scan_chains.rpt
 SCAN_CHAINS      = $(shell echo $$(( $(SCAN_CHAINS_CORE) + $(SCAN_CHAINS_PCLK) )))
 
 .PHONY: own-checks own-checks-bad check-models scan-sim scan-sim-bad xcheck xcheck-rtl xcheck-synth \
-        xcheck-layout xcheck-bad clock-report clock-report-bad
+        xcheck-layout xcheck-bad xcheck-settle-bad clock-report clock-report-bad
 
 own-checks: scan-sim xcheck xcheck-layout clock-report check-floorplan-routed
 
-own-checks-bad: scan-sim-bad xcheck-bad clock-report-bad
+own-checks-bad: scan-sim-bad xcheck-bad xcheck-settle-bad clock-report-bad
 
 # Inputs come from the flow and are never rebuilt here, so a check stops on a
 # missing file rather than starting the layout.
@@ -105,15 +105,31 @@ XCHECK_DIR      := $(CHECKS)/xcheck
 XCHECK_BENCH    := tests/xcheck/xcheck_tb.sv
 XCHECK_BAD_CASE := tests/cases/xcheck_pslverr_no_reset.patch
 XCHECK_PASS     := ^every control output is known after reset
+XCHECK_PROBE    := tests/xcheck/control_probe.sv
+SETTLE_BAD_CASE := tests/cases/settle_no_reset.patch
 
 # The RTL and its netlists run with the kit's SRAM models, so that read data
 # is modelled as the kit gives it.
 xcheck: xcheck-rtl xcheck-synth
 
+# $(1) file list, $(2) log
+define xcheck_rtl_run
+	@status=0; \
+	$(call simulation_tops,$(1),xcheck_tb xcheck_control_probe,) > $(2) 2>&1 || status=$$?; \
+	cat $(2); \
+	echo "exit status $$status" >> $(2)
+endef
+
+# The RTL run adds a probe of search control's configuration and capture
+# threshold, which it reads by their RTL names.
 xcheck-rtl: check-models
 	@mkdir -p $(XCHECK_DIR)
-	printf '%s\n' $(CELL_MODELS) $(GATE_MODELS) $(MACRO_MODELS) $(RTL_FILES) $(XCHECK_BENCH) > $(XCHECK_DIR)/rtl.f
-	$(call passing_run,$(XCHECK_DIR)/rtl.f,xcheck_tb,,$(XCHECK_DIR)/rtl.log,$(XCHECK_PASS))
+	printf '%s\n' $(CELL_MODELS) $(GATE_MODELS) $(MACRO_MODELS) $(RTL_FILES) $(XCHECK_BENCH) $(XCHECK_PROBE) \
+	    > $(XCHECK_DIR)/rtl.f
+	$(call xcheck_rtl_run,$(XCHECK_DIR)/rtl.f,$(XCHECK_DIR)/rtl.log)
+	grep -q "$(XCHECK_PASS)" $(XCHECK_DIR)/rtl.log || { echo "FAIL xcheck_tb: no line '$(XCHECK_PASS)'"; exit 1; }
+	grep -q '^PROBE PASS' $(XCHECK_DIR)/rtl.log || { echo "FAIL xcheck_control_probe: no line 'PROBE PASS'"; exit 1; }
+	grep -qx 'exit status 0' $(XCHECK_DIR)/rtl.log || { echo "FAIL xcheck-rtl did not exit cleanly"; exit 1; }
 
 xcheck-synth: check-models
 	$(call need_files,$(SYNTH_NETLIST))
@@ -138,6 +154,24 @@ xcheck-bad: check-models
 	printf '%s\n' $(CELL_MODELS) $(GATE_MODELS) $(MACRO_MODELS) $(addprefix $(XCHECK_DIR)/bad/,$(RTL_FILES)) \
 	    $(XCHECK_BENCH) > $(XCHECK_DIR)/bad/files.f
 	$(call failing_run,$(XCHECK_DIR)/bad/files.f,xcheck_tb,,$(XCHECK_DIR)/bad/sim.log,apb_pslverr is)
+
+# search control's threshold load flags without their reset let the simulator
+# load the threshold on unknown clock edges, where its value looks known. The
+# probe must fail on the threshold, while the bench's outputs stay known.
+xcheck-settle-bad: check-models
+	rm -rf $(XCHECK_DIR)/settle_bad
+	mkdir -p $(XCHECK_DIR)/settle_bad
+	cp -r rtl $(XCHECK_DIR)/settle_bad/rtl
+	patch -d $(XCHECK_DIR)/settle_bad -p1 --fuzz=0 --no-backup-if-mismatch < $(SETTLE_BAD_CASE)
+	printf '%s\n' $(CELL_MODELS) $(GATE_MODELS) $(MACRO_MODELS) $(addprefix $(XCHECK_DIR)/settle_bad/,$(RTL_FILES)) \
+	    $(XCHECK_BENCH) $(XCHECK_PROBE) > $(XCHECK_DIR)/settle_bad/files.f
+	$(call xcheck_rtl_run,$(XCHECK_DIR)/settle_bad/files.f,$(XCHECK_DIR)/settle_bad/sim.log)
+	@if grep -qx 'exit status 0' $(XCHECK_DIR)/settle_bad/sim.log; then echo "FAIL the probe passed a bad input"; exit 1; fi
+	grep -q "$(XCHECK_PASS)" $(XCHECK_DIR)/settle_bad/sim.log \
+	    || { echo "FAIL xcheck_tb itself failed on the unreset flags"; exit 1; }
+	grep -q '^PROBE FAIL: capture threshold not known after reset' $(XCHECK_DIR)/settle_bad/sim.log \
+	    || { echo "FAIL the probe failed, but not on the capture threshold"; exit 1; }
+	@echo "the bad input failed as it must"
 
 # ------------------------------------------------------------------------------
 # Clock insertion delay, skew and utilization
