@@ -545,3 +545,50 @@ shift-probe-bad: check-models
 	    || { echo "FAIL the shift probe failed, but not on the shift count"; exit 1; }
 	@if grep -qx 'exit status 0' $(SHIFT_DIR)/bad/$(SHIFT_BAD_RUN).log; then echo "FAIL the run exited with status 0"; exit 1; fi
 	@echo "the bad input failed as it must"
+
+# ------------------------------------------------------------------------------
+# Clock gates and SRAM read registers
+# ------------------------------------------------------------------------------
+
+.PHONY: gate-probe
+
+# Both probes are bound into every instance of clock_gate, capture_ram and
+# bin_bank, so the lists of gates and wrappers come from the design itself.
+# Every gate must open, and every wrapper read, in at least one run.
+GATE_DIR        := $(CHECKS)/gates
+GATE_TOPS       := clock_gate_probe read_register_probe
+GATE_FILES      := tests/probe/clock_gate_probe.sv tests/probe/read_register_probe.sv
+GATE_RUNS       := workload fullwin backpressure abort registers resets
+
+# $(1) file list, $(2) bench test, $(3) folder of its log
+define gate_run
+	$(call need_files,$(1))
+	@mkdir -p $(3)
+	printf '%s\n' +test=$(2) +cases=tests/cases > $(3)/$(2).args
+	@status=0; \
+	$(call simulation_tops,$(1),cell_searcher_tb lanes_12 $(GATE_TOPS),$(3)/$(2).args) \
+	    > $(3)/$(2).log 2>&1 || status=$$?; \
+	grep '^PROBE \(PASS\|FAIL\)' $(3)/$(2).log || true; \
+	echo "exit status $$status" >> $(3)/$(2).log
+endef
+
+$(GATE_DIR)/files.f: check-models FORCE
+	@mkdir -p $(@D)
+	printf '%s\n' $(BENCH_FILES) $(GATE_FILES) > $@
+
+$(GATE_DIR)/run/%.pass: FORCE
+	$(call gate_run,$(GATE_DIR)/files.f,$*,$(@D))
+	grep -q '^BENCH PASS' $(@D)/$*.log || { tail -n 20 $(@D)/$*.log; echo "FAIL bench in run $*, see $(@D)/$*.log"; exit 1; }
+	grep -q '^PROBE PASS clock gates' $(@D)/$*.log || { echo "FAIL clock gate probe in run $*, see $(@D)/$*.log"; exit 1; }
+	grep -q '^PROBE PASS read registers' $(@D)/$*.log || { echo "FAIL read register probe in run $*, see $(@D)/$*.log"; exit 1; }
+	grep -qx 'exit status 0' $(@D)/$*.log || { tail -n 20 $(@D)/$*.log; echo "FAIL run $* did not exit cleanly"; exit 1; }
+	@touch $@
+
+gate-probe: $(GATE_DIR)/files.f
+	rm -rf $(GATE_DIR)/run
+	@start=$$(date +%s); status=0; \
+	$(LANES_MAKE) $(foreach run,$(GATE_RUNS),$(GATE_DIR)/run/$(run).pass) || status=1; \
+	echo; echo "gate-probe: $$(( $$(date +%s) - start )) s, $(LANES_JOBS) runs side by side, $(LANES_THREADS) threads each"; \
+	$(PYTHON) scripts/gate_openings.py $(foreach run,$(GATE_RUNS),$(GATE_DIR)/run/$(run).log) || status=1; \
+	exit $$status
+
