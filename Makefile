@@ -505,7 +505,7 @@ model-tests:
 
 # Every step runs even after a failure, so that one CI run reports them all.
 CI_STEPS ?= model-tests ci-function unit-bench lanes-bench lanes-bench-bad timing-probe timing-probe-bad pair-probe pair-probe-bad \
-            shift-probe shift-probe-bad gate-probe \
+            shift-probe shift-probe-bad gate-probe gate-probe-bad \
             flow-ci xcheck xcheck-bad xcheck-settle-bad scan-sim scan-sim-bad handoff-bad
 
 ci:

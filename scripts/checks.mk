@@ -550,7 +550,7 @@ shift-probe-bad: check-models
 # Clock gates and SRAM read registers
 # ------------------------------------------------------------------------------
 
-.PHONY: gate-probe
+.PHONY: gate-probe gate-probe-bad
 
 # Both probes are bound into every instance of clock_gate, capture_ram and
 # bin_bank, so the lists of gates and wrappers come from the design itself.
@@ -592,3 +592,36 @@ gate-probe: $(GATE_DIR)/files.f
 	$(PYTHON) scripts/gate_openings.py $(foreach run,$(GATE_RUNS),$(GATE_DIR)/run/$(run).log) || status=1; \
 	exit $$status
 
+# Two bad inputs, each in a copy of the RTL, with which the bench passes the
+# workload run: one lane gate's SCE pin held high, and both capture buffers'
+# read registers loaded in every cycle. Each must fail its own probe, on the
+# instances that it changes, and pass the other.
+GATE_BAD_CASES  := lane_gate_sce_high read_register_always_loads
+
+GATE_BAD_FAIL_lane_gate_sce_high         := ^PROBE FAIL: clock gates, 1 of
+GATE_BAD_LINE_lane_gate_sce_high         := ^PROBE GATE .*\.g_group\[1\]\.u_lane_gate opened .*, 0 missed, [1-9][0-9]* extra
+GATE_BAD_PASS_lane_gate_sce_high         := ^PROBE PASS read registers
+GATE_BAD_FAIL_read_register_always_loads := ^PROBE FAIL: read registers, 2 of
+GATE_BAD_LINE_read_register_always_loads := ^PROBE READS .*\.u_capture_ram_1 .* [1-9][0-9]* cycles differ
+GATE_BAD_PASS_read_register_always_loads := ^PROBE PASS clock gates
+
+$(GATE_DIR)/bad/%.bad: check-models FORCE
+	$(if $(GATE_BAD_FAIL_$*),,$(error no expected lines for bad input $*))
+	rm -rf $(@D)/$*
+	mkdir -p $(@D)/$*
+	cp -r rtl $(@D)/$*/rtl
+	patch -d $(@D)/$* -p1 --fuzz=0 --no-backup-if-mismatch < tests/cases/$*.patch
+	printf '%s\n' $(filter-out $(RTL_FILES),$(BENCH_FILES)) > $(@D)/$*/files.f
+	printf '%s\n' $(addprefix $(@D)/$*/,$(RTL_FILES)) $(GATE_FILES) >> $(@D)/$*/files.f
+	$(call gate_run,$(@D)/$*/files.f,workload,$(@D)/$*)
+	grep -q '^BENCH PASS' $(@D)/$*/workload.log || { tail -n 20 $(@D)/$*/workload.log; echo "FAIL the bench itself failed on $*"; exit 1; }
+	@if grep -qx 'exit status 0' $(@D)/$*/workload.log; then echo "FAIL the probes passed $*"; exit 1; fi
+	grep -q '$(GATE_BAD_FAIL_$*)' $(@D)/$*/workload.log || { echo "FAIL no line '$(GATE_BAD_FAIL_$*)' on $*"; exit 1; }
+	grep '$(GATE_BAD_LINE_$*)' $(@D)/$*/workload.log || { echo "FAIL no line '$(GATE_BAD_LINE_$*)' on $*"; exit 1; }
+	grep -q '$(GATE_BAD_PASS_$*)' $(@D)/$*/workload.log || { echo "FAIL no line '$(GATE_BAD_PASS_$*)' on $*"; exit 1; }
+	@echo "$* failed as it must"
+	@touch $@
+
+gate-probe-bad:
+	rm -rf $(GATE_DIR)/bad
+	$(LANES_MAKE) $(foreach case,$(GATE_BAD_CASES),$(GATE_DIR)/bad/$(case).bad)
