@@ -990,3 +990,55 @@ the bench alone passes.
    * - resets
      - ``+test=resets``
      - searches that a core reset ends
+
+A clock gate probe is bound into every instance of clock_gate. It latches the
+wrapper's enable while clk is low, as the kit cell does, and requires the
+gated clock to rise exactly once in each cycle in which the latched enable or
+the test enable is 1, and never in any other cycle. A read register probe is
+bound into every capture buffer and bin bank wrapper. The read register must
+load in exactly the cycles that follow a read of the array (pb_en, or en with
+we low, while test_mode is low), and the probe compares the two counts as
+well. A gate that opens too often, or a read register that reloads the
+output that the array holds, changes only the power, so the bench cannot
+see either.
+
+``make gate-probe`` runs both probes with the bench at LANES 12 in the runs
+below, prints the cycles in which each gate opened and the reads of each
+wrapper, and fails unless each of the 35 gates opened and each of the seven
+wrappers was read in at least one run. ``make gate-probe-bad`` requires the
+probes to fail on a lane gate whose cell has SCE held at 1 and on capture read
+registers that load in every cycle, both of which the bench passes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Bench arguments
+     - Gates and wrappers reached
+   * - workload
+     - ``+test=workload``
+     - every gate, the capture buffers and bin bank 0
+   * - fullwin
+     - ``+test=fullwin``
+     - every gate, every wrapper
+   * - backpressure
+     - ``+test=backpressure``
+     - every gate, the capture buffers and bin banks 0 and 1
+   * - abort
+     - ``+test=abort``
+     - every gate, ABORT in every phase
+   * - registers
+     - ``+test=registers``
+     - register and control gates, bin reads over APB, no samples
+   * - resets
+     - ``+test=resets``
+     - every gate, reads that a core reset cuts short
+
+The four-state reset check (``make xcheck-rtl``) also reads search control by
+its RTL names. Eight core cycles after reset the search configuration and the
+capture threshold (capture_first, capture_halfframe and capture_remainder)
+must be known, and the gated clocks of their registers must not have been
+unknown at any time since reset was asserted. The simulator loads a register
+on an edge from 0 to X, so a threshold clocked through unknown load flags
+shows a value that the silicon need not hold. ``make xcheck-settle-bad``
+requires the check to fail when those flags lose their reset.
