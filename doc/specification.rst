@@ -1144,16 +1144,18 @@ the bench alone passes.
      - ``+test=resets``
      - searches that a core reset ends
 
-A clock gate probe is bound into every instance of clock_gate. It latches the
-wrapper's enable while clk is low, as the kit cell does, and requires the
-gated clock to rise exactly once in each cycle in which the latched enable or
-the test enable is 1, and never in any other cycle. A read register probe is
-bound into every capture buffer and bin bank wrapper. The read register must
-load in exactly the cycles that follow a read of the array (pb_en, or en with
-we low, while test_mode is low), and the probe compares the two counts as
-well. A gate that opens too often, or a read register that reloads the
-output that the array holds, changes only the power, so the bench cannot
-see either.
+A clock gate probe is bound into every instance of clock_gate, the
+instantiated gates of section 8.2. It latches the wrapper's enable while clk
+is low, as the kit cell does, and requires the gated clock to rise exactly
+once in each cycle in which the latched enable or the test enable is 1, and
+never in any other cycle. The gates that synthesis infers exist only in the
+netlist, so the probe does not see them. A read register probe is bound into
+every capture buffer and bin bank wrapper and holds the read registers to the
+load rule of section 8.2. A read is pb_en, or en with we low, while test_mode
+is low, and the probe compares both the cycles and the counts of reads and
+loads. A gate that opens too often, or a read register that reloads the
+output that the array holds, changes only the power, so the bench cannot see
+either.
 
 ``make gate-probe`` runs both probes with the bench at LANES 12 in the runs
 below, prints the cycles in which each gate opened and the reads of each
