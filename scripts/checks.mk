@@ -11,11 +11,11 @@ SCAN_REPORT     ?= $(REPORTS)/scan_chains.rpt
 SCAN_CHAINS      = $(shell echo $$(( $(SCAN_CHAINS_CORE) + $(SCAN_CHAINS_PCLK) )))
 
 .PHONY: own-checks own-checks-bad check-models scan-sim scan-sim-bad xcheck xcheck-rtl xcheck-synth \
-        xcheck-layout xcheck-bad clock-report clock-report-bad
+        xcheck-layout xcheck-bad xcheck-settle-bad clock-report clock-report-bad
 
 own-checks: scan-sim xcheck xcheck-layout clock-report check-floorplan-routed
 
-own-checks-bad: scan-sim-bad xcheck-bad clock-report-bad
+own-checks-bad: scan-sim-bad xcheck-bad xcheck-settle-bad clock-report-bad
 
 # Inputs come from the flow and are never rebuilt here, so a check stops on a
 # missing file rather than starting the layout.
@@ -105,15 +105,31 @@ XCHECK_DIR      := $(CHECKS)/xcheck
 XCHECK_BENCH    := tests/xcheck/xcheck_tb.sv
 XCHECK_BAD_CASE := tests/cases/xcheck_pslverr_no_reset.patch
 XCHECK_PASS     := ^every control output is known after reset
+XCHECK_PROBE    := tests/xcheck/control_probe.sv
+SETTLE_BAD_CASE := tests/cases/settle_no_reset.patch
 
 # The RTL and its netlists run with the kit's SRAM models, so that read data
 # is modelled as the kit gives it.
 xcheck: xcheck-rtl xcheck-synth
 
+# $(1) file list, $(2) log
+define xcheck_rtl_run
+	@status=0; \
+	$(call simulation_tops,$(1),xcheck_tb xcheck_control_probe,) > $(2) 2>&1 || status=$$?; \
+	cat $(2); \
+	echo "exit status $$status" >> $(2)
+endef
+
+# The RTL run adds a probe of search control's configuration and capture
+# threshold, which it reads by their RTL names.
 xcheck-rtl: check-models
 	@mkdir -p $(XCHECK_DIR)
-	printf '%s\n' $(CELL_MODELS) $(GATE_MODELS) $(MACRO_MODELS) $(RTL_FILES) $(XCHECK_BENCH) > $(XCHECK_DIR)/rtl.f
-	$(call passing_run,$(XCHECK_DIR)/rtl.f,xcheck_tb,,$(XCHECK_DIR)/rtl.log,$(XCHECK_PASS))
+	printf '%s\n' $(CELL_MODELS) $(GATE_MODELS) $(MACRO_MODELS) $(RTL_FILES) $(XCHECK_BENCH) $(XCHECK_PROBE) \
+	    > $(XCHECK_DIR)/rtl.f
+	$(call xcheck_rtl_run,$(XCHECK_DIR)/rtl.f,$(XCHECK_DIR)/rtl.log)
+	grep -q "$(XCHECK_PASS)" $(XCHECK_DIR)/rtl.log || { echo "FAIL xcheck_tb: no line '$(XCHECK_PASS)'"; exit 1; }
+	grep -q '^PROBE PASS' $(XCHECK_DIR)/rtl.log || { echo "FAIL xcheck_control_probe: no line 'PROBE PASS'"; exit 1; }
+	grep -qx 'exit status 0' $(XCHECK_DIR)/rtl.log || { echo "FAIL xcheck-rtl did not exit cleanly"; exit 1; }
 
 xcheck-synth: check-models
 	$(call need_files,$(SYNTH_NETLIST))
@@ -138,6 +154,24 @@ xcheck-bad: check-models
 	printf '%s\n' $(CELL_MODELS) $(GATE_MODELS) $(MACRO_MODELS) $(addprefix $(XCHECK_DIR)/bad/,$(RTL_FILES)) \
 	    $(XCHECK_BENCH) > $(XCHECK_DIR)/bad/files.f
 	$(call failing_run,$(XCHECK_DIR)/bad/files.f,xcheck_tb,,$(XCHECK_DIR)/bad/sim.log,apb_pslverr is)
+
+# search control's threshold load flags without their reset let the simulator
+# load the threshold on unknown clock edges, where its value looks known. The
+# probe must fail on the threshold, while the bench's outputs stay known.
+xcheck-settle-bad: check-models
+	rm -rf $(XCHECK_DIR)/settle_bad
+	mkdir -p $(XCHECK_DIR)/settle_bad
+	cp -r rtl $(XCHECK_DIR)/settle_bad/rtl
+	patch -d $(XCHECK_DIR)/settle_bad -p1 --fuzz=0 --no-backup-if-mismatch < $(SETTLE_BAD_CASE)
+	printf '%s\n' $(CELL_MODELS) $(GATE_MODELS) $(MACRO_MODELS) $(addprefix $(XCHECK_DIR)/settle_bad/,$(RTL_FILES)) \
+	    $(XCHECK_BENCH) $(XCHECK_PROBE) > $(XCHECK_DIR)/settle_bad/files.f
+	$(call xcheck_rtl_run,$(XCHECK_DIR)/settle_bad/files.f,$(XCHECK_DIR)/settle_bad/sim.log)
+	@if grep -qx 'exit status 0' $(XCHECK_DIR)/settle_bad/sim.log; then echo "FAIL the probe passed a bad input"; exit 1; fi
+	grep -q "$(XCHECK_PASS)" $(XCHECK_DIR)/settle_bad/sim.log \
+	    || { echo "FAIL xcheck_tb itself failed on the unreset flags"; exit 1; }
+	grep -q '^PROBE FAIL: capture threshold not known after reset' $(XCHECK_DIR)/settle_bad/sim.log \
+	    || { echo "FAIL the probe failed, but not on the capture threshold"; exit 1; }
+	@echo "the bad input failed as it must"
 
 # ------------------------------------------------------------------------------
 # Clock insertion delay, skew and utilization
@@ -511,3 +545,83 @@ shift-probe-bad: check-models
 	    || { echo "FAIL the shift probe failed, but not on the shift count"; exit 1; }
 	@if grep -qx 'exit status 0' $(SHIFT_DIR)/bad/$(SHIFT_BAD_RUN).log; then echo "FAIL the run exited with status 0"; exit 1; fi
 	@echo "the bad input failed as it must"
+
+# ------------------------------------------------------------------------------
+# Clock gates and SRAM read registers
+# ------------------------------------------------------------------------------
+
+.PHONY: gate-probe gate-probe-bad
+
+# Both probes are bound into every instance of clock_gate, capture_ram and
+# bin_bank, so the lists of gates and wrappers come from the design itself.
+# Every gate must open, and every wrapper read, in at least one run.
+GATE_DIR        := $(CHECKS)/gates
+GATE_TOPS       := clock_gate_probe read_register_probe
+GATE_FILES      := tests/probe/clock_gate_probe.sv tests/probe/read_register_probe.sv
+GATE_RUNS       := workload fullwin backpressure abort registers resets
+
+# $(1) file list, $(2) bench test, $(3) folder of its log
+define gate_run
+	$(call need_files,$(1))
+	@mkdir -p $(3)
+	printf '%s\n' +test=$(2) +cases=tests/cases > $(3)/$(2).args
+	@status=0; \
+	$(call simulation_tops,$(1),cell_searcher_tb lanes_12 $(GATE_TOPS),$(3)/$(2).args) \
+	    > $(3)/$(2).log 2>&1 || status=$$?; \
+	grep '^PROBE \(PASS\|FAIL\)' $(3)/$(2).log || true; \
+	echo "exit status $$status" >> $(3)/$(2).log
+endef
+
+$(GATE_DIR)/files.f: check-models FORCE
+	@mkdir -p $(@D)
+	printf '%s\n' $(BENCH_FILES) $(GATE_FILES) > $@
+
+$(GATE_DIR)/run/%.pass: FORCE
+	$(call gate_run,$(GATE_DIR)/files.f,$*,$(@D))
+	grep -q '^BENCH PASS' $(@D)/$*.log || { tail -n 20 $(@D)/$*.log; echo "FAIL bench in run $*, see $(@D)/$*.log"; exit 1; }
+	grep -q '^PROBE PASS clock gates' $(@D)/$*.log || { echo "FAIL clock gate probe in run $*, see $(@D)/$*.log"; exit 1; }
+	grep -q '^PROBE PASS read registers' $(@D)/$*.log || { echo "FAIL read register probe in run $*, see $(@D)/$*.log"; exit 1; }
+	grep -qx 'exit status 0' $(@D)/$*.log || { tail -n 20 $(@D)/$*.log; echo "FAIL run $* did not exit cleanly"; exit 1; }
+	@touch $@
+
+gate-probe: $(GATE_DIR)/files.f
+	rm -rf $(GATE_DIR)/run
+	@start=$$(date +%s); status=0; \
+	$(LANES_MAKE) $(foreach run,$(GATE_RUNS),$(GATE_DIR)/run/$(run).pass) || status=1; \
+	echo; echo "gate-probe: $$(( $$(date +%s) - start )) s, $(LANES_JOBS) runs side by side, $(LANES_THREADS) threads each"; \
+	$(PYTHON) scripts/gate_openings.py $(foreach run,$(GATE_RUNS),$(GATE_DIR)/run/$(run).log) || status=1; \
+	exit $$status
+
+# Two bad inputs, each in a copy of the RTL, with which the bench passes the
+# workload run: one lane gate's SCE pin held high, and both capture buffers'
+# read registers loaded in every cycle. Each must fail its own probe, on the
+# instances that it changes, and pass the other.
+GATE_BAD_CASES  := lane_gate_sce_high read_register_always_loads
+
+GATE_BAD_FAIL_lane_gate_sce_high         := ^PROBE FAIL: clock gates, 1 of
+GATE_BAD_LINE_lane_gate_sce_high         := ^PROBE GATE .*\.g_group\[1\]\.u_lane_gate opened .*, 0 missed, [1-9][0-9]* extra
+GATE_BAD_PASS_lane_gate_sce_high         := ^PROBE PASS read registers
+GATE_BAD_FAIL_read_register_always_loads := ^PROBE FAIL: read registers, 2 of
+GATE_BAD_LINE_read_register_always_loads := ^PROBE READS .*\.u_capture_ram_1 .* [1-9][0-9]* cycles differ
+GATE_BAD_PASS_read_register_always_loads := ^PROBE PASS clock gates
+
+$(GATE_DIR)/bad/%.bad: check-models FORCE
+	$(if $(GATE_BAD_FAIL_$*),,$(error no expected lines for bad input $*))
+	rm -rf $(@D)/$*
+	mkdir -p $(@D)/$*
+	cp -r rtl $(@D)/$*/rtl
+	patch -d $(@D)/$* -p1 --fuzz=0 --no-backup-if-mismatch < tests/cases/$*.patch
+	printf '%s\n' $(filter-out $(RTL_FILES),$(BENCH_FILES)) > $(@D)/$*/files.f
+	printf '%s\n' $(addprefix $(@D)/$*/,$(RTL_FILES)) $(GATE_FILES) >> $(@D)/$*/files.f
+	$(call gate_run,$(@D)/$*/files.f,workload,$(@D)/$*)
+	grep -q '^BENCH PASS' $(@D)/$*/workload.log || { tail -n 20 $(@D)/$*/workload.log; echo "FAIL the bench itself failed on $*"; exit 1; }
+	@if grep -qx 'exit status 0' $(@D)/$*/workload.log; then echo "FAIL the probes passed $*"; exit 1; fi
+	grep -q '$(GATE_BAD_FAIL_$*)' $(@D)/$*/workload.log || { echo "FAIL no line '$(GATE_BAD_FAIL_$*)' on $*"; exit 1; }
+	grep '$(GATE_BAD_LINE_$*)' $(@D)/$*/workload.log || { echo "FAIL no line '$(GATE_BAD_LINE_$*)' on $*"; exit 1; }
+	grep -q '$(GATE_BAD_PASS_$*)' $(@D)/$*/workload.log || { echo "FAIL no line '$(GATE_BAD_PASS_$*)' on $*"; exit 1; }
+	@echo "$* failed as it must"
+	@touch $@
+
+gate-probe-bad:
+	rm -rf $(GATE_DIR)/bad
+	$(LANES_MAKE) $(foreach case,$(GATE_BAD_CASES),$(GATE_DIR)/bad/$(case).bad)
