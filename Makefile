@@ -442,7 +442,7 @@ signoff:
 	rm -rf $(FLOW) $(TECH) $(VIEWS)
 	$(MAKE) gds views
 	@mkdir -p $(SIGNOFF_OUT)
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) > $(SIGNOFF_OUT)/signoff.log 2>&1; status=$$?; \
+	status=0; signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) > $(SIGNOFF_OUT)/signoff.log 2>&1 || status=$$?; \
 	    tail -n 60 $(SIGNOFF_OUT)/signoff.log; \
 	    for target in $(SIGNOFF_SCRIPTS); do $(MAKE) $$target || status=1; done; \
 	    exit $$status
