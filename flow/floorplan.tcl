@@ -53,10 +53,11 @@ set core_area   [expr {($final_cells + $macro_area) / ($::env(CORE_UTILIZATION) 
 # Outline
 # ------------------------------------------------------------------------------
 
-# Long edge north, both sides rounded to the site grid. The release's core
+# Long edge north, the height rounded up to the row grid and the width to the
+# site grid, so utilization does not exceed its target. The release's core
 # size is given in the settings; the rule above must give the same one.
 set aspect       $::env(CORE_ASPECT)
-set rule_height  [expr {round(sqrt($core_area / $aspect) / $row_height) * $row_height}]
+set rule_height  [expr {ceil(sqrt($core_area / $aspect) / $row_height - 1e-9) * $row_height}]
 set rule_width   [expr {round($rule_height * $aspect / $site_width) * $site_width}]
 set core_width   $::env(CORE_WIDTH)
 set core_height  $::env(CORE_HEIGHT)

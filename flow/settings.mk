@@ -41,16 +41,16 @@ export CORE_ASPECT           = 1.4
 export CORE_MARGIN_X         = 10.08
 export CORE_MARGIN_Y         = 11.34
 
-# Measured on the routed design of the release 1.1 RTL, laid out on release
-# 1.0's outline (run 13): standard cells after routing, and their growth from
+# Measured on the routed design of the release 1.2 RTL, laid out on release
+# 1.1's outline (run 19): standard cells after routing, and their growth from
 # the placed design.
-export ROUTED_CELL_AREA_UM2  = 960961
-export POST_PLACE_GROWTH_UM2 = 29960
+export ROUTED_CELL_AREA_UM2  = 935222
+export POST_PLACE_GROWTH_UM2 = 32563
 
-# Outline: the core that 52% of the measured routed cells and the macros
-# gives, at aspect 1.4 on the row and site grid
-export CORE_WIDTH            = 2751.84
-export CORE_HEIGHT           = 1965.60
+# Outline: the smallest core at aspect 1.4 on the row and site grid whose
+# area is at least what 52% of the measured routed cells and the macros needs
+export CORE_WIDTH            = 2741.28
+export CORE_HEIGHT           = 1958.04
 
 # ------------------------------------------------------------------------------
 # Macros
