@@ -5,11 +5,6 @@
 include = "signoff/cell_searcher.limits.toml"
 design  = "design.json"
 
-# The mutation check's analysis of a mutant that only a clock gate's test pin
-# shows does not finish within one time-out on this design, so every tool's
-# time-out is four times the default.
-patience = 4
-
 # ------------------------------------------------------------------------------
 # Files
 # ------------------------------------------------------------------------------
