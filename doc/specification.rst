@@ -809,9 +809,9 @@ Utilization is the standard-cell and macro area over the core area of the
 routed design, with a target of 52%. The floorplan check holds the routed
 design to 52% within half a point. The 50 to 54% band of the sign-off limits
 is the tolerance of a layout and not a second target. The outline is derived
-from the routed design of the release 1.1 RTL, as measured in run 13 on
-release 1.0's outline. The table gives the derivation, with release 1.0's
-figures (run 08) beside it.
+from the routed design of the release 1.2 RTL, as measured in run 19 on
+release 1.1's outline, where it gave 51.46%. The table gives the derivation,
+with the figures of releases 1.0 (run 08) and 1.1 (run 13) beside it.
 
 .. list-table::
    :header-rows: 1
@@ -819,33 +819,39 @@ figures (run 08) beside it.
    * - Item (um2)
      - Release 1.0, run 08
      - Release 1.1, run 13
-   * - synthesized cells
-     - 930,938
-     - 765,555
+     - Release 1.2, run 19
    * - placed cells
      - 1,123,427
      - 931,001
+     - 902,659
    * - clock trees, hold buffers and repair after placement
      - 36,337
      - 29,960
+     - 32,563
    * - routed standard cells
      - 1,159,764
      - 960,961
+     - 935,222
    * - macros
+     - 1,848,065
      - 1,848,065
      - 1,848,065
    * - core at 52%
      - 5,784,287
      - 5,401,973
+     - 5,352,476
 
-The core is 2,751.84 x 1,965.60 um (520 rows, aspect 1.400, long edge north),
-with 10.08 um and 11.34 um of margin to the die of 2,772.00 x 1,988.28 um
-(5,511,512 um2). Release 1.0's core was 2,846.88 x 2,033.64 um in a die of
-2,867.04 x 2,056.32 um (5,895,552 um2). The flow takes the core size as given
-and stops if the rule above gives another one. On the placed design the
-floorplan check adds the measured 29,960 um2 of growth after placement before
-it compares with the target. The second row keeps more than 300 um free at
-each end and between banks 3 and 4 (394 um in run 15).
+The core height is rounded up to the row grid and the width to the site grid
+at aspect 1.4, so that utilization does not exceed 52%. The core is
+2,741.28 x 1,958.04 um (518 rows, aspect 1.400, long edge north), with
+10.08 um and 11.34 um of margin to the die of 2,761.44 x 1,980.72 um
+(5,469,600 um2). Release 1.1's core was 2,751.84 x 1,965.60 um in a die of
+2,772.00 x 1,988.28 um (5,511,512 um2), and release 1.0's 2,846.88 x
+2,033.64 um in a die of 2,867.04 x 2,056.32 um. The flow takes the core size
+as given and stops if the rule above gives another one. On the placed design
+the floorplan check adds the measured 32,563 um2 of growth after placement
+before it compares with the target. The second row keeps more than 300 um
+free at each end and between banks 3 and 4.
 
 7.2 Macros and regions
 ----------------------
