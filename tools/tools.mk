@@ -77,3 +77,19 @@ SIM_TOOL        = poppy
 # $(1) file list, $(2) tops, $(3) further argument files
 simulation_tops = timeout $(SIM_WALL_S) $(SIM_RUN) --build-threads $(CHECK_THREADS) --seed $(SIM_SEED) \
                   $(addprefix --top ,$(2)) -f $(1) $(addprefix -f ,$(3))
+
+# A bench run that writes the switching activity of one scope as SAIF:
+# $(1) file list, $(2) tops, $(3) further argument files, $(4) SAIF, $(5) scope
+activity_simulation = $(call simulation_tops,$(1),$(2),$(3)) --activity $(4) --activity-scope $(5)
+
+# The simulator writes no activity inside a `celldefine module, and the kit's
+# two-port SRAM model is one, so the power run allows these cells' pins to
+# have none.
+ACTIVITY_MISSING_CELLS = RM_IHPSG13_2P_1024x32_c2_bm_bist
+
+# ------------------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------------------
+
+# Power comes from OpenSTA alone, which reads the netlist with no LEF.
+POWER_RUN       = sta -threads $(POWER_THREADS) -no_splash -exit
