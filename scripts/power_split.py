@@ -1,19 +1,20 @@
 #!/usr/bin/env python3
 # ==============================================================================
-# power_split.py        Power of a routed design by unit, from the per-instance
-#                       table of sign-off's power check
+# power_split.py        Power of a routed design by unit, from a per-instance
+#                       power table
 # ==============================================================================
-"""Sum the per-instance power table of sign-off's power check by unit.
+"""Sum a per-instance power table by unit.
 
-The table has one row per instance: name, cell, internal, switching, leakage
-and total power in watts. Instance names of the flat netlist begin with the
-path of their unit (u_window.taps[3]...), and instances without a path belong
-to the top level: the clock tree that the layout built (clkbuf_*) and the
-port, repair, hold and scan buffers.
+The table comes from sign-off's power check or from the project's own power
+run (make power-report). It has one row per instance: name, cell, internal,
+switching, leakage and total power in watts. Instance names of the flat
+netlist begin with the path of their unit (u_window.taps[3]...), and
+instances without a path belong to the top level: the clock tree that the
+layout built (clkbuf_*) and the port, repair, hold and scan buffers.
 
 The split adds no check: it reads the table and prints the sums. It stops on
 a row that it can't read, and on a total that differs from the check's own
-power figure (report.json) by more than 0.1%.
+power figure (report.json), where one is given, by more than 0.1%.
 
     power_split.py TABLE [--report REPORT.json] [--before TABLE]
 """
@@ -142,7 +143,7 @@ def group_sums(power, flops):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("table", help="power/instances.tsv of sign-off's power check")
+    parser.add_argument("table", help="instances.tsv of sign-off's power check or of make power-report")
     parser.add_argument("--report", help="report.json of the same run, for its power figures")
     parser.add_argument("--before", help="an earlier run's table, printed beside")
     args = parser.parse_args()
