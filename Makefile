@@ -484,6 +484,101 @@ include tools/checks.mk
 include scripts/checks.mk
 
 # ------------------------------------------------------------------------------
+# Power of a bench run on the routed netlist
+# ------------------------------------------------------------------------------
+
+.PHONY: power-run power-activity power-report power-report-bad
+
+# CASE is the bench's test. POWER_LAYOUT names the folder of a layout given
+# by POWER_NETLIST and POWER_SPEF, and POWER_BEFORE may name another run's
+# instances.tsv to print beside.
+CASE            ?= workload
+POWER_NETLIST   ?= $(FINAL_NETLIST)
+POWER_SPEF      ?= $(FINAL_DIR)/$(DESIGN_TOP).typ.spef
+POWER_LAYOUT    ?= final
+POWER_BEFORE    ?=
+POWER_THREADS   ?= 4
+POWER_DIR        = $(BUILD)/power/$(POWER_LAYOUT)/$(CASE)
+POWER_DEVICE    := cell_searcher_tb.dut
+POWER_FILES      = $(filter-out $(RTL_FILES) $(LANES_TOPS),$(BENCH_FILES)) $(POWER_NETLIST)
+
+# The bench runs at the clock periods of the functional constraints and
+# prints them back.
+power-activity: CHECK_THREADS = $(POWER_THREADS)
+power-activity: check-models
+	$(call need_files,$(POWER_NETLIST))
+	rm -rf $(POWER_DIR)
+	mkdir -p $(POWER_DIR)
+	printf '%s\n' $(POWER_FILES) > $(POWER_DIR)/files.f
+	@core=$$(sed -n 's/^set core_clk_period *\([0-9.]*\)$$/\1/p' $(FLOW_SDC)); \
+	pclk=$$(sed -n 's/^set pclk_period *\([0-9.]*\)$$/\1/p' $(FLOW_SDC)); \
+	test -n "$$core" && test -n "$$pclk" || { echo "FAIL no clock periods in $(FLOW_SDC)"; exit 1; }; \
+	printf '%s\n' +test=$(CASE) +cases=tests/cases +period_ns=$$core +pclk_ns=$$pclk > $(POWER_DIR)/bench.args; \
+	echo "netlist $(POWER_NETLIST), test $(CASE), core_clk $$core ns, pclk $$pclk ns"; \
+	start=$$(date +%s); \
+	$(call activity_simulation,$(POWER_DIR)/files.f,cell_searcher_tb,$(POWER_DIR)/bench.args,$(POWER_DIR)/activity.raw.saif,$(POWER_DEVICE)) \
+	    > $(POWER_DIR)/bench.log 2>&1 || { tail -n 20 $(POWER_DIR)/bench.log; echo "FAIL bench run, see $(POWER_DIR)/bench.log"; exit 1; }; \
+	grep -q '^BENCH PASS' $(POWER_DIR)/bench.log || { tail -n 20 $(POWER_DIR)/bench.log; echo "FAIL no line 'BENCH PASS' in $(POWER_DIR)/bench.log"; exit 1; }; \
+	clocks=$$(printf 'Run $(CASE): core_clk %.2f ns, pclk %.2f ns,' $$core $$pclk); \
+	grep -qF "$$clocks" $(POWER_DIR)/bench.log || { echo "FAIL no line '$$clocks' in $(POWER_DIR)/bench.log"; exit 1; }; \
+	echo "bench run: $$(( $$(date +%s) - start )) s, $$(grep -h '^FIGURE cycles' $(POWER_DIR)/bench.log)"
+	$(PYTHON) scripts/saif_names.py $(POWER_DIR)/activity.raw.saif --scope $(subst .,/,$(POWER_DEVICE)) \
+	    --out $(POWER_DIR)/activity.saif
+
+# $(1) SAIF, $(2) SPEF, $(3) output folder
+define power_report
+	TECH_TCL=$(TECH)/tech.tcl DESIGN_TOP=$(DESIGN_TOP) POWER_NETLIST=$(POWER_NETLIST) POWER_SPEF=$(2) \
+	POWER_SDC=$(FLOW_SDC) POWER_SAIF=$(1) POWER_SCOPE=$(subst .,/,$(POWER_DEVICE)) POWER_OUT=$(3) \
+	POWER_MISSING_CELLS="$(ACTIVITY_MISSING_CELLS)" $(POWER_RUN) flow/power.tcl > $(3)/power.log 2>&1
+endef
+
+# Reads the activity that power-activity wrote and never runs the bench.
+power-report:
+	$(call need_files,$(POWER_NETLIST) $(POWER_SPEF) $(POWER_DIR)/activity.saif $(POWER_DIR)/bench.log)
+	rm -rf $(POWER_DIR)/report
+	mkdir -p $(POWER_DIR)/report
+	@start=$$(date +%s); \
+	$(call power_report,$(POWER_DIR)/activity.saif,$(POWER_SPEF),$(POWER_DIR)/report) \
+	    || { tail -n 20 $(POWER_DIR)/report/power.log; echo "FAIL power run, see $(POWER_DIR)/report/power.log"; exit 1; }; \
+	echo "power run: $$(( $$(date +%s) - start )) s"
+	$(PYTHON) scripts/check_log.py $(POWER_DIR)/report/power.log $(PNR_LOG_ERRORS) Error Warning
+	$(PYTHON) scripts/power_table.py $(POWER_DIR)/report --out $(POWER_DIR)/instances.tsv > $(POWER_DIR)/groups.txt
+	$(PYTHON) scripts/power_split.py $(POWER_DIR)/instances.tsv $(if $(POWER_BEFORE),--before $(POWER_BEFORE)) \
+	    > $(POWER_DIR)/units.txt
+	{ echo "netlist   $(POWER_NETLIST)"; echo "SPEF      $(POWER_SPEF)"; \
+	  echo "activity  $(POWER_DIR)/activity.saif, $$(grep -h '^Run $(CASE):' $(POWER_DIR)/bench.log)"; \
+	  echo "          $$(grep -h '^FIGURE cycles' $(POWER_DIR)/bench.log)"; \
+	  grep -h '^annotated pins\|^unannotated pins' $(POWER_DIR)/report/power.log; echo; \
+	  cat $(POWER_DIR)/groups.txt; echo; cat $(POWER_DIR)/units.txt; } > $(POWER_DIR)/power.rpt
+	cat $(POWER_DIR)/power.rpt
+
+power-run: power-activity
+	$(MAKE) --no-print-directory power-report
+
+# Two bad inputs, each of which must stop the power run with its own message:
+# the activity with the simulator's own escapes in its names, and the SPEF cut
+# after half its nets.
+power-report-bad:
+	$(call need_files,$(POWER_NETLIST) $(POWER_SPEF) $(POWER_DIR)/activity.raw.saif)
+	rm -rf $(POWER_DIR)/bad
+	mkdir -p $(POWER_DIR)/bad/names $(POWER_DIR)/bad/half
+	nets=$$(grep -c '^\*D_NET' $(POWER_SPEF)); \
+	cut=$$(grep -n '^\*D_NET' $(POWER_SPEF) | sed -n "$$((nets / 2))p" | cut -d: -f1); \
+	head -n $$((cut - 1)) $(POWER_SPEF) > $(POWER_DIR)/bad/half.spef
+	@set -- "names|$(POWER_DIR)/activity.raw.saif|$(POWER_SPEF)|has no activity in" \
+	       "half|$(POWER_DIR)/activity.saif|$(POWER_DIR)/bad/half.spef|loaded nets have no parasitics"; \
+	for case in "$$@"; do \
+	    IFS='|' read -r name saif spef message <<< "$$case"; \
+	    out=$(POWER_DIR)/bad/$$name; \
+	    if $(call power_report,$$saif,$$spef,$$out); then \
+	        echo "FAIL the power run passed bad input $$name ($$saif, $$spef)"; exit 1; \
+	    fi; \
+	    grep -q "$$message" $$out/power.log \
+	        || { tail -n 5 $$out/power.log; echo "FAIL bad input $$name stopped the power run without '$$message'"; exit 1; }; \
+	    echo "bad input $$name: $$(grep -h -m1 ERROR $$out/power.log)"; \
+	done
+
+# ------------------------------------------------------------------------------
 # Continuous integration and housekeeping
 # ------------------------------------------------------------------------------
 
