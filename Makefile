@@ -498,13 +498,17 @@ POWER_SPEF      ?= $(FINAL_DIR)/$(DESIGN_TOP).typ.spef
 POWER_LAYOUT    ?= final
 POWER_BEFORE    ?=
 POWER_THREADS   ?= 4
+POWER_WALL_S    ?= 2700
 POWER_DIR        = $(BUILD)/power/$(POWER_LAYOUT)/$(CASE)
 POWER_DEVICE    := cell_searcher_tb.dut
 POWER_FILES      = $(filter-out $(RTL_FILES) $(LANES_TOPS),$(BENCH_FILES)) $(POWER_NETLIST)
 
 # The bench runs at the clock periods of the functional constraints and
-# prints them back.
+# prints them back. Case fullwin simulates 5.48 ms, 16 times the workload,
+# and a netlist run of it takes 15 to 25 minutes, so the wall-clock limit is
+# raised.
 power-activity: CHECK_THREADS = $(POWER_THREADS)
+power-activity: SIM_WALL_S = $(POWER_WALL_S)
 power-activity: check-models
 	$(call need_files,$(POWER_NETLIST))
 	rm -rf $(POWER_DIR)
@@ -521,9 +525,9 @@ power-activity: check-models
 	grep -q '^BENCH PASS' $(POWER_DIR)/bench.log || { tail -n 20 $(POWER_DIR)/bench.log; echo "FAIL no line 'BENCH PASS' in $(POWER_DIR)/bench.log"; exit 1; }; \
 	clocks=$$(printf 'Run $(CASE): core_clk %.2f ns, pclk %.2f ns,' $$core $$pclk); \
 	grep -qF "$$clocks" $(POWER_DIR)/bench.log || { echo "FAIL no line '$$clocks' in $(POWER_DIR)/bench.log"; exit 1; }; \
-	echo "bench run: $$(( $$(date +%s) - start )) s, $$(grep -h '^FIGURE cycles' $(POWER_DIR)/bench.log)"
+	echo "bench run: $$(( $$(date +%s) - start )) s"
 	$(PYTHON) scripts/saif_names.py $(POWER_DIR)/activity.raw.saif --scope $(subst .,/,$(POWER_DEVICE)) \
-	    --out $(POWER_DIR)/activity.saif
+	    --out $(POWER_DIR)/activity.saif | tee $(POWER_DIR)/activity.txt
 
 # $(1) SAIF, $(2) SPEF, $(3) output folder
 define power_report
@@ -534,7 +538,8 @@ endef
 
 # Reads the activity that power-activity wrote and never runs the bench.
 power-report:
-	$(call need_files,$(POWER_NETLIST) $(POWER_SPEF) $(POWER_DIR)/activity.saif $(POWER_DIR)/bench.log)
+	$(call need_files,$(POWER_NETLIST) $(POWER_SPEF) $(POWER_DIR)/activity.saif $(POWER_DIR)/activity.txt \
+	    $(POWER_DIR)/bench.log)
 	rm -rf $(POWER_DIR)/report
 	mkdir -p $(POWER_DIR)/report
 	@start=$$(date +%s); \
@@ -546,9 +551,9 @@ power-report:
 	$(PYTHON) scripts/power_split.py $(POWER_DIR)/instances.tsv $(if $(POWER_BEFORE),--before $(POWER_BEFORE)) \
 	    > $(POWER_DIR)/units.txt
 	{ echo "netlist   $(POWER_NETLIST)"; echo "SPEF      $(POWER_SPEF)"; \
-	  echo "activity  $(POWER_DIR)/activity.saif, $$(grep -h '^Run $(CASE):' $(POWER_DIR)/bench.log)"; \
-	  echo "          $$(grep -h '^FIGURE cycles' $(POWER_DIR)/bench.log)"; \
-	  grep -h '^annotated pins\|^unannotated pins' $(POWER_DIR)/report/power.log; echo; \
+	  echo "bench     $$(grep -h '^Run $(CASE):' $(POWER_DIR)/bench.log)"; \
+	  echo "activity  $$(sed 's/^saif_names: //' $(POWER_DIR)/activity.txt)"; \
+	  grep -h '^drivers without\|^annotated pins\|^unannotated pins' $(POWER_DIR)/report/power.log; echo; \
 	  cat $(POWER_DIR)/groups.txt; echo; cat $(POWER_DIR)/units.txt; } > $(POWER_DIR)/power.rpt
 	cat $(POWER_DIR)/power.rpt
 
