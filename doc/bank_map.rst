@@ -8,14 +8,15 @@ ARCATA-SRCH Cell Searcher: Bin Bank Map and Figures
 
 The block keeps the 64-bit bins of 4,800 timing positions in five
 RM_IHPSG13_1P_1024x64_c2_bm_bist single-port banks. It runs core_clk at
-100 MHz with 12 correlator lanes. This note belongs to release 1.1. The bank
-map and the bin-update pipeline are those of release 1.0; the banks stand in
-the same rows of a smaller outline. The kit's 2048x64 single-port macro is
-withdrawn and the flow refuses a design that names it, so the bins sit in five
-1024x64 banks instead of three 2048x64 banks. This note gives the bank map,
-the banks' places in the release layout (run 18: core 2,751.84 x 1,965.60 um,
-die 2,772.00 x 1,988.28 um), and how the bench measured the workload cycles
-and the bin-update latency.
+100 MHz with 12 correlator lanes. This note belongs to release 1.2, as built
+by the release run of release 1.2 (run 20). The bank map and the bin-update
+pipeline are those of releases 1.0 and 1.1. The banks stand in the same rows
+as before, on the outline derived again for the clock-gated design (core
+2,741.28 x 1,958.04 um, die 2,761.44 x 1,980.72 um). The kit's 2048x64
+single-port macro is withdrawn and the flow refuses a design that names it,
+so the bins sit in five 1024x64 banks instead of three 2048x64 banks. This
+note gives the bank map, the banks' places in the release layout, and how the
+bench measured the workload cycles and the bin-update latency.
 
 1 Bank map
 ==========
@@ -58,8 +59,8 @@ therefore unchanged by the move to five banks.
 2 Placement
 ===========
 
-The table gives each bank as the released DEF of run 18 places it, the
-release layout on its own outline. Coordinates are in um from the die's
+The table gives each bank as the released DEF places it, on the outline of
+release 1.2. Coordinates are in um from the die's
 lower-left corner, and each bank is 784.48 x 336.46 um. Orientations use the
 DEF names: N is the macro as drawn, pins on its south edge, and FS is N
 mirrored about the x axis, pins north. The flow script and its floorplan
@@ -74,31 +75,33 @@ report call the same two R0 and MX.
      - x1, y1
    * - u_bins.u_bank_0.u_sram
      - FS
-     - 169.44, 11.34
-     - 953.92, 347.80
+     - 164.16, 11.34
+     - 948.64, 347.80
    * - u_bins.u_bank_1.u_sram
      - FS
-     - 994.08, 11.34
-     - 1,778.56, 347.80
+     - 988.80, 11.34
+     - 1,773.28, 347.80
    * - u_bins.u_bank_2.u_sram
      - FS
-     - 1,818.72, 11.34
-     - 2,603.20, 347.80
+     - 1,813.44, 11.34
+     - 2,597.92, 347.80
    * - u_bins.u_bank_3.u_sram
      - N
-     - 404.16, 548.10
-     - 1,188.64, 884.56
+     - 400.80, 548.10
+     - 1,185.28, 884.56
    * - u_bins.u_bank_4.u_sram
      - N
-     - 1,583.04, 548.10
-     - 2,367.52, 884.56
+     - 1,576.32, 548.10
+     - 2,360.80, 884.56
 
 Banks 0 to 2 stand on the core's south edge, 40.16 um apart, facing the bin
 channel of 200.30 um above them. Banks 3 and 4 face it from the second row,
-with 394.08 um free at the west end and 394.40 um between them and at the
-east end; the floorplan check of the routed design requires more than 300.
-Release 1.0 had the same rows on its larger outline (banks 0 to 2 from x =
-216.96 um, banks 3 and 4 at x = 435.84 and 1,646.40 um).
+with 390.72 um free at the west end, 391.04 um between them and 390.56 um at
+the east end. The floorplan check of the routed design requires more than
+300 um in each place. Release 1.1 had the same rows on its wider outline
+(banks 0 to 2 from x = 169.44 um, banks 3 and 4 at x = 404.16 and
+1,583.04 um), and release 1.0 on a wider one still (banks 0 to 2 from
+x = 216.96 um, banks 3 and 4 at x = 435.84 and 1,646.40 um).
 
 3 Workload cycles
 =================
