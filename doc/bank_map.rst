@@ -118,8 +118,8 @@ its SRAM model (address p[9:0], one value of p[12:10] per bank, WL x A
 writes), of every window bin read back over APB after accumulation, of every
 report beat as accepted, with TLAST on the eighth alone, and of the eight
 RESULT registers. An unknown bit counts as a difference, and any difference
-fails the run. The table gives the figures of run 18, the release sign-off,
-beside release 1.0's of run 11.
+fails the run. The table gives the figures of sign-off of the release layout
+beside those of release 1.1 (run 18) and release 1.0 (run 11).
 
 .. list-table::
    :header-rows: 1
@@ -128,19 +128,23 @@ beside release 1.0's of run 11.
      - Limit
      - Release 1.0 (run 11)
      - Release 1.1 (run 18, RTL bench)
+     - Release 1.2 (RTL bench)
    * - workload cycles
      - at most 50,000
      - 29,959
+     - 33,799
      - 33,799
    * - bins and report beats against the model
      - bit-identical
      - identical in all eleven bench runs
      - identical in all twelve bench runs
+     - identical in all twelve bench runs
 
 The workload takes 3,840 cycles more in release 1.1, 480 for each of the
 eight candidates, in the detector's searches (*Block Specification*, section
-4.5). No layout enters the RTL bench, so the outline does not alter these
-figures.
+4.5). The clock gates and the window shift of release 1.2 leave the count
+unchanged. No layout enters the RTL bench, so the outline does not alter
+these figures.
 
 4 Bin-update latency
 ====================
@@ -152,8 +156,8 @@ of its word, and its latency is the cycles from that read to the write plus
 one, the cycle by which the RTL's read follows the energy register. The RTL
 reads at edge 1 and writes at edge 5, so an update counts 5 against the limit
 of 5. A run fails if an update takes longer or a write has no read before it.
-The table lists the views that ran the bench in run 18, the sign-off of the
-release layout.
+The table lists the views that ran the bench in sign-off of the release
+layout.
 
 .. list-table::
    :header-rows: 1
@@ -165,7 +169,7 @@ release layout.
      - twelve bench runs
      - 5 cycles in every run that writes bins, recorded and held to the
        limit by sign-off
-   * - synthesized netlist and final netlist, run 18
+   * - synthesized netlist and final netlist
      - the same twelve runs, each from three random and one all-ones initial
        state, zero delay
      - every run passed, so no update exceeded 5 cycles; sign-off records
