@@ -845,7 +845,7 @@ The core height is rounded up to the row grid and the width to the site grid
 at aspect 1.4, so that utilization does not exceed 52%. The core is
 2,741.28 x 1,958.04 um (518 rows, aspect 1.400, long edge north), with
 10.08 um and 11.34 um of margin to the die of 2,761.44 x 1,980.72 um
-(5,469,600 um2). Release 1.1's core was 2,751.84 x 1,965.60 um in a die of
+(5,469,639 um2). Release 1.1's core was 2,751.84 x 1,965.60 um in a die of
 2,772.00 x 1,988.28 um (5,511,512 um2), and release 1.0's 2,846.88 x
 2,033.64 um in a die of 2,867.04 x 2,056.32 um. The flow takes the core size
 as given and stops if the rule above gives another one. On the placed design
