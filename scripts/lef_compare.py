@@ -135,7 +135,7 @@ def main():
     if differences:
         print(f"DIFFERENT in {len(differences)} items")
         for line in differences[:20]:
-            print(f"  {line}")
+            print(f"  {line if len(line) <= 160 else line[:157] + '...'}")
         sys.exit(1)
     print("EQUAL: outline, pins and obstructions")
 
