@@ -225,14 +225,16 @@ layout B).
 6 Mutants
 =========
 
-Four runs of the mutation check on the gated RTL gave two outcomes. Mutant 20
+Five runs of the mutation check on the gated RTL gave two outcomes. Mutant 20
 (the test pin of the lane gate of group 1 stuck at 1) acts only when a clock
 gate's test pin rises, which the check sets aside by its own rule, but the
 analysis that sets it aside runs under a fixed 20 s CPU limit. In two runs
 (a trial of the mutants check alone, and the whole sign-off above) it
 finished, mutant 20 was redrawn and the check passed at 26 of 30 and 19 of
-20. In the two others it was cut off, and the check failed at 25 of 30
-against a bar of 26. A setting of patience 4 did not raise the limit. The
+20. In the three others (the first function checks, the first whole
+sign-off and a trial on a quiet machine) it was cut off, and the check
+failed at 25 of 30 against a bar of 26. A setting of patience 4 did not
+raise the limit. The
 item is therefore listed as pending with a reason that starts with 'tool:',
 and the project's gate probe stands in for it. Every survivor is caught by a
 project check:
