@@ -315,7 +315,9 @@ recomputed and found right. The table gives each fault with its failing case.
        die-area goal, with pin order and edges kept, and the integration
        notes list the change. No register is left ungated and no cell is
        added to keep an area.
-     - the floorplan check of the routed design and the die-area goal
+     - the floorplan check of the routed design and the die-area goal; the
+       gated RTL gave 51.46% on release 1.1's outline, and the outline
+       derived again gives 51.86% (*Block Specification*, section 7.1)
    * - P3
      - A mutant that widens an enable (the shift test stuck at 1, a bound
        moved outward, a read register loaded in every cycle) keeps every
