@@ -188,3 +188,21 @@ route, and area the utilization of the core (cells and macros).
      - 0 (main rules, extra rules clean)
      - 52.02%
      - 55,015
+   * - 19
+     - release 1.2 power recovery: layouts A and B on release 1.1's outline (power only, 24.13 and 20.16 mW), whole sign-off FAIL (mutants) and scan check FAIL, then the outline derived again: whole sign-off PASS, own checks pass
+     - 1.445 (sign-off 1.499)
+     - 0
+     - 0.009 (flow, with the SRAM window; sign-off 0.084)
+     - 0
+     - 0 (main rules)
+     - 51.86%
+     - 50,463
+   * - 20
+     - release 1.2 from a clean clone: whole sign-off and --release, PASS twice; extra DRC rules clean; hand-off and read-back
+     - 1.445 (sign-off 1.499)
+     - 0
+     - 0.009 (flow, with the SRAM window; sign-off 0.084)
+     - 0
+     - 0 (main rules, extra rules clean)
+     - 51.86%
+     - 50,463
