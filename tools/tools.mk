@@ -39,7 +39,9 @@ EQUIV_JOB       = tools/eqcheck/job.yaml.in
 EQUIV_NETLIST   = tools/eqcheck/strip_scan_ports.tcl
 EQUIV_WALL_S    = 3600
 
-# A netlist against the RTL: $(1) name of the check, $(2) netlist. The checker
+# A netlist against the RTL: $(1) name of the check, $(2) netlist, and
+# optionally $(3) the RTL files and $(4) the synthesis folder whose hints
+# guide the proof (the design's own by default). The checker
 # refuses inputs behind a symbolic link or in its own folder, so it runs in the
 # real folder with its inputs one level below. An x in the reference may take
 # any value only where the reference's findings show one.
@@ -48,11 +50,11 @@ define equivalence_check
 	mkdir -p $(EQ_DIR)/$(1)/in
 	$(SYNTH_REF) --top $(DESIGN_TOP) $(addprefix --lib ,$(CELL_LIB_SLOW) $(MACRO_LIBS_SLOW)) \
 	    $(addprefix -I ,$(RTL_INCLUDES)) --remove-port scan_out \
-	    --findings $(EQ_DIR)/$(1)/in/ref.findings -o $(EQ_DIR)/$(1)/in/ref.v $(RTL_FILES) \
+	    --findings $(EQ_DIR)/$(1)/in/ref.findings -o $(EQ_DIR)/$(1)/in/ref.v $(or $(3),$(RTL_FILES)) \
 	    > $(EQ_DIR)/$(1)/ref.log 2>&1
 	IN_NETLIST=$(2) OUT_NETLIST=$(EQ_DIR)/$(1)/in/netlist.v \
 	    $(PNR_RUN) -log $(EQ_DIR)/$(1)/strip.log $(EQUIV_NETLIST) > /dev/null
-	cp -r $(SYNTH_DIR)/hints $(EQ_DIR)/$(1)/in/hints
+	cp -r $(or $(4),$(SYNTH_DIR))/hints $(EQ_DIR)/$(1)/in/hints
 	golden_x=$$(grep -qE '^(x|undriven|full_case|parallel_case)\b' $(EQ_DIR)/$(1)/in/ref.findings \
 	    && echo dont_care || echo free); \
 	sed -e '/^#/d' -e "s|@TOP@|$(DESIGN_TOP)|g" -e "s|@GOLDEN_X@|$$golden_x|" \
