@@ -234,8 +234,8 @@ so it holds its last value during wait states and between accesses.
    * - 0x000
      - ID
      - RO
-     - 0x43530100
-     - block identifier and version
+     - 0x43530101
+     - block identifier and version (release 1.3 and earlier: 0x43530100)
    * - 0x004
      - CTRL
      - WO
@@ -280,12 +280,13 @@ so it holds its last value during wait states and between accesses.
      - IRQ_ENABLE
      - RW
      - 0
-     - [0] DONE
+     - [0] DONE, [1] ABORTED
    * - 0x028
      - IRQ_STATUS
      - RW1C
      - 0
-     - [0] DONE, set when a search completes
+     - [0] DONE, set when a search completes; [1] ABORTED, set when a
+       search ends by ABORT
    * - 0x030
      - BIN_ADDR
      - RW
@@ -316,8 +317,24 @@ PHASE is 0 idle, 1 accumulate, 2 rank, 3 capture, 4 detect, 5 report.
 BUSY is 1 from the search's start to its end. DONE is set when the eighth
 report beat has been accepted and cleared when the next START is taken.
 ABORTED is set when a search ends by ABORT and cleared by START. CORE_RESET
-is 1 while the core is in reset as seen from pclk. IRQ is IRQ_STATUS[0] and
-IRQ_ENABLE[0].
+is 1 while the core is in reset as seen from pclk.
+
+The low byte of ID counts metal revisions of version 1. Release 1.4 reads
+0x43530101.
+
+The pclk side keeps a view of STATUS that a loop of status snapshots renews
+about every 8 to 9 pclk cycles. IRQ_STATUS[0] is set by the snapshot that
+first shows DONE, and IRQ_STATUS[1] by the one that first shows ABORTED, so
+each is set once for every search that ends that way. A write of 1 to an
+IRQ_STATUS bit clears it. A set and a clearing write in the same cycle leave
+the bit set. A search lost to core_rst_n ends with neither DONE nor ABORTED
+and sets nothing.
+
+``irq`` is high while IRQ_STATUS[n] and IRQ_ENABLE[n] are both 1 for some n.
+It comes from a register, so it rises and falls one pclk cycle after the
+bits. It rises exactly one pclk cycle after DONE or ABORTED reaches the pclk
+view, the same for both bits, which is one cycle after the edge from which a
+STATUS read shows it. Release 1.3 had bit 0 alone and read ID as 0x43530100.
 
 6 Access rules
 ==============
@@ -335,8 +352,21 @@ running, the core is in reset, or the configuration is out of range (W0 above
 4,799, WL below 64 or above 4,800, A of 0 or above 16, QSHIFT above 6).
 
 ABORT ends a running search and completes without wait state once requested.
-ABORT with no search running has no effect. START and ABORT written together
-are treated as ABORT alone.
+ABORT with no search running has no effect on the core. START and ABORT
+written together are treated as ABORT alone.
+
+A START written after an ABORT waits, with PREADY low, until the view shows
+that the search has stopped, so that the view sees ABORTED before the next
+START clears it. The wait begins with the ABORT write and ends at the first
+status snapshot that is requested after the ABORT's four-phase handshake has
+completed and shows BUSY = 0. It also ends when the core goes into reset, and
+the START then ends with PSLVERR as any START does while the core is in reset.
+presetn ends the wait together with the access. The START is decoded as any
+START once the wait is over, and its wait adds to the START's own wait states.
+Other accesses are not held. An ABORT written while CORE_RESET reads 1 has no
+effect and starts no wait.
+Release 1.3 took such a START at once, and a search that it restarted could
+end without ABORTED ever reaching the view.
 
 6.2 Bin and result reads
 ------------------------
@@ -384,7 +414,17 @@ The cases where two requests can meet on one resource are settled as follows.
        result beats sent either way
    * - DONE and ABORTED
      - never both; DONE and IRQ_STATUS[0] are set only by a packet of eight
-       result beats
+       result beats, ABORTED and IRQ_STATUS[1] only by a search that ends by
+       ABORT
+   * - ABORT in the cycle of the eighth handshake, IRQ_STATUS
+     - only the bit of the outcome that STATUS shows is set
+   * - ABORT with no search running
+     - sets no IRQ_STATUS bit
+   * - IRQ_STATUS set and a clearing write in one cycle
+     - the bit stays set
+   * - START after ABORT
+     - waits with PREADY low until a snapshot after the ABORT's handshake
+       shows BUSY = 0 (section 6.1)
 
 7 Resets
 ========
@@ -408,7 +448,8 @@ S_AXIS TREADY and M_AXIS TVALID are low. An APB access that needs the core
 (START, a bin read, a result read) ends with PSLVERR, and one set up while
 CORE_RESET reads 1 ends so without wait state. The result registers are
 cleared. Register values on the pclk side are kept, and STATUS shows
-CORE_RESET. The first sample after the
+CORE_RESET. IRQ_ENABLE and IRQ_STATUS keep their values too, and a search
+lost to the reset sets no IRQ_STATUS bit. The first sample after the
 release is accepted and discarded, since no search runs.
 
 7.3 presetn alone
@@ -416,7 +457,15 @@ release is accepted and discarded, since no search runs.
 
 The register file and the pclk side of every crossing are reset. A search in
 progress runs on with the configuration of its start register and sends its
-reports. STATUS then shows the core's live state. PREADY resets low. The
+reports. STATUS then shows the core's live state. PREADY resets low.
+
+The first status snapshot after presetn only loads the view and sets no
+IRQ_STATUS bit, because the core still holds DONE or ABORTED of a search that
+ended before the reset. A search that ends while presetn is low therefore
+sets nothing, and one that ends after the first snapshot sets its bit as
+usual. In release 1.3 that first snapshot set IRQ_STATUS[0] for a search that
+had completed before the reset, against the rule of section 6.3 that only a
+packet of eight result beats sets it. The
 reset synchronizer holds the register file in reset for two pclk edges after
 presetn rises, so an access whose setup phase falls in the first pclk cycle
 after the release completes correctly with two wait states, one in the second

@@ -1367,7 +1367,187 @@ it is. It takes its cells from the spare list. A gate input is taken off its
 cluster's tie net and joined to the new signal, and the gate's output is
 joined to its load. A spare flop needs only D taken off the tie net and Q
 joined to its loads: its clock, reset and scan connections are in place, and
-Q keeps driving the next flop's scan input, so the chain stays whole. The fix is judged by
-sign-off's frozen check against this release's database, with keep =
-["base_layers", "pins", "outline"] and the spare cells that it uses excepted by
-name. The hand-off keeps the database, DEF and GDS that such a start needs.
+Q keeps driving the next flop's scan input, so the chain stays whole. The fix is
+judged by sign-off's frozen check against this release's database, with keep =
+["ports", "pins", "pin_order", "outline", "placement", "base_layers",
+"clock_tree"] and no exception: a rewired spare keeps its master and place,
+so it changes no base layer, and an exception that matches nothing would fail
+the check. The hand-off keeps the database, DEF and GDS that such a start
+needs. Section 12 is the first such fix.
+
+12 Release 1.4: abort interrupt
+===============================
+
+Release 1.4 adds the ABORTED interrupt and fixes two faults of the interrupt
+of release 1.3, as interface sections 5, 6.1, 6.3 and 7.3 state them. It is a
+metal-only fix of release 1.3's routed database (section 11.3): 36 spare
+cells of the pclk clusters are rewired in Metal1 to Metal5, and no cell is
+added, removed, resized or moved. The RTL of the repository stays release
+1.3's, and the change to it is a patch applied to a copy.
+
+12.1 Function
+-------------
+
+All of the change is pclk logic in the register file. Five registers are
+added, each held by a spare flop on pclk's synchronized reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Next state
+   * - IRQ_ENABLE[1]
+     - PWDATA[1] on a write of IRQ_ENABLE
+   * - IRQ_STATUS[1]
+     - 1 on a snapshot that first shows ABORTED, after the first snapshot
+       since presetn; else 0 on a write of IRQ_STATUS with PWDATA[1] = 1
+   * - view_valid
+     - 1 on any snapshot; cleared by presetn only
+   * - abort_wait
+     - 1 while an ABORT is pending (the next state of abort_pending); else 0
+       when the core is in reset, or when a fresh snapshot shows BUSY = 0
+   * - abort_fresh
+     - 0 while abort_wait is 0; else 1 once a snapshot request is taken while
+       the command crossing is ready with no ABORT pending
+
+The set term of IRQ_STATUS[0] gains view_valid, which is the fix of the
+first snapshot after presetn. The next state of irq is the OR of both bits'
+IRQ_STATUS[n] AND IRQ_ENABLE[n], so irq still follows its bits by one cycle.
+PRDATA[0] gains ID's bit 0 and PRDATA[1] gains bit 1 of IRQ_ENABLE and
+IRQ_STATUS. A START write is held while abort_wait is 1 by taking PSEL away
+from the access decode: the register file then sees no access, PREADY stays
+low, and the access phase is decoded as a missed setup once the wait ends. The
+command crossing is ready again only after the ABORT's four-phase handshake
+has completed, so a snapshot request taken while it is ready with no ABORT
+pending is a request made after the ABORT's acknowledge.
+
+12.2 Spare cells taken
+----------------------
+
+The cells come from the pclk clusters around the register file. The ECO list
+of the fix names each cell, the function that it takes and the nets that it
+joins, and the spare list of release 1.4 marks each cell with the net that it
+drives.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cluster
+     - Cells taken
+     - Left
+   * - spare_pclk_00
+     - 1 NAND2
+     - 10 gates, 2 flops
+   * - spare_pclk_01
+     - 1 NAND2
+     - 10 gates, 2 flops
+   * - spare_pclk_02
+     - none
+     - 11 gates, 2 flops
+   * - spare_pclk_03
+     - 2 NAND2, 1 NOR2, 1 OAI21
+     - 7 gates, 2 flops
+   * - spare_pclk_04
+     - 2 flops, 2 NAND2, 1 inverter, 1 OAI21, 1 AOI21, 1 MUX2
+     - 5 gates
+   * - spare_pclk_05
+     - 2 NAND2, 2 inverters, 1 MUX2
+     - 6 gates, 2 flops
+   * - spare_pclk_06
+     - 1 flop, 2 NAND2, 2 inverters, 1 OAI21, 1 AOI21
+     - 5 gates, 1 flop
+   * - spare_pclk_07
+     - 2 flops, 2 NAND2, 2 NOR2, 2 inverters, 1 OAI21, 1 MUX2
+     - 3 gates
+   * - 99 core_clk clusters
+     - none
+     - all
+
+The fix takes 5 of the 16 pclk flops and 31 of the 88 pclk gates (12 NAND2,
+3 NOR2, 7 inverters, 4 OAI21, 2 AOI21 and 3 MUX2), so 11 flops and 57 gates
+stay for a later fix on pclk, among them every XOR2 and every drive-4 buffer.
+
+12.3 Nets of the release netlist
+--------------------------------
+
+Synthesis merged the register file's decode, so the fix taps nets of the
+release netlist by their logic function. Each net below was found by its
+function over random values of the registers and ports, and the fixed
+netlist's equivalence with the patched RTL proves the whole choice.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Function
+     - Use
+   * - net7838
+     - PSEL after its input buffer
+     - held START; its one load moves to the masked PSEL
+   * - u_regs._0610_
+     - START write decode (CTRL, PWRITE, PWDATA[0], not PWDATA[1])
+     - held START
+   * - u_regs._0658_
+     - next state of abort_pending
+     - sets abort_wait
+   * - _4196_
+     - abort_pending
+     - abort_fresh
+   * - _5708_
+     - command crossing ready
+     - abort_fresh
+   * - _5893_
+     - status crossing ready
+     - abort_fresh
+   * - _5774_
+     - status snapshot done
+     - view_valid, abort_wait
+   * - _0043_, _0045_
+     - snapshot's BUSY and ABORTED
+     - abort_wait, IRQ_STATUS[1]
+   * - _5685_
+     - core in reset as seen from pclk
+     - abort_wait
+   * - u_regs._0558_
+     - snapshot done with the core up
+     - set terms of both bits; its load at the set term of IRQ_STATUS[0]
+       moves to the same term AND view_valid
+   * - u_regs.view_aborted
+     - ABORTED in the view
+     - IRQ_STATUS[1]
+   * - u_regs._0527_, u_regs._0127_
+     - write access, and the IRQ_STATUS address
+     - clear of IRQ_STATUS[1]
+   * - net7843
+     - PWDATA[1] after its input buffer
+     - IRQ_ENABLE[1], clear of IRQ_STATUS[1]
+   * - u_regs._0642_
+     - no write of IRQ_ENABLE
+     - IRQ_ENABLE[1]
+   * - u_regs._0669_
+     - IRQ_STATUS[0] AND IRQ_ENABLE[0]
+     - irq; its load, irq's D, moves to the OR of both bits
+   * - u_regs._0045_, u_regs._0113_, net3786
+     - state idle, no PWRITE, no access start (a repair buffer's copy, since
+       the inverter of u_regs._0049_ already drives the fanout limit of 8)
+     - read of bit 1
+   * - u_regs._0138_
+     - the IRQ_ENABLE address
+     - read of bit 1
+   * - u_regs._0395_
+     - no read of ID in this cycle
+     - read of ID's bit 0
+   * - u_regs._0167_, u_regs._0184_
+     - next PRDATA[0] and PRDATA[1] of release 1.3
+     - their loads, the PRDATA flops' D, move to the new next values
+
+12.4 Timing
+-----------
+
+Every new path is a pclk path inside the register file, with a period of
+20 ns. The longest runs from APB's inputs through the masked PSEL and the
+read decode into PRDATA, which the fix lengthens by one MUX2 and its wire
+from the spare cluster; its slack is given with the release's figures. The
+fix's registers load from the status crossing's held response and from
+register-file flops, so they add no crossing. Hold on the new paths is met by
+the route, with no buffer taken.
