@@ -42,13 +42,32 @@ gui::set_display_controls "Misc/Labels" visible true
 # and the last marks the spare cells, with a cross at each cluster.
 set units {u_correlator u_window u_combiner u_detector u_bins u_list u_regs}
 set sums {}
+
+# After a fix the marked spare list names the spares that it took, and each
+# cluster that gave one gets the label FIX in place of its cross.
+set used_clusters {}
+if {[info exists ::env(SPARE_USE)] && $::env(SPARE_USE) ne ""} {
+    set file [open $::env(SPARE_USE)]
+    while {[gets $file line] >= 0} {
+        if {[llength $line] == 7 && [lindex $line 6] ne "free" && [string index $line 0] ne "#"} {
+            regexp {^(spare_[a-z]+_[0-9]+)_} [lindex $line 0] -> cluster
+            dict set used_clusters $cluster 1
+        }
+    }
+    close $file
+    if {[dict size $used_clusters] == 0} {
+        puts "ERROR: $::env(SPARE_USE) marks no spare as used"
+        exit 1
+    }
+}
 foreach inst [$block getInsts] {
     set name  [$inst getName]
     if {[string match spare_* $name]} {
         gui::highlight_inst $name [llength $units]
-        if {[string match *_flop_a $name]} {
+        if {[regexp {^(spare_[a-z]+_[0-9]+)_flop_a$} $name -> cluster]} {
             lassign [$inst getLocation] x y
-            gui::add_label [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] "+"
+            set mark [expr {[dict exists $used_clusters $cluster] ? "#" : "+"}]
+            gui::add_label [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $mark
         }
         continue
     }

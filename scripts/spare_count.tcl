@@ -22,7 +22,8 @@ foreach name {LAYOUT_DB SPARE_LIST} {
 # Expected spares
 # ------------------------------------------------------------------------------
 
-# One line an instance: name, master, x and y in um, orientation, clock
+# One line an instance: name, master, x and y in um, orientation, clock, and
+# after a fix the net that the spare drives, or free
 set expected {}
 set file [open $::env(SPARE_LIST)]
 set line_number 0
@@ -32,8 +33,8 @@ while {[gets $file line] >= 0} {
     if {$line eq "" || [string index $line 0] eq "#"} {
         continue
     }
-    if {[llength $line] != 6} {
-        stop "$::env(SPARE_LIST) line $line_number has [llength $line] fields, not 6"
+    if {[llength $line] ni {6 7}} {
+        stop "$::env(SPARE_LIST) line $line_number has [llength $line] fields, not 6 or 7"
     }
     lassign $line name master x y orient clock
     dict set expected $name [list $master [format %.3f $x] [format %.3f $y] $orient]
