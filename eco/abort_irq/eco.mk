@@ -9,7 +9,7 @@ FIX_NAME      := abort_irq
 FIX_SRC       := eco/$(FIX_NAME)
 FIX           := $(BUILD)/eco/$(FIX_NAME)
 FIX_COPY      := $(FIX)/src
-FIX_PATCHES   := $(FIX_SRC)/rtl.patch $(FIX_SRC)/model.patch $(FIX_SRC)/bench.patch
+FIX_PATCHES   := $(FIX_SRC)/rtl.patch $(FIX_SRC)/model.patch $(FIX_SRC)/bench.patch $(FIX_SRC)/xcheck.patch
 FIX_LIST      := $(FIX_SRC)/eco_list.txt
 FIX_DB        := $(FIX)/fix.odb
 FIX_FINAL     := $(FIX)/final
@@ -25,22 +25,23 @@ FIX_CONFIG    := signoff/$(DESIGN_TOP)_$(FIX_NAME).toml
 # The release 1.3 layout that the fix starts from
 BASE_DEF_SHA256 := a071a89ff8d6a5ce24eca2ee2b355610991c17e58cc5ddc30cdd93c51bdbd518
 
-.PHONY: fix-copy fix-synth fix-layout fix-gds fix-views fix-base-check fix-bench-bad
+.PHONY: fix-copy fix-synth fix-layout fix-gds fix-base-check fix-bench-bad
 
 # ------------------------------------------------------------------------------
 # Patched copy of the sources
 # ------------------------------------------------------------------------------
 
-# rtl/, tb/, model/ and the model's tests, patched, with a design file whose
-# paths lead into the copy
+# rtl/, tb/, model/, the model's tests and the four-state check's bench,
+# patched, with a design file whose paths lead into the copy
 $(FIX)/copy.stamp: FORCE
-	@$(STAMP) $@ $(FIX_PATCHES) $(DESIGN_JSON) $(wildcard rtl/*.sv tb/*.sv model/*.py) tests/test_model.py
+	@$(STAMP) $@ $(FIX_PATCHES) $(DESIGN_JSON) $(wildcard rtl/*.sv tb/*.sv model/*.py tests/xcheck/*.sv) \
+	    tests/test_model.py
 
 $(FIX_COPY)/design.json: $(FIX)/copy.stamp
 	rm -rf $(FIX_COPY)
 	mkdir -p $(FIX_COPY)/tests
 	cp -r rtl tb model $(FIX_COPY)/
-	cp tests/test_model.py $(FIX_COPY)/tests/
+	cp -r tests/test_model.py tests/xcheck $(FIX_COPY)/tests/
 	for patch in $(FIX_PATCHES); do \
 	    patch -d $(FIX_COPY) -p1 --no-backup-if-mismatch --forward < $$patch || exit 1; \
 	done
@@ -119,12 +120,26 @@ fix-gds: $(FIX_GDS)
 # Equivalence of the patched RTL with its synthesis and with the fixed netlist
 # ------------------------------------------------------------------------------
 
-.PHONY: fix-equivalence
+.PHONY: fix-equivalence fix-equivalence-bad
 
 fix-equivalence: EQ_DIR := $(FIX)/eq
 fix-equivalence: $(FIX_SYNTH) $(FIX_NETLIST)
 	$(call equivalence_check,synth,$(FIX_SYNTH),$(FIX_RTL_FILES),$(FIX_SYNTH_DIR))
 	$(call equivalence_check,final,$(FIX_NETLIST),$(FIX_RTL_FILES),$(FIX_SYNTH_DIR))
+
+# The fixed netlist against release 1.3's RTL must be found different.
+fix-equivalence-bad: EQ_DIR := $(FIX)/eq
+fix-equivalence-bad: $(FIX_NETLIST) $(SYNTH_NETLIST)
+	@if $(MAKE) --no-print-directory fix-equivalence-base > $(FIX)/eq_bad.log 2>&1; then \
+	    tail -n 5 $(FIX)/eq_bad.log; echo "FAIL the fixed netlist passed against release 1.3's RTL"; exit 1; \
+	fi
+	grep -h 'Verdict' $(FIX)/eq_bad.log | tail -n 1
+	@echo "the bad input failed as it must"
+
+.PHONY: fix-equivalence-base
+fix-equivalence-base: EQ_DIR := $(FIX)/eq
+fix-equivalence-base:
+	$(call equivalence_check,base_rtl,$(FIX_NETLIST))
 
 # ------------------------------------------------------------------------------
 # The project's own checks on the fixed netlist
@@ -135,15 +150,19 @@ fix-equivalence: $(FIX_SYNTH) $(FIX_NETLIST)
 # the spare flops that the fix took stay in them.
 FIX_CHECKS := $(FIX)/checks
 
-.PHONY: fix-checks fix-scan-sim fix-xcheck fix-spare-count
+.PHONY: fix-checks fix-checks-bad fix-scan-sim fix-xcheck fix-spare-count
 
 fix-checks: fix-base-check fix-equivalence fix-scan-sim fix-xcheck fix-spare-count
+
+fix-checks-bad: fix-equivalence-bad fix-bench-bad
 
 fix-scan-sim:
 	$(MAKE) --no-print-directory scan-sim CHECKS=$(FIX_CHECKS) LAYOUT_NETLIST=$(FIX_NETLIST)
 
-fix-xcheck:
-	$(MAKE) --no-print-directory xcheck-layout CHECKS=$(FIX_CHECKS) LAYOUT_NETLIST=$(FIX_NETLIST)
+# The four-state check's bench reads ID, so it runs from the patched copy.
+fix-xcheck: $(FIX_COPY)/design.json
+	$(MAKE) --no-print-directory xcheck-layout CHECKS=$(FIX_CHECKS) LAYOUT_NETLIST=$(FIX_NETLIST) \
+	    XCHECK_BENCH=$(FIX_COPY)/tests/xcheck/xcheck_tb.sv
 
 # The fixed database holds every spare of the base at its master and place,
 # and the marked list names them all.
@@ -194,7 +213,7 @@ FIX_VIEW_FILES = $(FIX_GDS) $(FIX_NETLIST) $(FIX_FINAL)/$(DESIGN_TOP).func.sdc \
                  $(FIX_FINAL)/$(DESIGN_TOP).shift.sdc $(FIX_FINAL)/$(DESIGN_TOP).spares.txt $(PIN_ORDER_FILE) \
                  $(foreach corner,$(VIEW_CORNERS),$(FIX_FINAL)/$(DESIGN_TOP).$(corner).spef)
 
-.PHONY: fix-handoff fix-integration-read fix-drc-full fix-lef-compare fix-paths fix-ci-function fix-picture
+.PHONY: fix-handoff fix-integration-read fix-drc-full fix-lef-compare fix-paths fix-ci-function fix-picture fix-list
 
 # One corner a session, from constraints without driving cells, as for the base
 $(FIX_VIEWS)/$(DESIGN_TOP).model.sdc: $(FIX_DEF)
@@ -276,3 +295,12 @@ fix-picture: $(FIX_DEF) flow/picture.tcl
 	    || { tail -n 20 $(FIX)/logs/picture_doc.log; exit 1; }
 	@size=$$(stat -c %s $(LAYOUT_PICTURE)); echo "$(LAYOUT_PICTURE): $$size bytes"; \
 	    test $$size -lt 307200 || { echo "$(LAYOUT_PICTURE) is over 300 KB"; exit 1; }
+
+# The ECO list is written from the gate list, the release netlist and the
+# spare places; this rewrites it and shows any difference from the committed
+# one.
+fix-list: $(FINAL_DEF)
+	@mkdir -p $(FIX)
+	$(PYTHON) $(FIX_SRC)/assign_spares.py --gates $(FIX_SRC)/gates.txt --netlist $(FINAL_NETLIST) \
+	    --def $(FINAL_DEF) --spares $(FINAL_DIR)/$(DESIGN_TOP).spares.txt --out $(FIX)/eco_list.txt
+	diff -u $(FIX_LIST) $(FIX)/eco_list.txt
