@@ -399,3 +399,84 @@ Left to the layout, as the plan names it: the structure check's constant
 outputs of the spare gates. The check finds none, because the gates' outputs
 drive no net, and an allowance that matches no finding fails the check, so
 none is listed.
+
+5 Release 1.4 review
+====================
+
+The plan of release 1.4 (*Block Specification*, section 12) was read against
+the requirements, the plan of release 1.3, the released register file and
+status crossing, interface sections 5 to 7, specification section 11, the
+sign-off configuration and run 22, hunting faults in ordinary operation, at
+limits and mode changes, and against the budgets. The set term of the new
+bit from the crossing's held response and the view (no new crossing), ABORT
+with no search, core_rst_n alone, both resets, a clearing write in the set
+cycle, the pclk spare flops' clock, reset and chain, the frozen keep items
+and figures, the base DEF rebuilt byte for byte, and the lock with the same
+limits and an unchanged bench were recomputed and found right. The table
+gives each fault with its failing case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 29
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - Mutant 20 lies in the lane clock gate, which the fix leaves alone, so
+       the fix's configuration draws it too. Its set-aside analysis was cut
+       off in every ``make signoff`` run of release 1.3, and a pending row
+       covers only its own configuration's name, so the fix's mutants check
+       fails at 25 of 30 with no row over it.
+     - high
+     - Release 1.4 is judged as release 1.3 was: ``--release`` SIGNOFF PASS
+       on the fix's configuration, and ``make signoff`` PASS or OPEN only on
+       the mutants check's 'tool:' row, which the fix's configuration lists
+       under its own name where the same cut-off is seen in its runs.
+     - the verdicts of both configurations in run 23
+   * - E2
+     - An ABORT followed at once by START can end the search and start the
+       next one between two snapshots of the status loop (8 to 9 pclk
+       cycles apart), in about 4 of 9 phases, so no snapshot shows ABORTED
+       and IRQ_STATUS[1] is never set.
+     - medium
+     - A START that follows an ABORT waits, with PREADY low, until a
+       snapshot requested after the ABORT's handshake shows BUSY = 0
+       (*Interface*, section 6.1).
+     - the abort run, whose ABORT sweeps the pclk offset against the status
+       loop with a START right after it; the patched bench fails on release
+       1.3's RTL (``make fix-bench-bad``)
+   * - E3
+     - After presetn alone the core still holds DONE or ABORTED of a search
+       that ended before the reset, while the view is cleared, so the first
+       snapshot sets IRQ_STATUS with no search since. Bit 0 of release 1.3
+       does this already.
+     - medium
+     - The first snapshot after presetn only loads the view, and a search
+       that ends while presetn is low sets nothing. Bit 0 is fixed with bit
+       1, as a change from release 1.3 (*Interface*, section 7.3).
+     - the resets run, presetn alone after a completed and after an aborted
+       search
+   * - E4
+     - Specification section 11.3 kept base layers, pins and outline with the
+       used spares excepted by name, while an exception that matches nothing
+       fails, and a rewired spare changes no base layer.
+     - low
+     - The keep list of the plan stands with no exception, and section 11.3
+       says so.
+     - the frozen check of the fix's configuration (11 of 11 items, run 23)
+   * - E5
+     - irq read as IRQ_STATUS OR IRQ_ENABLE would rise with IRQ_ENABLE = 2
+       and no event.
+     - low
+     - irq is the OR over the bits of IRQ_STATUS[n] AND IRQ_ENABLE[n]
+       (*Interface*, section 5).
+     - the registers run, each enable alone with no event
+
+Left to the designers, as the plan names them: the bench's twelve runs are all
+used, so the new cases sit inside the abort, resets and registers runs; and
+the router's functional ECOs, untried before, were tried on the base
+database with the draft gate list and with one trial connection, before one
+tap was changed for a fanout limit; both routed with no marker (run 23).

@@ -1427,7 +1427,10 @@ pending is a request made after the ABORT's acknowledge.
 The cells come from the pclk clusters around the register file. The ECO list
 of the fix names each cell, the function that it takes and the nets that it
 joins, and the spare list of release 1.4 marks each cell with the net that it
-drives.
+drives. Where a cluster's own NAND2 or inverters were taken or lay farther
+away, an AOI21 or OAI21 stands in for a NAND2 with its third input left on
+the tie-low net (B1 of the AOI21, A2 of the OAI21), and a NOR2 stands in for
+an inverter with B left there.
 
 .. list-table::
    :header-rows: 1
@@ -1436,36 +1439,40 @@ drives.
      - Cells taken
      - Left
    * - spare_pclk_00
-     - 1 NAND2
-     - 10 gates, 2 flops
+     - none
+     - 11 gates, 2 flops
    * - spare_pclk_01
-     - 1 NAND2
-     - 10 gates, 2 flops
+     - 1 flop, 1 inverter, 1 OAI21
+     - 9 gates, 1 flop
    * - spare_pclk_02
      - none
      - 11 gates, 2 flops
    * - spare_pclk_03
-     - 2 NAND2, 1 NOR2, 1 OAI21
-     - 7 gates, 2 flops
-   * - spare_pclk_04
-     - 2 flops, 2 NAND2, 1 inverter, 1 OAI21, 1 AOI21, 1 MUX2
+     - 2 flops, 2 NAND2, 1 NOR2, 1 AOI21, 1 OAI21, 1 MUX2
      - 5 gates
+   * - spare_pclk_04
+     - 1 flop, 2 NAND2, 1 inverter, 1 AOI21, 1 OAI21
+     - 6 gates, 1 flop
    * - spare_pclk_05
-     - 2 NAND2, 2 inverters, 1 MUX2
-     - 6 gates, 2 flops
+     - 1 inverter, 1 AOI21, 1 OAI21
+     - 8 gates, 2 flops
    * - spare_pclk_06
-     - 1 flop, 2 NAND2, 2 inverters, 1 OAI21, 1 AOI21
-     - 5 gates, 1 flop
+     - 1 NAND2, 2 NOR2, 1 AOI21, 1 OAI21, 1 MUX2
+     - 5 gates, 2 flops
    * - spare_pclk_07
-     - 2 flops, 2 NAND2, 2 NOR2, 2 inverters, 1 OAI21, 1 MUX2
-     - 3 gates
+     - 1 flop, 2 NAND2, 2 NOR2, 2 inverters, 1 AOI21, 1 OAI21, 1 MUX2
+     - 2 gates, 1 flop
    * - 99 core_clk clusters
      - none
      - all
 
-The fix takes 5 of the 16 pclk flops and 31 of the 88 pclk gates (12 NAND2,
-3 NOR2, 7 inverters, 4 OAI21, 2 AOI21 and 3 MUX2), so 11 flops and 57 gates
-stay for a later fix on pclk, among them every XOR2 and every drive-4 buffer.
+The fix takes 5 of the 16 pclk flops and 31 of the 88 pclk gates (7 NAND2,
+5 NOR2, 5 inverters, 6 OAI21, 5 AOI21 and 3 MUX2), so 11 flops and 57 gates
+stay for a later fix on pclk, among them every XOR2 and every drive-4 buffer,
+and the 99 core_clk clusters are whole. The cells were given to the
+functions so that the sum of the distances from each cell to the pins that it
+joins is least, by a greedy choice and pairwise swaps, and the ECO list holds
+the result.
 
 12.3 Nets of the release netlist
 --------------------------------
