@@ -224,3 +224,12 @@ route, and area the utilization of the core (cells and macros).
      - 0 (main rules, extra rules clean)
      - 52.44%
      - 52,181
+   * - 23
+     - release 1.4, the abort interrupt as a metal-only fix on release 1.3's rebuilt database: 36 spares rewired, frozen check 0 cells added, removed or moved, 73 nets rerouted; --release FAIL in three runs on the mutants check alone (mutant 20's analysis cut off; 'tool:' row); make signoff PASS on release 1.3's configuration and OPEN on the fix's (mutants under the 'tool:' row, all else passed) in two clones; extra DRC rules clean; hand-off and read-back; abstract EQUAL to release 1.3's
+     - 1.503 (sign-off 1.528)
+     - 0
+     - 0.071 (flow, with the SRAM window; sign-off 0.069)
+     - 0
+     - 0 (main rules, extra rules clean)
+     - 52.44%
+     - 52,181
