@@ -435,7 +435,11 @@ gives each fault with its failing case.
        on the fix's configuration, and ``make signoff`` PASS or OPEN only on
        the mutants check's 'tool:' row, which the fix's configuration lists
        under its own name where the same cut-off is seen in its runs.
-     - the verdicts of both configurations in run 23
+     - the verdicts of both configurations in run 23: ``make signoff``
+       PASS and OPEN on the fix's 'tool:' row in two clones, as planned;
+       ``--release`` on the fix's configuration FAIL in all three runs on
+       the same cut-off, so that half stays open (runs/r23_release_1_4.rst,
+       section 2)
    * - E2
      - An ABORT followed at once by START can end the search and start the
        next one between two snapshots of the status loop (8 to 9 pclk
