@@ -430,7 +430,7 @@ SIGNOFF_ARGS   ?=
 
 # Checks of the project's own that run after the sign-off command, as make
 # targets. Each reads the final layout that this recipe has just built.
-SIGNOFF_SCRIPTS ?= own-checks fix-checks
+SIGNOFF_SCRIPTS ?= own-checks
 
 # Setup, hold and electrical limits alone, on the present layout, between
 # layout runs.
@@ -440,16 +440,15 @@ signoff-slack: $(FINAL_DEF)
 	    > $(SIGNOFF_OUT)/slack.log 2>&1 || true
 	tail -n 40 $(SIGNOFF_OUT)/slack.log
 
-# The whole sign-off from a clean build: release 1.3's layout and the fix made
-# on it, one configuration after the other. Each run of the command needs up
-# to 31 GB, so its log goes to the build folder and the recipe can run
-# unattended (make signoff > /dev/null 2>&1 &). The verdicts and the project's
-# checks decide the exit status.
-SIGNOFF_CONFIGS = $(SIGNOFF_CONFIG) $(FIX_CONFIG)
+# The whole sign-off from a clean build. The command needs up to 31 GB, so its
+# log goes to the build folder and the recipe can run unattended
+# (make signoff > /dev/null 2>&1 &). The verdict and the project's checks
+# decide the exit status.
+SIGNOFF_CONFIGS = $(SIGNOFF_CONFIG)
 
 signoff:
-	rm -rf $(FLOW) $(TECH) $(VIEWS) $(FIX)
-	$(MAKE) gds views fix-gds fix-synth
+	rm -rf $(FLOW) $(TECH) $(VIEWS)
+	$(MAKE) gds views
 	@mkdir -p $(SIGNOFF_OUT)
 	status=0; \
 	for config in $(SIGNOFF_CONFIGS); do \
@@ -495,12 +494,6 @@ layout-picture: $(FINAL_DEF) flow/picture.tcl
 
 include tools/checks.mk
 include scripts/checks.mk
-
-# ------------------------------------------------------------------------------
-# Metal-only fixes on the released layout
-# ------------------------------------------------------------------------------
-
-include eco/abort_irq/eco.mk
 
 # ------------------------------------------------------------------------------
 # Power of a bench run on the routed netlist
@@ -624,7 +617,7 @@ model-tests:
 	git diff --exit-code --stat -- tests/cases
 
 # Every step runs even after a failure, so that one CI run reports them all.
-CI_STEPS ?= model-tests ci-function fix-ci-function fix-bench-bad unit-bench lanes-bench lanes-bench-bad timing-probe timing-probe-bad pair-probe pair-probe-bad \
+CI_STEPS ?= model-tests ci-function unit-bench lanes-bench lanes-bench-bad timing-probe timing-probe-bad pair-probe pair-probe-bad \
             shift-probe shift-probe-bad gate-probe gate-probe-bad \
             flow-ci xcheck xcheck-bad xcheck-settle-bad scan-sim scan-sim-bad handoff-bad
 
@@ -639,7 +632,7 @@ ci:
 	    fi; \
 	    echo "$$verdict $$step ($$(( $$(date +%s) - start )) s)"; \
 	done; \
-	grep -h "^SIGNOFF" $(CI_OUT)/ci-function.log $(CI_OUT)/fix-ci-function.log $(CI_OUT)/flow-ci.log || true; \
+	grep -h "^SIGNOFF" $(CI_OUT)/ci-function.log $(CI_OUT)/flow-ci.log || true; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 

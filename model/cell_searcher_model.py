@@ -642,6 +642,112 @@ def run_search(iq, config, table=None):
 
 
 # ------------------------------------------------------------------------------
+# Register file interrupt
+# ------------------------------------------------------------------------------
+
+ID_VALUE        = 0x43530101
+
+ADDR_ID         = 0x000
+ADDR_CTRL       = 0x004
+ADDR_STATUS     = 0x008
+ADDR_IRQ_ENABLE = 0x024
+ADDR_IRQ_STATUS = 0x028
+
+CTRL_START      = 0x1
+CTRL_ABORT      = 0x2
+STATUS_BUSY     = 0x1
+STATUS_DONE     = 0x2
+STATUS_ABORTED  = 0x4
+IRQ_BITS        = 0x3
+
+
+class RegisterFile:
+    """ID, interrupt and START hold of the register file, one call per event.
+
+    A snapshot carries the core's STATUS bits (BUSY, DONE, ABORTED) into the
+    pclk view. irq is the level that its register takes one pclk cycle after
+    the bits. After an ABORT, hold steps through handshake, request and
+    response, and a START waits until it is None. starts counts the STARTs
+    passed on to the core. PHASE, CORE_RESET, PSLVERR and the START's own wait
+    are not modelled.
+    """
+
+    def __init__(self):
+        self.starts = 0
+        self.preset()
+
+    def preset(self):
+        self.irq_enable = 0
+        self.irq_status = 0
+        self.view = 0
+        self.loaded = False
+        self.requested = False
+        self.hold = None
+        self.start_held = False
+
+    def core_reset(self):
+        # A held START is decoded while the core is in reset, so it ends with
+        # PSLVERR and starts nothing.
+        self.view = 0
+        self.requested = False
+        self.hold = None
+        self.start_held = False
+
+    @property
+    def irq(self):
+        return int(self.irq_status & self.irq_enable != 0)
+
+    def read(self, address):
+        return {ADDR_ID: ID_VALUE, ADDR_CTRL: 0, ADDR_STATUS: self.view,
+                ADDR_IRQ_ENABLE: self.irq_enable, ADDR_IRQ_STATUS: self.irq_status}[address]
+
+    def write(self, address, data):
+        if address == ADDR_IRQ_ENABLE:
+            self.irq_enable = data & IRQ_BITS
+        elif address == ADDR_IRQ_STATUS:
+            self.irq_status &= ~data
+        elif address == ADDR_CTRL and data & CTRL_ABORT:
+            self.hold = "handshake"
+        elif address == ADDR_CTRL and data & CTRL_START:
+            self.start_held = self.hold is not None
+            self.starts += not self.start_held
+
+    def abort_handshake(self):
+        """The ABORT's four-phase handshake has completed."""
+        if self.hold == "handshake":
+            self.hold = "request"
+
+    def request_snapshot(self):
+        self.requested = True
+        if self.hold == "request":
+            self.hold = "response"
+
+    def snapshot(self, status, clear=0):
+        """status: the core's STATUS bits. clear: an IRQ_STATUS write in the same cycle."""
+        if status & STATUS_DONE and status & STATUS_ABORTED:
+            raise ValueError("STATUS shows DONE and ABORTED together")
+        if not self.requested:
+            self.request_snapshot()
+        self.requested = False
+
+        # The first snapshot after presetn only loads the view, because the
+        # core still holds the outcome of a search that ended before the reset.
+        shown = status & ~self.view if self.loaded else 0
+
+        # STATUS[2:1] to IRQ_STATUS[1:0], set ahead of clear
+        self.irq_status = (self.irq_status & ~clear) | (shown & (STATUS_DONE | STATUS_ABORTED)) >> 1
+        self.view = status
+        self.loaded = True
+
+        # START hold
+        if self.hold == "response":
+            self.hold = "request" if status & STATUS_BUSY else None
+        if self.hold is None and self.start_held:
+            self.start_held = False
+            self.starts += 1
+
+
+# ------------------------------------------------------------------------------
 # Case files
 # ------------------------------------------------------------------------------
 

@@ -274,7 +274,7 @@ spare-count-bad:
 	grep -h '^FAIL' $(SPARE_DIR)/bad.log
 	grep -q '^FAIL spare_core_00_nand2_a has master sg13g2_nand2_1, not sg13g2_nand2_2' $(SPARE_DIR)/bad.log \
 	    || { echo "FAIL the changed master was not reported"; exit 1; }
-	grep -q '^FAIL spare_core_99_inv_a is missing' $(SPARE_DIR)/bad.log \
+	grep -q '^FAIL spare_core_999_inv_a is missing' $(SPARE_DIR)/bad.log \
 	    || { echo "FAIL the missing spare was not reported"; exit 1; }
 	@echo "the bad input failed as it must"
 
