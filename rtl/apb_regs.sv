@@ -51,7 +51,10 @@ module apb_regs (
   input  logic        status_ready,
   input  logic        status_done,
   input  logic        status_fail,
-  input  logic [5:0]  status_response
+  input  logic [5:0]  status_response,
+
+  // Capture phase level of the core, synchronized
+  input  logic        list_final_seen
 );
 
   // --------------------------------------------------------------------------
@@ -115,6 +118,7 @@ module apb_regs (
   logic [2:0]       view_phase;
   logic             status_fresh;
   logic             view_valid;
+  logic [2:0]       status_phase;
 
   // Access decode
   logic [9:0]       word;
@@ -178,7 +182,7 @@ module apb_regs (
   always_comb begin
     case (word)
       ADDR_ID:          read_data = BLOCK_ID;
-      ADDR_STATUS:      read_data = {25'd0, view_phase, !core_up, view_aborted, view_done, view_busy};
+      ADDR_STATUS:      read_data = {25'd0, status_phase, !core_up, view_aborted, view_done, view_busy};
       ADDR_WIN_START:   read_data = {19'd0, win_start};
       ADDR_WIN_LEN:     read_data = {19'd0, win_len};
       ADDR_ACCUM:       read_data = {27'd0, accum};
@@ -426,6 +430,13 @@ module apb_regs (
     end
   end
 
+  // PHASE 3 is shown from the synchronized level, because the snapshot loop
+  // lags the core by up to 300 ns, longer than PHASE 3 leads sample F. The
+  // core clears the level when it takes a START, and the START write ends only
+  // on a snapshot requested after that, so the clear has passed both
+  // synchronizer stages before any read of the new search.
+  assign status_phase = (view_busy && list_final_seen && (view_phase < 3'd3)) ? 3'd3 : view_phase;
+
   // The first snapshot after a register file reset only loads the view, since
   // the core may hold DONE or ABORTED of a search that ended before it
   always_ff @(posedge clk or negedge rst_n) begin
@@ -539,5 +550,18 @@ module apb_regs (
       end
     end
   end
+
+  // --------------------------------------------------------------------------
+  // Assertions
+  // --------------------------------------------------------------------------
+
+  // The reset is also read by the assertions' disable condition
+  /* verilator lint_off SYNCASYNCNET */
+
+  // The snapshot that ends a START finds the level of the last search cleared
+  start_view_clear : assert property (@(posedge clk) disable iff (!rst_n)
+    (state == START_STATUS) && status_done && status_fresh && status_response[0] && core_up
+      |-> !list_final_seen);
+  /* verilator lint_on SYNCASYNCNET */
 
 endmodule

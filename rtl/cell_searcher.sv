@@ -194,6 +194,7 @@ module cell_searcher #(
   logic             status_src_done;
   logic             status_src_fail;
   logic [5:0]       status_src_response;
+  logic             list_final_seen_bus;
 
   // Crossings, core side
   logic             command_dst_valid;
@@ -212,6 +213,7 @@ module cell_searcher #(
   logic             status_dst_ready;
   logic             status_dst_request_unused;
   logic [5:0]       status_dst_response;
+  logic             list_final_seen;
 
   assign scan_out = 8'd0;
 
@@ -545,6 +547,7 @@ module cell_searcher #(
     .status_valid      (status_dst_valid),
     .status_ready      (status_dst_ready),
     .status_response   (status_dst_response),
+    .list_final_seen   (list_final_seen),
     .cfg_qshift        (cfg_qshift),
     .cfg_eshift        (cfg_eshift),
     .cfg_sss_shift     (cfg_sss_shift),
@@ -605,7 +608,8 @@ module cell_searcher #(
     .status_ready     (status_src_ready),
     .status_done      (status_src_done),
     .status_fail      (status_src_fail),
-    .status_response  (status_src_response)
+    .status_response  (status_src_response),
+    .list_final_seen  (list_final_seen_bus)
   );
 
   cdc_handshake #(
@@ -694,6 +698,14 @@ module cell_searcher #(
     .dst_ready    (status_dst_ready),
     .dst_request  (status_dst_request_unused),
     .dst_response (status_dst_response)
+  );
+
+  // PHASE 3 level, a register of search control
+  sync_cell u_phase_crossing (
+    .clk   (pclk),
+    .rst_n (bus_reset_n),
+    .d     (list_final_seen),
+    .q     (list_final_seen_bus)
   );
 
 endmodule

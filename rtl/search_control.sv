@@ -17,6 +17,7 @@ module search_control (
   input  logic        status_valid,
   output logic        status_ready,
   output logic [5:0]  status_response,
+  output logic        list_final_seen,
 
   // Configuration of the running search
   output logic [2:0]  cfg_qshift,
@@ -121,15 +122,20 @@ module search_control (
   // Phases
   // --------------------------------------------------------------------------
 
+  // list_final_seen rises with PHASE 3 and holds to the next START. It
+  // reaches the register bus through its own synchronizer, ahead of the
+  // status snapshot loop.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state   <= IDLE;
-      done    <= 1'b0;
-      aborted <= 1'b0;
+      state           <= IDLE;
+      done            <= 1'b0;
+      aborted         <= 1'b0;
+      list_final_seen <= 1'b0;
     end else if (take_start) begin
-      state   <= ACCUMULATE;
-      done    <= 1'b0;
-      aborted <= 1'b0;
+      state           <= ACCUMULATE;
+      done            <= 1'b0;
+      aborted         <= 1'b0;
+      list_final_seen <= 1'b0;
     end else if (take_abort) begin
       state <= CLOSING;
     end else begin
@@ -141,7 +147,8 @@ module search_control (
         end
         RANK: begin
           if (list_final) begin
-            state <= CAPTURE;
+            state           <= CAPTURE;
+            list_final_seen <= 1'b1;
           end
         end
         CAPTURE: begin
