@@ -110,17 +110,18 @@ module offset_combiner (
   logic [2:0]         turn2;
   logic [2:0]         turn3;
 
-  // Pipeline: C0 sums, C1 sum of squares, C2 maxima
+  // Pipeline: C0 sums, C1 antenna energies, C2 energy sum, C3 maxima
   logic               pipe_clk;
-  logic [1:0]         stage_valid;
-  logic [1:0][1:0]    stage_root;
-  logic [1:0][2:0]    stage_offset;
-  logic [1:0]         stage_sample;
-  logic [1:0]         stage_init;
-  logic [1:0]         stage_final;
+  logic [2:0]         stage_valid;
+  logic [2:0][1:0]    stage_root;
+  logic [2:0][2:0]    stage_offset;
+  logic [2:0]         stage_sample;
+  logic [2:0]         stage_init;
+  logic [2:0]         stage_final;
   logic [19:0]        h_re_next [2];
   logic [19:0]        h_im_next [2];
   logic signed [19:0] h_value [4];
+  logic        [38:0] antenna_energy [2];
   logic        [38:0] energy_sum;
   logic        [38:0] energy_scaled;
   logic        [38:0] energy_over;
@@ -450,46 +451,49 @@ module offset_combiner (
       stage_init   <= '0;
       stage_final  <= '0;
     end else begin
-      stage_valid  <= search_abort ? '0 : {stage_valid[0], run_active};
-      stage_root   <= {stage_root[0], run_root};
-      stage_offset <= {stage_offset[0], run_offset};
-      stage_sample <= {stage_sample[0], run_sample};
-      stage_init   <= {stage_init[0], !run_sample && run_step == 3'd0};
-      stage_final  <= {stage_final[0], run_root == 2'd2 && run_sample && run_step == 3'd6};
+      stage_valid  <= search_abort ? '0 : {stage_valid[1:0], run_active};
+      stage_root   <= {stage_root[1:0], run_root};
+      stage_offset <= {stage_offset[1:0], run_offset};
+      stage_sample <= {stage_sample[1:0], run_sample};
+      stage_init   <= {stage_init[1:0], !run_sample && run_step == 3'd0};
+      stage_final  <= {stage_final[1:0], run_root == 2'd2 && run_sample && run_step == 3'd6};
     end
   end
 
   clock_gate u_pipe_gate (
     .clk         (clk),
-    .enable      (run_active || stage_valid[0]),
+    .enable      (run_active || stage_valid[0] || stage_valid[1]),
     .test_enable (test_enable),
     .gated_clk   (pipe_clk)
   );
 
   // --------------------------------------------------------------------------
-  // C0 and C1: squares and antennas
+  // C0 to C2: combined sums, squares and energy
   // --------------------------------------------------------------------------
 
-  // The four squares are written as one sum, which synthesis builds as one
-  // tree with a single carry chain. The sum of four squares of C0 results
-  // stays below 2^39.
+  // The two squares of an antenna are written as one sum, so that synthesis
+  // builds one tree with a single carry chain in C1, and C2 adds the two
+  // antennas. The sum of four squares of C0 results stays below 2^39.
   always_ff @(posedge pipe_clk or negedge rst_n) begin
     if (!rst_n) begin
-      h_value    <= '{default: '0};
-      energy_sum <= '0;
+      h_value        <= '{default: '0};
+      antenna_energy <= '{default: '0};
+      energy_sum     <= '0;
     end else begin
       h_value[0] <= signed'(h_re_next[0]);
       h_value[1] <= signed'(h_im_next[0]);
       h_value[2] <= signed'(h_re_next[1]);
       h_value[3] <= signed'(h_im_next[1]);
 
-      energy_sum <= 39'(h_value[0] * h_value[0]) + 39'(h_value[1] * h_value[1])
-                  + 39'(h_value[2] * h_value[2]) + 39'(h_value[3] * h_value[3]);
+      antenna_energy[0] <= 39'(h_value[0] * h_value[0]) + 39'(h_value[1] * h_value[1]);
+      antenna_energy[1] <= 39'(h_value[2] * h_value[2]) + 39'(h_value[3] * h_value[3]);
+
+      energy_sum <= antenna_energy[0] + antenna_energy[1];
     end
   end
 
   // --------------------------------------------------------------------------
-  // C2: scale and limit, maxima and energy register
+  // C3: scale and limit, maxima and energy register
   // --------------------------------------------------------------------------
 
   // The limit is tested on the unshifted sum against 2^(16 + ESHIFT)
@@ -500,7 +504,7 @@ module offset_combiner (
   // The results of sample 2p come before those of 2p + 1, so a strictly
   // greater energy is needed to move to 2p + 1. Within one sample the lower
   // offset index wins a tie, whatever the order of the offsets.
-  assign root = stage_root[1];
+  assign root = stage_root[2];
 
   always_comb begin
     case (root)
@@ -522,9 +526,9 @@ module offset_combiner (
     endcase
   end
 
-  assign replace = stage_init[1]
+  assign replace = stage_init[2]
                 || energy > held_energy
-                || (energy == held_energy && stage_sample[1] == held_sample && stage_offset[1] < held_offset);
+                || (energy == held_energy && stage_sample[2] == held_sample && stage_offset[2] < held_offset);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -533,10 +537,10 @@ module offset_combiner (
       best_sample <= '{default: 1'b0};
     end else begin
       for (int r = 0; r < 3; r++) begin
-        if (stage_valid[1] && replace && root == 2'(r)) begin
+        if (stage_valid[2] && replace && root == 2'(r)) begin
           best_energy[r] <= energy;
-          best_offset[r] <= stage_offset[1];
-          best_sample[r] <= stage_sample[1];
+          best_offset[r] <= stage_offset[2];
+          best_sample[r] <= stage_sample[2];
         end
       end
     end
@@ -561,8 +565,8 @@ module offset_combiner (
       en_sample1   <= 1'b0;
       en_sample2   <= 1'b0;
     end else begin
-      en_valid <= stage_valid[1] && stage_final[1] && !search_abort;
-      if (stage_valid[1] && stage_final[1]) begin
+      en_valid <= stage_valid[2] && stage_final[2] && !search_abort;
+      if (stage_valid[2] && stage_final[2]) begin
         en_position  <= job_position;
         en_halfframe <= job_halfframe;
         en_first     <= job_first;
@@ -573,10 +577,10 @@ module offset_combiner (
         en_energy2   <= replace ? energy : best_energy[2];
         en_offset0   <= best_offset[0];
         en_offset1   <= best_offset[1];
-        en_offset2   <= replace ? stage_offset[1] : best_offset[2];
+        en_offset2   <= replace ? stage_offset[2] : best_offset[2];
         en_sample0   <= best_sample[0];
         en_sample1   <= best_sample[1];
-        en_sample2   <= replace ? stage_sample[1] : best_sample[2];
+        en_sample2   <= replace ? stage_sample[2] : best_sample[2];
       end
     end
   end
@@ -611,7 +615,7 @@ module offset_combiner (
 
   // Root 34 results end every position
   final_root : assert property (@(posedge clk) disable iff (!rst_n)
-    stage_valid[1] && stage_final[1] |-> root == 2'd2);
+    stage_valid[2] && stage_final[2] |-> root == 2'd2);
   /* verilator lint_on SYNCASYNCNET */
 
 endmodule
