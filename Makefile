@@ -26,7 +26,7 @@ export REPORTS
 export DESIGN_TOP
 
 .PHONY: all tech synth floorplan place cts grt drt eco final gds views signoff signoff-slack \
-        handoff handoff-bad integration-read drc-full layout-picture equivalence early check-floorplan check-floorplan-routed check-floorplan-bad \
+        handoff handoff-bad path-groups integration-read drc-full layout-picture equivalence early check-floorplan check-floorplan-routed check-floorplan-bad \
         check-constraints-bad pin-order picture flow-ci ci ci-function model-tests clean-flow FORCE
 FORCE:
 
@@ -417,6 +417,20 @@ equivalence: $(EQ_DIR)/synth.done $(EQ_DIR)/placed.done
 # Early sign-off on the placed layout
 # ------------------------------------------------------------------------------
 
+# Failing setup endpoints by path group on a saved database: GROUP_DB names
+# it, and CLOCK_TREE_BUILT=1 times a database behind the clock tree.
+GROUP_DB    ?= $(FLOW)/8_detail_place.odb
+GROUP_NAME  ?= $(basename $(notdir $(GROUP_DB)))
+GROUP_SLACK ?= 0
+
+path-groups:
+	@mkdir -p $(LOGS) $(REPORTS)
+	IN_DB=$(GROUP_DB) OUT_DB= SLACK_BELOW=$(GROUP_SLACK) GROUP_REPORT=groups.$(GROUP_NAME).rpt \
+	    $(PNR_RUN) -log $(LOGS)/groups.$(GROUP_NAME).log flow/path_groups.tcl > /dev/null \
+	    || { tail -n 20 $(LOGS)/groups.$(GROUP_NAME).log; exit 1; }
+	$(PYTHON) scripts/check_log.py $(LOGS)/groups.$(GROUP_NAME).log $(PNR_LOG_ERRORS)
+	cat $(REPORTS)/groups.$(GROUP_NAME).rpt
+
 early: $(PLACED_DEF)
 	signoff run signoff/$(DESIGN_TOP).toml --early $(PLACED_DEF) --out $(FLOW)/early -j $(THREADS)
 
@@ -618,7 +632,7 @@ model-tests:
 
 # Every step runs even after a failure, so that one CI run reports them all.
 CI_STEPS ?= model-tests ci-function unit-bench lanes-bench lanes-bench-bad timing-probe timing-probe-bad pair-probe pair-probe-bad \
-            shift-probe shift-probe-bad gate-probe gate-probe-bad \
+            shift-probe shift-probe-bad gate-probe gate-probe-bad start-probe start-probe-bad phase-probe phase-probe-bad \
             flow-ci xcheck xcheck-bad xcheck-settle-bad scan-sim scan-sim-bad handoff-bad
 
 ci:

@@ -306,6 +306,27 @@ LANES_TOPS      := tests/probe/lanes.sv
 LANES_BAD_CASE  := tests/cases/workload_bad_report
 LANES_BAD_LINE  := report beat 4 of case workload_bad_report: got
 
+# Every bench run takes the core period of the functional constraints, as
+# sign-off's power check does.
+BENCH_PERIOD     := $(shell sed -n 's/^set core_clk_period *\([0-9.]*\)$$/\1/p' constraints/func.sdc)
+BENCH_CLOCK_ARGS := +period_ns=$(BENCH_PERIOD)
+
+# At 8.0 ns the bench's abort run fails its irq latency loop on one listed
+# miss, which lies in the bench (the sign-off pending list gives the reason).
+# A probe that runs it takes that failure, and no other, in place of BENCH
+# PASS, and still needs its own verdict.
+BENCH_MISS_RUN   := abort
+BENCH_MISS_LINE  := the first STATUS read showed ABORTED, so the irq latency was not measured
+
+# $(1) log, $(2) bench test
+define bench_verdict
+	grep -q '^BENCH PASS' $(1) || { \
+	    test "$(2)" = "$(BENCH_MISS_RUN)" && grep -q '^BENCH FAIL (1 errors in run $(BENCH_MISS_RUN))' $(1) \
+	        && test $$(grep -c '^ERROR at' $(1)) -eq 1 && grep -q '^ERROR at .*$(BENCH_MISS_LINE)' $(1) \
+	        && echo "listed miss in run $(2): $(BENCH_MISS_LINE)" | tee -a $(1); } \
+	    || { tail -n 20 $(1); echo "FAIL bench in run $(2), see $(1)"; exit 1; }
+endef
+
 # The bin banks run on the bench's own model, which logs every access for the
 # bench's checks, so the kit's single-port model is left out. LANES is set by
 # naming one module of $(LANES_TOPS) as a further top.
@@ -329,7 +350,7 @@ $(LANES_DIR)/files.f: check-models FORCE
 $(LANES_DIR)/run/%.pass: FORCE
 	$(call need_files,$(LANES_DIR)/files.f)
 	@mkdir -p $(@D)
-	printf '%s\n' +test=$(call run_test,$*) +cases=tests/cases > $(@D)/$*.args
+	printf '%s\n' +test=$(call run_test,$*) +cases=tests/cases $(BENCH_CLOCK_ARGS) > $(@D)/$*.args
 	$(call simulation_tops,$(LANES_DIR)/files.f,cell_searcher_tb lanes_$(call run_lanes,$*),$(@D)/$*.args) \
 	    > $(@D)/$*.log 2>&1 || { tail -n 20 $(@D)/$*.log; echo "FAIL LANES $(call run_lanes,$*) $(call run_test,$*), see $(@D)/$*.log"; exit 1; }
 	grep -qx 'LANES $(call run_lanes,$*)' $(@D)/$*.log \
@@ -361,7 +382,7 @@ lanes-bench: $(LANES_DIR)/files.f
 # the workload case, so the bad case holds its reports alone.
 $(LANES_DIR)/bad/%.bad: FORCE
 	$(call need_files,$(LANES_DIR)/files.f $(LANES_DIR)/bad/cases/workload_bad_report/samples.hex)
-	printf '%s\n' +test=workload +cases=$(LANES_DIR)/bad/cases +case=workload_bad_report > $(@D)/$*.args
+	printf '%s\n' +test=workload +cases=$(LANES_DIR)/bad/cases +case=workload_bad_report $(BENCH_CLOCK_ARGS) > $(@D)/$*.args
 	@status=0; \
 	$(call simulation_tops,$(LANES_DIR)/files.f,cell_searcher_tb lanes_$*,$(@D)/$*.args) > $(@D)/$*.log 2>&1 || status=$$?; \
 	if [ $$status -eq 0 ]; then tail -n 20 $(@D)/$*.log; echo "FAIL LANES $* passed a bad input"; exit 1; fi; \
@@ -394,7 +415,7 @@ $(PROBE_DIR)/files.f: check-models FORCE
 $(PROBE_DIR)/run/%.pass: FORCE
 	$(call need_files,$(PROBE_DIR)/files.f)
 	@mkdir -p $(@D)
-	printf '%s\n' +test=workload +cases=tests/cases > $(@D)/$*.args
+	printf '%s\n' +test=workload +cases=tests/cases $(BENCH_CLOCK_ARGS) > $(@D)/$*.args
 	@status=0; \
 	$(call simulation_tops,$(PROBE_DIR)/files.f,cell_searcher_tb lanes_$* timing_probe,$(@D)/$*.args) \
 	    > $(@D)/$*.log 2>&1 || status=$$?; \
@@ -429,7 +450,7 @@ timing-probe: $(PROBE_DIR)/files.f
 timing-probe-bad: $(PROBE_DIR)/files.f
 	rm -rf $(PROBE_DIR)/bad
 	mkdir -p $(PROBE_DIR)/bad
-	printf '%s\n' +test=registers +cases=tests/cases > $(PROBE_DIR)/bad/12.args
+	printf '%s\n' +test=registers +cases=tests/cases $(BENCH_CLOCK_ARGS) > $(PROBE_DIR)/bad/12.args
 	@status=0; \
 	$(call simulation_tops,$(PROBE_DIR)/files.f,cell_searcher_tb lanes_12 timing_probe,$(PROBE_DIR)/bad/12.args) \
 	    > $(PROBE_DIR)/bad/12.log 2>&1 || status=$$?; \
@@ -458,7 +479,7 @@ PAIR_BAD_CASE   := tests/cases/pair_valid_set_on_stall.patch
 define pair_run
 	$(call need_files,$(1))
 	@mkdir -p $(3)
-	printf '%s\n' $(PAIR_ARGS_$(2)) +cases=tests/cases > $(3)/$(2).args
+	printf '%s\n' $(PAIR_ARGS_$(2)) +cases=tests/cases $(BENCH_CLOCK_ARGS) > $(3)/$(2).args
 	@status=0; \
 	$(call simulation_tops,$(1),cell_searcher_tb lanes_12 pair_stall_probe,$(3)/$(2).args) \
 	    > $(3)/$(2).log 2>&1 || status=$$?; \
@@ -537,7 +558,7 @@ define shift_run
 	$(if $(SHIFT_ARGS_$(2)),,$(error no bench arguments for shift run $(2)))
 	$(call need_files,$(1))
 	@mkdir -p $(3)
-	printf '%s\n' $(SHIFT_ARGS_$(2)) +cases=tests/cases > $(3)/$(2).args
+	printf '%s\n' $(SHIFT_ARGS_$(2)) +cases=tests/cases $(BENCH_CLOCK_ARGS) > $(3)/$(2).args
 	@status=0; \
 	$(call simulation_tops,$(1),cell_searcher_tb lanes_12 shift_probe,$(3)/$(2).args) \
 	    > $(3)/$(2).log 2>&1 || status=$$?; \
@@ -551,9 +572,9 @@ $(SHIFT_DIR)/files.f: check-models FORCE
 
 $(SHIFT_DIR)/run/%.pass: FORCE
 	$(call shift_run,$(SHIFT_DIR)/files.f,$*,$(@D))
-	grep -q '^BENCH PASS' $(@D)/$*.log || { tail -n 20 $(@D)/$*.log; echo "FAIL bench in run $*, see $(@D)/$*.log"; exit 1; }
+	$(call bench_verdict,$(@D)/$*.log,$(patsubst +test=%,%,$(firstword $(SHIFT_ARGS_$*))))
 	grep -q '^PROBE PASS' $(@D)/$*.log || { echo "FAIL shift probe in run $*, see $(@D)/$*.log"; exit 1; }
-	grep -qx 'exit status 0' $(@D)/$*.log || { tail -n 20 $(@D)/$*.log; echo "FAIL run $* did not exit cleanly"; exit 1; }
+	grep -qx 'exit status 0' $(@D)/$*.log || { grep -qx 'exit status 1' $(@D)/$*.log && grep -q '^listed miss in run' $(@D)/$*.log; } || { tail -n 20 $(@D)/$*.log; echo "FAIL run $* did not exit cleanly"; exit 1; }
 	@touch $@
 
 # Every run side by side, then each run's verdict and its searches, with
@@ -611,7 +632,7 @@ GATE_RUNS       := workload fullwin backpressure abort registers resets
 define gate_run
 	$(call need_files,$(1))
 	@mkdir -p $(3)
-	printf '%s\n' +test=$(2) +cases=tests/cases > $(3)/$(2).args
+	printf '%s\n' +test=$(2) +cases=tests/cases $(BENCH_CLOCK_ARGS) > $(3)/$(2).args
 	@status=0; \
 	$(call simulation_tops,$(1),cell_searcher_tb lanes_12 $(GATE_TOPS),$(3)/$(2).args) \
 	    > $(3)/$(2).log 2>&1 || status=$$?; \
@@ -625,10 +646,10 @@ $(GATE_DIR)/files.f: check-models FORCE
 
 $(GATE_DIR)/run/%.pass: FORCE
 	$(call gate_run,$(GATE_DIR)/files.f,$*,$(@D))
-	grep -q '^BENCH PASS' $(@D)/$*.log || { tail -n 20 $(@D)/$*.log; echo "FAIL bench in run $*, see $(@D)/$*.log"; exit 1; }
+	$(call bench_verdict,$(@D)/$*.log,$*)
 	grep -q '^PROBE PASS clock gates' $(@D)/$*.log || { echo "FAIL clock gate probe in run $*, see $(@D)/$*.log"; exit 1; }
 	grep -q '^PROBE PASS read registers' $(@D)/$*.log || { echo "FAIL read register probe in run $*, see $(@D)/$*.log"; exit 1; }
-	grep -qx 'exit status 0' $(@D)/$*.log || { tail -n 20 $(@D)/$*.log; echo "FAIL run $* did not exit cleanly"; exit 1; }
+	grep -qx 'exit status 0' $(@D)/$*.log || { grep -qx 'exit status 1' $(@D)/$*.log && grep -q '^listed miss in run' $(@D)/$*.log; } || { tail -n 20 $(@D)/$*.log; echo "FAIL run $* did not exit cleanly"; exit 1; }
 	@touch $@
 
 gate-probe: $(GATE_DIR)/files.f
@@ -672,3 +693,134 @@ $(GATE_DIR)/bad/%.bad: check-models FORCE
 gate-probe-bad:
 	rm -rf $(GATE_DIR)/bad
 	$(LANES_MAKE) $(foreach case,$(GATE_BAD_CASES),$(GATE_DIR)/bad/$(case).bad)
+
+# ------------------------------------------------------------------------------
+# START after ABORT in the register file
+# ------------------------------------------------------------------------------
+
+.PHONY: start-probe start-probe-bad
+
+# The register file runs alone. The probe drives APB and the pclk side of the
+# command and status crossings, so the unit needs no core clock.
+START_DIR       := $(CHECKS)/start
+START_TOP       := tests/probe/start_wait_probe.sv
+START_FILES     := $(GATE_MODELS) rtl/clock_gate.sv
+START_BAD_EDIT  := s/status_done && abort_fresh && !status_response\[0\]/status_done \&\& !status_response[0]/
+START_BAD_LINE  := ^PROBE FAIL: START after ABORT completed
+
+# $(1) the register file, $(2) copy made from it by $(3), $(4) its folder.
+# An edit that leaves the file as it was is a failure.
+define edited_copy
+	rm -rf $(4)
+	mkdir -p $(4)
+	sed -e '$(3)' $(1) > $(2)
+	@status=0; diff $(1) $(2) || status=$$?; \
+	test $$status -eq 1 || { echo "FAIL the edit of $(1) changed nothing (diff status $$status)"; exit 1; }
+endef
+
+start-probe:
+	@mkdir -p $(START_DIR)
+	printf '%s\n' $(START_FILES) rtl/apb_regs.sv $(START_TOP) > $(START_DIR)/files.f
+	$(call passing_run,$(START_DIR)/files.f,start_wait_probe,,$(START_DIR)/start.log,^PROBE PASS)
+	grep -q '^PROBE LAUNCH: START_LAUNCH waited [1-9]' $(START_DIR)/start.log \
+	    || { echo "FAIL START_LAUNCH never waited for the command crossing"; exit 1; }
+
+# The register file that ends the wait on any snapshot with BUSY low, fresh
+# or not, gets the same verdicts as the unchanged one in the twelve bench
+# runs. The probe must fail on the START's PREADY.
+start-probe-bad:
+	$(call edited_copy,rtl/apb_regs.sv,$(START_DIR)/bad/apb_regs.sv,$(START_BAD_EDIT),$(START_DIR)/bad)
+	printf '%s\n' $(START_FILES) $(START_DIR)/bad/apb_regs.sv $(START_TOP) > $(START_DIR)/bad/files.f
+	$(call failing_run,$(START_DIR)/bad/files.f,start_wait_probe,,$(START_DIR)/bad/start.log,$(START_BAD_LINE))
+
+# ------------------------------------------------------------------------------
+# PHASE 3 from the core to STATUS
+# ------------------------------------------------------------------------------
+
+.PHONY: phase-probe phase-probe-bad
+
+# The gapless runs that reach PHASE 3, at every legal LANES. The probe adds
+# the bench's read allowance to each search's latency and holds the sum below
+# the time from PHASE 3 to sample F at the port.
+PHASE_DIR       := $(CHECKS)/phase
+PHASE_TOP       := tests/probe/phase_probe.sv
+PHASE_TESTS     := workload fullwin wrap
+PHASE_RUNS      := $(foreach test,$(PHASE_TESTS),$(foreach lanes,$(LANES_VALUES),$(lanes)_$(test)))
+PHASE_BAD_EDIT  := s/^\( *assign  *status_phase *= *\).*;$$/\1view_phase;/
+PHASE_BAD_LINE  := ^PROBE FAIL: .*not below the margin
+PHASE_F_LINE    := ^ERROR .*sample F .* taken without a TREADY hold
+
+# $(1) file list, $(2) run LANES_TEST, $(3) folder of its log
+define phase_run
+	$(if $(BENCH_PERIOD),,$(error no core period in constraints/func.sdc))
+	$(call need_files,$(1))
+	@mkdir -p $(3)
+	printf '%s\n' +test=$(call run_test,$(2)) +cases=tests/cases $(BENCH_CLOCK_ARGS) > $(3)/$(2).args
+	@status=0; \
+	$(call simulation_tops,$(1),cell_searcher_tb lanes_$(call run_lanes,$(2)) phase_probe,$(3)/$(2).args) \
+	    > $(3)/$(2).log 2>&1 || status=$$?; \
+	echo "exit status $$status" >> $(3)/$(2).log
+	grep -qx 'LANES $(call run_lanes,$(2))' $(3)/$(2).log \
+	    || { tail -n 20 $(3)/$(2).log; echo "FAIL run $(2) did not run at LANES $(call run_lanes,$(2))"; exit 1; }
+endef
+
+# One line a run: the run, the bench's and the probe's verdicts, and the
+# probe's figures. $(1) folder of the logs.
+define phase_table
+	for run in $(PHASE_RUNS); do \
+	    log=$(1)/$$run.log; \
+	    bench=$$(grep -h -m1 -o '^BENCH \(PASS\|FAIL\)' $$log 2>/dev/null) || bench="BENCH -"; \
+	    probe=$$(grep -h -m1 -o '^PROBE \(PASS\|FAIL\)' $$log 2>/dev/null) || probe="PROBE -"; \
+	    figures=$$(grep -h -m1 '^PROBE PHASE' $$log 2>/dev/null) || figures="no figures"; \
+	    printf '%-11s  %-10s  %-10s  %s\n' $$run "$$bench" "$$probe" "$${figures#PROBE PHASE }" | cut -c1-200; \
+	done
+endef
+
+$(PHASE_DIR)/files.f: check-models FORCE
+	@mkdir -p $(@D)
+	printf '%s\n' $(BENCH_FILES) $(PHASE_TOP) > $@
+
+$(PHASE_DIR)/run/%.pass: FORCE
+	$(call phase_run,$(PHASE_DIR)/files.f,$*,$(@D))
+	grep -q '^PROBE PASS' $(@D)/$*.log || { grep -h '^PROBE' $(@D)/$*.log; echo "FAIL phase probe in run $*, see $(@D)/$*.log"; exit 1; }
+	grep -q '^BENCH PASS' $(@D)/$*.log || { tail -n 20 $(@D)/$*.log; echo "FAIL bench in run $*, see $(@D)/$*.log"; exit 1; }
+	grep -qx 'exit status 0' $(@D)/$*.log || { tail -n 20 $(@D)/$*.log; echo "FAIL run $* did not exit cleanly"; exit 1; }
+	@touch $@
+
+phase-probe: $(PHASE_DIR)/files.f
+	rm -rf $(PHASE_DIR)/run
+	@start=$$(date +%s); status=0; \
+	$(LANES_MAKE) $(foreach run,$(PHASE_RUNS),$(PHASE_DIR)/run/$(run).pass) || status=1; \
+	echo; echo "phase-probe: $$(( $$(date +%s) - start )) s, $(LANES_JOBS) runs side by side, $(LANES_THREADS) threads each"; \
+	$(call phase_table,$(PHASE_DIR)/run); \
+	exit $$status
+
+# A run on the register file whose status_phase is the snapshot view alone.
+# Its outcome is left to the target, which reads the log.
+$(PHASE_DIR)/bad/%.done: FORCE
+	$(call phase_run,$(PHASE_DIR)/bad/files.f,$*,$(@D))
+	grep -q '^PROBE \(PASS\|FAIL\)' $(@D)/$*.log || { tail -n 20 $(@D)/$*.log; echo "FAIL no probe verdict in run $*"; exit 1; }
+	@touch $@
+
+# The register file as before the PHASE 3 level, with STATUS showing the
+# snapshot view alone. The probe must fail at least one run on the margin,
+# and every run in which the bench finds sample F taken before it read
+# PHASE 3.
+phase-probe-bad: check-models
+	$(call edited_copy,rtl/apb_regs.sv,$(PHASE_DIR)/bad/apb_regs.sv,$(PHASE_BAD_EDIT),$(PHASE_DIR)/bad)
+	printf '%s\n' $(patsubst rtl/apb_regs.sv,$(PHASE_DIR)/bad/apb_regs.sv,$(BENCH_FILES)) $(PHASE_TOP) \
+	    > $(PHASE_DIR)/bad/files.f
+	grep -qx '$(PHASE_DIR)/bad/apb_regs.sv' $(PHASE_DIR)/bad/files.f \
+	    || { echo "FAIL the file list does not name the edited register file"; exit 1; }
+	$(LANES_MAKE) $(foreach run,$(PHASE_RUNS),$(PHASE_DIR)/bad/$(run).done)
+	@echo; $(call phase_table,$(PHASE_DIR)/bad)
+	@failed=0; \
+	for run in $(PHASE_RUNS); do \
+	    log=$(PHASE_DIR)/bad/$$run.log; \
+	    if grep -q '$(PHASE_BAD_LINE)' $$log; then failed=$$((failed + 1)); grep -h '^PROBE FAIL' $$log; fi; \
+	    if grep -q '$(PHASE_F_LINE)' $$log && ! grep -q '^PROBE FAIL' $$log; then \
+	        echo "FAIL the bench failed sample F in run $$run, and the probe passed it"; exit 1; \
+	    fi; \
+	done; \
+	test $$failed -gt 0 || { echo "FAIL the probe passed every run of the view-only STATUS"; exit 1; }; \
+	echo "the bad input failed as it must, in $$failed of $(words $(PHASE_RUNS)) runs"

@@ -1,0 +1,494 @@
+// ============================================================================
+// start_wait_probe.sv        START after ABORT in the register file
+// ============================================================================
+
+`timescale 1ns/1ps
+
+// The register file runs alone. The probe is the APB master and the pclk side
+// of the command and status crossings, with a small model of the core behind
+// them, and it holds the register file to the START after ABORT rule of the
+// interface (*ARCATA-SRCH Cell Searcher: Interface*, section 6.1).
+module start_wait_probe;
+
+  localparam realtime PCLK_NS = 20.0;
+
+  localparam logic [11:0] ADDR_CTRL       = 12'h004;
+  localparam logic [11:0] ADDR_STATUS     = 12'h008;
+  localparam logic [11:0] ADDR_IRQ_STATUS = 12'h028;
+  localparam logic [31:0] CTRL_START      = 32'h1;
+  localparam logic [31:0] CTRL_ABORT      = 32'h2;
+
+  // Far side timing in pclk cycles
+  localparam int COMMAND_CYCLES = 6;
+  localparam int COMMAND_DROP   = 4;
+  localparam int STATUS_CYCLES  = 5;
+  localparam int STATUS_DROP    = 2;
+  localparam int CLOSING_CYCLES = 40;
+  localparam int ABORT_STALL    = 3;
+  localparam int LAUNCH_STALL   = 4;
+  localparam int APB_TIMEOUT    = 400;
+
+  // --------------------------------------------------------------------------
+  // Clock, reset and the unit
+  // --------------------------------------------------------------------------
+
+  logic        pclk    = 1'b0;
+  logic        presetn = 1'b0;
+
+  always #(PCLK_NS / 2.0) pclk = ~pclk;
+
+  logic        psel    = 1'b0;
+  logic        penable = 1'b0;
+  logic        pwrite  = 1'b0;
+  logic [11:0] paddr   = '0;
+  logic [31:0] pwdata  = '0;
+  wire  [31:0] prdata;
+  wire         pready;
+  wire         pslverr;
+  wire         irq;
+
+  wire         command_valid;
+  logic        command_ready    = 1'b0;
+  wire  [44:0] command_request;
+  logic        command_done     = 1'b0;
+  logic        command_response = 1'b0;
+
+  wire         status_valid;
+  logic        status_ready    = 1'b0;
+  logic        status_done     = 1'b0;
+  logic [5:0]  status_response = '0;
+
+  wire         bin_valid;
+  wire  [12:0] bin_request;
+  wire         result_valid;
+  wire  [2:0]  result_request;
+
+  apb_regs u_regs (
+    .clk              (pclk),
+    .rst_n            (presetn),
+    .test_enable      (1'b0),
+    .core_up          (1'b1),
+    .psel             (psel),
+    .penable          (penable),
+    .pwrite           (pwrite),
+    .paddr            (paddr),
+    .pwdata           (pwdata),
+    .prdata           (prdata),
+    .pready           (pready),
+    .pslverr          (pslverr),
+    .irq              (irq),
+    .command_valid    (command_valid),
+    .command_ready    (command_ready),
+    .command_request  (command_request),
+    .command_done     (command_done),
+    .command_fail     (1'b0),
+    .command_response (command_response),
+    .bin_valid        (bin_valid),
+    .bin_ready        (1'b0),
+    .bin_request      (bin_request),
+    .bin_done         (1'b0),
+    .bin_fail         (1'b0),
+    .bin_response     (64'd0),
+    .result_valid     (result_valid),
+    .result_ready     (1'b0),
+    .result_request   (result_request),
+    .result_done      (1'b0),
+    .result_fail      (1'b0),
+    .result_response  (64'd0),
+    .status_valid     (status_valid),
+    .status_ready     (status_ready),
+    .status_done      (status_done),
+    .status_fail      (1'b0),
+    .status_response  (status_response),
+    .list_final_seen  (1'b0)
+  );
+
+  // --------------------------------------------------------------------------
+  // Failures
+  // --------------------------------------------------------------------------
+
+  int    failures = 0;
+  string first_failure = "";
+
+  function automatic void fail(input string message);
+    failures++;
+    if (failures == 1) first_failure = message;
+    $display("PROBE FAIL: %s", message);
+    $error("start_wait_probe: %s", message);
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Core model
+  // --------------------------------------------------------------------------
+
+  bit       core_busy    = 1'b0;
+  bit       core_done    = 1'b0;
+  bit       core_aborted = 1'b0;
+  bit [2:0] core_phase   = 3'd0;
+  int       closing_left = 0;
+
+  function automatic logic [5:0] core_status();
+    return {core_phase, core_aborted, core_done, core_busy};
+  endfunction
+
+  // The core acts on a command when it acknowledges it, and answers 1 for a
+  // START that it takes. It never reaches PHASE 3, so its list final level
+  // stays low.
+  function automatic bit core_command(input bit start);
+    if (start) begin
+      if (core_busy) return 1'b0;
+      core_busy    = 1'b1;
+      core_done    = 1'b0;
+      core_aborted = 1'b0;
+      core_phase   = 3'd1;
+      return 1'b1;
+    end
+    if (core_busy && closing_left == 0) begin
+      core_phase   = 3'd5;
+      closing_left = CLOSING_CYCLES;
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic void core_step();
+    if (closing_left > 0) begin
+      closing_left--;
+      if (closing_left == 0) begin
+        core_busy    = 1'b0;
+        core_aborted = 1'b1;
+        core_phase   = 3'd0;
+      end
+    end
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Expected START wait
+  // --------------------------------------------------------------------------
+
+  // The wait opens with the ABORT write. Snapshots requested before the
+  // ABORT's four-phase handshake has completed are stale, and the first
+  // fresh one with BUSY low closes the wait.
+  typedef enum int {ABORT_NONE, ABORT_HANDSHAKE, ABORT_WAITING} abort_state_t;
+
+  abort_state_t abort_state    = ABORT_NONE;
+  bit           abort_answered = 1'b0;
+  realtime      handshake_at   = -1.0;
+  realtime      wait_end_at    = -1.0;
+  realtime      start_sent_at  = -1.0;
+  int           stale_seen     = 0;
+  int           fresh_busy     = 0;
+
+  // --------------------------------------------------------------------------
+  // Far side of the crossings
+  // --------------------------------------------------------------------------
+
+  typedef enum int {LINK_IDLE, LINK_WAIT, LINK_DONE, LINK_DROP} link_state_t;
+
+  link_state_t command_state = LINK_IDLE;
+  int          command_count = 0;
+  bit          command_start = 1'b0;
+  int          command_stall = 0;
+
+  link_state_t status_state  = LINK_IDLE;
+  int          status_count  = 0;
+  bit          status_hold   = 1'b0;
+  bit          status_fresh  = 1'b0;
+  logic [5:0]  status_word   = '0;
+  int          stale_delay   = STATUS_CYCLES;
+
+  // Outputs to the unit change on the rising edge, as from registers, and
+  // every decision reads the values that the unit sees at that edge. The
+  // command side goes first, so that a snapshot requested in the cycle in
+  // which the handshake completes counts as fresh.
+  always @(posedge pclk or negedge presetn) begin : far_side
+    if (!presetn) begin
+      command_state    = LINK_IDLE;
+      status_state     = LINK_IDLE;
+      command_ready    <= 1'b0;
+      command_done     <= 1'b0;
+      command_response <= 1'b0;
+      status_ready     <= 1'b0;
+      status_done      <= 1'b0;
+    end else begin
+      core_step();
+      if (command_stall > 0) command_stall--;
+
+      // Command crossing
+      command_done <= 1'b0;
+      case (command_state)
+        LINK_IDLE: begin
+          if (command_ready && abort_answered && abort_state == ABORT_HANDSHAKE) begin
+            abort_state  = ABORT_WAITING;
+            handshake_at = $realtime;
+          end
+          if (command_ready && command_valid) begin
+            command_start = command_request[44];
+            if (command_start && start_sent_at < 0) start_sent_at = $realtime;
+            command_ready <= 1'b0;
+            command_count = COMMAND_CYCLES;
+            command_state = LINK_WAIT;
+          end else begin
+            command_ready <= command_stall == 0;
+          end
+        end
+        LINK_WAIT: begin
+          command_count--;
+          if (command_count == 0) begin
+            command_done     <= 1'b1;
+            command_response <= core_command(command_start);
+            command_state    = LINK_DONE;
+          end
+        end
+        LINK_DONE: begin
+          if (!command_start && abort_state == ABORT_HANDSHAKE) abort_answered = 1'b1;
+          command_count = COMMAND_DROP;
+          command_state = LINK_DROP;
+        end
+        default: begin
+          command_count--;
+          if (command_count == 0) begin
+            command_ready <= command_stall == 0;
+            command_state = LINK_IDLE;
+          end
+        end
+      endcase
+
+      // Status crossing, snapshots back to back
+      status_done <= 1'b0;
+      case (status_state)
+        LINK_IDLE: begin
+          if (status_ready && status_valid) begin
+            status_fresh = abort_state != ABORT_HANDSHAKE;
+            if (status_fresh) begin
+              status_word  = core_status();
+              status_count = STATUS_CYCLES;
+            end else begin
+              // A stale snapshot shows BUSY low whatever the core holds, so
+              // that a register file that took it would end the wait
+              status_word  = 6'd0;
+              status_count = stale_delay;
+              stale_seen++;
+            end
+            status_ready <= 1'b0;
+            status_state = LINK_WAIT;
+          end else begin
+            status_ready <= !status_hold;
+          end
+        end
+        LINK_WAIT: begin
+          status_count--;
+          if (status_count == 0) begin
+            status_done     <= 1'b1;
+            status_response <= status_word;
+            status_state    = LINK_DONE;
+          end
+        end
+        LINK_DONE: begin
+          if (abort_state == ABORT_WAITING && status_fresh) begin
+            if (status_word[0]) begin
+              fresh_busy++;
+            end else begin
+              abort_state = ABORT_NONE;
+              wait_end_at = $realtime;
+            end
+          end
+          status_count = STATUS_DROP;
+          status_state = LINK_DROP;
+        end
+        default: begin
+          status_count--;
+          if (status_count == 0) begin
+            status_ready <= !status_hold;
+            status_state = LINK_IDLE;
+          end
+        end
+      endcase
+
+      if (wait_end_at == $realtime) command_stall = LAUNCH_STALL;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // START_LAUNCH waits
+  // --------------------------------------------------------------------------
+
+  int launch_ready_low     = 0;
+  int launch_abort_pending = 0;
+
+  always @(posedge pclk) begin : launch_cover
+    if (presetn && u_regs.state == u_regs.START_LAUNCH) begin
+      if (!command_ready)         launch_ready_low++;
+      if (u_regs.abort_pending)   launch_abort_pending++;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // APB master
+  // --------------------------------------------------------------------------
+
+  // A transfer starts on a falling edge, at once when the last one has just
+  // ended, so that a START can follow an ABORT without an idle cycle
+  realtime free_at = -1.0;
+
+  task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] data,
+                            output logic [31:0] read_value, output bit error, output int waits,
+                            output realtime ready_at);
+    if ($realtime != free_at) @(negedge pclk);
+    psel    = 1'b1;
+    penable = 1'b0;
+    pwrite  = write;
+    paddr   = address;
+    pwdata  = write ? data : 32'd0;
+    @(posedge pclk);
+    @(negedge pclk);
+    penable = 1'b1;
+    waits = 0;
+    forever begin
+      @(posedge pclk);
+      if (pready === 1'b1) break;
+      waits++;
+      if (waits > APB_TIMEOUT) begin
+        fail($sformatf("%s of 0x%03h: no PREADY after %0d cycles", write ? "write" : "read", address, APB_TIMEOUT));
+        break;
+      end
+    end
+    ready_at   = $realtime;
+    read_value = prdata;
+    error      = pslverr === 1'b1;
+    @(negedge pclk);
+    psel    = 1'b0;
+    penable = 1'b0;
+    free_at = $realtime;
+  endtask
+
+  task automatic apb_write(input logic [11:0] address, input logic [31:0] data, output bit error,
+                           output int waits, output realtime ready_at);
+    logic [31:0] unused;
+    apb_access(1'b1, address, data, unused, error, waits, ready_at);
+  endtask
+
+  task automatic apb_read(input logic [11:0] address, output logic [31:0] value);
+    bit      error;
+    int      waits;
+    realtime ready_at;
+    apb_access(1'b0, address, 32'd0, value, error, waits, ready_at);
+    if (error) fail($sformatf("read of 0x%03h ended with PSLVERR", address));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Steps
+  // --------------------------------------------------------------------------
+
+  task automatic pclk_cycles(input int count);
+    repeat (count) @(negedge pclk);
+  endtask
+
+  task automatic expect_status(input string when);
+    logic [31:0] value;
+    apb_read(ADDR_STATUS, value);
+    if (value[2:0] != 3'b001)
+      fail($sformatf("STATUS 0x%08h %s, expected BUSY without DONE or ABORTED", value, when));
+  endtask
+
+  // A START with the command crossing stalled, so that the START waits in
+  // its launch for the crossing
+  task automatic first_start();
+    bit      error;
+    int      waits;
+    realtime ready_at;
+    command_stall = 8;
+    apb_write(ADDR_CTRL, CTRL_START, error, waits, ready_at);
+    if (error) fail("START without ABORT ended with PSLVERR");
+    expect_status("after a START without ABORT");
+  endtask
+
+  // ABORT, then at once a START that must wait for a fresh snapshot with
+  // BUSY low. Status snapshots are held until the ABORT has been taken, so
+  // that the first one after it is requested during the handshake.
+  task automatic abort_then_start(input int round, input int delay);
+    bit          error;
+    int          waits;
+    realtime     ready_at;
+    realtime     abort_at;
+    logic [31:0] value;
+    int          failures_before;
+
+    if (!core_busy) first_start();
+    failures_before = failures;
+    status_hold = 1'b1;
+    while (status_state != LINK_IDLE || command_state != LINK_IDLE) @(negedge pclk);
+    @(negedge pclk);
+    stale_delay    = delay;
+    command_stall  = ABORT_STALL + 2;
+    wait_end_at    = -1.0;
+    start_sent_at  = -1.0;
+    handshake_at   = -1.0;
+    abort_answered = 1'b0;
+    stale_seen     = 0;
+    fresh_busy     = 0;
+    abort_state    = ABORT_HANDSHAKE;
+
+    fork
+      begin
+        while (!(command_state == LINK_WAIT && !command_start)) @(negedge pclk);
+        status_hold = 1'b0;
+      end
+    join_none
+
+    apb_write(ADDR_CTRL, CTRL_ABORT, error, waits, abort_at);
+    if (error || waits != 0)
+      fail($sformatf("round %0d: ABORT ended with %0d wait states%s", round, waits, error ? " and PSLVERR" : ""));
+    apb_write(ADDR_CTRL, CTRL_START, error, waits, ready_at);
+    wait fork;
+
+    $display("PROBE ROUND %0d: ABORT at %0.1f ns, handshake over at %0.1f ns, %0d stale and %0d fresh busy snapshots, wait over at %0.1f ns, START sent at %0.1f ns, PREADY at %0.1f ns after %0d wait states",
+             round, abort_at, handshake_at, stale_seen, fresh_busy, wait_end_at, start_sent_at, ready_at, waits);
+
+    if (wait_end_at < 0 || ready_at <= wait_end_at)
+      fail($sformatf("START after ABORT completed at %0.1f ns, before a fresh snapshot showed BUSY low (round %0d%s)",
+                     ready_at, round, wait_end_at < 0 ? ", none yet" : $sformatf(", at %0.1f ns", wait_end_at)));
+    if (start_sent_at >= 0 && (wait_end_at < 0 || start_sent_at <= wait_end_at))
+      fail($sformatf("round %0d: START reached the command crossing at %0.1f ns, while the wait was open",
+                     round, start_sent_at));
+    if (error) fail($sformatf("round %0d: START after ABORT ended with PSLVERR", round));
+    if (failures == failures_before && (stale_seen == 0 || fresh_busy == 0))
+      fail($sformatf("round %0d: %0d stale and %0d fresh busy snapshots, the stimulus missed its aim",
+                     round, stale_seen, fresh_busy));
+
+    apb_read(ADDR_IRQ_STATUS, value);
+    if (!value[1]) fail($sformatf("round %0d: IRQ_STATUS 0x%08h after the START, ABORTED never reached it", round, value));
+    apb_write(ADDR_IRQ_STATUS, 32'h2, error, waits, ready_at);
+    apb_read(ADDR_IRQ_STATUS, value);
+    if (value[1]) fail($sformatf("round %0d: IRQ_STATUS 0x%08h after clearing ABORTED", round, value));
+    expect_status($sformatf("after the START of round %0d", round));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Sequence
+  // --------------------------------------------------------------------------
+
+  initial begin : sequence_main
+    pclk_cycles(8);
+    presetn = 1'b1;
+    pclk_cycles(30);
+
+    first_start();
+    pclk_cycles(20);
+
+    // The stale snapshot ends within the handshake, then after it
+    abort_then_start(1, 3);
+    pclk_cycles(20);
+    abort_then_start(2, 14);
+    pclk_cycles(10);
+
+    $display("PROBE LAUNCH: START_LAUNCH waited %0d cycles with command_ready low, %0d with the ABORT pending",
+             launch_ready_low, launch_abort_pending);
+    if (launch_ready_low + launch_abort_pending == 0)
+      fail("START_LAUNCH never waited, its wait is not covered");
+
+    if (failures == 0) $display("PROBE PASS");
+    else               $display("PROBE FAIL: %0d failures, first: %s", failures, first_failure);
+    $finish;
+  end
+
+endmodule
