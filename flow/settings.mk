@@ -120,7 +120,10 @@ export REPORT_PATHS          = 20
 # ------------------------------------------------------------------------------
 
 # One cluster: the cells that a metal-only fix most often needs, two scan
-# flops with reset, and one tie cell on every data input. Core_clk clusters lie
+# flops with reset behind a clock gate whose enable is tied low and whose test
+# enable is scan_en, and one tie cell on every data input. On test_mode the
+# functional mode's case analysis would stop the gate's clock, and the timer
+# would count the flops unclocked. Core_clk clusters lie
 # on a triangular grid whose pitch leaves no site much beyond the reach from a
 # cluster, with one more beside each unit named, and pclk clusters sit among
 # the register bus registers.
@@ -130,6 +133,8 @@ export SPARE_GATES           = nand2_a:sg13g2_nand2_1 nand2_b:sg13g2_nand2_1 nor
                                inv_b:sg13g2_inv_1 a21oi:sg13g2_a21oi_1 o21ai:sg13g2_o21ai_1 \
                                xor2:sg13g2_xor2_1 mux2:sg13g2_mux2_1 buf:sg13g2_buf_4
 export SPARE_TIE_CELL        = sg13g2_tielo
+export SPARE_CLOCK_GATE      = sg13g2_slgcp_1
+export SPARE_TEST_PORT       = scan_en
 export SPARE_PITCH           = 260
 export SPARE_REACH           = 150
 export SPARE_SAMPLE_STEP     = 10
@@ -146,6 +151,24 @@ export SPARE_CLUSTERS_PCLK   = 8
 # it for data slack.
 export CTS_CLUSTER_SIZE      = 8
 export CTS_MAX_SKEW          = 0.15
+
+# The SRAMs are clocked ahead of their read registers by the advance, within
+# the bounds, from a buffer of their own fed by an upper net of their tree.
+# The buffer's delay and the tap price, the wire's delay in ns per um, are
+# first estimates, which delay buffers then correct.
+export MACRO_CLOCK_PORT      = core_clk
+export MACRO_CLOCK_PINS      = 9
+export MACRO_CLOCK_BUFFER    = sg13g2_buf_8
+export MACRO_BUFFER_DELAY    = 0.25
+export MACRO_ADVANCE         = 0.8
+export MACRO_ADVANCE_MIN     = 0.6
+export MACRO_ADVANCE_MAX     = 1.2
+export MACRO_TAP_PRICE       = 0.0003
+export MACRO_REPEATER_STEP   = 400
+export MACRO_DELAY_BUFFER    = sg13g2_buf_2
+export MACRO_TAP_ROUNDS      = 6
+export MACRO_ADVANCE_SPREAD  = 0.1
+
 export CTS_BUFFERS           = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 export SCAN_TREE_BUFFERS     = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 export SETUP_MARGIN          = 0.05

@@ -34,6 +34,16 @@ proc masters_of {pairs} {
 set flop_roles [masters_of $::env(SPARE_FLOPS)]
 set gate_roles [masters_of $::env(SPARE_GATES)]
 
+# The flops of a cluster sit behind a clock gate of their own in the same row.
+# Its enable is on the cluster's tie net, so the flops take no clock in the
+# functional mode until a metal-only fix rewires the enable, and its test
+# enable opens it while the chains shift.
+set clock_gate_master [[ord::get_db] findMaster $::env(SPARE_CLOCK_GATE)]
+if {$clock_gate_master eq "NULL"} {
+    stop "no master $::env(SPARE_CLOCK_GATE) for the spare clock gate"
+}
+lappend flop_roles clock_gate $clock_gate_master
+
 proc row_width {roles} {
     set width 0.0
     foreach {role master} $roles {
@@ -233,6 +243,7 @@ proc nearest_reset {domain x y} {
 }
 
 set scan_enable [port_net $::env(SCAN_ENABLE_PORT)]
+set test_enable [port_net $::env(SPARE_TEST_PORT)]
 set domains {}
 foreach {domain clock} {core core_clk pclk pclk} {
     lassign [domain_reset $clock] reset_net reset_loads reset_registers
@@ -257,6 +268,7 @@ proc build_cluster {domain number x index} {
     set info  [dict get $::domains $domain]
     set y     [row_y $index]
     set tie   [odb::dbNet_create $::block "${name}_low"]
+    set gated [odb::dbNet_create $::block "${name}_clock"]
     set cells {}
 
     foreach {roles row} [list $::flop_roles $index $::gate_roles [expr {$index + 1}]] {
@@ -272,21 +284,25 @@ proc build_cluster {domain number x index} {
     }
 
     foreach inst $cells {
+        set master   [[$inst getMaster] getName]
+        set is_gate  [expr {$master eq $::env(SPARE_CLOCK_GATE)}]
         foreach iterm [$inst getITerms] {
             set pin [[$iterm getMTerm] getName]
             if {[$iterm getSigType] in {POWER GROUND}} {
                 continue
             }
             if {[$iterm isOutputSignal]} {
-                if {[[$inst getMaster] getName] eq $::env(SPARE_TIE_CELL)} {
+                if {$master eq $::env(SPARE_TIE_CELL)} {
                     $iterm connect $tie
+                } elseif {$is_gate} {
+                    $iterm connect $gated
                 }
                 continue
             }
             switch -- $pin {
-                CLK     { $iterm connect [dict get $info clock_net] }
+                CLK     { $iterm connect [expr {$is_gate ? [dict get $info clock_net] : $gated}] }
                 RESET_B { $iterm connect [nearest_reset $domain $x $y] }
-                SCE     { $iterm connect $::scan_enable }
+                SCE     { $iterm connect [expr {$is_gate ? $::test_enable : $::scan_enable}] }
                 SCD     { $iterm connect [output_net $inst] }
                 default { $iterm connect $tie }
             }
@@ -495,6 +511,9 @@ set reach_count [expr {$core_count - $grid_count - [llength $::env(SPARE_UNITS)]
 # ------------------------------------------------------------------------------
 
 set list_file [open $::env(REPORTS)/spares.txt w]
+puts $list_file "# Each cluster's clock gate (NAME_clock_gate) takes its enable from the cluster's"
+puts $list_file "# tie net NAME_low and its test enable from $::env(SPARE_TEST_PORT); a fix that takes a"
+puts $list_file "# spare flop rewires that enable."
 puts $list_file [format "# %-30s %-18s %10s %10s %-6s %s" instance master x_um y_um orient clock]
 foreach entry $spare_list {
     puts $list_file [format "%-32s %-18s %10s %10s %-6s %s" {*}$entry]
