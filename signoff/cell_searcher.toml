@@ -102,6 +102,11 @@ from   = ["u_*_crossing.request", "u_*_crossing.acknowledge"]
 reason = "four-phase handshake levels, each into a two-flop synchronizer of the other clock"
 
 [[crossing]]
+scheme = "synchroniser"
+from   = ["u_control.list_final_seen"]
+reason = "PHASE 3 level of search control, a register that holds from list final to the next START, into a two-flop synchronizer on pclk"
+
+[[crossing]]
 scheme = "qualified"
 from   = ["u_*_crossing.request_hold", "u_*_crossing.response_hold"]
 reason = "handshake words, held from before the request until the acknowledge and taken only when the synchronized level arrives"
