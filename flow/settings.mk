@@ -41,16 +41,16 @@ export CORE_ASPECT           = 1.4
 export CORE_MARGIN_X         = 10.08
 export CORE_MARGIN_Y         = 11.34
 
-# Measured on the routed design of the release 1.2 RTL, laid out on release
-# 1.1's outline (run 19): standard cells after routing, and their growth from
-# the placed design.
-export ROUTED_CELL_AREA_UM2  = 935222
-export POST_PLACE_GROWTH_UM2 = 32563
+# Measured on the routed design of the release 1.5 RTL at 8.0 ns, laid out on
+# release 1.3's outline (run 25): standard cells after routing, spares
+# included and decap left out, and their growth from the placed design.
+export ROUTED_CELL_AREA_UM2  = 976588
+export POST_PLACE_GROWTH_UM2 = 29368
 
 # Outline: the smallest core at aspect 1.4 on the row and site grid whose
 # area is at least what 52% of the measured routed cells and the macros needs
-export CORE_WIDTH            = 2741.28
-export CORE_HEIGHT           = 1958.04
+export CORE_WIDTH            = 2762.40
+export CORE_HEIGHT           = 1973.16
 
 # ------------------------------------------------------------------------------
 # Macros

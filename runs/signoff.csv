@@ -14,18 +14,3 @@ cell_searcher,setup_slack_ns,1.52822
 cell_searcher,synth_cells,42118
 cell_searcher,timed_endpoints,56422
 cell_searcher,wire_length_um,3.07085e+06
-cell_searcher_abort_irq,bench_bin_update_cycles,5
-cell_searcher_abort_irq,bench_cycles,33799
-cell_searcher_abort_irq,cell_area_um2,966794
-cell_searcher_abort_irq,core_area_um2,5.36754e+06
-cell_searcher_abort_irq,die_area_um2,5.46964e+06
-cell_searcher_abort_irq,excepted_endpoints,15868
-cell_searcher_abort_irq,exceptions,11
-cell_searcher_abort_irq,hold_slack_ns,0.068929
-cell_searcher_abort_irq,max_delays_ns,70
-cell_searcher_abort_irq,period_ns,10
-cell_searcher_abort_irq,power_mw,22.3622
-cell_searcher_abort_irq,setup_slack_ns,1.52822
-cell_searcher_abort_irq,synth_cells,42090
-cell_searcher_abort_irq,timed_endpoints,56432
-cell_searcher_abort_irq,wire_length_um,3.07503e+06

@@ -68,12 +68,13 @@ reason = "every flop becomes a scan flop after the floorplan and the chains are 
 
 # The last window hypothesis holds the window for 4T cycles, T = ceil(128 /
 # LANES), and sample F follows it by 63 more samples, at most one a cycle. The
-# capture is armed one cycle after list final, 4T + 30 cycles after that
-# hypothesis starts, so sample F never reaches the capture before it is armed.
+# capture is armed one cycle after list final, 4T + 31 cycles after that
+# hypothesis starts since the combiner's energy sum takes two stages, so
+# sample F never reaches the capture before it is armed.
 [[coverage.exclude]]
 module = "sss_capture"
 text   = ["end else if (hold_first && (smp_index == first_index)) begin"]
-reason = "the capture is armed 4T + 30 cycles after the last window hypothesis starts and sample F comes no earlier than 4T + 63, T = ceil(128 / LANES): 74 against 107, 62 against 95, 58 against 91 and 54 against 87 cycles at LANES 12, 16, 20 and 24"
+reason = "the capture is armed 4T + 31 cycles after the last window hypothesis starts and sample F comes no earlier than 4T + 63, T = ceil(128 / LANES): 75 against 107, 63 against 95, 59 against 91 and 55 against 87 cycles at LANES 12, 16, 20 and 24"
 
 # ------------------------------------------------------------------------------
 # Structure
