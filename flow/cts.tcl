@@ -144,6 +144,8 @@ proc best_tap {taps target delay x y} {
 }
 
 estimate_parasitics -placement
+# Nets are named apart from the cells that drive them, since a netlist holds a
+# name once.
 set clock_port_net [[$block findBTerm $::env(MACRO_CLOCK_PORT)] getNet]
 set advance_master [[ord::get_db] findMaster $::env(MACRO_CLOCK_BUFFER)]
 set advances       {}
@@ -153,7 +155,7 @@ foreach name $macro_cells {
     dict set targets $name [expr {[read_register_latency $name] - $::env(MACRO_ADVANCE)}]
 }
 foreach name $macro_cells {
-    set net  [odb::dbNet_create $block "${name}_clock_advance"]
+    set net  [odb::dbNet_create $block "${name}_advanced_clock"]
     $net setSigType CLOCK
     set taps {}
     foreach iterm [[$block findInst $name] getITerms] {
@@ -201,7 +203,7 @@ dict for {name info} $advances {
     for {set step [expr {$steps - 1}]} {$step >= 1} {incr step -1} {
         set share    [expr {double($step) / $steps}]
         set repeater [odb::dbInst_create $block $advance_master "${name}_clock_repeater_$step"]
-        set net      [odb::dbNet_create $block "${name}_clock_repeater_$step"]
+        set net      [odb::dbNet_create $block "${name}_repeated_clock_$step"]
         $net setSigType CLOCK
         $repeater setLocation [dbu [expr {$x0 + ($x1 - $x0) * $share}]] [dbu [expr {$y0 + ($y1 - $y0) * $share}]]
         $repeater setPlacementStatus PLACED
@@ -231,7 +233,7 @@ for {set round 1} {$round <= $::env(MACRO_TAP_ROUNDS)} {incr round} {
         set tap    [$input getNet]
         set count  [expr {[dict get $info delays] + 1}]
         set delay  [odb::dbInst_create $block $delay_master "${name}_clock_delay_$count"]
-        set net    [odb::dbNet_create $block "${name}_clock_delay_$count"]
+        set net    [odb::dbNet_create $block "${name}_delayed_clock_$count"]
         $net setSigType CLOCK
         lassign [$head getLocation] x y
         $delay setLocation $x $y
