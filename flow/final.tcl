@@ -36,6 +36,9 @@ if {[llength $spares] == 0} {
 }
 set file [open $out/$top.spares.txt w]
 puts $file "# Spare cells of $top, written by the final layout stage"
+puts $file "# Each cluster's clock gate (NAME_clock_gate) takes its enable from the output of"
+puts $file "# NAME_flop_a, which the reset holds low, and its test enable from scan_en; a fix"
+puts $file "# that takes a spare flop rewires that enable."
 puts $file [format "# %-30s %-18s %10s %10s %-6s %s" instance master x_um y_um orient clock]
 foreach entry [lsort -dictionary -index 0 $spares] {
     puts $file [format "%-32s %-18s %10s %10s %-6s %s" {*}$entry]

@@ -120,10 +120,8 @@ export REPORT_PATHS          = 20
 # ------------------------------------------------------------------------------
 
 # One cluster: the cells that a metal-only fix most often needs, two scan
-# flops with reset behind a clock gate whose enable is tied low and whose test
-# enable is scan_en, and one tie cell on every data input. On test_mode the
-# functional mode's case analysis would stop the gate's clock, and the timer
-# would count the flops unclocked. Core_clk clusters lie
+# flops with reset behind a clock gate whose enable is the first flop's output
+# and whose test enable is scan_en, and one tie cell on every data input. Core_clk clusters lie
 # on a triangular grid whose pitch leaves no site much beyond the reach from a
 # cluster, with one more beside each unit named, and pclk clusters sit among
 # the register bus registers.

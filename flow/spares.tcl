@@ -35,9 +35,13 @@ set flop_roles [masters_of $::env(SPARE_FLOPS)]
 set gate_roles [masters_of $::env(SPARE_GATES)]
 
 # The flops of a cluster sit behind a clock gate of their own in the same row.
-# Its enable is on the cluster's tie net, so the flops take no clock in the
-# functional mode until a metal-only fix rewires the enable, and its test
-# enable opens it while the chains shift.
+# Its enable is the first flop's output, which the reset clears and which
+# then holds, since the closed gate gives it no edge, so the flops take no
+# clock in the functional mode until a metal-only fix rewires the enable. A
+# tie cell on the enable would serve as well in silicon, but the sign-off
+# timer takes the gate's output from its enable alone and would count the
+# flops unclocked in every mode. The test enable opens the gate while the
+# chains shift.
 set clock_gate_master [[ord::get_db] findMaster $::env(SPARE_CLOCK_GATE)]
 if {$clock_gate_master eq "NULL"} {
     stop "no master $::env(SPARE_CLOCK_GATE) for the spare clock gate"
@@ -283,6 +287,7 @@ proc build_cluster {domain number x index} {
         }
     }
 
+    set enable_flop [lindex $cells 0]
     foreach inst $cells {
         set master   [[$inst getMaster] getName]
         set is_gate  [expr {$master eq $::env(SPARE_CLOCK_GATE)}]
@@ -304,6 +309,7 @@ proc build_cluster {domain number x index} {
                 RESET_B { $iterm connect [nearest_reset $domain $x $y] }
                 SCE     { $iterm connect [expr {$is_gate ? $::test_enable : $::scan_enable}] }
                 SCD     { $iterm connect [output_net $inst] }
+                GATE    { $iterm connect [output_net $enable_flop] }
                 default { $iterm connect $tie }
             }
         }
@@ -511,9 +517,9 @@ set reach_count [expr {$core_count - $grid_count - [llength $::env(SPARE_UNITS)]
 # ------------------------------------------------------------------------------
 
 set list_file [open $::env(REPORTS)/spares.txt w]
-puts $list_file "# Each cluster's clock gate (NAME_clock_gate) takes its enable from the cluster's"
-puts $list_file "# tie net NAME_low and its test enable from $::env(SPARE_TEST_PORT); a fix that takes a"
-puts $list_file "# spare flop rewires that enable."
+puts $list_file "# Each cluster's clock gate (NAME_clock_gate) takes its enable from the output of"
+puts $list_file "# NAME_flop_a, which the reset holds low, and its test enable from $::env(SPARE_TEST_PORT); a fix"
+puts $list_file "# that takes a spare flop rewires that enable."
 puts $list_file [format "# %-30s %-18s %10s %10s %-6s %s" instance master x_um y_um orient clock]
 foreach entry $spare_list {
     puts $list_file [format "%-32s %-18s %10s %10s %-6s %s" {*}$entry]
