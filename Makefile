@@ -26,7 +26,7 @@ export REPORTS
 export DESIGN_TOP
 
 .PHONY: all tech synth floorplan place cts grt drt eco final gds views signoff signoff-slack \
-        handoff handoff-bad path-groups function-standin integration-read drc-full layout-picture equivalence early check-floorplan check-floorplan-routed check-floorplan-bad \
+        handoff handoff-bad memory-paths path-groups function-standin integration-read drc-full layout-picture equivalence early check-floorplan check-floorplan-routed check-floorplan-bad \
         check-constraints-bad pin-order picture flow-ci ci ci-function model-tests clean-flow FORCE
 FORCE:
 
@@ -416,6 +416,18 @@ equivalence: $(EQ_DIR)/synth.done $(EQ_DIR)/placed.done
 # ------------------------------------------------------------------------------
 # Early sign-off on the placed layout
 # ------------------------------------------------------------------------------
+
+# Setup and hold of the SRAM read and input paths on the routed design, one
+# corner a session, with the constraints' uncertainty and the final parasitics
+memory-paths: $(FINAL_DEF)
+	@mkdir -p $(LOGS) $(REPORTS)
+	@for corner in slow fast; do \
+	    CORNER=$$corner SPEF_DIR=$(FINAL_DIR) IN_DB=$(FLOW)/12_eco.odb OUT_DB= \
+	        $(PNR_RUN) -log $(LOGS)/memory_paths_$$corner.log flow/memory_paths.tcl > /dev/null \
+	        || { tail -n 20 $(LOGS)/memory_paths_$$corner.log; exit 1; }; \
+	    $(PYTHON) scripts/check_log.py $(LOGS)/memory_paths_$$corner.log $(PNR_LOG_ERRORS) || exit 1; \
+	    cat $(REPORTS)/memory_paths.$$corner.rpt; \
+	done
 
 # Failing setup endpoints by path group on a saved database: GROUP_DB names
 # it, and CLOCK_TREE_BUILT=1 times a database behind the clock tree.

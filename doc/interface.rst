@@ -24,7 +24,7 @@ runs from an input port to an output port.
      - in
      - 1
      -
-     - core clock, 100 MHz
+     - core clock, 125 MHz (release 1.4 and earlier: 100 MHz)
    * - core_rst_n
      - in
      - 1
@@ -319,11 +319,16 @@ report beat has been accepted and cleared when the next START is taken.
 ABORTED is set when a search ends by ABORT and cleared by START. CORE_RESET
 is 1 while the core is in reset as seen from pclk.
 
-The low byte of ID counts metal revisions of version 1. Release 1.4 reads
-0x43530101.
+The low byte of ID counts metal revisions of version 1. Releases 1.4 and 1.5
+read 0x43530101. Release 1.5 is the same function at 125 MHz, and ID does not
+tell the two apart; the hand-off's notes name the speed grade.
 
 The pclk side keeps a view of STATUS that a loop of status snapshots renews
-about every 8 to 9 pclk cycles. IRQ_STATUS[0] is set by the snapshot that
+about every 8 to 9 pclk cycles. PHASE 3 also reaches the pclk side through a
+level of its own: while the view shows BUSY and a phase below 3, a STATUS
+read shows PHASE 3 once the core has entered it, within 48 ns of that core
+edge and 108 ns to the end of a read that polls every two pclk cycles
+(release 1.4: through the snapshot loop alone, 120 to 310 ns). IRQ_STATUS[0] is set by the snapshot that
 first shows DONE, and IRQ_STATUS[1] by the one that first shows ABORTED, so
 each is set once for every search that ends that way. A write of 1 to an
 IRQ_STATUS bit clears it. A set and a clearing write in the same cycle leave
@@ -434,10 +439,10 @@ The cases where two requests can meet on one resource are settled as follows.
 
 Each reset must be held low for at least 160 ns. The other domain sees a reset
 through a two-stage synchronizer of the reset flag, which takes up to three
-cycles of its clock (60 ns on pclk, 30 ns on core_clk), and the reset's own
+cycles of its clock (60 ns on pclk, 24 ns on core_clk), and the reset's own
 synchronizer needs two further cycles of its clock after release (40 ns on
 pclk). 160 ns is eight pclk cycles, which covers both with margin, and is
-sixteen core_clk cycles, which clears the longest core pipeline (the bin
+twenty core_clk cycles, which clears the longest core pipeline (the bin
 update, five cycles, and the sample stream's skid buffer, two).
 
 7.2 core_rst_n alone

@@ -20,7 +20,7 @@ by a 128-point FFT and correlated against the m-sequences, which resolves the
 physical-layer cell identity group N_ID_1 and the frame timing. Each resolved
 candidate leaves the block as one 64-bit report beat.
 
-The block runs on ``core_clk`` (100 MHz) with a register interface on ``pclk``
+The block runs on ``core_clk`` (125 MHz) with a register interface on ``pclk``
 (50 MHz, asynchronous). It is built for IHP SG13G2 with five
 RM_IHPSG13_1P_1024x64_c2_bm_bist bin banks and two
 RM_IHPSG13_2P_1024x32_c2_bm_bist capture buffers. Ports, registers, the bin
@@ -86,7 +86,7 @@ that keep 5% of margin. The bound counts every capture after the list is
 final and the detector's full budget of 2,200 cycles for each candidate
 (section 4.5). In the workload the captures overlap the first half-frame's
 tail and the detector needs 2,176 cycles a candidate, so the bench measures
-less (README). The real-time budget is 52 core cycles a sample (100 MHz /
+less (README). The real-time budget is 65 core cycles a sample (125 MHz /
 1.92 Msps).
 
 3 Signal processing
@@ -433,14 +433,23 @@ next run is launched at L + 7 at the earliest, so its first product lands at
 the end of L + 9, after offset 6 has read the slot, and an assertion holds
 every slot unchanged from L + 6 to L + 8.
 
-The combined sums of C0 are registered. C1 forms the sum of the four squares
-of both antennas as one tree. C2 scales and limits the energy and compares it
-with the root's maximum. A new energy replaces the maximum when it is greater,
-or when it is equal, comes from the same sample and has a lower offset index.
-The results of sample 2p come before those of 2p + 1, so the tie rule of
-section 3.4 holds whatever the order of the offsets. The energy register is
-loaded at the end of the C2 cycle of offset 6, the last of the run, of the
-root 34 run of sample 2p + 1.
+The combined sums of C0 are registered. C1 registers the energy of each
+antenna, the sum of its two real squares (antenna_energy, 39 bits). C2 adds
+the two antennas into the 39-bit energy sum. C3 scales and limits the energy
+and compares it with the root's maximum. A new energy replaces the maximum
+when it is greater, or when it is equal, comes from the same sample and has a
+lower offset index. The results of sample 2p come before those of 2p + 1, so
+the tie rule of section 3.4 holds whatever the order of the offsets. The
+energy register is loaded at the end of the C3 cycle of offset 6, the last of
+the run, of the root 34 run of sample 2p + 1. The pipeline's clock gate is
+open while a run is active or C1 or C2 holds valid data.
+
+Up to release 1.4 one stage formed the sum of all four squares as one tree.
+At 8.0 ns that tree failed setup by 0.131 ns after the clock tree, on 18
+endpoints (worst from u_combiner.h_value[3][4] to energy_sum[38]). With the
+sum split over C1 and C2 the combiner's worst slack at global route was
++0.178 ns (run 25). The split adds 87 registers (78 for the antenna sums and
+9 of control) and one cycle to list final (section 4.7).
 
 The combiner reads the correlator's sum registers directly, and the next
 hypothesis replaces their antenna 0 half 3T cycles after they arrive. With N
@@ -587,66 +596,113 @@ beats follow until the packet holds eight, TLAST on the eighth
 The last window hypothesis holds the window for 4T cycles, and sample F
 follows it by 63 more samples, at most one a cycle, counted where the intake
 takes the sample from its skid buffer (one cycle after the port's
-handshake). The candidate list must
-be final, and the capture armed, before sample F can be taken, and the
-bench's gapless runs check that STATUS showed PHASE 3 before sample F was
-accepted or that TREADY was held at F. PHASE 3 reaches the bench 12 to 31
-cycles after it is set, through the status crossing and APB reads. The table
-gives the cycles from the start of the last hypothesis, as planned from the
-sequences above and as measured for release 1.0 by the timing probe
-(``make timing-probe``, run 13).
+handshake). The candidate list must be final, and the capture armed, before
+sample F can be taken, and the bench's gapless runs check that STATUS showed
+PHASE 3 before sample F was accepted or that TREADY was held at F. The table
+gives the cycles from the start of the last hypothesis, as measured by the
+timing probe (``make timing-probe``) for release 1.0 in run 13 and for
+release 1.5 in run 25.
 
 .. list-table::
    :header-rows: 1
 
    * - LANES
      - list final, release 1.0
-     - list final (4T + 29)
-     - PHASE 3 (4T + 30)
+     - list final (4T + 30)
+     - PHASE 3 (4T + 31)
      - armed, release 1.0
-     - armed (4T + 30)
+     - armed (4T + 31)
      - sample F at the earliest (4T + 63)
    * - 12
      - 75
-     - 73
      - 74
+     - 75
      - 84
-     - 74
+     - 75
      - 107
    * - 16
      - 63
-     - 61
      - 62
+     - 63
      - 72
-     - 62
+     - 63
      - 95
    * - 20
      - 59
-     - 57
      - 58
+     - 59
      - 68
-     - 58
+     - 59
      - 91
    * - 24
      - 55
-     - 53
      - 54
+     - 55
      - 64
-     - 54
+     - 55
      - 87
 
-The list is final two cycles earlier than in release 1.0 at every legal LANES,
-because the combiner's pipeline from C0 to the energy register is three
-cycles shorter and a run from idle starts one cycle later. PHASE 3 is 33
-cycles ahead of sample F, against 31 in release 1.0.
+The list is final one cycle earlier than in release 1.0 at every legal LANES,
+because the combiner's pipeline from C0 to the energy register is two cycles
+shorter and a run from idle starts one cycle later. PHASE 3 is 32 cycles
+ahead of sample F at the intake and 31 at the port, where the bench counts,
+against 31 at the intake in release 1.0. At 8.0 ns these are 256 ns and
+248 ns.
 
 The capture's hold branch (sample F offered while the capture is not armed)
-is therefore unreachable in any search at any legal LANES: the capture is
-armed at 4T + 30 cycles and sample F comes no earlier than 4T + 63, 33 cycles
-later (74 against 107, 62 against 95, 58 against 91 and 54 against 87 at
+is therefore unreachable in any search at any legal LANES. The capture is
+armed at 4T + 31 cycles and sample F comes no earlier than 4T + 63, 32 cycles
+later (75 against 107, 63 against 95, 59 against 91 and 55 against 87 at
 LANES 12, 16, 20 and 24). The branch stays in the RTL, because the
 specification holds sample F until the list is final whatever its arrival, and
 it is excluded from branch coverage with this reason.
+
+PHASE 3 reaches STATUS through a level of its own. The register
+list_final_seen of search control rises with PHASE 3 and holds until the next
+START or a core reset, and a two-flop synchronizer (u_phase_crossing) carries
+it to pclk. A STATUS read shows PHASE 3 when the view shows BUSY, the
+synchronized level is high and the view's phase is below 3. Otherwise it
+shows the view's phase. The table bounds the latency from the core edge that
+enters PHASE 3 to the end of the first STATUS read that shows it, with the
+bench polling one read every two pclk cycles and the read data loaded at the
+setup edge. The path to the synchronizer is bounded by one core_clk period,
+each synchronizer stage and the access phase take at most one pclk cycle, and
+the next poll's setup edge comes at most two pclk cycles after stage 2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - At the latest
+   * - path to the synchronizer (section 6.3)
+     - 8 ns
+   * - synchronizer stage 1
+     - 28 ns
+   * - synchronizer stage 2
+     - 48 ns
+   * - read data loaded
+     - 88 ns
+   * - read complete
+     - 108 ns
+
+The bound of 108 ns lies well inside the 248 ns from PHASE 3 to sample F at
+the port. The phase probe (``make phase-probe``) measures the latency in every
+search of the gapless runs workload, fullwin and wrap at LANES 12, 16, 20 and
+24, adds the bench's read allowance of 70 ns and holds the sum below the
+margin to sample F. In run 25 all 12 runs passed with 21.1 to 37.1 ns, or
+91.1 to 107.1 ns with the allowance, against 248 ns. On the register file with
+the view alone (the design before the level) the probe fails the wrap run at
+LANES 12 and 24 with 193.1 + 70.0 = 263.1 ns (``make phase-probe-bad``).
+
+Up to release 1.4 STATUS showed the view's phase alone. At 10 ns the
+snapshot loop brought PHASE 3 to the bench 120 to 310 ns after it was set,
+and against the margin of 248 ns at 8.0 ns the wrap run failed (run 24).
+
+A new search never shows the PHASE 3 of the last one. The core clears the
+level at the edge that takes START, and the START write ends only on a
+snapshot requested after that (state START_STATUS), at least four pclk edges
+after the clear has passed the synchronizer. An assertion in the register
+file (start_view_clear) checks this at every START.
 
 4.8 Cells by unit
 -----------------
@@ -712,10 +768,11 @@ budgets, so the total holds.
 5 Memories
 ==========
 
-All seven macros sit behind wrappers. Clock to output is 7.35 ns at the slow
-corner (7.48 ns for the two-port macro), so every DOUT goes straight into a
-register beside its macro. Bit masks are tied high, BIST inputs low, and A_DLY
-and B_DLY high. In test mode the wrappers hold MEN low.
+All seven macros sit behind wrappers. Clock to output reaches 7.58 ns at the
+slow corner (7.71 ns for the two-port macro), so every DOUT goes straight into
+a register beside its macro, and every macro is clocked ahead of that register
+(section 6.2). Bit masks are tied high, BIST inputs low, and A_DLY and B_DLY
+high. In test mode the wrappers hold MEN low.
 
 The table lists the instances.
 
@@ -738,7 +795,7 @@ The table lists the instances.
 6.1 Clocks and budgets
 ----------------------
 
-core_clk runs at 100 MHz and pclk at 50 MHz in the functional mode, both at
+core_clk runs at 125 MHz and pclk at 50 MHz in the functional mode, both at
 25 MHz in the shift mode. Setup uncertainty is 300 ps on core_clk and 600 ps
 on pclk, hold uncertainty 50 ps, and on-chip variation is modelled by 5%
 derates, early and late, on cells and nets. Timing is closed at the slow corner
@@ -756,10 +813,10 @@ the budgets, counted from the mean clock arrival at the block's registers.
      - Left inside at the slow corner
    * - sample stream (core_clk)
      - 4.0 ns in, 4.0 ns out
-     - 10 - 4.0 - 0.3 = 5.7 ns
+     - 8.0 - 4.0 - 0.3 = 3.7 ns
    * - report stream (core_clk)
      - 4.5 ns in, 4.5 ns out
-     - 10 - 4.5 - 0.3 = 5.2 ns
+     - 8.0 - 4.5 - 0.3 = 3.2 ns
    * - APB and irq (pclk)
      - 10 ns in, 10 ns out
      - 20 - 10 - 0.6 = 9.4 ns
@@ -775,12 +832,79 @@ its output register, and its TREADY reaches only that register's load enable.
 6.2 Memory paths
 ----------------
 
-The single-port macro's clock to output is 7.35 ns at the slow corner and the
-two-port macro's 7.48 ns. With 300 ps of uncertainty and the register's setup
-this leaves about 2 ns, so every DOUT goes straight into a read register
-placed beside its macro. Address and data hold at the slow corner reach 1.38 ns
-and 1.22 ns, so the layout adds delay cells at the SRAM inputs and keeps a
-0.1 ns hold margin there at both corners.
+The table gives the macros' clock to output from the kit's Liberty files,
+over the range of their delay tables.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Slow corner
+     - Fast corner
+     - Slow corner with the 5% late derate
+   * - RM_IHPSG13_1P_1024x64_c2_bm_bist, A_DOUT
+     - 7.165 to 7.580 ns
+     - 2.638 to 2.796 ns
+     - 7.96 ns
+   * - RM_IHPSG13_2P_1024x32_c2_bm_bist, DOUT
+     - 7.298 to 7.714 ns
+     - 2.684 to 2.842 ns
+     - 8.10 ns
+
+With 300 ps of uncertainty and the setup of the read register (a scan flop,
+about 0.32 ns at the slow corner), a DOUT into a register clocked with its
+macro needs 8.6 to 8.7 ns against the period of 8.0 ns, before wires and skew.
+Every DOUT therefore goes straight into a read register placed beside its
+macro, and every macro of both kinds, the five bin banks and the two capture
+buffers, is clocked ahead of its read registers (useful skew).
+
+The clock pins of each SRAM are driven by a buffer of their own
+(sg13g2_buf_8, named after the SRAM with _clock_advance). It is fed from an
+upper net of the SRAM's own branch of the core_clk tree, through repeaters
+every 400 um. The flow then adds delay buffers (sg13g2_buf_2), one a round,
+until the SRAM's clock latency lies within 0.1 ns of its target, the mean
+latency of its read registers less 0.8 ns. The flow stops if an advance lies
+outside 0.6 to 1.2 ns. The table gives the advances at the slow corner after
+the clock tree (run 25).
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - Advance
+   * - bin bank 0 (u_bins.u_bank_0.u_sram)
+     - 0.800 ns
+   * - bin bank 1
+     - 0.807 ns
+   * - bin bank 2
+     - 0.853 ns
+   * - bin bank 3
+     - 0.788 ns
+   * - bin bank 4
+     - 0.828 ns
+   * - capture buffer 0 (u_capture_ram_0.u_sram)
+     - 0.842 ns
+   * - capture buffer 1
+     - 0.830 ns
+
+The advance is paid from the SRAM's inputs, because address, data and
+enables come from registers. Input setup at the slow corner is at most
+0.974 ns (MEN), with ADDR at -0.073 ns and DIN at -0.308 ns (single-port) and
+-0.340 ns (two-port) at most. The read registers' hold is safe, because at the
+fast corner DOUT comes at least 2.638 ns after the SRAM's clock, far more than
+the advance. The SRAMs' input hold, up to 1.380 ns (ADDR) and 1.218 ns (DIN)
+at the slow corner and up to 0.642 ns at the fast corner, is eased by the
+advance. The layout adds delay cells at the SRAM inputs where hold needs them
+and keeps a 0.1 ns hold margin there at both corners.
+
+A read over two cycles was not used, so the block has no multicycle path and
+the bin update keeps its five edges (section 4.2). A read every second cycle
+on the capture buffers is ruled out, because a candidate reads 2,144 words on
+port B (section 4.5). It would add at least 17,152 cycles and take the
+workload past the limit of 50,000 cycles.
+
+Sign-off figures: the setup and hold slack of the memory paths at sign-off
+are given in the release's run record.
 
 6.3 Crossings and resets
 ------------------------
@@ -788,12 +912,15 @@ and 1.22 ns, so the layout adds delay cells at the SRAM inputs and keeps a
 Configuration is held in the start register during a search. Status levels
 cross through two-flop synchronizers, and START, ABORT, bin reads and result
 reads through four-phase request and acknowledge handshakes whose data is held
-stable from before the request until the acknowledge. The crossing paths are
-bounded by set_max_delay of one core_clk period (10 ns) in both directions,
-without clock latency, and have no hold check. The bound keeps the data of a
-handshake within one destination cycle of its request, which is less than the
-two synchronizer cycles that the request needs. Both asynchronous resets are
-bounded the same way, by one period of their own clock.
+stable from before the request until the acknowledge. From release 1.5 the
+PHASE 3 level of section 4.7 is one more status level, carried by its own
+two-flop synchronizer and listed as a synchronizer crossing in sign-off's
+configuration. The crossing paths are bounded by set_max_delay of one
+core_clk period (8.0 ns) in both directions, without clock latency, and have
+no hold check. The bound keeps the data of a handshake within one destination
+cycle of its request, which is less than the two synchronizer cycles that the
+request needs. Both asynchronous resets are bounded the same way, by one
+period of their own clock.
 
 Each reset clears its own domain and its side of every crossing, never a
 crossing's data register. The minimum reset length of 160 ns is derived in
@@ -808,10 +935,11 @@ crossing's data register. The minimum reset length of 160 ns is derived in
 Utilization is the standard-cell and macro area over the core area of the
 routed design, with a target of 52%. The floorplan check holds the routed
 design to 52% within half a point. The 50 to 54% band of the sign-off limits
-is the tolerance of a layout and not a second target. The outline is derived
-from the routed design of the release 1.2 RTL, as measured in run 19 on
-release 1.1's outline, where it gave 51.46%. The table gives the derivation,
-with the figures of releases 1.0 (run 08) and 1.1 (run 13) beside it.
+is the tolerance of a layout and not a second target. Spare cells count as
+standard cells, and decap, like fill, is left out. The outline is derived
+from the routed 8.0 ns design of release 1.5, as measured in run 25 on
+release 1.3's outline. The table gives the derivation, with the figures of
+releases 1.0 (run 08), 1.1 (run 13) and 1.2 (run 19) beside it.
 
 .. list-table::
    :header-rows: 1
@@ -820,19 +948,24 @@ with the figures of releases 1.0 (run 08) and 1.1 (run 13) beside it.
      - Release 1.0, run 08
      - Release 1.1, run 13
      - Release 1.2, run 19
+     - Release 1.5, run 25
    * - placed cells
      - 1,123,427
      - 931,001
      - 902,659
+     - 947,220
    * - clock trees, hold buffers and repair after placement
      - 36,337
      - 29,960
      - 32,563
+     - 29,368
    * - routed standard cells
      - 1,159,764
      - 960,961
      - 935,222
+     - 976,588
    * - macros
+     - 1,848,065
      - 1,848,065
      - 1,848,065
      - 1,848,065
@@ -840,22 +973,31 @@ with the figures of releases 1.0 (run 08) and 1.1 (run 13) beside it.
      - 5,784,287
      - 5,401,973
      - 5,352,476
+     - 5,432,026
 
 The core height is rounded up to the row grid and the width to the site grid
 at aspect 1.4, so that utilization does not exceed 52%. The core is
-2,741.28 x 1,958.04 um (518 rows, aspect 1.400, long edge north), with
-10.08 um and 11.34 um of margin to the die of 2,761.44 x 1,980.72 um
-(5,469,639 um2). Release 1.1's core was 2,751.84 x 1,965.60 um in a die of
-2,772.00 x 1,988.28 um (5,511,512 um2), and release 1.0's 2,846.88 x
-2,033.64 um in a die of 2,867.04 x 2,056.32 um. The flow takes the core size
-as given and stops if the rule above gives another one. On the placed design
-the floorplan check adds the measured 32,563 um2 of growth after placement
-before it compares with the target. The second row keeps more than 300 um
-free at each end and between banks 3 and 4.
+2,762.40 x 1,973.16 um (522 rows, aspect 1.400, long edge north), with
+10.08 um and 11.34 um of margin to the die of 2,782.56 x 1,995.84 um
+(5,553,545 um2), inside the die-area goal of 5,450,000 to 5,560,000 um2. The
+routed design gives 51.82% on it. The flow takes the core size as given and
+stops if the rule above gives another one. On the placed design the
+floorplan check adds the measured 29,368 um2 of growth after placement before
+it compares with the target. The second row keeps more than 300 um free at
+each end and between banks 3 and 4.
 
-Release 1.3 keeps this outline. Its spare cells (section 11) add 26,791 um2,
-0.50 points, and its routed design gives 52.44%, inside the band. Decap, like
-fill, is left out of utilization.
+Release 1.3's die (2,761.44 x 1,980.72 um, 5,469,639 um2, with a core of
+2,741.28 x 1,958.04 um in 518 rows) would have held release 1.5's routed
+design at 52.62%, outside the floorplan check's band of 51.5 to 52.5%, so the
+outline moved. The pin order and the pin edges are kept (117 pins on the
+north edge, 104 on the west edge), and the macros are placed by the rules of
+section 7.2 relative to the new core.
+
+Release 1.3 kept release 1.2's outline. Its spare cells (section 11) added
+26,791 um2, 0.50 points, and its routed design gave 52.44%, inside the band.
+Release 1.1's core was 2,751.84 x 1,965.60 um in a die of 2,772.00 x
+1,988.28 um (5,511,512 um2), and release 1.0's 2,846.88 x 2,033.64 um in a
+die of 2,867.04 x 2,056.32 um.
 
 7.2 Macros and regions
 ----------------------
@@ -914,12 +1056,13 @@ at most 3% per rail.
 ---------------
 
 core_clk enters on the west edge, and its tree serves the clock gates, the
-flops that run in every cycle and the seven macros' clock pins. Each gate
-drives a tree of its own below it. pclk has its own tree in the west, for
-about 480 flops and their gates. Leaf clusters hold at most eight sinks,
-because the library's fanout limit of 8 also binds clock nets, and the tree
-builder's skew is bounded to 150 ps. In the shift mode every gate is
-transparent through its test enable, which scan_en drives.
+flops that run in every cycle and, through their advance buffers (section
+6.2), the seven macros' clock pins. Each gate drives a tree of its own below
+it. pclk has its own tree in the west, for about 480 flops and their gates.
+Leaf clusters hold at most eight sinks, because the library's fanout limit of
+8 also binds clock nets, and the tree builder's skew is bounded to 150 ps. In
+the shift mode every gate is transparent through its test enable, which
+scan_en drives.
 
 8.2 Clock gates
 ---------------
@@ -1020,7 +1163,7 @@ The instantiated gates and their enables are:
      - the group's hypothesis valid or busy, and the sum's slot write
    * - u_combiner rotation, slot and pipeline gates
      - rotation registers, the four turned slots, the squares pipeline
-     - rotation active, the slot's write, and a run or its first stage
+     - rotation active, the slot's write, and a run or valid data in C1 or C2
    * - u_regs.u_read_gate
      - PRDATA
      - the bus state machine's data load
@@ -1222,10 +1365,10 @@ outline, pins and abstract are those of release 1.2.
 11.1 Spare clusters
 -------------------
 
-Every cluster holds the cells in the table, about 250 um2 in two rows: the
-flops fill the lower row and the gates the upper one. The tie cell drives
-every data input of the cluster, including the flops' D, over the cluster's
-own net (spare_NAME_low). Gate outputs are left open.
+Every cluster holds the cells in the table, about 280 um2 in two rows. The
+flops and their clock gate fill the lower row and the gates the upper one.
+The tie cell drives every data input of the cluster, including the flops' D,
+over the cluster's own net (spare_NAME_low). Gate outputs are left open.
 
 .. list-table::
    :header-rows: 1
@@ -1254,9 +1397,24 @@ own net (spare_NAME_low). Gate outputs are left open.
    * - flop_a, flop_b
      - sg13g2_sdfrbp_1 (scan flop, active-low reset)
      - 2
+   * - clock_gate
+     - sg13g2_slgcp_1
+     - 1
    * - tie
      - sg13g2_tielo
      - 1
+
+From release 1.5 the two flops of a cluster sit behind a clock gate of their
+own (spare_NAME_clock_gate) in the flop row. Its enable (GATE) is the output
+of flop_a, which the reset clears. With the gate closed flop_a takes no edge,
+so it holds 0, and the flops take no clock in the functional mode until a
+metal-only fix rewires that enable. Its test enable is on scan_en, like that
+of every other clock gate of the block, so the flops shift. In scan capture
+the gate opens only where the scan load left flop_a at 1. Neither a tie cell
+on the enable nor test_mode on the test enable was kept. The sign-off timer
+takes the gate's output from its enable alone, so a tied enable left the 218
+spare flops unclocked in both modes and 107 scan inputs behind them
+unconstrained (run 25), and test_mode is held at 0 in the functional mode.
 
 Core_clk clusters lie on a triangular grid of 260 um pitch (lines 225.2 um
 apart, every second line shifted by half a pitch) over the rows outside the
@@ -1264,19 +1422,20 @@ macro halos. Each grid point takes the free place nearest to it. A point whose
 place lies a pitch or more away, or within half a pitch of a cluster already
 placed, is left out. Where a row site then lies more than 150 um from every
 cluster, a cluster is added at the free place nearest to it, until none does.
-Row sites are sampled every 10 um along every third row (28,801 samples). A
-pitch of 260 um leaves the fewest clusters for that reach (97 on the grid and
-added, against 100 at 250 um and 132 at 270 um, in run 21), because the free
-rows (about 3.27 mm2, 28,801 samples of 10 um by three rows) are broken by the
-bin channel and the macro rows, and a wider grid leaves gaps that added
-clusters must fill.
+Row sites are sampled every 10 um along every third row (28,801 samples in run
+21). A pitch of 260 um leaves the fewest clusters for that reach (97 on the
+grid and added, against 100 at 250 um and 132 at 270 um, in run 21), because
+the free rows (about 3.27 mm2, 28,801 samples of 10 um by three rows) are
+broken by the bin channel and the macro rows, and a wider grid leaves gaps
+that added clusters must fill.
 
 One more core_clk cluster sits at the centre of the placed cells of each of
 u_control and u_report, where a control or report fix lands. Eight pclk
 clusters sit at the centres of eight groups of the pclk registers (k-means
 from centres spread in y), which lie in u_regs and the crossings. These ten
 clusters are placed first, so the grid leaves out its points near them and
-the reach counts them too.
+the reach counts them too. The table gives the clusters of release 1.5
+(run 25).
 
 .. list-table::
    :header-rows: 1
@@ -1284,38 +1443,43 @@ the reach counts them too.
    * - Item
      - Value
    * - core_clk clusters on the grid, added for reach, beside units
-     - 90, 7, 2
+     - 93, 6, 2
    * - pclk clusters
      - 8
    * - spare instances
-     - 1,498 (214 flops)
+     - 1,635 (218 flops, 109 clock gates)
    * - spare cell area
-     - 26,791 um2, 0.50 points of utilization
+     - 30,654 um2, 0.56 points of utilization
    * - largest distance from a sampled row site to a cluster
-     - 149.8 um
+     - 149.3 um
 
 The clusters are placed after global placement, when the units' places are
 known, and are fixed there (FIRM), so that the detailed placement legalizes
-the standard cells around them. The spare flops' clock pins are on the clock
-port's net of their domain, so they are sinks of the domain's tree above every
-clock gate. Their reset pins are on the net of the nearest register whose
-reset leads back, through synthesis's buffers, to the root that most of the
-domain's registers reach: the output of the domain's reset bridge. A spare
-flop is therefore known after reset like every other flop. The flops are
-stitched into their domain's scan chains by location like every other scan
-flop, so they shift and capture a known 0.
+the standard cells around them. The clock pin of a cluster's clock gate is on
+the clock port's net of its domain, so it is a sink of the domain's tree above
+every other clock gate, and the cluster's flops are clocked from its output
+(spare_NAME_clock). The flops' reset pins are on the net of the nearest
+register whose reset leads back, through synthesis's buffers, to the root that
+most of the domain's registers reach: the output of the domain's reset bridge.
+A spare flop is therefore known after reset like every other flop. The flops
+are stitched into their domain's scan chains by location like every other scan
+flop.
 
 Gates, tie cells and tie nets are dont_touch, so no repair resizes, buffers,
 removes or splits them, and the tie nets stay whole. The spare flops are not
 dont_touch, because a dont_touch instance's pins can't be reconnected and the
 scan stitch, the clock tree builder and hold repair must reconnect them (scan
 data, clock, and hold buffers on scan hops). Their fixed place keeps them
-where they are. ``make spare-count`` reads every saved database from the spare
-stage on and fails on a spare that is missing, has another master or has moved,
-and on a spare that the spare stage's list does not hold. ``make
-spare-count-bad`` requires it to fail on a list with one changed master and
-one extra spare. The final stage writes the spare list (instance, master,
-location, orientation, clock) as the hand-off view cell_searcher.spares.txt.
+where they are. The clock gate is not dont_touch either, because the clock
+tree builder must reconnect its clock pin. ``make spare-count`` reads every
+saved database from the spare stage on and fails on a spare that is missing,
+has another master or has moved, and on a spare that the spare stage's list
+does not hold. ``make spare-count-bad`` requires it to fail on a list with one
+changed master and one extra spare. The final stage writes the spare list
+(instance, master, location, orientation, clock) as the hand-off view
+cell_searcher.spares.txt. Its header names the flop that holds each clock
+gate's enable. The power that the gated spare flops save is given in the
+release's run record.
 
 11.2 Decap
 ----------
@@ -1361,19 +1525,21 @@ the same, so that the router and its checker see it.
 ---------------------
 
 A metal-only fix keeps every base-layer shape and every instance's master,
-location and orientation. It may change Metal1, the vias and the signal
-metals above, up to Metal5; the supply grid on Metal5 and TopMetal1 stays as
-it is. It takes its cells from the spare list. A gate input is taken off its
+location and orientation. It may change Metal1, the vias and the signal metals
+above, up to Metal5; the supply grid on Metal5 and TopMetal1 stays as it is.
+It takes its cells from the spare list. A gate input is taken off its
 cluster's tie net and joined to the new signal, and the gate's output is
-joined to its load. A spare flop needs only D taken off the tie net and Q
-joined to its loads: its clock, reset and scan connections are in place, and
-Q keeps driving the next flop's scan input, so the chain stays whole. The fix is
-judged by sign-off's frozen check against this release's database, with keep =
-["ports", "pins", "pin_order", "outline", "placement", "base_layers",
-"clock_tree"] and no exception: a rewired spare keeps its master and place,
-so it changes no base layer, and an exception that matches nothing would fail
-the check. The hand-off keeps the database, DEF and GDS that such a start
-needs. Section 12 is the first such fix.
+joined to its load. A spare flop needs D taken off the tie net and Q joined to
+its loads. From release 1.5 the enable of its cluster's clock gate must also
+be taken off flop_a's output and joined to the new enable, so that the flop
+takes a clock. Its clock, reset and
+scan connections are in place, and Q keeps driving the next flop's scan input,
+so the chain stays whole. The fix is judged by sign-off's frozen check against
+this release's database, with keep = ["ports", "pins", "pin_order", "outline",
+"placement", "base_layers", "clock_tree"] and no exception: a rewired spare
+keeps its master and place, so it changes no base layer, and an exception that
+matches nothing would fail the check. The hand-off keeps the database, DEF and
+GDS that such a start needs. Section 12 is the first such fix.
 
 12 Release 1.4: abort interrupt
 ===============================
@@ -1382,8 +1548,9 @@ Release 1.4 adds the ABORTED interrupt and fixes two faults of the interrupt
 of release 1.3, as interface sections 5, 6.1, 6.3 and 7.3 state them. It is a
 metal-only fix of release 1.3's routed database (section 11.3): 36 spare
 cells of the pclk clusters are rewired in Metal1 to Metal5, and no cell is
-added, removed, resized or moved. The RTL of the repository stays release
-1.3's, and the change to it is a patch applied to a copy.
+added, removed, resized or moved. In release 1.4 the RTL of the repository
+stayed release 1.3's, and the change to it was a patch applied to a copy.
+Release 1.5 takes the change into the sources (section 13).
 
 12.1 Function
 -------------
@@ -1558,3 +1725,50 @@ from the spare cluster; its slack is given with the release's figures. The
 fix's registers load from the status crossing's held response and from
 register-file flops, so they add no crossing. Hold on the new paths is met by
 the route, with no buffer taken.
+
+13 Release 1.5: 125 MHz speed grade
+===================================
+
+Release 1.5 is release 1.4's function closed with core_clk at 125 MHz
+(8.0 ns) at the slow corner (1.08 V, 125 C). pclk stays at 50 MHz and the
+shift mode at 25 MHz, with the uncertainties and derates of section 6.1. It
+is a new base in which every mask changes, so release 1.4's abort interrupt
+(section 12) is part of the RTL. ID stays 0x43530101, and software sees
+release 1.4's function. The speed grade is told apart by the notes of the
+hand-off, not by a register.
+
+The table lists the changes and the cycle counts that each one moves. The
+bench measures the workload at 33,799 cycles and the bin update at 5 cycles,
+as in release 1.4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Sections
+     - Cycle counts moved
+   * - combiner energy sum in two stages
+     - 4.3, 4.7
+     - list final, PHASE 3 and capture armed one cycle later, workload and
+       bin update unchanged
+   * - PHASE 3 level in STATUS
+     - 4.7, 6.3
+     - none
+   * - SRAM clock advance
+     - 6.2, 8.1
+     - none
+   * - clock gates of the spare flops
+     - 11.1
+     - none
+   * - outline
+     - 7.1
+     - none
+
+No multicycle path was added. Every bench run takes ``+period_ns=8``. One
+run stays a listed miss. In the abort run the testbench's irq latency loop
+measures only if its first STATUS read after an ABORT does not yet show
+ABORTED. At 8.0 ns the view shows ABORTED 5 pclk cycles after the ABORT's
+setup edge, and the first read of the loop's fourth step loads at the sixth,
+so that step cannot be measured and the run fails. The interface bounds this
+latency only from above. The miss stands in sign-off's list of pending
+checks.
