@@ -484,3 +484,80 @@ used, so the new cases sit inside the abort, resets and registers runs; and
 the router's functional ECOs, untried before, were tried on the base
 database with the draft gate list and with one trial connection, before one
 tap was changed for a fanout limit; both routed with no marker (run 23).
+
+6 Release 1.5 review
+====================
+
+The plan of release 1.5, the 125 MHz speed grade (*Block Specification*,
+section 13), was read against the requirements, the whole plan, the earlier
+findings, the locked limits and bench, the released specification, RTL and
+run records, the sign-off command's help on timing, layout and function, and
+the kit's SRAM Liberty files, hunting faults in ordinary operation, at limits,
+resets and mode changes, and against the budgets. Clock to DOUT at slow and
+its derate, the read registers' hold under a 0.6 ns advance, the port budgets
+at 8.0 ns, the crossing and reset bounds, the 2.5:1 clock ratio and the power
+scaling were recomputed and found right. The table gives each fault with its
+failing case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 29
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - A two-cycle bin read issued one cycle earlier makes the locked bench
+       count six cycles of bin update, against five.
+     - high
+     - The bank still samples its address at edge 1. The bin banks take the
+       clock advance (useful skew), as the capture buffers do, so no
+       two-cycle read and no multicycle path was added, and the bin update
+       keeps its five edges (*Block Specification*, sections 4.2 and 6.2).
+     - the bench's bin-update figure, 5 cycles in every run at 8.0 ns (sign-off
+       bench check, run 25); the memory read paths at slow and fast
+       (``make memory-paths``, run 25)
+   * - F2
+     - Two-cycle capture-buffer reads add at least 17,152 cycles and take the
+       workload past 50,000.
+     - high
+     - The capture buffers are clocked about 0.8 ns ahead of their read
+       registers, from upper nets of their own branch of the tree through
+       repeaters and trimming buffers; the flow stops on an advance outside
+       0.6 to 1.2 ns.
+     - setup of the read paths at slow (+0.146 ns) and their hold at fast
+       (+2.163 ns), the SRAM inputs' setup at slow (+2.172 ns) and hold at
+       fast (+0.187 ns) (``make memory-paths``, run 25); the workload's
+       33,799 cycles
+   * - F3
+     - The bench can see PHASE 3 after sample F at 8.0 ns: the status loop
+       shows it 115 to 300 ns after it is set, against a margin of 248 ns at
+       the port.
+     - high
+     - PHASE 3 reaches STATUS through a level of its own, a register of
+       search control that holds from list final to the next START, through
+       a two-flop synchronizer (*Block Specification*, section 4.7). The
+       coverage exclusion of the capture's hold branch is restated for
+       PHASE 3 at 4T + 31.
+     - the gapless runs at +period_ns=8 (wrap failed in run 24 and passes
+       since); the phase probe, 91.1 to 107.1 ns against 248 ns in twelve
+       runs, and its bad input, the view alone, failing two
+       (``make phase-probe``, ``make phase-probe-bad``)
+   * - F4
+     - The plan's first power lever was already in the RTL, which left
+       2.05 mW for closure at 8.0 ns.
+     - medium
+     - The spare flops sit behind a clock gate of their own whose enable a
+       metal-only fix rewires; the derotation's second read was not removed
+       (see the release's run record for the power that this leaves).
+     - power at 8.0 ns with its split by unit beside release 1.4's
+       (runs/r25_speed_grade.rst); the spare list's header, which names each
+       gate's enable
+
+Two findings of the plan's hazards were met in the runs and are not faults of
+the plan: the spare gates' enable on a tie cell, which the sign-off timer
+takes as a closed clock in every mode (the enable is now the cluster's first
+flop), and the locked bench's irq latency loop, whose last step can no longer
+measure at 8.0 ns (pending in sign-off's list, runs/r25_speed_grade.rst).
