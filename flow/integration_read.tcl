@@ -227,8 +227,20 @@ link_design $top
 
 # Ideal at the top ports, with no uncertainty: the figures are the block's
 # own, for the chip to add its tree and margins to.
-create_clock -name core_clk -period 10.0 [get_ports core_clk]
-create_clock -name pclk     -period 20.0 [get_ports pclk]
+# The periods of the functional constraints
+set periods {}
+foreach line [split [read [set sdc [open constraints/func.sdc]]] \n] {
+    if {[regexp {^set (core_clk|pclk)_period\s+([0-9.]+)} $line -> name value]} {
+        dict set periods $name $value
+    }
+}
+close $sdc
+if {[dict size $periods] != 2} {
+    puts "ERROR: no core_clk and pclk periods in constraints/func.sdc"
+    exit 1
+}
+create_clock -name core_clk -period [dict get $periods core_clk] [get_ports core_clk]
+create_clock -name pclk     -period [dict get $periods pclk]     [get_ports pclk]
 
 # No driving cell, because its delay would be counted into the model's
 # arcs. Outputs carry the 10 fF that the block was closed with, which is
@@ -377,7 +389,7 @@ puts $file [format "%-20s %s (library %s, %g V, %g C)" "block Liberty" $block_li
     $block_voltage $block_temperature]
 puts $file [format "%-20s %s (generated here)" "top netlist" $netlist]
 puts $file ""
-puts $file "Clocks are ideal at the top ports (core_clk 10.0 ns, pclk 20.0 ns) with no uncertainty."
+puts $file "Clocks are ideal at the top ports (core_clk [dict get $periods core_clk] ns, pclk [dict get $periods pclk] ns) with no uncertainty."
 puts $file "Inputs have no driving cell, outputs 10 fF. Minimum input and output delays are 0."
 puts $file "An ideal clock reaches the block's registers at 0, so its pin sees the model's clock"
 puts $file "tree delay subtracted (column 'clock pin'). 'arc' is the model's clock-to-output or"
