@@ -873,19 +873,19 @@ the clock tree (run 25).
    * - SRAM
      - Advance
    * - bin bank 0 (u_bins.u_bank_0.u_sram)
-     - 0.800 ns
+     - 0.860 ns
    * - bin bank 1
-     - 0.807 ns
+     - 0.800 ns
    * - bin bank 2
-     - 0.853 ns
+     - 0.780 ns
    * - bin bank 3
-     - 0.788 ns
+     - 0.859 ns
    * - bin bank 4
-     - 0.828 ns
+     - 0.866 ns
    * - capture buffer 0 (u_capture_ram_0.u_sram)
-     - 0.842 ns
+     - 0.875 ns
    * - capture buffer 1
-     - 0.830 ns
+     - 0.812 ns
 
 The advance is paid from the SRAM's inputs, because address, data and
 enables come from registers. Input setup at the slow corner is at most

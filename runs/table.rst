@@ -233,3 +233,21 @@ route, and area the utilization of the core (cells and macros).
      - 0 (main rules, extra rules clean)
      - 52.44%
      - 52,181
+   * - 24
+     - release 1.4 folded into the sources; the twelve bench runs at 8.0 ns before any timing change: ten pass, wrap (PHASE 3 after sample F) and abort (irq latency loop) fail
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - 25
+     - release 1.5 at 8.0 ns: groups at first placement, SRAM clock advance, combiner stage, PHASE 3 level, outline derived again, spare clock gates; whole sign-off with record @T25@
+     - 0.146 (flow; sign-off @S25@)
+     - 0
+     - 0.083 (flow; sign-off @H25@)
+     - 0
+     - 0 (main rules@X25@)
+     - 51.82%
+     - 52,842
