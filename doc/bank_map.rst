@@ -8,11 +8,13 @@ ARCATA-SRCH Cell Searcher: Bin Bank Map and Figures
 
 The block keeps the 64-bit bins of 4,800 timing positions in five
 RM_IHPSG13_1P_1024x64_c2_bm_bist single-port banks. It runs core_clk at
-100 MHz with 12 correlator lanes. This note belongs to release 1.2, as built
-by the release run of release 1.2 (run 20). The bank map and the bin-update
-pipeline are those of releases 1.0 and 1.1. The banks stand in the same rows
-as before, on the outline derived again for the clock-gated design (core
-2,741.28 x 1,958.04 um, die 2,761.44 x 1,980.72 um). The kit's 2048x64
+125 MHz with 12 correlator lanes: this note belongs to release 1.5, the
+125 MHz speed grade of release 1.4's function, as built by run 25. Releases
+1.2 to 1.4 ran core_clk at 100 MHz. The bank map and the bin-update pipeline
+are those of releases 1.0 to 1.4. The banks stand in the same rows as
+before, on the outline derived again for release 1.5 (core 2,762.40 x
+1,973.16 um, die 2,782.56 x 1,995.84 um), and each bank is clocked about
+0.8 ns ahead of its read register (*Block Specification*, section 6.2). The kit's 2048x64
 single-port macro is withdrawn and the flow refuses a design that names it,
 so the bins sit in five 1024x64 banks instead of three 2048x64 banks. This
 note gives the bank map, the banks' places in the release layout, and how the
@@ -60,7 +62,7 @@ therefore unchanged by the move to five banks.
 ===========
 
 The table gives each bank as the released DEF places it, on the outline of
-release 1.2. Coordinates are in um from the die's
+release 1.5. Coordinates are in um from the die's
 lower-left corner, and each bank is 784.48 x 336.46 um. Orientations use the
 DEF names: N is the macro as drawn, pins on its south edge, and FS is N
 mirrored about the x axis, pins north. The flow script and its floorplan
@@ -75,30 +77,32 @@ report call the same two R0 and MX.
      - x1, y1
    * - u_bins.u_bank_0.u_sram
      - FS
-     - 164.16, 11.34
-     - 948.64, 347.80
+     - 174.72, 11.34
+     - 959.20, 347.80
    * - u_bins.u_bank_1.u_sram
      - FS
-     - 988.80, 11.34
-     - 1,773.28, 347.80
+     - 999.36, 11.34
+     - 1,783.84, 347.80
    * - u_bins.u_bank_2.u_sram
      - FS
-     - 1,813.44, 11.34
-     - 2,597.92, 347.80
+     - 1,824.00, 11.34
+     - 2,608.48, 347.80
    * - u_bins.u_bank_3.u_sram
      - N
-     - 400.80, 548.10
-     - 1,185.28, 884.56
+     - 408.00, 548.10
+     - 1,192.48, 884.56
    * - u_bins.u_bank_4.u_sram
      - N
-     - 1,576.32, 548.10
-     - 2,360.80, 884.56
+     - 1,590.24, 548.10
+     - 2,374.72, 884.56
 
 Banks 0 to 2 stand on the core's south edge, 40.16 um apart, facing the bin
-channel of 200.30 um above them. Banks 3 and 4 face it from the second row,
-with 390.72 um free at the west end, 391.04 um between them and 390.56 um at
-the east end. The floorplan check of the routed design requires more than
-300 um in each place. Release 1.1 had the same rows on its wider outline
+channel of 200.30 um above them. Banks 3 and 4 face it from the second row.
+The floorplan check of the routed design requires more than 300 um free at
+each end of the second row and between its banks. Release 1.2 placed banks 0
+to 2 from x = 164.16 um and banks 3 and 4 at x = 400.80 and 1,576.32 um on
+its outline, which releases 1.3 and 1.4 kept. Release 1.1 had the same rows
+on its wider outline
 (banks 0 to 2 from x = 169.44 um, banks 3 and 4 at x = 404.16 and
 1,583.04 um), and release 1.0 on a wider one still (banks 0 to 2 from
 x = 216.96 um, banks 3 and 4 at x = 435.84 and 1,646.40 um).
@@ -108,7 +112,7 @@ x = 216.96 um, banks 3 and 4 at x = 435.84 and 1,646.40 um).
 
 The workload case has W0 = 200, WL = 64 and A = 1, with two half-frames of
 samples (19,200) carrying four cells. The bench offers a sample on every cycle
-that TREADY allows and always accepts report beats, at core_clk 10 ns and pclk
+that TREADY allows and always accepts report beats, at core_clk 8.0 ns and pclk
 20 ns. It counts core_clk cycles from the acceptance of the case's first
 sample after START to the acceptance of the eighth report beat.
 
@@ -128,7 +132,7 @@ beside those of release 1.1 (run 18) and release 1.0 (run 11).
      - Limit
      - Release 1.0 (run 11)
      - Release 1.1 (run 18, RTL bench)
-     - Release 1.2 (RTL bench)
+     - Release 1.5 (run 25, RTL bench)
    * - workload cycles
      - at most 50,000
      - 29,959
@@ -138,12 +142,13 @@ beside those of release 1.1 (run 18) and release 1.0 (run 11).
      - bit-identical
      - identical in all eleven bench runs
      - identical in all twelve bench runs
-     - identical in all twelve bench runs
+     - identical in eleven runs; the abort run stops on its listed miss in
+       the irq latency loop
 
 The workload takes 3,840 cycles more in release 1.1, 480 for each of the
 eight candidates, in the detector's searches (*Block Specification*, section
-4.5). The clock gates and the window shift of release 1.2 leave the count
-unchanged. No layout enters the RTL bench, so the outline does not alter
+4.5). The clock gates and the window shift of release 1.2 and the
+combiner's second stage of release 1.5 leave the count unchanged. No layout enters the RTL bench, so the outline does not alter
 these figures.
 
 4 Bin-update latency
@@ -172,12 +177,12 @@ layout.
    * - synthesized netlist and final netlist
      - the same twelve runs, each from three random and one all-ones initial
        state, zero delay
-     - every run passed, so no update exceeded 5 cycles; sign-off records
-       pass or fail only
+     - every run but the abort run passed (release 1.5), so no update
+       exceeded 5 cycles there; sign-off records pass or fail only
 
 Two points rest on the behavioural model rather than the macro. The latency is counted at the edge
 where the model samples MEN and WEN, so the macro's own access time (DOUT
-7.35 ns after the edge at the slow corner) is not in the figure. Static timing
+7.17 to 7.58 ns after the edge at the slow corner) is not in the figure. Static timing
 covers it (*Block Specification*, section 6.2). The bins compared were stored
 and returned by the model, and the bench does not simulate the kit's view of
 the bin macro. The one cycle from the energy register to the read is taken from
