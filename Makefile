@@ -26,7 +26,7 @@ export REPORTS
 export DESIGN_TOP
 
 .PHONY: all tech synth floorplan place cts grt drt eco final gds views signoff signoff-slack \
-        handoff handoff-bad memory-paths path-groups function-standin integration-read drc-full layout-picture equivalence early check-floorplan check-floorplan-routed check-floorplan-bad \
+        handoff handoff-bad memory-paths placed-spef path-groups function-standin integration-read drc-full layout-picture equivalence early check-floorplan check-floorplan-routed check-floorplan-bad \
         check-constraints-bad pin-order picture flow-ci ci ci-function model-tests clean-flow FORCE
 FORCE:
 
@@ -429,6 +429,19 @@ memory-paths: $(FINAL_DEF)
 	    cat $(REPORTS)/memory_paths.$$corner.rpt; \
 	done
 
+# The placed design's wire estimates, for a power run at placement
+# (POWER_NETLIST=$(FLOW)/placed.v POWER_SPEF=$(PLACED_SPEF) POWER_LAYOUT=placed
+# POWER_PLACED=1)
+PLACED_SPEF := $(FLOW)/placed.spef
+
+$(PLACED_SPEF): $(FLOW)/8_detail_place.odb flow/placed_parasitics.tcl
+	IN_DB=$(FLOW)/8_detail_place.odb OUT_DB= OUT_SPEF=$@ \
+	    $(PNR_RUN) -log $(LOGS)/placed_parasitics.log flow/placed_parasitics.tcl > /dev/null \
+	    || { tail -n 20 $(LOGS)/placed_parasitics.log; exit 1; }
+	$(PYTHON) scripts/check_log.py $(LOGS)/placed_parasitics.log $(PNR_LOG_ERRORS)
+
+placed-spef: $(PLACED_SPEF)
+
 # Failing setup endpoints by path group on a saved database: GROUP_DB names
 # it, and CLOCK_TREE_BUILT=1 times a database behind the clock tree.
 GROUP_DB    ?= $(FLOW)/8_detail_place.odb
@@ -536,6 +549,7 @@ POWER_SPEF      ?= $(FINAL_DIR)/$(DESIGN_TOP).typ.spef
 POWER_LAYOUT    ?= final
 POWER_BEFORE    ?=
 POWER_THREADS   ?= 4
+POWER_PLACED    ?= 0
 POWER_WALL_S    ?= 2700
 POWER_DIR        = $(BUILD)/power/$(POWER_LAYOUT)/$(CASE)
 POWER_DEVICE    := cell_searcher_tb.dut
@@ -571,7 +585,7 @@ power-activity: check-models
 define power_report
 	TECH_TCL=$(TECH)/tech.tcl DESIGN_TOP=$(DESIGN_TOP) POWER_NETLIST=$(POWER_NETLIST) POWER_SPEF=$(2) \
 	POWER_SDC=$(FLOW_SDC) POWER_SAIF=$(1) POWER_SCOPE=$(subst .,/,$(POWER_DEVICE)) POWER_OUT=$(3) \
-	POWER_MISSING_CELLS="$(ACTIVITY_MISSING_CELLS)" $(POWER_RUN) flow/power.tcl > $(3)/power.log 2>&1
+	POWER_MISSING_CELLS="$(ACTIVITY_MISSING_CELLS)" POWER_PLACED=$(POWER_PLACED) $(POWER_RUN) flow/power.tcl > $(3)/power.log 2>&1
 endef
 
 # Reads the activity that power-activity wrote and never runs the bench.

@@ -46,7 +46,7 @@ report_parasitic_annotation -report_unannotated > $out/parasitics.rpt
 # of an open output NULL.
 proc net_loads {driver} {
     if {[string first / $driver] < 0} {
-        set net [get_nets -quiet -of_objects [get_ports $driver]]
+        set net [get_nets -quiet $driver]
     } else {
         set net [get_nets -quiet -of_objects [get_pins $driver]]
     }
@@ -82,16 +82,20 @@ foreach line $lines {
         incr unloaded
     }
 }
-if {$loaded} {
+# A placed design has no clock tree, and its wire estimates leave out the
+# clock nets and nets that placement did not estimate. Such a run counts
+# them and goes on with ideal clocks.
+set placed [expr {[info exists ::env(POWER_PLACED)] && $::env(POWER_PLACED)}]
+if {$loaded && !$placed} {
     stop "$loaded loaded nets have no parasitics in $::env(POWER_SPEF)"
 }
-if {$unloaded != $listed} {
-    stop "$listed drivers without parasitics counted, $unloaded listed"
+if {$unloaded + $loaded != $listed} {
+    stop "$listed drivers without parasitics counted, [expr {$unloaded + $loaded}] listed"
 }
-puts "drivers without parasitics: $unloaded, none of them loaded"
+puts "drivers without parasitics: $unloaded unloaded, $loaded loaded"
 
-# Clocks propagated through the tree
-set clock_tree_built 1
+# Clocks propagated through the tree, ideal before it
+set clock_tree_built [expr {!$placed}]
 read_sdc $::env(POWER_SDC)
 
 # ------------------------------------------------------------------------------

@@ -222,8 +222,45 @@ spare cells 0.20 mW, u_report 0.17 mW, u_regs 0.12 mW, u_list 0.08 mW,
 u_control 0.06 mW, decap 0.03 mW.
 
 At 8.0 ns the same workload takes 80% of the time, so release 1.4's
-22.36 mW scales to 27.95 mW before any change. The closure items carry these
-figures on the routed design; they were not measured at placement:
+22.36 mW scales to 27.95 mW before any change. At placement (``make
+placed-spef``, then ``make power-run POWER_NETLIST=build/flow/placed.v
+POWER_SPEF=build/flow/placed.spef POWER_LAYOUT=placed POWER_PLACED=1``) the
+same workload gave 21.26 mW with ideal clocks and the placement's wire
+estimates (sequential 6.16, combinational 3.22, clock pins 1.29, SRAMs
+10.59 mW), with 2,570 loaded nets that the estimate leaves out, the clock
+nets among them. That leaves 8.74 mW of the 30.0 mW goal for what comes
+after placement. The budgets below were set from that figure and the
+release 1.4 tree, and each item's figure on the routed design is beside
+it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Closure item
+     - Budget (mW)
+     - Routed (mW)
+   * - clock trees of core_clk and pclk, gated branches included
+     - 6.0
+     - 5.48 top level, 0.64 other top-level buffers
+   * - SRAM clock advance (39 buffers, repeaters and delay buffers)
+     - 0.6
+     - 0.50
+   * - repair after placement (hold buffers, upsizing, wires)
+     - 1.0
+     - 0.03 in hold buffers; the rest is inside the units' figures
+   * - register stage before the list's insert
+     - 0
+     - not added (the group met timing)
+   * - reserve
+     - 1.14
+     - 
+   * - total over placement
+     - 8.74
+     - 5.49 (26.75 against 21.26)
+
+The pipeline registers of the combiner and the spare gates are in the
+placed netlist and so in the placement figure. On the routed design they
+carry these figures:
 
 .. list-table::
    :header-rows: 1
