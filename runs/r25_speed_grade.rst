@@ -406,3 +406,37 @@ DIFFERENT in 222 items: the size, the supply straps, the obstructions and
 218 of 221 signal pins, which keep their order, layer and edge and move with
 the outline. The first read-back of the views timed core_clk at 10 ns, as the
 script had fixed it; it now takes the periods of the functional constraints.
+
+Then, with the gatesim rows added and the figures recorded, two clean clones
+of 11f5bf0 ran at 6 threads side by side, beside the extra DRC rules and the
+project's power runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - first clone, ``make signoff``: layout from the committed files, the
+       whole sign-off against runs/signoff.csv, the project's own checks
+     - ``SIGNOFF OPEN cell_searcher (not signed off): 25 passed; open:
+       bench, coverage, mutants, gatesim``; record 17 of 17; own checks pass
+   * - second clone, ``make gds views`` then ``signoff run
+       signoff/cell_searcher.toml --release``
+     - ``SIGNOFF FAIL cell_searcher (not signed off): 25 passed; failed:
+       bench, coverage, mutants, gatesim``
+   * - working tree, ``make drc-full`` (4 threads)
+     - ``PASS drc 3 of 3``: 862 rules, no marker, 2,937 s
+   * - first clone pulled to 8ee7ce2 (hand-off note and tool notes only),
+       ``make handoff integration-read``
+     - 16 views, 515,752,283 bytes, MANIFEST commit 8ee7ce2 with a clean
+       tree; 6 interface groups PASS at slow, typical and fast (at 8.0 and
+       20 ns)
+   * - ``scripts/lef_compare.py`` against release 1.3's abstract (rebuilt from
+       538e7c9)
+     - DIFFERENT in 222 items: size, straps, obstructions and 218 signal pins
+       moved with the outline; 223 pins in the same order on the same edges
+
+The three layouts (working tree and both clones) have one final DEF,
+SHA-256 53c861b0.... The four open checks stop on the abort run alone, and
+the release run takes no pending row, so release 1.5 is not signed off while
+that run is a listed miss.

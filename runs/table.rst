@@ -243,11 +243,11 @@ route, and area the utilization of the core (cells and macros).
      - n/a
      - n/a
    * - 25
-     - release 1.5 at 8.0 ns: groups at first placement, SRAM clock advance, combiner stage, PHASE 3 level, outline derived again, spare clock gates; whole sign-off with record @T25@
-     - 0.146 (flow; sign-off @S25@)
+     - release 1.5 at 8.0 ns: groups at first placement, SRAM clock advance, combiner stage, PHASE 3 level, outline derived again, spare clock gates; whole sign-off with record; make signoff OPEN from a clean clone (bench, coverage, mutants and gatesim on the abort run's listed miss), --release FAIL on the same four; extra DRC rules clean; hand-off read back at 8.0 ns
+     - 0.146 (flow; sign-off 0.177)
      - 0
-     - 0.083 (flow; sign-off @H25@)
+     - 0.083 (flow; sign-off 0.072)
      - 0
-     - 0 (main rules@X25@)
+     - 0 (main rules, extra rules clean)
      - 51.82%
      - 52,842
