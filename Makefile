@@ -418,16 +418,17 @@ equivalence: $(EQ_DIR)/synth.done $(EQ_DIR)/placed.done
 # ------------------------------------------------------------------------------
 
 # Setup and hold of the SRAM read and input paths on the routed design, one
-# corner a session, with the constraints' uncertainty and the final parasitics
+# mode and corner a session, with the constraints' uncertainty and the final
+# parasitics
 memory-paths: $(FINAL_DEF)
 	@mkdir -p $(LOGS) $(REPORTS)
-	@for corner in slow fast; do \
-	    CORNER=$$corner SPEF_DIR=$(FINAL_DIR) IN_DB=$(FLOW)/12_eco.odb OUT_DB= \
-	        $(PNR_RUN) -log $(LOGS)/memory_paths_$$corner.log flow/memory_paths.tcl > /dev/null \
-	        || { tail -n 20 $(LOGS)/memory_paths_$$corner.log; exit 1; }; \
-	    $(PYTHON) scripts/check_log.py $(LOGS)/memory_paths_$$corner.log $(PNR_LOG_ERRORS) || exit 1; \
-	    cat $(REPORTS)/memory_paths.$$corner.rpt; \
-	done
+	@for mode in func shift; do for corner in slow fast; do \
+	    MODE=$$mode FLOW_SDC=constraints/$$mode.sdc CORNER=$$corner SPEF_DIR=$(FINAL_DIR) IN_DB=$(FLOW)/12_eco.odb OUT_DB= \
+	        $(PNR_RUN) -log $(LOGS)/memory_paths_$${mode}_$$corner.log flow/memory_paths.tcl > /dev/null \
+	        || { tail -n 20 $(LOGS)/memory_paths_$${mode}_$$corner.log; exit 1; }; \
+	    $(PYTHON) scripts/check_log.py $(LOGS)/memory_paths_$${mode}_$$corner.log $(PNR_LOG_ERRORS) || exit 1; \
+	    cat $(REPORTS)/memory_paths.$$mode.$$corner.rpt; \
+	done; done
 
 # The placed design's wire estimates, for a power run at placement
 # (POWER_NETLIST=$(FLOW)/placed.v POWER_SPEF=$(PLACED_SPEF) POWER_LAYOUT=placed

@@ -528,9 +528,10 @@ failing case.
        repeaters and trimming buffers; the flow stops on an advance outside
        0.6 to 1.2 ns.
      - setup of the read paths at slow (+0.146 ns) and their hold at fast
-       (+2.163 ns), the SRAM inputs' setup at slow (+2.172 ns) and hold at
-       fast (+0.187 ns) (``make memory-paths``, run 25); the workload's
-       33,799 cycles
+       (+2.163 ns in both modes), the SRAM inputs' setup at slow (+2.172 ns)
+       and hold at fast (+0.187 ns) in the functional mode, with no timed
+       input path in the shift mode (``make memory-paths``, run 25); the
+       workload's 33,799 cycles
    * - F3
      - The bench can see PHASE 3 after sample F at 8.0 ns: the status loop
        shows it 115 to 300 ns after it is set, against a margin of 248 ns at

@@ -394,9 +394,12 @@ gatesim rows were then added. Lines from its report:
      - 42,462 (sign-off's count)
 
 The SRAM paths on the routed design (``make memory-paths``, the flow's timer
-with the final parasitics, one corner a session): read setup +0.146 ns at
-slow and read hold +2.163 ns at fast; SRAM input setup +2.172 ns at slow and
-input hold +0.479 ns at slow and +0.187 ns at fast.
+with the final parasitics, one mode and corner a session): in the functional
+mode, read setup +0.146 ns at slow and read hold +2.163 ns at fast, SRAM input
+setup +2.172 ns at slow and input hold +0.479 ns at slow and +0.187 ns at
+fast; in the shift mode, read setup +32.146 ns at slow and read hold
++2.163 ns at fast, and no timed path into the SRAMs, which test mode holds
+disabled.
 
 The hand-off was read back as a macro at 8.0 ns and 20 ns (``make
 integration-read``): every interface group met its budget at slow, typical
