@@ -903,8 +903,12 @@ on the capture buffers is ruled out, because a candidate reads 2,144 words on
 port B (section 4.5). It would add at least 17,152 cycles and take the
 workload past the limit of 50,000 cycles.
 
-Sign-off figures: the setup and hold slack of the memory paths at sign-off
-are given in the release's run record.
+On the routed design of run 25 (``make memory-paths``, extracted, one mode
+and corner a session) the read paths have +0.146 ns of setup at the slow
+corner and +2.163 ns of hold at the fast corner in both modes, and the SRAM
+inputs +2.172 ns of setup at slow and +0.187 ns of hold at fast in the
+functional mode. Sign-off's slack check of the whole design gave +0.177 ns of
+setup and +0.072 ns of hold.
 
 6.3 Crossings and resets
 ------------------------
