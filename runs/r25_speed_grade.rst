@@ -290,8 +290,15 @@ carry these figures:
 The spare flops, which drew 0.90 mW and a share of the tree at 10 ns in
 release 1.3 (run 21), now draw nearly nothing behind their gates; the gates
 themselves take 0.19 mW. The derotation's second read of each sample was not
-removed, since power met its limit without it. The run of case fullwin is
-given in section 6.
+removed, since power met its limit without it.
+
+The project's run of case fullwin on the routed netlist (``make power-run
+CASE=fullwin``, 6 threads, bench run 1,589 s, after a first try on 2 threads
+beside two sign-off runs was cut off by its 45-minute limit) gave 25.62 mW at
+8.0 ns: sequential 9.16, combinational 7.30, clock 7.74, SRAMs 1.42 mW, with
+u_correlator 10.21 mW, the top-level clock tree 6.26 mW and u_combiner
+2.70 mW the largest units. Release 1.2's layout gave 19.63 mW at 10 ns
+(runs/power_fullwin.rst).
 
 5 Bench and probes at 8.0 ns
 ============================
