@@ -213,13 +213,63 @@ release 1.4's 22.36 mW at 10 ns. The table gives the groups.
      - 26.75
      - 100%
 
-By unit (flops, gates, SRAMs and logic of each): capture RAMs 10.74 mW,
-top-level clock tree 5.48 mW (core_clk 229 buffers 4.41 mW, pclk 26 buffers
-0.17 mW), u_detector 3.13 mW, u_correlator 2.51 mW, u_bins 1.02 mW,
-u_combiner 0.87 mW, u_intake 0.76 mW, other top-level buffers 0.64 mW,
-u_capture 0.42 mW, u_window 0.30 mW, crossings and reset bridges 0.21 mW,
-spare cells 0.20 mW, u_report 0.17 mW, u_regs 0.12 mW, u_list 0.08 mW,
-u_control 0.06 mW, decap 0.03 mW.
+The same run on release 1.4's layout (release 1.3's base, rebuilt from
+538e7c9, at its 10 ns) gave 22.38 mW, sign-off's 22.36 mW within 0.1%. The
+table splits both by unit, each unit's flops, gates, SRAMs and logic
+together, in mW (``scripts/power_split.py``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Release 1.4 at 10 ns
+     - Release 1.5 at 8.0 ns
+   * - capture RAMs
+     - 8.49
+     - 10.74
+   * - clock tree (top level)
+     - 4.98
+     - 5.48
+   * - u_detector
+     - 2.55
+     - 3.13
+   * - u_correlator
+     - 2.05
+     - 2.51
+   * - u_bins
+     - 0.52
+     - 1.02
+   * - u_combiner
+     - 0.63
+     - 0.87
+   * - u_intake
+     - 0.60
+     - 0.76
+   * - other top-level buffers
+     - 0.51
+     - 0.64
+   * - u_capture
+     - 0.35
+     - 0.42
+   * - u_window
+     - 0.24
+     - 0.30
+   * - crossings and reset bridges
+     - 0.17
+     - 0.21
+   * - spare cells
+     - 0.90
+     - 0.20
+   * - u_report, u_regs, u_list, u_control, decap
+     - 0.38
+     - 0.46
+   * - total
+     - 22.38
+     - 26.75
+
+Most units grow by about the clock ratio, 1.25. The bin banks grow by more
+(0.52 to 1.02 mW), since u_bins now holds the bin banks' clock advance
+buffers and repeaters (0.38 mW); the spare cells fall from 0.90 to 0.20 mW behind their gates.
 
 At 8.0 ns the same workload takes 80% of the time, so release 1.4's
 22.36 mW scales to 27.95 mW before any change. At placement (``make
