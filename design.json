@@ -31,8 +31,8 @@
   "clocks": [
     {
       "port": "core_clk",
-      "period_ns": 8,
-      "target_ns": 8
+      "period_ns": 10,
+      "target_ns": 10
     },
     {
       "port": "pclk",
@@ -64,18 +64,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload +period_ns=8",
-      "+test=fullwin +period_ns=8",
-      "+test=fullwin +gaps=25 +seed=3 +period_ns=8",
-      "+test=accum16 +period_ns=8",
-      "+test=wrap +period_ns=8",
-      "+test=overlap +period_ns=8",
-      "+test=offsets +case=ties +period_ns=8",
-      "+test=backpressure +case=early +gaps=30 +stall=60 +seed=7 +period_ns=8",
-      "+test=backpressure +case=offsets +gaps=30 +stall=60 +seed=1 +period_ns=8",
-      "+test=abort +period_ns=8",
-      "+test=resets +period_ns=8",
-      "+test=registers +period_ns=8"
+      "+test=workload +period_ns=10",
+      "+test=fullwin +period_ns=10",
+      "+test=fullwin +gaps=25 +seed=3 +period_ns=10",
+      "+test=accum16 +period_ns=10",
+      "+test=wrap +period_ns=10",
+      "+test=overlap +period_ns=10",
+      "+test=offsets +case=ties +period_ns=10",
+      "+test=backpressure +case=early +gaps=30 +stall=60 +seed=7 +period_ns=10",
+      "+test=backpressure +case=offsets +gaps=30 +stall=60 +seed=1 +period_ns=10",
+      "+test=abort +period_ns=10",
+      "+test=resets +period_ns=10",
+      "+test=registers +period_ns=10"
     ]
   },
   "spec": "doc/specification.rst",
