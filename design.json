@@ -7,6 +7,7 @@
     "rtl/clock_gate.sv",
     "rtl/bin_bank.sv",
     "rtl/capture_ram.sv",
+    "rtl/capture_port.sv",
     "rtl/cdc_handshake.sv",
     "rtl/sample_intake.sv",
     "rtl/sample_window.sv",
@@ -18,7 +19,7 @@
     "rtl/sss_capture.sv",
     "rtl/sss_multiplier.sv",
     "rtl/sss_twiddle_rom.sv",
-    "rtl/sss_butterfly.sv",
+    "rtl/sss_group.sv",
     "rtl/sss_msearch.sv",
     "rtl/nid1_decode.sv",
     "rtl/sss_detector.sv",
@@ -82,7 +83,7 @@
   "model": "model/cell_searcher_model.py",
   "macros": [
     "RM_IHPSG13_1P_1024x64_c2_bm_bist",
-    "RM_IHPSG13_2P_1024x32_c2_bm_bist"
+    "RM_IHPSG13_1P_1024x32_c2_bm_bist"
   ],
   "platform": "ihp-sg13g2",
   "flow": {

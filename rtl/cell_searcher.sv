@@ -136,19 +136,25 @@ module cell_searcher #(
   logic [7:0]       entry_sample;
 
   // Capture buffers
-  logic             pa_en;
-  logic [9:0]       pa_addr;
-  logic [31:0]      pa_data0;
-  logic [31:0]      pa_data1;
-  logic             pb_en;
-  logic [9:0]       pb_addr;
-  logic [31:0]      pb_data0;
-  logic [31:0]      pb_data1;
-  logic             wb_valid;
-  logic [9:0]       wb_addr;
-  logic [31:0]      wb_data0;
-  logic [31:0]      wb_data1;
-  logic             wb_ready;
+  logic             cap_write;
+  logic [9:0]       cap_addr;
+  logic [31:0]      cap_data0;
+  logic [31:0]      cap_data1;
+  logic             req_valid;
+  logic             req_write;
+  logic [9:0]       req_addr;
+  logic [31:0]      req_data0;
+  logic [31:0]      req_data1;
+  logic             req_ready;
+  logic             detector_busy;
+  logic [2:0]       detector_slot;
+  logic             port_en;
+  logic             port_we;
+  logic [9:0]       port_addr;
+  logic [31:0]      port_data0;
+  logic [31:0]      port_data1;
+  logic [31:0]      rd_data0;
+  logic [31:0]      rd_data1;
   logic             capture_done;
 
   // Detector
@@ -433,15 +439,10 @@ module cell_searcher #(
     .smp_ready       (smp_ready),
     .smp_index       (smp_index),
     .smp_data        (smp_data),
-    .pa_en           (pa_en),
-    .pa_addr         (pa_addr),
-    .pa_data0        (pa_data0),
-    .pa_data1        (pa_data1),
-    .wb_valid        (wb_valid),
-    .wb_addr         (wb_addr),
-    .wb_data0        (wb_data0),
-    .wb_data1        (wb_data1),
-    .wb_ready        (wb_ready),
+    .cap_write       (cap_write),
+    .cap_addr        (cap_addr),
+    .cap_data0       (cap_data0),
+    .cap_data1       (cap_data1),
     .job_valid       (job_valid),
     .job_ready       (job_ready),
     .job_slot        (job_slot),
@@ -451,28 +452,48 @@ module cell_searcher #(
     .capture_done    (capture_done)
   );
 
+  capture_port u_capture_port (
+    .clk        (core_clk),
+    .rst_n      (core_reset_n),
+    .cap_write  (cap_write),
+    .cap_addr   (cap_addr),
+    .cap_data0  (cap_data0),
+    .cap_data1  (cap_data1),
+    .det_valid  (req_valid),
+    .det_write  (req_write),
+    .det_addr   (req_addr),
+    .det_data0  (req_data0),
+    .det_data1  (req_data1),
+    .det_ready  (req_ready),
+    .det_busy   (detector_busy),
+    .det_slot   (detector_slot),
+    .port_en    (port_en),
+    .port_we    (port_we),
+    .port_addr  (port_addr),
+    .port_data0 (port_data0),
+    .port_data1 (port_data1)
+  );
+
   capture_ram u_capture_ram_0 (
     .clk       (core_clk),
     .rst_n     (core_reset_n),
     .test_mode (test_mode),
-    .pa_en     (pa_en),
-    .pa_addr   (pa_addr),
-    .pa_data   (pa_data0),
-    .pb_en     (pb_en),
-    .pb_addr   (pb_addr),
-    .pb_data   (pb_data0)
+    .en        (port_en),
+    .we        (port_we),
+    .addr      (port_addr),
+    .wdata     (port_data0),
+    .rdata     (rd_data0)
   );
 
   capture_ram u_capture_ram_1 (
     .clk       (core_clk),
     .rst_n     (core_reset_n),
     .test_mode (test_mode),
-    .pa_en     (pa_en),
-    .pa_addr   (pa_addr),
-    .pa_data   (pa_data1),
-    .pb_en     (pb_en),
-    .pb_addr   (pb_addr),
-    .pb_data   (pb_data1)
+    .en        (port_en),
+    .we        (port_we),
+    .addr      (port_addr),
+    .wdata     (port_data1),
+    .rdata     (rd_data1)
   );
 
   sss_detector u_detector (
@@ -492,15 +513,16 @@ module cell_searcher #(
     .res_subframe  (res_subframe),
     .res_metric    (res_metric),
     .res_ok        (res_ok),
-    .pb_en         (pb_en),
-    .pb_addr       (pb_addr),
-    .pb_data0      (pb_data0),
-    .pb_data1      (pb_data1),
-    .wb_valid      (wb_valid),
-    .wb_addr       (wb_addr),
-    .wb_data0      (wb_data0),
-    .wb_data1      (wb_data1),
-    .wb_ready      (wb_ready)
+    .req_valid     (req_valid),
+    .req_write     (req_write),
+    .req_addr      (req_addr),
+    .req_data0     (req_data0),
+    .req_data1     (req_data1),
+    .req_ready     (req_ready),
+    .rd_data0      (rd_data0),
+    .rd_data1      (rd_data1),
+    .busy          (detector_busy),
+    .busy_slot     (detector_slot)
   );
 
   // --------------------------------------------------------------------------

@@ -27,18 +27,11 @@ module sss_capture (
   input  logic [17:0]      smp_index,
   input  logic [47:0]      smp_data,
 
-  // Capture buffers, port A
-  output logic             pa_en,
-  output logic [9:0]       pa_addr,
-  output logic [31:0]      pa_data0,
-  output logic [31:0]      pa_data1,
-
-  // Detector write-back
-  input  logic             wb_valid,
-  input  logic [9:0]       wb_addr,
-  input  logic [31:0]      wb_data0,
-  input  logic [31:0]      wb_data1,
-  output logic             wb_ready,
+  // Capture buffer writes
+  output logic             cap_write,
+  output logic [9:0]       cap_addr,
+  output logic [31:0]      cap_data0,
+  output logic [31:0]      cap_data1,
 
   // Detector jobs
   output logic             job_valid,
@@ -269,31 +262,13 @@ module sss_capture (
   end
 
   // --------------------------------------------------------------------------
-  // Port A
+  // Buffer writes
   // --------------------------------------------------------------------------
 
-  // Capture writes go first, the write-back takes the free cycles
-  assign wb_ready = !capture_write;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      pa_en <= 1'b0;
-    end else begin
-      pa_en <= capture_write || wb_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (capture_write) begin
-      pa_addr  <= {pick_slot, pick_word};
-      pa_data0 <= {{4{smp_data[23]}}, smp_data[23:12], {4{smp_data[11]}}, smp_data[11:0]};
-      pa_data1 <= {{4{smp_data[47]}}, smp_data[47:36], {4{smp_data[35]}}, smp_data[35:24]};
-    end else if (wb_valid) begin
-      pa_addr  <= wb_addr;
-      pa_data0 <= wb_data0;
-      pa_data1 <= wb_data1;
-    end
-  end
+  assign cap_write = capture_write;
+  assign cap_addr  = {pick_slot, pick_word};
+  assign cap_data0 = {{4{smp_data[23]}}, smp_data[23:12], {4{smp_data[11]}}, smp_data[11:0]};
+  assign cap_data1 = {{4{smp_data[47]}}, smp_data[47:36], {4{smp_data[35]}}, smp_data[35:24]};
 
   // --------------------------------------------------------------------------
   // Full slots and detector jobs

@@ -22,50 +22,55 @@ module sss_detector (
   output logic [15:0] res_metric,
   output logic        res_ok,
 
-  output logic        pb_en,
-  output logic [9:0]  pb_addr,
-  input  logic [31:0] pb_data0,
-  input  logic [31:0] pb_data1,
+  output logic        req_valid,
+  output logic        req_write,
+  output logic [9:0]  req_addr,
+  output logic [31:0] req_data0,
+  output logic [31:0] req_data1,
+  input  logic        req_ready,
+  input  logic [31:0] rd_data0,
+  input  logic [31:0] rd_data1,
 
-  output logic        wb_valid,
-  output logic [9:0]  wb_addr,
-  output logic [31:0] wb_data0,
-  output logic [31:0] wb_data1,
-  input  logic        wb_ready
+  output logic        busy,
+  output logic [2:0]  busy_slot
 );
 
+
   // --------------------------------------------------------------------------
-  // Read sequence
+  // Addresses
   // --------------------------------------------------------------------------
 
-  // A transform is one derotation pass (stage 0) and seven butterfly passes
-  // (stages 1 to 7) of 256 and 128 steps. Every step reads one word: a
-  // butterfly reads u then v, a derotation reads its sample twice and uses
-  // the first. A search pass is 496 steps, read r at step 32 (r / 31) +
-  // r mod 31, so the low five bits give the subcarrier.
-  function automatic logic [6:0] butterfly_address(input logic [2:0] stage, input logic [5:0] pair, input logic upper);
-    case (stage)
-      3'd1    : butterfly_address = {upper, pair[5:0]};
-      3'd2    : butterfly_address = {pair[5], upper, pair[4:0]};
-      3'd3    : butterfly_address = {pair[5:4], upper, pair[3:0]};
-      3'd4    : butterfly_address = {pair[5:3], upper, pair[2:0]};
-      3'd5    : butterfly_address = {pair[5:2], upper, pair[1:0]};
-      3'd6    : butterfly_address = {pair[5:1], upper, pair[0]};
-      default : butterfly_address = {pair[5:0], upper};
+  // Pass 0 derotates, passes 1 to 3 run the stage pairs (1, 2), (3, 4) and
+  // (5, 6), and pass 4 runs stage 7 alone. Group g of a pair pass is the
+  // words i + p h/2, p = 0 to 3, where i is g with two zero bits put in at
+  // h and h/2. The lone stage takes the words 4g to 4g + 3 as positions 0,
+  // 2, 1 and 3, so that its pairs are (0, 2) and (1, 3) as in the others.
+  localparam logic [2:0] DEROTATION = 3'd0;
+  localparam logic [2:0] LONE_STAGE = 3'd4;
+
+  function automatic logic [6:0] group_address(input logic [2:0] pass, input logic [4:0] group, input logic [1:0] position);
+    case (pass)
+      3'd1    : group_address = {position, group};
+      3'd2    : group_address = {group[4:3], position, group[2:0]};
+      3'd3    : group_address = {group[4:1], position, group[0]};
+      default : group_address = {group, position[0], position[1]};
     endcase
   endfunction
 
-  function automatic logic stage_wraps(input logic [2:0] stage, input logic [7:0] step);
-    stage_wraps = (stage == 3'd0) ? (step == 8'd255) : (step[6:0] == 7'd127);
+  // Stage s twiddle of the group's pair (0, 2): W((i mod h) 128 / h)
+  function automatic logic [5:0] group_twiddle(input logic [2:0] pass, input logic [4:0] group);
+    case (pass)
+      3'd1    : group_twiddle = {group, 1'b0};
+      3'd2    : group_twiddle = {group[2:0], 3'd0};
+      3'd3    : group_twiddle = {group[0], 5'd0};
+      default : group_twiddle = 6'd0;
+    endcase
   endfunction
 
-  // A search never reaches subcarrier 31, so its stage stays 0
-  function automatic logic [8:0] next_step(input logic search, input logic [2:0] stage, input logic [8:0] step);
-    if (search) begin
-      next_step = step + ((step[4:0] == 5'd30) ? 9'd2 : 9'd1);
-    end else begin
-      next_step = stage_wraps(stage, step[7:0]) ? 9'd0 : step + 9'd1;
-    end
+  // A search pass is 496 reads, read r at step 32 (r / 31) + r mod 31, so
+  // the low five bits give the subcarrier.
+  function automatic logic [8:0] next_search_step(input logic [8:0] step);
+    next_search_step = step + ((step[4:0] == 5'd30) ? 9'd2 : 9'd1);
   endfunction
 
   function automatic logic [6:0] reverse7(input logic [6:0] value);
@@ -102,23 +107,23 @@ module sss_detector (
   logic              odd_occurrence;
   logic [4:0]        even_shift;
 
-  logic        advance;
   logic        accept;
-  logic        consume;
-  logic        consume_done;
-  logic        butterfly_busy;
+  logic        granted;
+  logic        transform_end;
   logic        search_done;
   logic [4:0]  search_shift;
   logic [33:0] search_metric;
-  logic        transform_end;
   logic        even_end;
   logic        odd_end;
+  logic        searching;
 
-  assign job_ready     = state == IDLE;
-  assign accept        = job_valid & job_ready & ~search_abort;
-  assign transform_end = (state == TRANSFORM) & consume_done & ~butterfly_busy;
-  assign even_end      = (state == EVEN) & search_done;
-  assign odd_end       = (state == ODD) & search_done;
+  assign job_ready = state == IDLE;
+  assign accept    = job_valid & job_ready & ~search_abort;
+  assign even_end  = (state == EVEN) & search_done;
+  assign odd_end   = (state == ODD) & search_done;
+  assign searching = (state == EVEN) | (state == ODD);
+  assign busy      = state != IDLE;
+  assign busy_slot = slot;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -156,147 +161,209 @@ module sss_detector (
   end
 
   // --------------------------------------------------------------------------
-  // Read issue
+  // Transform sequence
   // --------------------------------------------------------------------------
 
-  // A stalled write-back freezes the pipeline. Reads in flight at that moment
-  // are dropped and issued again from the first step not yet consumed, since
-  // the capture buffer returns them two cycles later whatever the stall.
-  //
-  // Reads need no interlock with write-back. A pass reads every word at least
-  // 127 steps after the pass before it read the word, and a word is written
-  // back within 12 steps of its read, stalls included. The search starts only
-  // after the last write-back has been taken.
+  // Derotation: read sample k, write sample k - 3, from k = 0 to 130. Pair
+  // passes: read group g, write group g - 1, from g = 0 to 32. Port order
+  // alone keeps every read of a pass behind the write of the pass before,
+  // since a pass ends on its last write.
+  logic [2:0] pass;
+  logic [7:0] count;
+  logic [2:0] op;
+  logic [3:0] since_start;
+
+  logic       derotating;
+  logic       lone;
+  logic       op_read;
+  logic [1:0] op_position;
+  logic       op_starts;
+  logic       multiplier_free;
+  logic [7:0] write_sample;
+  logic [7:0] write_group;
+  logic [2:0] write_entry;
+  logic [6:0] transform_address;
+  logic       transform_valid;
+  logic       transform_take;
+  logic       pass_end;
+  logic [7:0] entry_ready;
+  logic [31:0] entry_data0;
+  logic [31:0] entry_data1;
+
+  assign derotating      = pass == DEROTATION;
+  assign lone            = pass == LONE_STAGE;
+  assign op_read         = derotating ? ~op[0] : ~op[2];
+  assign op_position     = {op[0], op[1]};
+  assign op_starts       = derotating | (op == 3'd3);
+  assign multiplier_free = since_start >= (derotating ? 4'd2 : 4'd8);
+  assign write_sample    = count - 8'd3;
+  assign write_group     = count - 8'd1;
+  assign write_entry     = derotating ? write_sample[2:0] : {write_group[0], op_position};
+
+  always_comb begin
+    if (derotating) begin
+      transform_address = op_read ? count[6:0] : write_sample[6:0];
+    end else begin
+      transform_address = group_address(pass, op_read ? count[4:0] : write_group[4:0], op_position);
+    end
+  end
+
+  assign transform_valid = op_read ? (~op_starts | multiplier_free) : entry_ready[write_entry];
+  assign transform_take  = (state == TRANSFORM) & granted;
+  assign pass_end        = transform_take & ~op_read & (derotating ? (count == 8'd130) : (op == 3'd7) & (count == 8'd32));
+  assign transform_end   = pass_end & lone;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pass  <= DEROTATION;
+      count <= 8'd0;
+      op    <= 3'd0;
+    end else if (search_abort || accept || pass_end) begin
+      pass  <= (search_abort || accept) ? DEROTATION : pass + 3'd1;
+      count <= 8'd0;
+      op    <= 3'd0;
+    end else if (transform_take) begin
+      if (derotating) begin
+        if (op_read) begin
+          count <= (count < 8'd3) ? count + 8'd1 : count;
+          op[0] <= count >= 8'd3;
+        end else begin
+          count <= count + 8'd1;
+          op[0] <= count >= 8'd127;
+        end
+      end else if (op == 3'd3) begin
+        count <= (count == 8'd0) ? 8'd1 : count;
+        op    <= (count == 8'd0) ? 3'd0 : 3'd4;
+      end else if (op == 3'd7) begin
+        count <= count + 8'd1;
+        op    <= (count == 8'd31) ? 3'd4 : 3'd0;
+      end else begin
+        op <= op + 3'd1;
+      end
+    end
+  end
+
+  // Cycles since the last read that starts a group or sample, which holds
+  // the multiplier for eight or two cycles from its return
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      since_start <= 4'd15;
+    end else if (search_abort || accept) begin
+      since_start <= 4'd15;
+    end else if (transform_take && op_read && op_starts) begin
+      since_start <= 4'd1;
+    end else if (since_start != 4'd15) begin
+      since_start <= since_start + 4'd1;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Search sequence
+  // --------------------------------------------------------------------------
+
   // Read 495 of a search, group 15 and subcarrier 30
   localparam logic [8:0] SEARCH_LAST = 9'd510;
 
   logic       restart;
-  logic       issue_enable;
-  logic [2:0] issue_stage;
   logic [8:0] issue_step;
   logic       issue_done;
-  logic [2:0] consume_stage;
+  logic       search_take;
+
+  assign restart     = accept | transform_end | even_end;
+  assign search_take = searching & granted;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      issue_step <= 9'd0;
+      issue_done <= 1'b0;
+    end else if (search_abort || restart) begin
+      issue_step <= 9'd0;
+      issue_done <= 1'b0;
+    end else if (search_take) begin
+      issue_step <= next_search_step(issue_step);
+      issue_done <= issue_step == SEARCH_LAST;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Port requests
+  // --------------------------------------------------------------------------
+
+  always_comb begin
+    req_valid = 1'b0;
+    req_write = 1'b0;
+    req_addr  = {slot, subcarrier_address(issue_step[4:0], state == ODD)};
+    if (state == TRANSFORM) begin
+      req_valid = transform_valid;
+      req_write = ~op_read;
+      req_addr  = {slot, transform_address};
+    end else if (searching) begin
+      req_valid = ~issue_done;
+    end
+  end
+
+  assign granted   = req_valid & req_ready;
+  assign req_data0 = entry_data0;
+  assign req_data1 = entry_data1;
+
+  // --------------------------------------------------------------------------
+  // Returned reads
+  // --------------------------------------------------------------------------
+
+  // A read taken in cycle t is in the read registers in cycle t + 3,
+  // whatever the port does meanwhile.
+  typedef struct packed {
+    logic       valid;
+    logic       search;
+    logic       starts;
+    logic [1:0] position;
+    logic [6:0] index;
+  } tag_t;
+
+  tag_t returning [3];
   logic [8:0] consume_step;
-  logic       read_pending;
-  logic       data_valid;
-  logic [6:0] issue_address;
-  logic       issue_last;
-  logic       consume_last;
-  logic       searching;
-
-  assign restart      = accept | transform_end | even_end;
-  assign searching    = (state == EVEN) | (state == ODD);
-  assign issue_enable = ((state == TRANSFORM) | searching) & ~issue_done;
-  assign issue_last   = searching ? (issue_step == SEARCH_LAST) : (issue_stage == 3'd7) & (issue_step[6:0] == 7'd127);
-  assign consume_last = searching ? (consume_step == SEARCH_LAST) : (consume_stage == 3'd7) & (consume_step[6:0] == 7'd127);
-
-  always_comb begin
-    if (searching) begin
-      issue_address = subcarrier_address(issue_step[4:0], state == ODD);
-    end else if (issue_stage == 3'd0) begin
-      issue_address = issue_step[7:1];
-    end else begin
-      issue_address = butterfly_address(issue_stage, issue_step[6:1], issue_step[0]);
-    end
-  end
+  logic       take;
+  logic       group_early;
+  logic       load_word;
+  logic       sample_start;
+  logic [7:0] sample_twiddle;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      issue_stage <= 3'd0;
-      issue_step  <= 9'd0;
-      issue_done  <= 1'b0;
-      pb_en       <= 1'b0;
-      pb_addr     <= 10'd0;
+      returning <= '{default: '0};
     end else if (search_abort || restart) begin
-      issue_stage <= 3'd0;
-      issue_step  <= 9'd0;
-      issue_done  <= 1'b0;
-      pb_en       <= 1'b0;
-    end else if (!advance) begin
-      issue_stage <= consume_stage;
-      issue_step  <= consume_step;
-      issue_done  <= consume_done;
-      pb_en       <= 1'b0;
-    end else if (issue_enable) begin
-      issue_stage <= issue_stage + 3'(stage_wraps(issue_stage, issue_step[7:0]));
-      issue_step  <= next_step(searching, issue_stage, issue_step);
-      issue_done  <= issue_last;
-      pb_en       <= 1'b1;
-      pb_addr     <= {slot, issue_address};
+      returning <= '{default: '0};
     end else begin
-      pb_en <= 1'b0;
+      returning[0].valid    <= granted & ~req_write;
+      returning[0].search   <= searching;
+      returning[0].starts   <= op_starts;
+      returning[0].position <= op_position;
+      returning[0].index    <= count[6:0];
+      returning[1]          <= returning[0];
+      returning[2]          <= returning[1];
     end
   end
+
+  assign take           = returning[2].valid & returning[2].search;
+  assign group_early    = returning[1].valid & ~returning[1].search & ~derotating & returning[1].starts;
+  assign load_word      = returning[2].valid & ~returning[2].search & ~derotating & ~returning[2].starts;
+  assign sample_start   = returning[2].valid & ~returning[2].search & derotating;
+  assign sample_twiddle = 8'(offset * $signed({1'b0, returning[2].index}));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_pending <= 1'b0;
-      data_valid   <= 1'b0;
+      consume_step <= 9'd0;
     end else if (search_abort || restart) begin
-      read_pending <= 1'b0;
-      data_valid   <= 1'b0;
-    end else begin
-      read_pending <= pb_en & advance;
-      data_valid   <= read_pending & advance;
+      consume_step <= 9'd0;
+    end else if (take) begin
+      consume_step <= next_search_step(consume_step);
     end
   end
-
-  // --------------------------------------------------------------------------
-  // Consume
-  // --------------------------------------------------------------------------
-
-  logic       derotate;
-  logic [6:0] sample;
-  logic [5:0] pair;
-  logic [7:0] twiddle_index;
-  logic [6:0] u_address;
-  logic [6:0] v_address;
-  logic       take_u;
-  logic       take_v;
-
-  assign consume = data_valid & advance;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      consume_stage <= 3'd0;
-      consume_step  <= 9'd0;
-      consume_done  <= 1'b0;
-    end else if (search_abort || restart) begin
-      consume_stage <= 3'd0;
-      consume_step  <= 9'd0;
-      consume_done  <= 1'b0;
-    end else if (consume) begin
-      consume_stage <= consume_stage + 3'(stage_wraps(consume_stage, consume_step[7:0]));
-      consume_step  <= next_step(searching, consume_stage, consume_step);
-      consume_done  <= consume_last;
-    end
-  end
-
-  // Sample n of the derotation uses W((k_off n) mod 256). Butterfly j of
-  // stage g uses W(2 j 2^g), which is the pair index shifted by g + 1 and
-  // taken mod 128.
-  assign derotate = consume_stage == 3'd0;
-  assign sample   = consume_step[7:1];
-  assign pair     = consume_step[6:1];
-
-  always_comb begin
-    if (derotate) begin
-      twiddle_index = 8'(offset * $signed({1'b0, sample}));
-    end else begin
-      twiddle_index = {1'b0, 7'({1'b0, pair} << consume_stage)};
-    end
-  end
-
-  assign u_address = derotate ? sample : butterfly_address(consume_stage, pair, 1'b0);
-  assign v_address = derotate ? sample : butterfly_address(consume_stage, pair, 1'b1);
-  assign take_u    = consume & (state == TRANSFORM) & ~consume_step[0];
-  assign take_v    = consume & (state == TRANSFORM) & consume_step[0];
 
   // --------------------------------------------------------------------------
   // Transform datapath
   // --------------------------------------------------------------------------
 
-  logic [6:0]         out_address;
   logic signed [16:0] x1;
   logic signed [13:0] y1;
   logic signed [15:0] x2;
@@ -319,37 +386,37 @@ module sss_detector (
   logic signed [29:0] p2;
   logic signed [29:0] p3;
 
-  sss_butterfly u_butterfly (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .clear         (search_abort),
-    .advance       (advance),
-    .take_u        (take_u),
-    .take_v        (take_v),
-    .derotate      (derotate),
-    .twiddle_index (twiddle_index),
-    .u_address     (u_address),
-    .v_address     (v_address),
-    .data0         (pb_data0),
-    .data1         (pb_data1),
-    .x1            (transform_x1),
-    .y1            (transform_y1),
-    .x2            (transform_x2),
-    .y2            (transform_y2),
-    .x3            (transform_x3),
-    .y3            (transform_y3),
-    .p1            (p1),
-    .p2            (p2),
-    .p3            (p3),
-    .out_valid     (wb_valid),
-    .out_address   (out_address),
-    .out_data0     (wb_data0),
-    .out_data1     (wb_data1),
-    .busy          (butterfly_busy)
+  sss_group u_group (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .clear          (search_abort | restart),
+    .derotate       (derotating),
+    .single         (lone),
+    .data0          (rd_data0),
+    .data1          (rd_data1),
+    .load_word      (load_word),
+    .load_position  (returning[2].position),
+    .group_early    (group_early),
+    .sample_start   (sample_start),
+    .group_twiddle  (group_twiddle(pass, returning[1].index[4:0])),
+    .group_buffer   (returning[1].index[0]),
+    .sample_twiddle (sample_twiddle),
+    .sample_entry   (returning[2].index[2:0]),
+    .x1             (transform_x1),
+    .y1             (transform_y1),
+    .x2             (transform_x2),
+    .y2             (transform_y2),
+    .x3             (transform_x3),
+    .y3             (transform_y3),
+    .p1             (p1),
+    .p2             (p2),
+    .p3             (p3),
+    .entry_ready    (entry_ready),
+    .entry_taken    (transform_take & ~op_read),
+    .entry_index    (write_entry),
+    .entry_data0    (entry_data0),
+    .entry_data1    (entry_data1)
   );
-
-  assign wb_addr = {slot, out_address};
-  assign advance = ~wb_valid | wb_ready;
 
   // --------------------------------------------------------------------------
   // Search
@@ -363,11 +430,11 @@ module sss_detector (
     .start_odd   (state == EVEN),
     .nid2        (nid2),
     .z_shift     (search_shift[2:0]),
-    .take        (consume & searching),
+    .take        (take),
     .read_group  (consume_step[8:5]),
     .read_index  (consume_step[4:0]),
-    .data0       (pb_data0),
-    .data1       (pb_data1),
+    .data0       (rd_data0),
+    .data1       (rd_data1),
     .x1          (search_x1),
     .y1          (search_y1),
     .x2          (search_x2),
@@ -397,7 +464,7 @@ module sss_detector (
 
   sss_multiplier u_multiplier (
     .clk    (clk),
-    .enable (advance),
+    .enable (1'b1),
     .x1     (x1),
     .y1     (y1),
     .x2     (x2),
@@ -447,5 +514,36 @@ module sss_detector (
       end
     end
   end
+
+  // --------------------------------------------------------------------------
+  // Assertions
+  // --------------------------------------------------------------------------
+
+  // The reset is also read by the assertions' disable condition
+  /* verilator lint_off SYNCASYNCNET */
+
+  // Words of the job's slot read in this pass and not yet written back. No
+  // read may find its word here, and a transform ends with none left.
+  logic [127:0] awaiting_write;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      awaiting_write <= '0;
+    end else if (search_abort || accept) begin
+      awaiting_write <= '0;
+    end else if (transform_take) begin
+      awaiting_write[transform_address] <= op_read;
+    end
+  end
+
+  read_after_write : assert property (@(posedge clk) disable iff (!rst_n)
+    granted && !req_write |-> !awaiting_write[req_addr[6:0]]);
+
+  written_before_search : assert property (@(posedge clk) disable iff (!rst_n)
+    transform_end |-> (awaiting_write & ~(128'd1 << transform_address)) == '0);
+
+  write_once : assert property (@(posedge clk) disable iff (!rst_n)
+    transform_take && !op_read |-> awaiting_write[transform_address]);
+  /* verilator lint_on SYNCASYNCNET */
 
 endmodule
