@@ -293,6 +293,72 @@ unit-bench:
 	$(call passing_run,$(UNIT_DIR)/files.f,bin_accumulator_tb,,$(UNIT_DIR)/unit.log,^BENCH PASS)
 
 # ------------------------------------------------------------------------------
+# Detector transform unit bench
+# ------------------------------------------------------------------------------
+
+.PHONY: transform-bench transform-bench-bad
+
+# The detector, the port arbiter and both capture buffers on the kit's own
+# single-port model, against the words that the model gives after each pass.
+# The cases are regenerated first and must match the committed ones.
+TRANSFORM_DIR       := $(CHECKS)/transform
+TRANSFORM_BENCH     := tests/unit/transform_tb.sv
+TRANSFORM_CASES     := tests/cases/transform
+TRANSFORM_BAD_CASE  := tests/cases/transform_rounding_changed.patch
+TRANSFORM_PASS      := ^UNIT PASS transform
+TRANSFORM_BAD_LINE  := ^UNIT FAIL transform: .* first: .*word mismatch in pass
+TRANSFORM_MODELS     = $(filter %/RM_IHPSG13_1P_1024x32_c2_bm_bist.v %/RM_IHPSG13_1P_core_behavioral_bm_bist.v,$(MACRO_MODELS))
+TRANSFORM_SEED      ?= 1
+
+# The single port carries 640 writes and 1,632 reads a job, 2,272 cycles at
+# the least, and a job without stalls may take about 5% more. A stalled job
+# may add its stall cycles and TRANSFORM_STALL_PENALTY cycles a burst of
+# capture writes.
+TRANSFORM_CYCLES        := 2400
+TRANSFORM_STALL_PENALTY := 0
+
+# $(1) RTL files, $(2) folder of the run
+define transform_files
+	$(if $(filter 2,$(words $(TRANSFORM_MODELS))),,$(error no single-port 1024x32 model among the macro models))
+	$(call need_files,$(TRANSFORM_MODELS) $(1))
+	@mkdir -p $(2)
+	printf '%s\n' $(GATE_MODELS) $(TRANSFORM_MODELS) $(1) $(TRANSFORM_BENCH) > $(2)/files.f
+	printf '%s\n' +cases=$(TRANSFORM_CASES) +seed=$(TRANSFORM_SEED) +cycle_limit=$(TRANSFORM_CYCLES) \
+	    +stall_penalty=$(TRANSFORM_STALL_PENALTY) $(BENCH_CLOCK_ARGS) > $(2)/transform.args
+endef
+
+transform-bench:
+	rm -rf $(TRANSFORM_DIR)/cases
+	$(PYTHON) model/gen_transform_cases.py --out $(TRANSFORM_DIR)/cases
+	diff -r $(TRANSFORM_CASES) $(TRANSFORM_DIR)/cases \
+	    || { echo "FAIL the committed transform cases differ from the model's"; exit 1; }
+	$(call transform_files,$(RTL_FILES),$(TRANSFORM_DIR))
+	@status=0; \
+	$(call simulation,$(TRANSFORM_DIR)/files.f,transform_tb,$(TRANSFORM_DIR)/transform.args) \
+	    > $(TRANSFORM_DIR)/transform.log 2>&1 || status=$$?; \
+	grep -v '^JOB ' $(TRANSFORM_DIR)/transform.log | tail -n 30; \
+	grep -q '$(TRANSFORM_PASS)' $(TRANSFORM_DIR)/transform.log \
+	    || { echo "FAIL no line '$(TRANSFORM_PASS)' in $(TRANSFORM_DIR)/transform.log"; exit 1; }; \
+	test $$status -eq 0 || { echo "FAIL the transform bench exited with status $$status"; exit 1; }
+
+# The RTL with one rounding constant of the transform changed must fail on
+# a word of the slot, before any other check.
+transform-bench-bad:
+	rm -rf $(TRANSFORM_DIR)/bad
+	mkdir -p $(TRANSFORM_DIR)/bad
+	cp -r rtl $(TRANSFORM_DIR)/bad/rtl
+	patch -d $(TRANSFORM_DIR)/bad -p1 --fuzz=0 --no-backup-if-mismatch < $(TRANSFORM_BAD_CASE)
+	$(call transform_files,$(addprefix $(TRANSFORM_DIR)/bad/,$(RTL_FILES)),$(TRANSFORM_DIR)/bad)
+	@status=0; \
+	$(call simulation,$(TRANSFORM_DIR)/bad/files.f,transform_tb,$(TRANSFORM_DIR)/bad/transform.args) \
+	    > $(TRANSFORM_DIR)/bad/transform.log 2>&1 || status=$$?; \
+	grep -v '^JOB ' $(TRANSFORM_DIR)/bad/transform.log | tail -n 30; \
+	if [ $$status -eq 0 ]; then echo "FAIL the transform bench passed the changed rounding"; exit 1; fi; \
+	grep -q '$(TRANSFORM_BAD_LINE)' $(TRANSFORM_DIR)/bad/transform.log \
+	    || { echo "FAIL the transform bench failed (exit $$status), but not first on a word"; exit 1; }
+	@echo "the bad input failed as it must"
+
+# ------------------------------------------------------------------------------
 # Locked bench at every legal LANES
 # ------------------------------------------------------------------------------
 
@@ -328,10 +394,11 @@ define bench_verdict
 endef
 
 # The bin banks run on the bench's own model, which logs every access for the
-# bench's checks, so the kit's single-port model is left out. LANES is set by
-# naming one module of $(LANES_TOPS) as a further top.
+# bench's checks, so the kit's model of the bin bank is left out. The capture
+# buffers run on the kit's. LANES is set by naming one module of
+# $(LANES_TOPS) as a further top.
 BENCH_FILES      = $(CELL_MODELS) $(GATE_MODELS) \
-                   $(foreach model,$(MACRO_MODELS),$(if $(findstring /RM_IHPSG13_1P_,$(model)),,$(model))) \
+                   $(filter-out %/$(BIN_BANK_MASTER).v,$(MACRO_MODELS)) \
                    $(RTL_FILES) tb/bench_pkg.sv tb/sram_1p_model.sv tb/cell_searcher_tb.sv $(LANES_TOPS)
 
 # Runs are named LANES_TEST, and the fullwin runs, the longest, go first.
