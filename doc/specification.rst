@@ -15,15 +15,16 @@ primary synchronization signal (PSS) roots under seven frequency-offset
 hypotheses. The energies of 4,800 timing positions are accumulated over 1 to 16
 half-frames in five single-port SRAM banks, and a sorted list keeps the eight
 strongest (position, root) pairs. The secondary synchronization signal (SSS)
-symbol of each candidate is then captured into two two-port SRAMs, transformed
-by a 128-point FFT and correlated against the m-sequences, which resolves the
-physical-layer cell identity group N_ID_1 and the frame timing. Each resolved
-candidate leaves the block as one 64-bit report beat.
+symbol of each candidate is then captured into two single-port SRAMs,
+transformed in place by a 128-point FFT and correlated against the
+m-sequences, which resolves the physical-layer cell identity group N_ID_1 and
+the frame timing. Each resolved candidate leaves the block as one 64-bit
+report beat.
 
-The block runs on ``core_clk`` (125 MHz) with a register interface on ``pclk``
+The block runs on ``core_clk`` (100 MHz) with a register interface on ``pclk``
 (50 MHz, asynchronous). It is built for IHP SG13G2 with five
 RM_IHPSG13_1P_1024x64_c2_bm_bist bin banks and two
-RM_IHPSG13_2P_1024x32_c2_bm_bist capture buffers. Ports, registers, the bin
+RM_IHPSG13_1P_1024x32_c2_bm_bist capture buffers. Ports, registers, the bin
 word, the report beat and reset behaviour are specified in *ARCATA-SRCH Cell
 Searcher: Interface*. The signal definitions follow 3GPP TS 36.211,
 *Physical channels and modulation*, section 6.11 (synchronization signals).
@@ -78,16 +79,17 @@ most
 
    accumulation half-frame   128 x 44 + 9,472         15,104 cycles
    capture                   9,600 + 137 + 7 x 128    10,633 cycles
-   detection after capture   8 x 2,200 + 1,024        18,624 cycles
-   total                                              44,361 cycles
+   detection after capture   8 x 2,400 + 1,024        20,224 cycles
+   total                                              45,961 cycles
 
-which is 11% below the limit of 50,000 cycles and inside the 47,500 cycles
+which is 8% below the limit of 50,000 cycles and inside the 47,500 cycles
 that keep 5% of margin. The bound counts every capture after the list is
-final and the detector's full budget of 2,200 cycles for each candidate
-(section 4.5). In the workload the captures overlap the first half-frame's
-tail and the detector needs 2,176 cycles a candidate, so the bench measures
-less (README). The real-time budget is 65 core cycles a sample (125 MHz /
-1.92 Msps).
+final, the detector's full budget of 2,400 cycles for each candidate and one
+cycle for each of the 1,024 capture writes, each of which can hold back one
+access of the detector (section 4.5). In the workload the captures overlap
+the first half-frame's tail and a candidate without stalls takes 2,330
+cycles, so the bench measures less, 35,036 cycles (section 14). The
+real-time budget is 52 core cycles a sample (100 MHz / 1.92 Msps).
 
 3 Signal processing
 ===================
@@ -231,11 +233,11 @@ it is, so the captured occurrence never depends on when samples arrive.
 
 Slot k of both capture buffers receives candidate k (rank k). Sample n
 (0 to 127) of the symbol goes to address 128 k + n as the word
-{sext16(Q), sext16(I)} of that antenna's 12-bit sample. Port A writes one word
-a cycle to each buffer, so a sample that falls into several armed slots is
-written to one slot a cycle, in rank order, while the intake holds TREADY low.
-A slot is full when its sample 127 is written. Capture writes have priority
-over the detector's write-back on port A.
+{sext16(Q), sext16(I)} of that antenna's 12-bit sample. The capture writes
+one word a cycle to each buffer, so a sample that falls into several armed
+slots is written to one slot a cycle, in rank order, while the intake holds
+TREADY low. A slot is full when its sample 127 is written. Capture writes
+have priority over every access of the detector to the buffers' single port.
 
 3.8 SSS detection
 -----------------
@@ -325,9 +327,11 @@ Each unit is one module in one file. The table lists them in data-flow order.
    * - candidate_list
      - eight-entry sorted list with insert and extract ports
    * - sss_capture, capture_ram (x 2)
-     - half-frame cursor, slot opening, port A writes
+     - half-frame cursor, slot opening, capture writes, single-port wrappers
+   * - capture_port
+     - port register of both buffers, capture writes ahead of the detector
    * - sss_detector
-     - derotation, FFT, descrambling, m-sequence search, N_ID_1 decode
+     - derotation, FFT passes, descrambling, m-sequence search, N_ID_1 decode
    * - report_stream
      - results by rank, AXIS output register, packet close on ABORT
    * - search_control
@@ -527,51 +531,184 @@ still from list final to the end of the search. The capture runs as follows.
    word 127 is written and joins the fill order then.
 
 The capture adds no cycle to the search. A sample in j open slots holds
-TREADY low for j - 1 cycles. Capture writes keep priority over the detector's
-write-back on port A. Assertions hold the cursor and its parity against the offered index, no write
-before F and the list still while the capture is armed.
+TREADY low for j - 1 cycles. Capture writes take the port ahead of the
+detector (section 4.5). Assertions hold the cursor and its parity against the
+offered index, no write before F and the list still while the capture is
+armed.
 
 4.5 SSS detector
 ----------------
 
-The detector takes one full slot at a time. The transform reads 1,152 words:
-256 for the derotation (each sample is read twice and the first read is used)
-and 128 for each of the seven butterfly stages. Then come the even and the
-odd search. Each search reads 496 words, 16 passes over the 31 subcarriers,
-and each read serves two shifts. Two lanes keep the four real sums (two
-antennas, I and Q) of their current shift. Lane 0 tests the even shifts and
-lane 1, four reads later, the odd shifts. The sums finish in ascending shift
-order at least four reads apart, so one squarer on the shared complex
-multiplier serves both lanes. With 12-bit captured samples a sum stays within
-64,709 and a metric below 2^33, so the sums are 18 bits and the metric 34.
-The table gives the cycles of a candidate without stalls.
+The detector takes one full slot at a time and works on it in place, antenna
+0 in buffer 0 and antenna 1 in buffer 1. Both buffers share one port, so
+every access reads or writes the same address in both. The transform makes
+five passes over the slot, and each pass reads every word once and writes it
+back once. Then come the even and the odd search.
+
+The port register (capture_port) takes one access a cycle for both buffers:
+enable, write, address and the two data words. A capture write (cap_write)
+takes the port in the cycle in which it is offered, because the sample stream
+cannot wait, and an access of the detector offered in the same cycle waits
+for the next free cycle. The two never meet in one slot, because the capture
+writes only slots that are still filling and the detector takes only full
+slots, so they contend for the port alone. A read taken in cycle t is in the
+read registers in cycle t + 3, whatever the port does in between.
+
+The derotation pass reads each sample once, multiplies it by
+W((k_off n) mod 256), rounds at bit 10 (section 3.8) and writes it back. The
+port alternates the read of sample k with the write of sample k - 3. A sample
+takes the shared multiplier for two cycles, one product for each antenna.
+
+The seven radix-2 stages of section 3.8 (stage s = g + 1, half-span
+h = 64 >> g) run in four passes: the stage pairs (1, 2), (3, 4) and (5, 6),
+and stage 7 alone. A pair pass whose first stage has the half-span h (64, 16
+or 4) works on 32 groups of four words. Group g holds the words i, i + h/2,
+i + h and i + 3h/2 (positions 0 to 3), where i is g with two zero bits put in
+at the bit positions of h and h/2. Stage s pairs positions 0 with 2 and 1 with
+3 under the twiddles W(T1) and W(T1 + 64), T1 = (i mod h) 128 / h. Stage s + 1
+pairs 0 with 1 and 2 with 3 under W(2 T1), and puts its sums at positions 0
+and 2 and its products at 1 and 3. Every pair of either stage lies inside one
+group, and the groups divide the slot, so the words after a pair pass are
+exactly the words after the same two stages done one at a time. The
+operations are those of section 3.8 (halved sum with floor, difference times
+twiddle rounded at bit 13, each complex product as three real products in
+Gauss form), so the results are bit-identical. Stage 7 alone takes the words
+4g to 4g + 3 as positions 0, 2, 1 and 3, so that its pairs are again 0 with 2
+and 1 with 3, all under W(0). The table gives the address of position p of
+group g, and the twiddles, in each pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Stages
+     - Address in the slot (7 bits)
+     - Twiddles
+   * - 0
+     - derotation
+     - sample n
+     - W((k_off n) mod 256)
+   * - 1
+     - 1 and 2 (h = 64)
+     - {p, g}
+     - W(2g), W(2g + 64), W(4g)
+   * - 2
+     - 3 and 4 (h = 16)
+     - {g[4:3], p, g[2:0]}
+     - W(8 g[2:0]), W(8 g[2:0] + 64), W(16 g[2:0])
+   * - 3
+     - 5 and 6 (h = 4)
+     - {g[4:1], p, g[0]}
+     - W(32 g[0]), W(32 g[0] + 64), W(64 g[0])
+   * - 4
+     - 7
+     - {g, p[0], p[1]}
+     - W(0)
+
+A pass reads group g in the order of positions 0, 2, 1 and 3 and then writes
+back group g - 1 in the same order, for g = 0 to 32. The first step has no
+writes and the last no reads. Three words of a group are held in the group
+buffer, and the last one is used straight from the read register. The group
+datapath (sss_group) runs a group in ten steps, from an early step -1, one
+cycle before the last word arrives, to step 8. It uses the multiplier in
+steps 0 to 7, one complex product a cycle, which is four products for each
+antenna. Results are ready at step 2 (position 0), 6 (position 2), 7
+(position 1) and 9 (position 3). A group's eight port cycles thus match the
+multiplier's eight products. Derotating in the first pair pass would need
+sixteen products in a group's eight port cycles, twice the multiplier's rate,
+and this is why the derotation has a pass of its own.
+
+An interlock holds the read that completes a group until eight cycles after
+the read that completed the one before, and a derotation read until two cycles
+after the previous one, so the multiplier serves one group or sample at a
+time. A write waits until its result is ready. Results wait in two buffers of
+four words, chosen by the parity of the group, or in eight entries by the
+sample number during the derotation. In the steady state the writes of group g
+- 1 fall in steps 6 to 9 of that group, so the write of position 3 meets its
+result with no slack. A pass ends on its last write, and the port's order
+keeps every read of the next pass behind it.
+
+Each search reads 496 words, 16 rounds over the 31 subcarriers, and each read
+serves two shifts. Two lanes keep the four real sums (two antennas, I and Q)
+of their current shift. Lane 0 tests the even shifts and lane 1, four reads
+later, the odd shifts. The sums finish in ascending shift order at least four
+reads apart, so one squarer on the shared complex multiplier serves both
+lanes. With 12-bit captured samples a sum stays within 64,709 and a metric
+below 2^33, so the sums are 18 bits and the metric 34. The table gives the
+accesses and cycles of a candidate without stalls, from the schedule above,
+counted from the cycle after the one that takes the slot.
 
 .. list-table::
    :header-rows: 1
 
    * - Step
      - Reads
+     - Writes
      - Cycles
-   * - transform
-     - 1,152
-     - 1,160
+   * - derotation
+     - 128
+     - 128
+     - 262
+   * - stages 1 and 2
+     - 128
+     - 128
+     - 264
+   * - stages 3 and 4
+     - 128
+     - 128
+     - 264
+   * - stages 5 and 6
+     - 128
+     - 128
+     - 264
+   * - stage 7
+     - 128
+     - 128
+     - 260
    * - even search
      - 496
+     - 0
      - 507
    * - odd search and result
      - 496
+     - 0
      - 508
    * - candidate
-     - 2,144
-     - 2,175
+     - 1,632
+     - 640
+     - 2,329
 
-Counted from the cycle that takes the slot to the cycle with the result, both
-included, a candidate takes 2,176 cycles. Each cycle in which a capture write
-stalls the write-back delays the candidate by one cycle, and the reads
-restart three cycles after a stall. The budget is 2,200 cycles a candidate.
-Testing one shift a read adds 930 reads a candidate and would make the bound
-of section 2.2 51,801 cycles, and four shifts a read cost about 1,900 cells
-more.
+The derotation takes six cycles more than its 256 accesses, because its first
+three reads wait for the multiplier and its last three writes for their
+results. A pair pass takes eight more. The last read of group 1 waits four
+cycles for the multiplier, since group 0 has no writes to fill its period, and
+the writes of group 31 wait four cycles for their results. Stage 7 alone has
+its results at steps 2, 3 and 5, so only the wait of group 1 is left. Counted
+from the cycle that takes the slot to the cycle with the result, both
+included, a candidate takes 2,330 cycles. The budget is 2,400 cycles a
+candidate without stalls, 70 cycles above that count. The timing probe
+(``make timing-probe``) prints the cycles and the stalls of every candidate.
+The transform's unit bench (``make transform-bench``) compares every word
+that a pass writes with the reference model, with and without capture writes
+on the port, and holds every job to the budget plus its stall cycles.
+
+A capture write that meets an access of the detector delays that access by
+one cycle. Each access waits only for a free port cycle, for the multiplier
+(a fixed distance after an earlier read) or for its result (a fixed latency
+after an earlier read), and a read returns three cycles after it is taken
+whatever the port does in between. A capture write therefore moves every
+later access of the candidate by one cycle at most, and by none if the
+detector was waiting anyway. The 1,024 capture writes of a search cost the
+detector at most 1,024 cycles in all, which the bound of section 2.2 counts.
+
+A candidate makes 2,272 accesses to each buffer: 128 reads and 128 writes in
+the derotation, 256 accesses in each of the four FFT passes and 992 reads in
+the searches. The two ports of release 1.5 took 3,168 (2,144 reads and 1,024
+writes), since each sample was read twice in the derotation and each of the
+seven stages had a pass of its own. The capture adds 128 writes a candidate
+in both. Testing one shift a read would add 930 reads a candidate and make the
+bound of section 2.2 53,401 cycles, and four shifts a read cost about 1,900
+cells more.
 
 4.6 Report stream
 -----------------
@@ -646,8 +783,8 @@ The list is final one cycle earlier than in release 1.0 at every legal LANES,
 because the combiner's pipeline from C0 to the energy register is two cycles
 shorter and a run from idle starts one cycle later. PHASE 3 is 32 cycles
 ahead of sample F at the intake and 31 at the port, where the bench counts,
-against 31 at the intake in release 1.0. At 8.0 ns these are 256 ns and
-248 ns.
+against 31 at the intake in release 1.0. At 10 ns these are 320 ns and
+310 ns.
 
 The capture's hold branch (sample F offered while the capture is not armed)
 is therefore unreachable in any search at any legal LANES. The capture is
@@ -675,24 +812,25 @@ the next poll's setup edge comes at most two pclk cycles after stage 2.
    * - Step
      - At the latest
    * - path to the synchronizer (section 6.3)
-     - 8 ns
+     - 10 ns
    * - synchronizer stage 1
-     - 28 ns
+     - 30 ns
    * - synchronizer stage 2
-     - 48 ns
+     - 50 ns
    * - read data loaded
-     - 88 ns
+     - 90 ns
    * - read complete
-     - 108 ns
+     - 110 ns
 
-The bound of 108 ns lies well inside the 248 ns from PHASE 3 to sample F at
+The bound of 110 ns lies well inside the 310 ns from PHASE 3 to sample F at
 the port. The phase probe (``make phase-probe``) measures the latency in every
 search of the gapless runs workload, fullwin and wrap at LANES 12, 16, 20 and
 24, adds the bench's read allowance of 70 ns and holds the sum below the
-margin to sample F. In run 25 all 12 runs passed with 21.1 to 37.1 ns, or
-91.1 to 107.1 ns with the allowance, against 248 ns. On the register file with
-the view alone (the design before the level) the probe fails the wrap run at
-LANES 12 and 24 with 193.1 + 70.0 = 263.1 ns (``make phase-probe-bad``).
+margin to sample F. In run 25, at 8.0 ns, all 12 runs passed with 21.1 to
+37.1 ns, or 91.1 to 107.1 ns with the allowance, against 248 ns. On the
+register file with the view alone (the design before the level) the probe
+failed the wrap run at LANES 12 and 24 with 193.1 + 70.0 = 263.1 ns
+(``make phase-probe-bad``).
 
 Up to release 1.4 STATUS showed the view's phase alone. At 10 ns the
 snapshot loop brought PHASE 3 to the bench 120 to 310 ns after it was set,
@@ -765,14 +903,20 @@ selects and sums about 2,500, which leaves the combiner above its budget at
 four squares a cycle. The correlator and the detector give more than their
 budgets, so the total holds.
 
+Release 1.6 replaces the detector's butterfly with the group datapath, its
+group buffer and its result buffers (section 4.5), so the detector's budget
+is set again from the synthesis of that release (section 14).
+
 5 Memories
 ==========
 
 All seven macros sit behind wrappers. Clock to output reaches 7.58 ns at the
-slow corner (7.71 ns for the two-port macro), so every DOUT goes straight into
-a register beside its macro, and every macro is clocked ahead of that register
-(section 6.2). Bit masks are tied high, BIST inputs low, and A_DLY and B_DLY
-high. In test mode the wrappers hold MEN low.
+slow corner for the bin banks and 7.55 ns for the capture buffers, so every
+DOUT goes straight into a read register beside its macro (section 6.2). Bit
+masks are tied high, BIST inputs low, and A_DLY high. In test mode the
+wrappers hold MEN low. The capture buffer's wrapper drives A_WEN with the
+port's write and A_REN with its inverse, so every enabled cycle is one read
+or one write.
 
 The table lists the instances.
 
@@ -782,12 +926,59 @@ The table lists the instances.
    * - Instance
      - Macro
      - Use
-   * - bin banks 0 to 4
+   * - bin banks 0 to 4 (u_bins.u_bank_0.u_sram to u_bank_4)
      - RM_IHPSG13_1P_1024x64_c2_bm_bist
      - bins, bank = p[12:10], address = p[9:0]
-   * - capture buffers 0, 1
-     - RM_IHPSG13_2P_1024x32_c2_bm_bist
-     - one per antenna, 8 slots x 128 words; port A writes, port B reads
+   * - capture buffers 0 and 1 (u_capture_ram_0.u_sram, u_capture_ram_1)
+     - RM_IHPSG13_1P_1024x32_c2_bm_bist
+     - antenna 0 and antenna 1, 8 slots x 128 words, one port shared by the
+       capture and the detector (section 4.5)
+
+From release 1.6 the capture buffers are single-port macros. The table gives
+their figures from the kit's LEF and Liberty views beside those of the
+two-port RM_IHPSG13_2P_1024x32_c2_bm_bist of release 1.5. Delays are the
+range of the delay table, constraints the largest entry of their table, and
+energies the clock pin's internal power for an enabled read or write at the
+typical corner (1.20 V, 25 C).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1P 1024x32, from release 1.6
+     - 2P 1024x32, release 1.5
+   * - size
+     - 416.64 x 336.46 um
+     - 685.49 x 385.37 um
+   * - area
+     - 140,183 um2
+     - 264,167 um2
+   * - clock to DOUT, slow corner (1.08 V, 125 C)
+     - 7.138 to 7.551 ns
+     - 7.298 to 7.714 ns
+   * - the same with the 5% late derate
+     - 7.93 ns
+     - 8.10 ns
+   * - clock to DOUT, fast corner (1.32 V, -55 C)
+     - 2.629 to 2.787 ns
+     - 2.684 to 2.842 ns
+   * - setup at the slow corner: MEN, ADDR, DIN
+     - 0.974, -0.073, -0.222 ns
+     - 0.974, -0.073, -0.340 ns
+   * - hold of ADDR and DIN, slow corner
+     - 1.380, 1.075 ns
+     - 1.380, 1.201 ns
+   * - hold of ADDR and DIN, fast corner
+     - 0.642, 0.427 ns
+     - 0.642, 0.464 ns
+   * - energy of a read and of a write, typical corner
+     - 48.27 pJ, 58.92 pJ
+     - 48.27 pJ, 58.92 pJ on either port
+
+The two capture buffers take 280,365 um2 in place of 528,335 um2, which is
+247,969 um2 less, and the seven macros 1,600,096 um2 in place of
+1,848,065 um2. An access costs the same energy in both macros, so the capture
+buffers' power follows the count of their accesses (section 14).
 
 6 Timing plan
 =============
@@ -795,7 +986,7 @@ The table lists the instances.
 6.1 Clocks and budgets
 ----------------------
 
-core_clk runs at 125 MHz and pclk at 50 MHz in the functional mode, both at
+core_clk runs at 100 MHz and pclk at 50 MHz in the functional mode, both at
 25 MHz in the shift mode. Setup uncertainty is 300 ps on core_clk and 600 ps
 on pclk, hold uncertainty 50 ps, and on-chip variation is modelled by 5%
 derates, early and late, on cells and nets. Timing is closed at the slow corner
@@ -813,10 +1004,10 @@ the budgets, counted from the mean clock arrival at the block's registers.
      - Left inside at the slow corner
    * - sample stream (core_clk)
      - 4.0 ns in, 4.0 ns out
-     - 8.0 - 4.0 - 0.3 = 3.7 ns
+     - 10 - 4.0 - 0.3 = 5.7 ns
    * - report stream (core_clk)
      - 4.5 ns in, 4.5 ns out
-     - 8.0 - 4.5 - 0.3 = 3.2 ns
+     - 10 - 4.5 - 0.3 = 5.2 ns
    * - APB and irq (pclk)
      - 10 ns in, 10 ns out
      - 20 - 10 - 0.6 = 9.4 ns
@@ -846,69 +1037,43 @@ over the range of their delay tables.
      - 7.165 to 7.580 ns
      - 2.638 to 2.796 ns
      - 7.96 ns
-   * - RM_IHPSG13_2P_1024x32_c2_bm_bist, DOUT
-     - 7.298 to 7.714 ns
-     - 2.684 to 2.842 ns
-     - 8.10 ns
+   * - RM_IHPSG13_1P_1024x32_c2_bm_bist, A_DOUT
+     - 7.138 to 7.551 ns
+     - 2.629 to 2.787 ns
+     - 7.93 ns
 
 With 300 ps of uncertainty and the setup of the read register (a scan flop,
 about 0.32 ns at the slow corner), a DOUT into a register clocked with its
-macro needs 8.6 to 8.7 ns against the period of 8.0 ns, before wires and skew.
-Every DOUT therefore goes straight into a read register placed beside its
-macro, and every macro of both kinds, the five bin banks and the two capture
-buffers, is clocked ahead of its read registers (useful skew).
+macro needs 7.93 + 0.32 + 0.30 = 8.55 ns on a capture buffer and
+7.96 + 0.32 + 0.30 = 8.58 ns on a bin bank. That leaves about 1.4 ns of the
+10 ns period for the wire to the read register and the clock skew. Every DOUT
+goes straight into a read register placed beside its macro, and the SRAMs'
+clock pins are sinks of the core_clk tree like their read registers. No SRAM
+is clocked ahead of its read registers.
 
-The clock pins of each SRAM are driven by a buffer of their own
-(sg13g2_buf_8, named after the SRAM with _clock_advance). It is fed from an
-upper net of the SRAM's own branch of the core_clk tree, through repeaters
-every 400 um. The flow then adds delay buffers (sg13g2_buf_2), one a round,
-until the SRAM's clock latency lies within 0.1 ns of its target, the mean
-latency of its read registers less 0.8 ns. The flow stops if an advance lies
-outside 0.6 to 1.2 ns. The table gives the advances at the slow corner after
-the clock tree (run 25).
+Release 1.5 needed 8.6 to 8.7 ns for the same path against its period of
+8.0 ns. It clocked every SRAM about 0.8 ns ahead of its read registers from a
+buffer of its own (sg13g2_buf_8, named after the SRAM with _clock_advance),
+fed from an upper net of the SRAM's branch of the core_clk tree and trimmed
+with delay buffers to 0.78 to 0.88 ns (run 25). The flow keeps that stage,
+switched off.
 
-.. list-table::
-   :header-rows: 1
+Address, data and enables come from registers. Input setup at the slow
+corner is at most 0.974 ns (MEN), with ADDR at -0.073 ns and DIN at
+-0.308 ns (bin banks) and -0.222 ns (capture buffers) at most. The read
+registers' hold is safe, because at the fast corner DOUT comes at least
+2.629 ns after the SRAM's clock. The SRAMs' input hold, up to 1.380 ns (ADDR)
+and 1.218 ns (DIN) at the slow corner and up to 0.642 ns at the fast corner,
+is no longer eased by an early SRAM clock. The layout adds delay cells at the
+SRAM inputs where hold needs them and keeps a 0.1 ns hold margin there at
+both corners.
 
-   * - SRAM
-     - Advance
-   * - bin bank 0 (u_bins.u_bank_0.u_sram)
-     - 0.860 ns
-   * - bin bank 1
-     - 0.800 ns
-   * - bin bank 2
-     - 0.780 ns
-   * - bin bank 3
-     - 0.859 ns
-   * - bin bank 4
-     - 0.866 ns
-   * - capture buffer 0 (u_capture_ram_0.u_sram)
-     - 0.875 ns
-   * - capture buffer 1
-     - 0.812 ns
+Every read completes in one cycle, so the block has no multicycle path, and
+the bin update keeps its five edges (section 4.2).
 
-The advance is paid from the SRAM's inputs, because address, data and
-enables come from registers. Input setup at the slow corner is at most
-0.974 ns (MEN), with ADDR at -0.073 ns and DIN at -0.308 ns (single-port) and
--0.340 ns (two-port) at most. The read registers' hold is safe, because at the
-fast corner DOUT comes at least 2.638 ns after the SRAM's clock, far more than
-the advance. The SRAMs' input hold, up to 1.380 ns (ADDR) and 1.218 ns (DIN)
-at the slow corner and up to 0.642 ns at the fast corner, is eased by the
-advance. The layout adds delay cells at the SRAM inputs where hold needs them
-and keeps a 0.1 ns hold margin there at both corners.
-
-A read over two cycles was not used, so the block has no multicycle path and
-the bin update keeps its five edges (section 4.2). A read every second cycle
-on the capture buffers is ruled out, because a candidate reads 2,144 words on
-port B (section 4.5). It would add at least 17,152 cycles and take the
-workload past the limit of 50,000 cycles.
-
-On the routed design of run 25 (``make memory-paths``, extracted, one mode
-and corner a session) the read paths have +0.146 ns of setup at the slow
-corner and +2.163 ns of hold at the fast corner in both modes, and the SRAM
-inputs +2.172 ns of setup at slow and +0.187 ns of hold at fast in the
-functional mode. Sign-off's slack check of the whole design gave +0.177 ns of
-setup and +0.072 ns of hold.
+The figures of this section are the plan's, from the Liberty tables alone.
+The slack of the read and input paths on the routed design is given by the
+memory path report (``make memory-paths``) of the release 1.6 layout.
 
 6.3 Crossings and resets
 ------------------------
@@ -920,7 +1085,7 @@ stable from before the request until the acknowledge. From release 1.5 the
 PHASE 3 level of section 4.7 is one more status level, carried by its own
 two-flop synchronizer and listed as a synchronizer crossing in sign-off's
 configuration. The crossing paths are bounded by set_max_delay of one
-core_clk period (8.0 ns) in both directions, without clock latency, and have
+core_clk period (10 ns) in both directions, without clock latency, and have
 no hold check. The bound keeps the data of a handshake within one destination
 cycle of its request, which is less than the two synchronizer cycles that the
 request needs. Both asynchronous resets are bounded the same way, by one
@@ -940,10 +1105,15 @@ Utilization is the standard-cell and macro area over the core area of the
 routed design, with a target of 52%. The floorplan check holds the routed
 design to 52% within half a point. The 50 to 54% band of the sign-off limits
 is the tolerance of a layout and not a second target. Spare cells count as
-standard cells, and decap, like fill, is left out. The outline is derived
-from the routed 8.0 ns design of release 1.5, as measured in run 25 on
-release 1.3's outline. The table gives the derivation, with the figures of
-releases 1.0 (run 08), 1.1 (run 13) and 1.2 (run 19) beside it.
+standard cells, and decap, like fill, is left out.
+
+Release 1.6's capture buffers take 247,969 um2 less than release 1.5's
+(section 5), and its die area is held to at most 5,250,000 um2, so its
+outline is derived again by the same rule from the cells of its own layout
+(section 14). The rest of this section gives the outline of release 1.5,
+derived from its routed 8.0 ns design as measured in run 25 on release 1.3's
+outline. The table gives that derivation, with the figures of releases 1.0
+(run 08), 1.1 (run 13) and 1.2 (run 19) beside it.
 
 .. list-table::
    :header-rows: 1
@@ -983,12 +1153,12 @@ The core height is rounded up to the row grid and the width to the site grid
 at aspect 1.4, so that utilization does not exceed 52%. The core is
 2,762.40 x 1,973.16 um (522 rows, aspect 1.400, long edge north), with
 10.08 um and 11.34 um of margin to the die of 2,782.56 x 1,995.84 um
-(5,553,545 um2), inside the die-area goal of 5,450,000 to 5,560,000 um2. The
-routed design gives 51.82% on it. The flow takes the core size as given and
-stops if the rule above gives another one. On the placed design the
-floorplan check adds the measured 29,368 um2 of growth after placement before
-it compares with the target. The second row keeps more than 300 um free at
-each end and between banks 3 and 4.
+(5,553,545 um2), inside that release's die-area goal of 5,450,000 to
+5,560,000 um2. The routed design gives 51.82% on it. The flow takes the core
+size as given and stops if the rule above gives another one. On the placed
+design the floorplan check adds the measured 29,368 um2 of growth after
+placement before it compares with the target. The second row keeps more than
+300 um free at each end and between banks 3 and 4.
 
 Release 1.3's die (2,761.44 x 1,980.72 um, 5,469,639 um2, with a core of
 2,741.28 x 1,958.04 um in 518 rows) would have held release 1.5's routed
@@ -1060,13 +1230,13 @@ at most 3% per rail.
 ---------------
 
 core_clk enters on the west edge, and its tree serves the clock gates, the
-flops that run in every cycle and, through their advance buffers (section
-6.2), the seven macros' clock pins. Each gate drives a tree of its own below
-it. pclk has its own tree in the west, for about 480 flops and their gates.
-Leaf clusters hold at most eight sinks, because the library's fanout limit of
-8 also binds clock nets, and the tree builder's skew is bounded to 150 ps. In
-the shift mode every gate is transparent through its test enable, which
-scan_en drives.
+flops that run in every cycle and the seven macros' clock pins, which are
+sinks like their read registers (section 6.2). Each gate drives a tree of its
+own below it. pclk has its own tree in the west, for about 480 flops and their
+gates. Leaf clusters hold at most eight sinks, because the library's fanout
+limit of 8 also binds clock nets, and the tree builder's skew is bounded to
+150 ps. In the shift mode every gate is transparent through its test enable,
+which scan_en drives.
 
 8.2 Clock gates
 ---------------
@@ -1231,7 +1401,10 @@ synchronizer's first stage. In the shift mode scan_en and test_mode are 1,
 test_mode bypasses the reset synchronizers and the wrappers hold the SRAMs
 disabled. The scan ports exist in the RTL, with scan_out driven low until the
 chains are stitched. The spare flops of section 11 join their domain's chains
-like every other flop.
+like every other flop. So do the capture port's register and the detector's
+group and result buffers. Whatever the scan load leaves in the port register,
+the capture buffers take no access in test mode, because their wrappers hold
+MEN low.
 
 10 Verification
 ===============
@@ -1243,6 +1416,44 @@ every bin and report beat. The workload is two half-frames with W0 = 200,
 WL = 64 and A = 1, so no capture runs past the two half-frames, and the bench prints ``FIGURE cycles N`` (first sample accepted to last
 report handshake) and ``FIGURE bin_update_cycles N`` (largest bin-update
 latency seen in that run).
+
+The assertions of the RTL are checked in every simulation run, and one that
+fails ends the run with an error. The table lists those that guard the shared
+port of the capture buffers and the transform (section 4.5).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Assertion
+     - Module
+     - Holds
+   * - one_access
+     - capture_port
+     - never a capture write and a granted access of the detector in one
+       cycle
+   * - capture_not_in_job
+     - capture_port
+     - no capture write into the slot that the detector works on
+   * - read_after_write
+     - sss_detector
+     - no read of a word that the current pass has read and not yet written
+       back
+   * - write_once
+     - sss_detector
+     - every write of a pass goes to a word that the pass has read and not
+       yet written
+   * - written_before_search
+     - sss_detector
+     - every word of the slot written back when the transform ends
+   * - one_product
+     - sss_group
+     - at most one product a cycle on the shared multiplier
+   * - result_taken_first
+     - sss_group
+     - no result entry written again before its write-back
+   * - taken_when_ready
+     - sss_group
+     - a write-back takes only a result that is ready
 
 A shift probe beside the bench checks the sample window against the shift
 rule of section 8.3. The probe numbers the samples that leave the intake after
@@ -1309,11 +1520,11 @@ once in each cycle in which the latched enable or the test enable is 1, and
 never in any other cycle. The gates that synthesis infers exist only in the
 netlist, so the probe does not see them. A read register probe is bound into
 every capture buffer and bin bank wrapper and holds the read registers to the
-load rule of section 8.2. A read is pb_en, or en with we low, while test_mode
-is low, and the probe compares both the cycles and the counts of reads and
-loads. A gate that opens too often, or a read register that reloads the
-output that the array holds, changes only the power, so the bench cannot see
-either.
+load rule of section 8.2. A read is en with we low while test_mode is low, in
+both kinds of wrapper, and the probe compares both the cycles and the counts
+of reads and loads. A gate that opens too often, or a read register that
+reloads the output that the array holds, changes only the power, so the bench
+cannot see either.
 
 ``make gate-probe`` runs both probes with the bench at LANES 12 in the runs
 below, prints the cycles in which each gate opened and the reads of each
@@ -1776,3 +1987,125 @@ setup edge, and the first read of the loop's fourth step loads at the sixth,
 so that step cannot be measured and the run fails. The interface bounds this
 latency only from above. The miss stands in sign-off's list of pending
 checks.
+
+14 Release 1.6: single-port capture buffers
+===========================================
+
+Release 1.6 is a derivative of release 1.5 for a lower-cost scanner. It keeps
+release 1.5's function with core_clk at 100 MHz (10 ns) at the slow corner
+(1.08 V, 125 C), and its two capture buffers are single-port
+RM_IHPSG13_1P_1024x32_c2_bm_bist macros in place of the two-port ones. The
+register map, the report format, the bin word and ID 0x43530101 are those of
+release 1.5, and the bench holds the bins and reports bit-identical with the
+unchanged reference model. No register tells the derivative from release
+1.5. pclk stays at 50 MHz and the shift mode at 25 MHz, with the
+uncertainties, derates and port budgets in ns of section 6.1.
+
+The limits change in two places: core_clk is 10 ns in the functional mode,
+and the die area has a ceiling of 5,250,000 um2. Power (at most 30.0 mW on
+the workload at the typical corner), static drop (at most 3%), the supply on
+Metal5 and TopMetal1, cells (at most 62,000), LANES 12, the pins in the same
+order on the same edges, aspect 1.4 with the long edge north and 52%
+utilization keep release 1.5's limits. So do the bin update (at most 5
+cycles) and the workload (at most 50,000 cycles).
+
+Release 1.5 (commit 8ee7ce2, section 13) is not signed off, because its
+abort run at 8.0 ns stays a listed miss. At 10 ns all twelve bench runs pass
+on release 1.5's RTL, the abort run included (run 26), so release 1.6 has no
+listed miss from the bench, and the pending rows of the 8.0 ns abort run were
+removed.
+
+14.1 Changes
+------------
+
+The table lists the changes and the cycle counts that each one moves. On the
+release 1.6 RTL (commit 02eb60e) sign-off's bench check passed all twelve
+runs at 10 ns and measured the workload at 35,036 cycles (release 1.5:
+33,799) and the bin update at 5 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Sections
+     - Cycle counts moved
+   * - core_clk at 10 ns
+     - 1, 4.7, 6.1, 6.3
+     - none (PHASE 3 leads sample F by 310 ns at the port)
+   * - single-port capture buffers behind one port register, capture writes
+       first
+     - 3.7, 4.4, 4.5, 5, 9, 10
+     - a capture write delays one access of the detector by one cycle
+   * - derotation with one read a sample, FFT in four passes of stage pairs
+       (group datapath in place of the butterfly)
+     - 4.5, 4.8, 10
+     - transform 1,160 to 1,314 cycles, candidate 2,176 to 2,330, budget
+       2,200 to 2,400, bound of section 2.2 44,361 to 45,961, workload
+       33,799 to 35,036
+   * - SRAM clock advance switched off
+     - 6.2, 8.1
+     - none
+   * - outline derived again under the ceiling
+     - 7.1
+     - none
+
+No multicycle path and no timing exception were added. Every SRAM read
+completes in one cycle with its macro clocked from the tree like its read
+registers (section 6.2). Every bench run takes ``+period_ns=10``.
+
+14.2 Memories and power
+-----------------------
+
+The two capture buffers take 280,365 um2 in place of 528,335 um2, which is
+247,969 um2 less, and the seven macros 1,600,096 um2 in place of
+1,848,065 um2 (section 5).
+
+A candidate makes 2,272 accesses to each buffer in place of 3,168, and the
+capture adds 128 writes a candidate in both releases (section 4.5). The
+table gives the accesses of a candidate to each buffer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Release 1.5, two ports
+     - Release 1.6, one port
+   * - derotation
+     - 256 reads, 128 writes
+     - 128 reads, 128 writes
+   * - FFT
+     - 896 reads, 896 writes (7 stages)
+     - 512 reads, 512 writes (4 passes)
+   * - searches
+     - 992 reads
+     - 992 reads
+   * - detector
+     - 2,144 reads, 1,024 writes
+     - 1,632 reads, 640 writes
+   * - capture
+     - 128 writes
+     - 128 writes
+
+The capture buffers' macros drew 8.22 mW on the workload at 10 ns in release
+1.2 (run 20), and the same in releases 1.3 and 1.4, which keep its detector.
+A read costs 48.27 pJ and a write 58.92 pJ in both macros (section 5), so the
+buffers' power follows their accesses. Scaled from 3,296 to 2,400 accesses a
+candidate, the capture writes included, the estimate for release 1.6 is
+about 6.0 mW at 10 ns, 2.2 mW less. Weighted by the energies of reads and
+writes it is 5.95 mW, and the longer workload (35,036 against 33,799 cycles)
+lowers the average by a further 4%. These are estimates from the Liberty
+figures. The measured power comes from the power run of the release 1.6
+layout.
+
+14.3 Timing
+-----------
+
+The read of a capture buffer needs 8.55 ns of the 10 ns period and that of a
+bin bank 8.58 ns, before wires and skew (section 6.2), so no SRAM is clocked
+ahead of its read registers. The flow keeps the advance stage of release 1.5,
+switched off. The SRAM inputs come from registers and need at most 0.974 ns
+of setup. Without the advance their hold is no longer eased, and the layout
+adds delay cells at the inputs where hold needs them (section 6.2). The
+crossings are bounded by one core_clk period, 10 ns (section 6.3). The
+figures of this section are the plan's. The measured slack of the whole
+design and of the SRAM paths comes from the layout runs of release 1.6.
