@@ -830,7 +830,9 @@ margin to sample F. In run 25, at 8.0 ns, all 12 runs passed with 21.1 to
 37.1 ns, or 91.1 to 107.1 ns with the allowance, against 248 ns. On the
 register file with the view alone (the design before the level) the probe
 failed the wrap run at LANES 12 and 24 with 193.1 + 70.0 = 263.1 ns
-(``make phase-probe-bad``).
+(``make phase-probe-bad``). At 10 ns the view alone stays below the margin
+of 310 ns (288.1 ns at worst), so the bad input is run at 8.0 ns, where it
+fails the same two runs on release 1.6's RTL.
 
 Up to release 1.4 STATUS showed the view's phase alone. At 10 ns the
 snapshot loop brought PHASE 3 to the bench 120 to 310 ns after it was set,

@@ -505,7 +505,7 @@ timing-probe: $(PROBE_DIR)/files.f
 	    row=$$(grep -h '^PROBE ROW' $(PROBE_DIR)/run/$$lanes.log 2>/dev/null) || row="PROBE ROW $$lanes - - - - - - -"; \
 	    printf '%-6s  %-16s  %-11s  %-10s  %-7s  %-13s  %-8s  %s\n' $${row#PROBE ROW }; \
 	done; \
-	echo "Detector cycles a candidate (slot:cycles/write-back stall cycles), in detection order:"; \
+	echo "Detector cycles a candidate (slot:cycles/access stall cycles), in detection order:"; \
 	for lanes in $(LANES_VALUES); do \
 	    grep -h '^PROBE DETECTOR' $(PROBE_DIR)/run/$$lanes.log 2>/dev/null | sed 's/.*detection order:/LANES '$$lanes':/' \
 	        || echo "LANES $$lanes: -"; \
@@ -563,15 +563,15 @@ $(PAIR_DIR)/run/%.pass: FORCE
 	grep -q '^BENCH PASS' $(@D)/$*.log || { tail -n 20 $(@D)/$*.log; echo "FAIL bench in run $*, see $(@D)/$*.log"; exit 1; }
 	grep -q '^PROBE PASS' $(@D)/$*.log || { echo "FAIL pair probe in run $*, see $(@D)/$*.log"; exit 1; }
 	grep -qx 'exit status 0' $(@D)/$*.log || { tail -n 20 $(@D)/$*.log; echo "FAIL run $* did not exit cleanly"; exit 1; }
-	@starts=$$(sed -n 's/^PROBE PAIRS total .*stalls that start on one \([0-9]*\)$$/\1/p' $(@D)/$*.log); \
-	test -n "$$starts" || { echo "FAIL no count of stalls on a pair cycle in $(@D)/$*.log"; exit 1; }; \
-	test "$$starts" -gt 0 || { echo "FAIL run $* stalled no write-back on a pair cycle"; exit 1; }
+	@turns=$$(sed -n 's/^PROBE PAIRS total .*stalls on a turn or a write \([0-9]*\)$$/\1/p' $(@D)/$*.log); \
+	test -n "$$turns" || { echo "FAIL no count of stalls on a turn or a write in $(@D)/$*.log"; exit 1; }; \
+	test "$$turns" -gt 0 || { echo "FAIL run $* stalled no access on a turn or a write"; exit 1; }
 	@touch $@
 
 pair-probe: $(PAIR_DIR)/files.f
 	rm -rf $(PAIR_DIR)/run
 	$(LANES_MAKE) $(foreach run,$(PAIR_RUNS),$(PAIR_DIR)/run/$(run).pass)
-	@echo "pair-probe: every job took 1,024 write-backs, and each run stalled the write-back on a pair cycle"
+	@echo "pair-probe: every job took 640 write-backs, each word once a pass in its slot, and each run stalled the detector on a turn or a write"
 
 # The butterfly with its pair flag set on every stall, a change that leaves
 # every report as it was, must fail the write-back count in case pairs.
@@ -864,6 +864,13 @@ phase-probe: $(PHASE_DIR)/files.f
 
 # A run on the register file whose status_phase is the snapshot view alone.
 # Its outcome is left to the target, which reads the log.
+# At 10 ns the view alone meets the margin (at most 288.1 against 310 ns at
+# LANES 12), so the register file without the level is no fault there. The
+# bad input runs at 8.0 ns, where the view alone misses it (263.1 against
+# 248 ns), to show that the probe fails a latency past the margin.
+PHASE_BAD_PERIOD := 8.0
+
+$(PHASE_DIR)/bad/%.done: BENCH_CLOCK_ARGS = +period_ns=$(PHASE_BAD_PERIOD)
 $(PHASE_DIR)/bad/%.done: FORCE
 	$(call phase_run,$(PHASE_DIR)/bad/files.f,$*,$(@D))
 	grep -q '^PROBE \(PASS\|FAIL\)' $(@D)/$*.log || { tail -n 20 $(@D)/$*.log; echo "FAIL no probe verdict in run $*"; exit 1; }
