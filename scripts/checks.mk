@@ -528,19 +528,22 @@ timing-probe-bad: $(PROBE_DIR)/files.f
 	@echo "the bad input failed as it must"
 
 # ------------------------------------------------------------------------------
-# Write-back stalls on the detector's pair cycles
+# Detector write-backs and capture stalls
 # ------------------------------------------------------------------------------
 
-# The probe counts the write-back stalls of each detector job, the stalled
-# pair cycles among them, and the write-backs that the job takes, which must
-# be 1,024. Case pairs is run without gaps and must stall the write-back on a
-# pair cycle; the back-pressure run of case offsets does so at random.
+# The probe counts the write-backs of each detector job at the capture
+# buffers' port, which must be 640 with each word of the job's slot written
+# once a pass, and the detector accesses that a capture write stalls, with
+# those on a pass's turn from reads to writes or on a write. Case pairs is run
+# without gaps, and the back-pressure run of case offsets stalls at random.
+# Each run must stall the detector on a turn or a write.
 PAIR_DIR        := $(CHECKS)/pairs
 PAIR_TOP        := tests/probe/pair_stall_probe.sv
 PAIR_RUNS       := pairs offsets_gaps
 PAIR_ARGS_pairs        := +test=offsets +case=pairs
 PAIR_ARGS_offsets_gaps := +test=backpressure +case=offsets +gaps=30 +stall=60 +seed=1
-PAIR_BAD_CASE   := tests/cases/pair_valid_set_on_stall.patch
+PAIR_ARGS_workload     := +test=workload
+PAIR_BAD_CASE   := tests/cases/port_enables_held.patch
 
 # $(1) file list, $(2) run name, $(3) folder of its log
 define pair_run
@@ -573,8 +576,9 @@ pair-probe: $(PAIR_DIR)/files.f
 	$(LANES_MAKE) $(foreach run,$(PAIR_RUNS),$(PAIR_DIR)/run/$(run).pass)
 	@echo "pair-probe: every job took 640 write-backs, each word once a pass in its slot, and each run stalled the detector on a turn or a write"
 
-# The butterfly with its pair flag set on every stall, a change that leaves
-# every report as it was, must fail the write-back count in case pairs.
+# Port enables that hold while the port is idle repeat its last access, which
+# leaves every report as it was. The bench must pass the workload and case
+# pairs with them, and the probe must fail both on the write-back count.
 pair-probe-bad: check-models
 	rm -rf $(PAIR_DIR)/bad
 	mkdir -p $(PAIR_DIR)/bad
@@ -582,11 +586,15 @@ pair-probe-bad: check-models
 	patch -d $(PAIR_DIR)/bad -p1 --fuzz=0 --no-backup-if-mismatch < $(PAIR_BAD_CASE)
 	printf '%s\n' $(filter-out $(RTL_FILES),$(BENCH_FILES)) > $(PAIR_DIR)/bad/files.f
 	printf '%s\n' $(addprefix $(PAIR_DIR)/bad/,$(RTL_FILES)) $(PAIR_TOP) >> $(PAIR_DIR)/bad/files.f
+	$(call pair_run,$(PAIR_DIR)/bad/files.f,workload,$(PAIR_DIR)/bad)
 	$(call pair_run,$(PAIR_DIR)/bad/files.f,pairs,$(PAIR_DIR)/bad)
-	grep -q '^BENCH PASS' $(PAIR_DIR)/bad/pairs.log || { tail -n 20 $(PAIR_DIR)/bad/pairs.log; echo "FAIL the bench itself failed on the changed butterfly"; exit 1; }
-	@if grep -q '^PROBE PASS' $(PAIR_DIR)/bad/pairs.log; then echo "FAIL the pair probe passed the changed butterfly"; exit 1; fi
-	grep -q '^PROBE FAIL: .* did not take 1024 write-backs' $(PAIR_DIR)/bad/pairs.log \
-	    || { echo "FAIL the pair probe failed, but not on the write-back count"; exit 1; }
+	@for run in workload pairs; do \
+	    log=$(PAIR_DIR)/bad/$$run.log; \
+	    grep -q '^BENCH PASS' $$log || { tail -n 20 $$log; echo "FAIL the bench itself failed on the held enables in run $$run"; exit 1; }; \
+	    if grep -q '^PROBE PASS' $$log; then echo "FAIL the pair probe passed the held enables in run $$run"; exit 1; fi; \
+	    grep -q '^PROBE FAIL: .* did not take 640 write-backs' $$log \
+	        || { echo "FAIL the pair probe failed in run $$run, but not on the write-back count"; exit 1; }; \
+	done
 	@echo "the bad input failed as it must"
 
 # ------------------------------------------------------------------------------

@@ -86,7 +86,7 @@ module read_register_probe;
   bind capture_ram read_register_watch u_read_watch (
     .clk   (clk),
     .rst_n (rst_n),
-    .read  (pb_en & ~test_mode),
+    .read  (en & ~test_mode & ~we),
     .load  (read_q)
   );
 

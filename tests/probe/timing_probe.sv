@@ -49,8 +49,8 @@ module timing_probe;
   wire [2:0]  job_slot      = `PROBE_DUT.job_slot;
   wire        res_valid     = `PROBE_DUT.res_valid;
   wire [2:0]  res_slot      = `PROBE_DUT.res_slot;
-  wire        wb_valid      = `PROBE_DUT.wb_valid;
-  wire        wb_ready      = `PROBE_DUT.wb_ready;
+  wire        req_valid     = `PROBE_DUT.req_valid;
+  wire        req_ready     = `PROBE_DUT.req_ready;
 
   int lanes;
 
@@ -129,7 +129,7 @@ module timing_probe;
           sample_f_at = cycle;
 
         // Detector jobs and results, matched by slot
-        if (wb_valid && !wb_ready) stalls++;
+        if (req_valid && !req_ready) stalls++;
         if (job_valid && job_ready && !search_abort) job_at[job_slot] = cycle;
         if (res_valid && results < SLOTS) begin
           result_slot[results]   = res_slot;
@@ -191,7 +191,7 @@ module timing_probe;
              last_hyp_at < 0 ? "-" : $sformatf("%0d", last_hyp_at - start_at),
              after_last(list_final_at), after_last(phase3_at), after_last(armed_at),
              after_last(sample_f_at), after_last(port_f_at));
-    $display("PROBE DETECTOR %0d slot:cycles/write-back stalls, detection order:%s", lanes, detector);
+    $display("PROBE DETECTOR %0d slot:cycles/access stalls, detection order:%s", lanes, detector);
     if (sample_f >= 0) $display("PROBE F %0d t_last %0d", sample_f, sample_f - 191);
 
     if (problems == "") begin
