@@ -59,11 +59,16 @@ read_sdc $::env(FLOW_SDC)
 # SRAM clock advance
 # ------------------------------------------------------------------------------
 
-# DOUT comes 7.4 to 7.7 ns after the SRAM's clock at the slow corner, so each
-# SRAM is clocked ahead of the registers that read it (useful skew), and the
-# advance is paid from its inputs' slack. Each SRAM gets a buffer beside its
-# clock pins, fed from the tree net whose arrival leaves that buffer nearest
-# the target: the mean latency of the SRAM's read registers less the advance.
+# With the stage on, each SRAM is clocked ahead of the registers that read it
+# (useful skew), and the advance is paid from its inputs' slack. Each SRAM
+# gets a buffer beside its clock pins, fed from the tree net whose arrival
+# leaves that buffer nearest the target: the mean latency of the SRAM's read
+# registers less the advance.
+set advance_stage $::env(MACRO_ADVANCE_STAGE)
+if {$advance_stage ni {on off}} {
+    stop "MACRO_ADVANCE_STAGE is '$advance_stage', not on or off"
+}
+
 proc pin_arrival {pin} {
     get_property $pin arrival_max_rise
 }
@@ -143,134 +148,161 @@ proc best_tap {taps target delay x y} {
     return $best
 }
 
-estimate_parasitics -placement
-# Nets are named apart from the cells that drive them, since a netlist holds a
-# name once.
-set clock_port_net [[$block findBTerm $::env(MACRO_CLOCK_PORT)] getNet]
-set advance_master [[ord::get_db] findMaster $::env(MACRO_CLOCK_BUFFER)]
-set advances       {}
-set pin_count      0
-set targets        {}
+# Every SRAM clock pin hangs on a clock net of the tree, with or without the
+# stage.
+set sram_clock_pins 0
 foreach name $macro_cells {
-    dict set targets $name [expr {[read_register_latency $name] - $::env(MACRO_ADVANCE)}]
-}
-foreach name $macro_cells {
-    set net  [odb::dbNet_create $block "${name}_advanced_clock"]
-    $net setSigType CLOCK
-    set taps {}
     foreach iterm [[$block findInst $name] getITerms] {
-        set leaf [$iterm getNet]
-        if {$leaf eq "NULL" || [$leaf getSigType] ne "CLOCK" || [$iterm isOutputSignal]} {
-            continue
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "CLOCK" && [$iterm isInputSignal]} {
+            incr sram_clock_pins
         }
-        if {$taps eq ""} {
-            set taps [tree_taps $leaf]
-        }
-        $iterm disconnect
-        $iterm connect $net
-        lassign [$iterm getAvgXY] found pin_x pin_y
-        incr pin_count
     }
-    set buffer [odb::dbInst_create $block $advance_master "${name}_clock_advance"]
-    $buffer setLocation [expr {round($pin_x)}] [dbu [expr {[microns $pin_y] - $::env(MACRO_HALO) / 2.0}]]
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm X] connect $net
-    set target [dict get $targets $name]
-    dict set advances $name [dict create buffer $buffer target $target delay $::env(MACRO_BUFFER_DELAY) \
-        x [microns $pin_x] y [microns $pin_y] taps $taps tap ""]
 }
-if {$pin_count != $::env(MACRO_CLOCK_PINS)} {
-    stop "$pin_count SRAM clock pins on the tree, not $::env(MACRO_CLOCK_PINS)"
+if {$sram_clock_pins != $::env(MACRO_CLOCK_PINS)} {
+    stop "$sram_clock_pins SRAM clock pins on the tree, not $::env(MACRO_CLOCK_PINS)"
 }
-global_connect
-detailed_placement
 
-# The tap is chosen to land at or before the target. The SRAM's latency is
-# then measured, and delay buffers go in at the tap, one a round, until it
-# comes within the spread of the target.
-dict for {name info} $advances {
-    set tap [best_tap [dict get $info taps] [dict get $info target] [dict get $info delay] [dict get $info x] [dict get $info y]]
-    dict set advances $name tap $tap
-    dict set advances $name delays 0
-
-    # Repeaters from the tap's driver to the SRAM's buffer, so that the edge
-    # stays sharp over the long wire
-    lassign [lrange $tap 2 3] x0 y0
-    set x1 [dict get $info x]
-    set y1 [expr {[dict get $info y] - $::env(MACRO_HALO) / 2.0}]
-    set steps [expr {int(ceil((abs($x1 - $x0) + abs($y1 - $y0)) / $::env(MACRO_REPEATER_STEP)))}]
-    set head  [dict get $info buffer]
-    for {set step [expr {$steps - 1}]} {$step >= 1} {incr step -1} {
-        set share    [expr {double($step) / $steps}]
-        set repeater [odb::dbInst_create $block $advance_master "${name}_clock_repeater_$step"]
-        set net      [odb::dbNet_create $block "${name}_repeated_clock_$step"]
-        $net setSigType CLOCK
-        $repeater setLocation [dbu [expr {$x0 + ($x1 - $x0) * $share}]] [dbu [expr {$y0 + ($y1 - $y0) * $share}]]
-        $repeater setPlacementStatus PLACED
-        [$repeater findITerm X] connect $net
-        [$head findITerm A] connect $net
-        set head $repeater
-    }
-    [$head findITerm A] connect [lindex $tap 0]
-    dict set advances $name head $head
-    dict set advances $name repeaters [expr {$steps - 1}]
-}
-global_connect
-detailed_placement
-set delay_master [[ord::get_db] findMaster $::env(MACRO_DELAY_BUFFER)]
-for {set round 1} {$round <= $::env(MACRO_TAP_ROUNDS)} {incr round} {
+if {$advance_stage eq "on"} {
     estimate_parasitics -placement
-    set added 0
-    dict for {name info} $advances {
-        set target [expr {[read_register_latency $name] - $::env(MACRO_ADVANCE)}]
-        dict set advances $name target $target
-        set error [expr {$target - [sram_latency $name]}]
-        if {$error <= $::env(MACRO_ADVANCE_SPREAD)} {
-            continue
-        }
-        set head   [dict get $info head]
-        set input  [$head findITerm A]
-        set tap    [$input getNet]
-        set count  [expr {[dict get $info delays] + 1}]
-        set delay  [odb::dbInst_create $block $delay_master "${name}_clock_delay_$count"]
-        set net    [odb::dbNet_create $block "${name}_delayed_clock_$count"]
-        $net setSigType CLOCK
-        lassign [$head getLocation] x y
-        $delay setLocation $x $y
-        $delay setPlacementStatus PLACED
-        $input disconnect
-        $input connect $net
-        [$delay findITerm X] connect $net
-        [$delay findITerm A] connect $tap
-        dict set advances $name head $delay
-        dict set advances $name delays $count
-        incr added
+    # Nets are named apart from the cells that drive them, since a netlist
+    # holds a name once.
+    set clock_port_net [[$block findBTerm $::env(MACRO_CLOCK_PORT)] getNet]
+    set advance_master [[ord::get_db] findMaster $::env(MACRO_CLOCK_BUFFER)]
+    set advances       {}
+    set targets        {}
+    foreach name $macro_cells {
+        dict set targets $name [expr {[read_register_latency $name] - $::env(MACRO_ADVANCE)}]
     }
-    if {$added == 0} {
-        break
+    foreach name $macro_cells {
+        set net  [odb::dbNet_create $block "${name}_advanced_clock"]
+        $net setSigType CLOCK
+        set taps {}
+        foreach iterm [[$block findInst $name] getITerms] {
+            set leaf [$iterm getNet]
+            if {$leaf eq "NULL" || [$leaf getSigType] ne "CLOCK" || [$iterm isOutputSignal]} {
+                continue
+            }
+            if {$taps eq ""} {
+                set taps [tree_taps $leaf]
+            }
+            $iterm disconnect
+            $iterm connect $net
+            lassign [$iterm getAvgXY] found pin_x pin_y
+        }
+        set buffer [odb::dbInst_create $block $advance_master "${name}_clock_advance"]
+        $buffer setLocation [expr {round($pin_x)}] [dbu [expr {[microns $pin_y] - $::env(MACRO_HALO) / 2.0}]]
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm X] connect $net
+        set target [dict get $targets $name]
+        dict set advances $name [dict create buffer $buffer target $target delay $::env(MACRO_BUFFER_DELAY) \
+            x [microns $pin_x] y [microns $pin_y] taps $taps tap ""]
     }
     global_connect
     detailed_placement
-}
-estimate_parasitics -placement
 
-set advance_report [open $::env(REPORTS)/clock_advance.rpt w]
-puts $advance_report [format "%-26s %-26s %8s %9s %6s %8s %8s %8s %8s" SRAM "tree net" tap repeaters delays target latency readers advance]
-set outside {}
-dict for {name info} $advances {
-    set tap     [dict get $info tap]
-    set latency [sram_latency $name]
-    set readers [read_register_latency $name]
-    set advance [expr {$readers - $latency}]
-    puts $advance_report [format "%-26s %-26s %8.3f %9d %6d %8.3f %8.3f %8.3f %8.3f" $name [[lindex $tap 0] getName] \
-        [lindex $tap 1] [dict get $info repeaters] [dict get $info delays] [dict get $info target] $latency $readers $advance]
-    if {$advance < $::env(MACRO_ADVANCE_MIN) || $advance > $::env(MACRO_ADVANCE_MAX)} {
-        lappend outside [format "%s %.3f ns" $name $advance]
+    # The tap is chosen to land at or before the target. The SRAM's latency is
+    # then measured, and delay buffers go in at the tap, one a round, until it
+    # comes within the spread of the target.
+    dict for {name info} $advances {
+        set tap [best_tap [dict get $info taps] [dict get $info target] [dict get $info delay] [dict get $info x] [dict get $info y]]
+        dict set advances $name tap $tap
+        dict set advances $name delays 0
+
+        # Repeaters from the tap's driver to the SRAM's buffer, so that the edge
+        # stays sharp over the long wire
+        lassign [lrange $tap 2 3] x0 y0
+        set x1 [dict get $info x]
+        set y1 [expr {[dict get $info y] - $::env(MACRO_HALO) / 2.0}]
+        set steps [expr {int(ceil((abs($x1 - $x0) + abs($y1 - $y0)) / $::env(MACRO_REPEATER_STEP)))}]
+        set head  [dict get $info buffer]
+        for {set step [expr {$steps - 1}]} {$step >= 1} {incr step -1} {
+            set share    [expr {double($step) / $steps}]
+            set repeater [odb::dbInst_create $block $advance_master "${name}_clock_repeater_$step"]
+            set net      [odb::dbNet_create $block "${name}_repeated_clock_$step"]
+            $net setSigType CLOCK
+            $repeater setLocation [dbu [expr {$x0 + ($x1 - $x0) * $share}]] [dbu [expr {$y0 + ($y1 - $y0) * $share}]]
+            $repeater setPlacementStatus PLACED
+            [$repeater findITerm X] connect $net
+            [$head findITerm A] connect $net
+            set head $repeater
+        }
+        [$head findITerm A] connect [lindex $tap 0]
+        dict set advances $name head $head
+        dict set advances $name repeaters [expr {$steps - 1}]
     }
-}
-close $advance_report
-if {[llength $outside]} {
-    stop "SRAM clock advance outside $::env(MACRO_ADVANCE_MIN) to $::env(MACRO_ADVANCE_MAX) ns: [join $outside {, }]"
+    global_connect
+    detailed_placement
+    set delay_master [[ord::get_db] findMaster $::env(MACRO_DELAY_BUFFER)]
+    for {set round 1} {$round <= $::env(MACRO_TAP_ROUNDS)} {incr round} {
+        estimate_parasitics -placement
+        set added 0
+        dict for {name info} $advances {
+            set target [expr {[read_register_latency $name] - $::env(MACRO_ADVANCE)}]
+            dict set advances $name target $target
+            set error [expr {$target - [sram_latency $name]}]
+            if {$error <= $::env(MACRO_ADVANCE_SPREAD)} {
+                continue
+            }
+            set head   [dict get $info head]
+            set input  [$head findITerm A]
+            set tap    [$input getNet]
+            set count  [expr {[dict get $info delays] + 1}]
+            set delay  [odb::dbInst_create $block $delay_master "${name}_clock_delay_$count"]
+            set net    [odb::dbNet_create $block "${name}_delayed_clock_$count"]
+            $net setSigType CLOCK
+            lassign [$head getLocation] x y
+            $delay setLocation $x $y
+            $delay setPlacementStatus PLACED
+            $input disconnect
+            $input connect $net
+            [$delay findITerm X] connect $net
+            [$delay findITerm A] connect $tap
+            dict set advances $name head $delay
+            dict set advances $name delays $count
+            incr added
+        }
+        if {$added == 0} {
+            break
+        }
+        global_connect
+        detailed_placement
+    }
+    estimate_parasitics -placement
+
+    set advance_report [open $::env(REPORTS)/clock_advance.rpt w]
+    puts $advance_report [format "%-26s %-26s %8s %9s %6s %8s %8s %8s %8s" SRAM "tree net" tap repeaters delays target latency readers advance]
+    set outside {}
+    dict for {name info} $advances {
+        set tap     [dict get $info tap]
+        set latency [sram_latency $name]
+        set readers [read_register_latency $name]
+        set advance [expr {$readers - $latency}]
+        puts $advance_report [format "%-26s %-26s %8.3f %9d %6d %8.3f %8.3f %8.3f %8.3f" $name [[lindex $tap 0] getName] \
+            [lindex $tap 1] [dict get $info repeaters] [dict get $info delays] [dict get $info target] $latency $readers $advance]
+        if {$advance < $::env(MACRO_ADVANCE_MIN) || $advance > $::env(MACRO_ADVANCE_MAX)} {
+            lappend outside [format "%s %.3f ns" $name $advance]
+        }
+    }
+    close $advance_report
+    if {[llength $outside]} {
+        stop "SRAM clock advance outside $::env(MACRO_ADVANCE_MIN) to $::env(MACRO_ADVANCE_MAX) ns: [join $outside {, }]"
+    }
+} else {
+    # The report says that the stage is off and gives each SRAM's clock
+    # latency beside its read registers' for the record, held to no bound.
+    estimate_parasitics -placement
+    set advance_report [open $::env(REPORTS)/clock_advance.rpt w]
+    puts $advance_report "SRAM clock advance off (MACRO_ADVANCE_STAGE = off)"
+    puts $advance_report "The SRAMs take their clock from the tree, and no advance is judged."
+    puts $advance_report [format "%-26s %8s %8s %8s" SRAM latency readers skew]
+    foreach name $macro_cells {
+        set latency [sram_latency $name]
+        set readers [read_register_latency $name]
+        puts $advance_report [format "%-26s %8.3f %8.3f %8.3f" $name $latency $readers [expr {$readers - $latency}]]
+    }
+    close $advance_report
+    puts "SRAM clock advance off, see $::env(REPORTS)/clock_advance.rpt"
 }
 
 widen_sram_hold

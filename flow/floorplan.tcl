@@ -45,9 +45,12 @@ foreach pair $::env(SCAN_FLOP_MAP) {
     set scan_growth [expr {$scan_growth + [dict get $cell_count $plain] * $growth * $row_height}]
 }
 
-# The routed cell area is the one measured on the frozen RTL's routed design.
-set final_cells $::env(ROUTED_CELL_AREA_UM2)
-set core_area   [expr {($final_cells + $macro_area) / ($::env(CORE_UTILIZATION) / 100.0)}]
+# The routed cell area is the one measured on the frozen RTL's routed design,
+# with the allowance for cells that it does not hold yet.
+set measured_cells $::env(ROUTED_CELL_AREA_UM2)
+set allowance      $::env(CELL_ALLOWANCE_UM2)
+set final_cells    [expr {$measured_cells + $allowance}]
+set core_area      [expr {($final_cells + $macro_area) / ($::env(CORE_UTILIZATION) / 100.0)}]
 
 # ------------------------------------------------------------------------------
 # Outline
@@ -149,7 +152,8 @@ foreach inst $row2_banks {
     set x [expr {$x + $bank_width + $row2_gap}]
 }
 
-# Capture buffers flush with the north edge, in its middle, pins south
+# Capture buffers flush with the north edge, in its middle, pins south toward
+# the port arbiter and the detector below them
 set capture_gap   $::env(CAPTURE_GAP)
 set capture_span  [expr {2 * $capture_width + $capture_gap}]
 set capture_y     [expr {$margin_y + $core_height - $capture_height}]
@@ -194,7 +198,8 @@ cut_rows -halo_width_x $::env(MACRO_HALO) -halo_width_y $::env(MACRO_HALO)
 set report [open $::env(REPORTS)/floorplan.rpt w]
 puts $report [format "%-28s %12.1f um2" "synthesized cells" $cell_area]
 puts $report [format "%-28s %12.1f um2" "scan growth" $scan_growth]
-puts $report [format "%-28s %12.1f um2" "routed cells (measured)" $final_cells]
+puts $report [format "%-28s %12.1f um2" "routed cells (measured)" $measured_cells]
+puts $report [format "%-28s %12.1f um2" "cell allowance" $allowance]
 puts $report [format "%-28s %12.1f um2" "macros" $macro_area]
 puts $report [format "%-28s %12.1f x %.2f um" "core" $core_width $core_height]
 puts $report [format "%-28s %12.1f x %.2f um" "die" $die_width $die_height]

@@ -11,6 +11,7 @@ read_spef $::env(SPEF_DIR)/$::env(DESIGN_TOP).$corners.spef
 set srams [get_cells $macro_cells]
 set mode $::env(MODE)
 set out [open $::env(REPORTS)/memory_paths.$mode.$corners.rpt w]
+puts $out "SRAM clock advance stage: $::env(MACRO_ADVANCE_STAGE)"
 puts $out [format "%-6s %-6s %-6s %-6s %10s  %s" mode corner path check "slack ns" "worst path"]
 foreach {name from to} [list read $srams {} input {} $srams] {
     foreach {check side} {setup max hold min} {

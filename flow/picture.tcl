@@ -39,8 +39,16 @@ gui::set_display_controls "Misc/Labels" visible true
 
 # Each main unit's cells get a colour of their own and a label at their centre,
 # so that the regions of the floorplan show. The highlighter has eight colours,
-# and the last marks the spare cells, with a cross at each cluster.
+# and the last marks the spare cells, with a cross at each cluster. IMAGE_UNITS
+# may name up to seven other units.
 set units {u_correlator u_window u_combiner u_detector u_bins u_list u_regs}
+if {[info exists ::env(IMAGE_UNITS)] && $::env(IMAGE_UNITS) ne ""} {
+    set units $::env(IMAGE_UNITS)
+}
+if {[llength $units] > 7} {
+    puts "ERROR: [llength $units] units named, at most 7 have a colour"
+    exit 1
+}
 set sums {}
 
 # After a fix the marked spare list names the spares that it took, and each

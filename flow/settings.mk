@@ -47,10 +47,20 @@ export CORE_MARGIN_Y         = 11.34
 export ROUTED_CELL_AREA_UM2  = 976588
 export POST_PLACE_GROWTH_UM2 = 29368
 
+# Release 1.6's detector adds a group datapath that release 1.5 lacks. Its
+# cells are an estimate, added to the measured area until a placement of the
+# new RTL measures them.
+export CELL_ALLOWANCE_UM2    = 60000
+
 # Outline: the smallest core at aspect 1.4 on the row and site grid whose
-# area is at least what 52% of the measured routed cells and the macros needs
-export CORE_WIDTH            = 2762.40
-export CORE_HEIGHT           = 1973.16
+# area is at least what 52% of the routed cells, the allowance and the macros
+# needs. The macros are five 784.48 x 336.46 um bin banks and two
+# 416.64 x 336.46 um capture buffers, 1,600,096 um2, so the core needs
+# (976,588 + 60,000 + 1,600,096) / 0.52 = 5,070,546 um2: 504 rows of 3.78 um
+# (1,905.12 um) and 5,557 sites of 0.48 um (2,667.36 um), 51.89% planned. The
+# die of 2,687.52 x 1,927.80 um holds 5,181,001 um2.
+export CORE_WIDTH            = 2667.36
+export CORE_HEIGHT           = 1905.12
 
 # ------------------------------------------------------------------------------
 # Macros
@@ -58,7 +68,7 @@ export CORE_HEIGHT           = 1973.16
 
 export MACRO_HALO            = 20
 export BIN_BANK_MASTER       = RM_IHPSG13_1P_1024x64_c2_bm_bist
-export CAPTURE_MASTER        = RM_IHPSG13_2P_1024x32_c2_bm_bist
+export CAPTURE_MASTER        = RM_IHPSG13_1P_1024x32_c2_bm_bist
 export BIN_BANKS_SOUTH       = 3
 export BIN_ROW_GAP           = 40
 export BIN_CHANNEL_HEIGHT    = 200
@@ -150,12 +160,20 @@ export SPARE_CLUSTERS_PCLK   = 8
 export CTS_CLUSTER_SIZE      = 8
 export CTS_MAX_SKEW          = 0.15
 
-# The SRAMs are clocked ahead of their read registers by the advance, within
-# the bounds, from a buffer of their own fed by an upper net of their tree.
-# The buffer's delay and the tap price, the wire's delay in ns per um, are
-# first estimates, which delay buffers then correct.
+# The advance stage is off at 10 ns. Clock to DOUT at the slow corner is 7.14
+# to 7.55 ns for the capture buffers and 7.16 to 7.58 ns for the bin banks,
+# at most 7.96 ns with the 5% derate, so a read with the read register's setup
+# (about 0.32 ns) and 300 ps of uncertainty needs about 8.55 to 8.58 ns of the
+# period. The SRAMs then take their clock from the tree like their read
+# registers. The stage and its settings stay for a faster grade.
+export MACRO_ADVANCE_STAGE   = off
+
+# With the stage on, the SRAMs are clocked ahead of their read registers by
+# the advance, within the bounds, from a buffer of their own fed by an upper
+# net of their tree. The buffer's delay and the tap price, the wire's delay in
+# ns per um, are first estimates, which delay buffers then correct.
 export MACRO_CLOCK_PORT      = core_clk
-export MACRO_CLOCK_PINS      = 9
+export MACRO_CLOCK_PINS      = 7
 export MACRO_CLOCK_BUFFER    = sg13g2_buf_8
 export MACRO_BUFFER_DELAY    = 0.25
 export MACRO_ADVANCE         = 0.8

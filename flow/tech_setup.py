@@ -6,9 +6,16 @@
 
 The macro list is read from the installed kit every time, so a kit update
 shows up here and nowhere else. The withdrawn 2048x64 single-port macro is
-taken off the list, and a design that still names it is refused. The
+taken off the list, and a design that still names it is refused. The macros
+that the RTL instantiates must be those that the design file lists. The
 technology and standard cells are taken from the kit's platform folder of the
 open flow, because sign-off reads the layout with those same views.
+
+The macros' Liberty views come from the kit. The open flow's platform copy of
+the 1024x64 single-port macro states A_DOUT's max_capacitance in farads in a
+library whose unit is the picofarad, so every view in use is checked for
+that fault and for its time unit. With --lib, the named views are checked
+alone.
 """
 
 import argparse
@@ -63,6 +70,30 @@ def cell_views(platform):
     for role, corner in CORNERS.items():
         views[f"cell_lib_{role}"] = one_file(platform / "lib", f"sg13g2_stdcell_{corner}.lib")
     return views
+
+
+def liberty_units(path):
+    text = path.read_text(errors="replace")
+    time = re.search(r'^\s*time_unit\s*:\s*"([^"]+)"', text, re.MULTILINE)
+    load = re.search(r"^\s*capacitive_load_unit\s*\(\s*([\d.]+)\s*,\s*(\w+)\s*\)", text, re.MULTILINE)
+    if not time or not load:
+        fail(f"{path} states no time_unit or capacitive_load_unit")
+    return text, time.group(1), float(load.group(1)) * {"pf": 1.0, "ff": 1e-3}[load.group(2).lower()]
+
+
+# A limit below 0.1 fF belongs to no real pin, so such a value was written in
+# farads.
+def check_liberty(path, time_unit="1ns"):
+    text, time, unit_pf = liberty_units(path)
+    if time != time_unit:
+        fail(f"{path} has time_unit {time}, not {time_unit}")
+    for value in re.findall(r"^\s*max_capacitance\s*:\s*([^;]+?)\s*;", text, re.MULTILINE):
+        try:
+            capacitance = float(value.strip('"')) * unit_pf
+        except ValueError:
+            fail(f"{path} has max_capacitance {value}, which is no number")
+        if not 1e-4 <= capacitance <= 100:
+            fail(f"{path} has max_capacitance {value}, {capacitance:g} pF in its own unit")
 
 
 def module_names(path):
@@ -131,7 +162,7 @@ def strip_comments(text):
     return re.sub(r"//[^\n]*", " ", text)
 
 
-def macros_in_use(files, catalog):
+def macros_in_use(design, files, catalog):
     text = "\n".join(strip_comments(path.read_text(errors="replace")) for path in files)
     for name in WITHDRAWN:
         if re.search(rf"\b{name}\b", text):
@@ -139,6 +170,9 @@ def macros_in_use(files, catalog):
     used = sorted(name for name in catalog if re.search(rf"\b{name}\b", text))
     if not used:
         fail("the RTL instantiates no macro of the kit")
+    listed = sorted(design.get("macros") or [])
+    if used != listed:
+        fail(f"the RTL instantiates {' '.join(used)}, the design file lists {' '.join(listed) or 'none'}")
     return used
 
 
@@ -216,7 +250,14 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--design", default="design.json", type=Path)
     parser.add_argument("--out", default="build/tech", type=Path)
+    parser.add_argument("--lib", nargs="+", type=Path, help="check these Liberty views and stop")
     args = parser.parse_args()
+
+    if args.lib:
+        for path in args.lib:
+            check_liberty(path)
+        print(f"tech_setup: {len(args.lib)} Liberty views checked")
+        return
 
     flow_home = os.environ.get("FLOW_HOME")
     if not flow_home:
@@ -226,7 +267,11 @@ def main():
     cells = cell_views(platform)
     catalog = macro_catalog(root)
     design, files = read_design(args.design)
-    used = macros_in_use(files, catalog)
+    used = macros_in_use(design, files, catalog)
+    time_unit = liberty_units(cells["cell_lib_slow"])[1]
+    for name in used:
+        for path in catalog[name]["lib"].values():
+            check_liberty(Path(path), time_unit)
 
     args.out.mkdir(parents=True, exist_ok=True)
     write_views(args.out, design, files, cells, catalog, used, platform)

@@ -35,6 +35,7 @@ GROUPS = [
     ("clock tree (top level)", lambda u: u == "(clock tree)"),
     ("other top-level buffers", lambda u: u == "(top level)"),
     ("capture RAMs", lambda u: u in ("u_capture_ram_0", "u_capture_ram_1")),
+    ("u_capture_port", lambda u: u == "u_capture_port"),
     ("u_detector", lambda u: u == "u_detector"),
     ("u_bins", lambda u: u == "u_bins"),
     ("u_correlator", lambda u: u == "u_correlator"),

@@ -40,8 +40,8 @@ sdc  = ["constraints/shift.sdc"]
 # Macros
 # ------------------------------------------------------------------------------
 
-# The flow platform's slow view of this macro states A_DOUT max_capacitance
-# in the wrong unit, so the kit's own views are named here.
+# The flow platform's views of this macro state A_DOUT max_capacitance in the
+# wrong unit, so the kit's own views are named here.
 [[macro]]
 name  = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
 lef   = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef"
@@ -49,8 +49,14 @@ gds   = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_1024x64_c2_
 lib   = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_fast_1p32V_m55C.lib" }
 model = ["tb/bench_pkg.sv", "tb/sram_1p_model.sv"]
 
+# The flow platform has no views of this macro, so the kit's are named, which
+# the flow reads too. They state max_capacitance in their own unit, the
+# picofarad. The bench runs on the kit's model.
 [[macro]]
-name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
+name  = "RM_IHPSG13_1P_1024x32_c2_bm_bist"
+lef   = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_1024x32_c2_bm_bist.lef"
+gds   = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_1024x32_c2_bm_bist.gds"
+lib   = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_1024x32_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_1024x32_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_1024x32_c2_bm_bist_fast_1p32V_m55C.lib" }
 
 # ------------------------------------------------------------------------------
 # Scan
