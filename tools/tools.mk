@@ -85,9 +85,9 @@ simulation_tops = timeout $(SIM_WALL_S) $(SIM_RUN) --build-threads $(CHECK_THREA
 activity_simulation = $(call simulation_tops,$(1),$(2),$(3)) --activity $(4) --activity-scope $(5)
 
 # The simulator writes no activity inside a `celldefine module, and the kit's
-# two-port SRAM model is one, so the power run allows these cells' pins to
-# have none.
-ACTIVITY_MISSING_CELLS = RM_IHPSG13_2P_1024x32_c2_bm_bist
+# model of the capture buffers' 1024x32 single-port SRAM is one, so the power
+# run allows these cells' pins to have none.
+ACTIVITY_MISSING_CELLS = RM_IHPSG13_1P_1024x32_c2_bm_bist
 
 # ------------------------------------------------------------------------------
 # Power
