@@ -51,7 +51,6 @@ module sss_group (
   } word_t;
 
   typedef struct packed {
-    logic signed [16:0] total;
     logic signed [15:0] im;
     logic signed [15:0] re;
   } operand_t;
@@ -66,9 +65,8 @@ module sss_group (
   endfunction
 
   function automatic operand_t difference(input word_t u, input word_t v);
-    difference.re    = u.re - v.re;
-    difference.im    = u.im - v.im;
-    difference.total = 17'(difference.re) + 17'(difference.im);
+    difference.re = u.re - v.re;
+    difference.im = u.im - v.im;
   endfunction
 
   // --------------------------------------------------------------------------
@@ -274,7 +272,7 @@ module sss_group (
     endcase
   end
 
-  assign x1 = operand.total;
+  assign x1 = 17'(operand.re) + 17'(operand.im);
   assign x2 = operand.re;
   assign x3 = operand.im;
   assign y1 = twiddle_c;
