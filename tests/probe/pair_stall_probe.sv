@@ -62,6 +62,11 @@ module pair_stall_probe;
 
   longint cycle = 0;
 
+  // Port accesses over the run, as the buffers see them
+  longint port_reads       = 0;
+  longint port_write_backs = 0;
+  longint port_captures    = 0;
+
   always @(posedge clk) cycle <= cycle + 1;
 
   // --------------------------------------------------------------------------
@@ -166,6 +171,9 @@ module pair_stall_probe;
 
       // The port carries the request of the cycle before
       port_write = port_en === 1'b1 && port_we === 1'b1 && test_mode !== 1'b1;
+      if (port_en === 1'b1 && port_we !== 1'b1 && test_mode !== 1'b1) port_reads++;
+      if (port_write && capture_before) port_captures++;
+      if (port_write && !capture_before) port_write_backs++;
       if (capture_before) begin
         if (!port_write || port_addr !== capture_addr) lost_captures++;
       end else if (port_write && in_job) begin
@@ -225,6 +233,9 @@ module pair_stall_probe;
 
   final begin : report
     string problem;
+
+    $display("PROBE PORT accesses of each buffer: %0d reads, %0d write-backs, %0d capture writes, %0d in all",
+             port_reads, port_write_backs, port_captures, port_reads + port_write_backs + port_captures);
 
     $display("PROBE PAIRS jobs %0d (slot:cycles/stalls/stalls on a turn or a write/write-backs):%s", jobs, rows);
     $display("PROBE PAIRS total stalls %0d, stall starts %0d, on a turn %0d, on a write %0d, stalls on a turn or a write %0d",
