@@ -45,12 +45,9 @@ foreach pair $::env(SCAN_FLOP_MAP) {
     set scan_growth [expr {$scan_growth + [dict get $cell_count $plain] * $growth * $row_height}]
 }
 
-# The routed cell area is the one measured on the frozen RTL's routed design,
-# with the allowance for cells that it does not hold yet.
-set measured_cells $::env(ROUTED_CELL_AREA_UM2)
-set allowance      $::env(CELL_ALLOWANCE_UM2)
-set final_cells    [expr {$measured_cells + $allowance}]
-set core_area      [expr {($final_cells + $macro_area) / ($::env(CORE_UTILIZATION) / 100.0)}]
+# The routed cell area is the one measured on the frozen RTL's routed design.
+set final_cells $::env(ROUTED_CELL_AREA_UM2)
+set core_area   [expr {($final_cells + $macro_area) / ($::env(CORE_UTILIZATION) / 100.0)}]
 
 # ------------------------------------------------------------------------------
 # Outline
@@ -59,17 +56,36 @@ set core_area      [expr {($final_cells + $macro_area) / ($::env(CORE_UTILIZATIO
 # Long edge north, the height rounded up to the row grid and the width to the
 # site grid, so utilization does not exceed its target. The release's core
 # size is given in the settings; the rule above must give the same one.
+# Where that core would make the die larger than its ceiling, the core takes
+# the most rows whose die stays under it, and utilization ends above the
+# target (the floorplan check holds it within its band).
 set aspect       $::env(CORE_ASPECT)
-set rule_height  [expr {ceil(sqrt($core_area / $aspect) / $row_height - 1e-9) * $row_height}]
-set rule_width   [expr {round($rule_height * $aspect / $site_width) * $site_width}]
+set margin_x     $::env(CORE_MARGIN_X)
+set margin_y     $::env(CORE_MARGIN_Y)
+set die_ceiling  $::env(DIE_AREA_MAX_UM2)
+
+proc rule_width {height} {
+    expr {round($height * $::aspect / $::site_width) * $::site_width}
+}
+
+proc rule_die {rows} {
+    set height [expr {$rows * $::row_height}]
+    expr {([rule_width $height] + 2 * $::margin_x) * ($height + 2 * $::margin_y)}
+}
+
+set rows_needed  [expr {int(ceil(sqrt($core_area / $aspect) / $row_height - 1e-9))}]
+set rows         $rows_needed
+while {[rule_die $rows] > $die_ceiling} {
+    incr rows -1
+}
+set rule_height  [expr {$rows * $row_height}]
+set rule_width   [rule_width $rule_height]
 set core_width   $::env(CORE_WIDTH)
 set core_height  $::env(CORE_HEIGHT)
 if {abs($core_width - $rule_width) > 0.001 || abs($core_height - $rule_height) > 0.001} {
-    stop [format "the core of %.2f x %.2f um is not the %.2f x %.2f um that %g%% of the measured cells gives" \
+    stop [format "the core of %.2f x %.2f um is not the %.2f x %.2f um that %g%% of the measured cells and the die ceiling give" \
         $core_width $core_height $rule_width $rule_height $::env(CORE_UTILIZATION)]
 }
-set margin_x    $::env(CORE_MARGIN_X)
-set margin_y    $::env(CORE_MARGIN_Y)
 set die_width   [expr {$core_width + 2 * $margin_x}]
 set die_height  [expr {$core_height + 2 * $margin_y}]
 
@@ -198,9 +214,10 @@ cut_rows -halo_width_x $::env(MACRO_HALO) -halo_width_y $::env(MACRO_HALO)
 set report [open $::env(REPORTS)/floorplan.rpt w]
 puts $report [format "%-28s %12.1f um2" "synthesized cells" $cell_area]
 puts $report [format "%-28s %12.1f um2" "scan growth" $scan_growth]
-puts $report [format "%-28s %12.1f um2" "routed cells (measured)" $measured_cells]
-puts $report [format "%-28s %12.1f um2" "cell allowance" $allowance]
+puts $report [format "%-28s %12.1f um2" "routed cells (measured)" $final_cells]
 puts $report [format "%-28s %12.1f um2" "macros" $macro_area]
+puts $report [format "%-28s %12d rows, %d under the die ceiling of %.0f um2" "rows" $rows_needed $rows $die_ceiling]
+puts $report [format "%-28s %12.2f %%" "planned utilization" [expr {100.0 * ($final_cells + $macro_area) / ($core_width * $core_height)}]]
 puts $report [format "%-28s %12.1f x %.2f um" "core" $core_width $core_height]
 puts $report [format "%-28s %12.1f x %.2f um" "die" $die_width $die_height]
 puts $report [format "%-28s %12.2f %%" "synthesized utilization" [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]

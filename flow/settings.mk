@@ -41,26 +41,26 @@ export CORE_ASPECT           = 1.4
 export CORE_MARGIN_X         = 10.08
 export CORE_MARGIN_Y         = 11.34
 
-# Measured on the routed design of the release 1.5 RTL at 8.0 ns, laid out on
-# release 1.3's outline (run 25): standard cells after routing, spares
-# included and decap left out, and their growth from the placed design.
-export ROUTED_CELL_AREA_UM2  = 976588
+# Placed cells of the release 1.6 RTL measured on its first placement at
+# 10 ns (1,046,609 um2, 55,526 cells with the spares, decap left out), with
+# release 1.5's growth from placement to the routed design added until this
+# release's routed design measures it.
+export ROUTED_CELL_AREA_UM2  = 1075977
 export POST_PLACE_GROWTH_UM2 = 29368
 
-# Release 1.6's detector adds a group datapath that release 1.5 lacks. Its
-# cells are an estimate, added to the measured area until a placement of the
-# new RTL measures them.
-export CELL_ALLOWANCE_UM2    = 60000
-
 # Outline: the smallest core at aspect 1.4 on the row and site grid whose
-# area is at least what 52% of the routed cells, the allowance and the macros
-# needs. The macros are five 784.48 x 336.46 um bin banks and two
-# 416.64 x 336.46 um capture buffers, 1,600,096 um2, so the core needs
-# (976,588 + 60,000 + 1,600,096) / 0.52 = 5,070,546 um2: 504 rows of 3.78 um
-# (1,905.12 um) and 5,557 sites of 0.48 um (2,667.36 um), 51.89% planned. The
-# die of 2,687.52 x 1,927.80 um holds 5,181,001 um2.
-export CORE_WIDTH            = 2667.36
-export CORE_HEIGHT           = 1905.12
+# area is at least what 52% of the routed cells and the macros needs, unless
+# its die passes the ceiling. The macros are five 784.48 x 336.46 um bin banks
+# and two 416.64 x 336.46 um capture buffers, 1,600,096 um2. 52% needs
+# (1,075,977 + 1,600,096) / 0.52 = 5,146,294 um2 of core, 508 rows of 3.78 um
+# at 1.4:1, whose die of 2,708.64 x 1,942.92 um (5,262,671 um2) passes the
+# ceiling. The core therefore takes 507 rows (1,916.46 um) and 5,590 sites of
+# 0.48 um (2,683.20 um), 5,142,245 um2, for 52.04% planned, within the
+# floorplan check's half point. The die is 2,703.36 x 1,939.14 um, 5,242,194
+# um2.
+export DIE_AREA_MAX_UM2      = 5250000
+export CORE_WIDTH            = 2683.20
+export CORE_HEIGHT           = 1916.46
 
 # ------------------------------------------------------------------------------
 # Macros
