@@ -562,3 +562,47 @@ the plan: the spare gates' enable on a tie cell, which the sign-off timer
 takes as a closed clock in every mode (the enable is now the cluster's first
 flop), and the locked bench's irq latency loop, whose last step can no longer
 measure at 8.0 ns (pending in sign-off's list, runs/r25_speed_grade.rst).
+
+7 Release 1.6 review
+====================
+
+The plan of release 1.6, the single-port capture derivative at 100 MHz
+(*Block Specification*, section 14), was read against the requirements, the
+whole plan, the earlier findings, the released specification, the detector,
+capture and wrapper RTL, the locked bench, the run records and the kit's SRAM
+Liberty files. The access count of 2,272 an antenna and candidate, the
+closure of a group under both stages of a pair, the multiplier's rate, the
+schedule that interleaves one group's reads with the previous group's
+writes, the cycle bound, clock to DOUT at slow and the access energies were
+recomputed and found right. One fault was shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 29
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - Sign-off judges mutants with the locked bench alone and strips
+       assertions, and a report carries only m0, m1, N_ID_1, the subframe
+       and the saturated metric, so a mutant that moves a low bit of a pass
+       survives all twelve runs. The bar of 26 of 30 leaves no slack, and
+       two survivors of release 1.5 (the capture read register, the
+       butterfly's pair_valid) were answered by probes of code that changes.
+     - high
+     - The transform's unit bench compares every word after every pass with
+       the model's radix-2 stages; it is the project's own check, not the
+       mutant judge. Sign-off's mutants check runs on the first RTL of the
+       release, and the read-register and pair probes are rewritten for the
+       single port and the passes (640 write-backs a job), each with its bad
+       input.
+     - sign-off's mutants check on the first release 1.6 RTL (02eb60e) and
+       again after the operand change (253e0cd): 27 of 30 against 26, the
+       survivors 9, 12 and 15 known from earlier releases, none in the new
+       passes, control 20 of 20; ``make transform-bench`` (76 jobs, every
+       word) and ``make transform-bench-bad`` (one rounding constant
+       changed, failing on a word); ``make gate-probe-bad`` and ``make
+       pair-probe-bad`` failing on their bad inputs (run 27)
