@@ -6,24 +6,39 @@
 ARCATA-SRCH Cell Searcher: Integration Notes
 =============================================
 
-These notes describe release 1.5 and its views, as built by run 25. Release
-1.5 is release 1.4's function closed with core_clk at 125 MHz (8.0 ns) at the
-slow corner, as a new base in which every mask changes (*Block
-Specification*, section 13). It has release 1.4's ports, pin order, pin
-edges and layers, interfaces, budgets and register map, and ID still reads
-0x43530101. The outline is larger, so the abstract differs from release
-1.4's. Every figure below is read from the layout and views of run 25 unless
-another source is named. Section 12 lists what changed for the chip since
-release 1.4, and sections 8 to 11 are kept as the history of releases 1.1 to
-1.4.
+These notes describe release 1.6 and its views, as built by run 27. Release
+1.6 is the single-port capture derivative of release 1.5. It runs core_clk at
+100 MHz (10 ns) at the slow corner, and its two capture buffers are
+single-port RM_IHPSG13_1P_1024x32_c2_bm_bist macros in place of the two-port
+ones (*Block Specification*, section 14). It has release 1.5's ports, pin
+order, pin edges and layers, interfaces, budgets in ns and register map, and
+ID still reads 0x43530101. The outline is smaller, so the abstract differs
+from release 1.5's. Every figure below is read from the layout and views of
+run 27 unless another source is named. Section 13 lists what changed for the
+chip since release 1.5, and sections 8 to 12 are kept as the history of
+releases 1.1 to 1.5.
+
+Run 27 laid out the working tree, whose design, flow and constraints commit
+72390b0 holds. Sign-off on that layout passed 29 checks and
+failed the record check alone, because the sign-off record
+(runs/signoff.csv) still held release 1.5's figures. Commit 72390b0 writes
+run 27's figures into the record. In a clean clone of 72390b0, ``make
+signoff`` gave ``SIGNOFF PASS cell_searcher: 29 passed``, with the record
+matched (17 of 17 items) and the project's own checks passing. That clone laid
+out the same design: its final DEF has the working tree's SHA-256
+(fc97b3ba...), and ``scripts/gds_compare.py`` finds the two GDS files EQUAL
+in cells, instances and shapes. The release run (``signoff run
+signoff/cell_searcher.toml --release``) had not ended when these notes were
+written.
 
 1 Block outline
 ===============
 
 The block is one flat hard macro with seven SRAMs inside. Its outline is a
 rectangle of aspect 1.4:1 with the long edge north, sized for 52% utilization
-of the routed core (standard cells and macros over the core area). The table
-gives the outline of the release as its LEF and DEF hold it.
+of the routed core (standard cells and macros over the core area) and held
+under the die-area ceiling of 5,250,000 um2. The table gives the outline of
+the release as its LEF and DEF hold it.
 
 .. list-table::
    :header-rows: 1
@@ -31,13 +46,13 @@ gives the outline of the release as its LEF and DEF hold it.
    * - Item
      - Value
    * - die (LEF SIZE)
-     - 2,782.56 x 1,995.84 um (5,553,545 um2)
+     - 2,703.36 x 1,939.14 um (5,242,194 um2)
    * - core
-     - 2,762.40 x 1,973.16 um from (10.08, 11.34), 522 rows
+     - 2,683.20 x 1,916.46 um from (10.08, 11.34), 507 rows
    * - macros
-     - 1.848 mm2 (five 784.48 x 336.46 um, two 685.49 x 385.37 um)
+     - 1.600 mm2 (five 784.48 x 336.46 um, two 416.64 x 336.46 um)
    * - utilization of the routed core
-     - 51.82% (decap and fill left out)
+     - 52.05% (decap and fill left out)
    * - signal layers
      - Metal1 to Metal5
    * - supply pins
@@ -45,12 +60,13 @@ gives the outline of the release as its LEF and DEF hold it.
    * - TopMetal2
      - free for the chip
 
-The core is derived from the routed 8.0 ns design as measured in run 25 on
-release 1.3's outline (976,588 um2 of standard cells). The macro area is
-added, the sum is divided by 0.52 and the core is rounded up to the row and
-site grid at aspect 1.4 (*Block Specification*, section 7.1). The release
-layout holds 52,842 placed and routed standard cells, 1,635 spare cells of
-30,654 um2 among them, and the rows hold 35,484 decap cells of 434,803 um2
+The core is derived from the first placement of the release 1.6 RTL at
+10 ns (1,046,609 um2 of placed cells) with release 1.5's growth after
+placement (29,368 um2) added. 52% of those cells and the macros needs 508
+rows, whose die of 5,262,671 um2 passes the ceiling, so the core takes 507
+rows, the most under it (*Block Specification*, section 7.1). The release
+layout holds 57,096 placed and routed standard cells, 1,620 spare cells of
+30,373 um2 among them, and the rows hold 35,917 decap cells of 435,578 um2
 besides.
 
 1.1 Macro positions
@@ -73,41 +89,42 @@ sees them only through the block's abstract, which names no SRAM.
    * - u_bins.u_bank_0.u_sram
      - RM_IHPSG13_1P_1024x64_c2_bm_bist
      - FS
-     - 174.72, 11.34
-     - 959.20, 347.80
+     - 134.88, 11.34
+     - 919.36, 347.80
    * - u_bins.u_bank_1.u_sram
      - RM_IHPSG13_1P_1024x64_c2_bm_bist
      - FS
-     - 999.36, 11.34
-     - 1,783.84, 347.80
+     - 959.52, 11.34
+     - 1,744.00, 347.80
    * - u_bins.u_bank_2.u_sram
      - RM_IHPSG13_1P_1024x64_c2_bm_bist
      - FS
-     - 1,824.00, 11.34
-     - 2,608.48, 347.80
+     - 1,784.16, 11.34
+     - 2,568.64, 347.80
    * - u_bins.u_bank_3.u_sram
      - RM_IHPSG13_1P_1024x64_c2_bm_bist
      - N
-     - 408.00, 548.10
-     - 1,192.48, 884.56
+     - 381.60, 548.10
+     - 1,166.08, 884.56
    * - u_bins.u_bank_4.u_sram
      - RM_IHPSG13_1P_1024x64_c2_bm_bist
      - N
-     - 1,590.24, 548.10
-     - 2,374.72, 884.56
+     - 1,537.44, 548.10
+     - 2,321.92, 884.56
    * - u_capture_ram_0.u_sram
-     - RM_IHPSG13_2P_1024x32_c2_bm_bist
+     - RM_IHPSG13_1P_1024x32_c2_bm_bist
      - N
-     - 685.92, 1,599.13
-     - 1,371.41, 1,984.50
+     - 914.88, 1,591.34
+     - 1,331.52, 1,927.80
    * - u_capture_ram_1.u_sram
-     - RM_IHPSG13_2P_1024x32_c2_bm_bist
+     - RM_IHPSG13_1P_1024x32_c2_bm_bist
      - N
-     - 1,411.68, 1,599.13
-     - 2,097.17, 1,984.50
+     - 1,371.84, 1,591.34
+     - 1,788.48, 1,927.80
 
-The capture buffers stand flush with the core's north edge, the report pins
-west of them and the sample pins east of them.
+The capture buffers stand flush with the core's north edge in its middle,
+with their pins south toward the capture port and the detector. The report
+pins lie west of them and the sample pins east of them.
 
 2 Pins
 ======
@@ -121,7 +138,7 @@ above the second macro row. flow/pin_order.txt lists every pin in order with
 its edge and layer. It is generated by the script that places the pins. The
 table gives the pin centres of the release LEF, in um from the die's
 lower-left corner. North pins are 0.20 x 0.72 um on Metal4 with their centre
-0.36 um inside the top edge (y = 1,995.48), and west pins are 0.72 x 0.20 um
+0.36 um inside the top edge (y = 1,938.78), and west pins are 0.72 x 0.20 um
 on Metal3 at x = 0.36.
 
 .. list-table::
@@ -133,54 +150,53 @@ on Metal3 at x = 0.36.
      - Layer
    * - north, west to east
      - m_axis_report_tdata[0] to [63]
-     - x = 35.04 to 632.64
+     - x = 36.48 to 849.60
      - Metal4
    * -
      - m_axis_report_tvalid, m_axis_report_tready, m_axis_report_tlast
-     - x = 642.24, 651.84, 660.96
+     - x = 862.56, 875.52, 888.48
      - Metal4
    * -
      - s_axis_sample_tdata[0] to [47]
-     - x = 2,123.52 to 2,720.64
+     - x = 1,817.28 to 2,629.92
      - Metal4
    * -
      - s_axis_sample_tvalid, s_axis_sample_tready
-     - x = 2,733.60, 2,746.08
+     - x = 2,647.20, 2,664.48
      - Metal4
    * - west, south to north
      - scan_in[0] to [7], scan_out[0] to [7]
-     - y = 909.72 to 981.12, 991.20 to 1,062.60
+     - y = 909.30 to 976.92, 986.58 to 1,054.20
      - Metal3
    * -
      - scan_en, test_mode, core_clk, core_rst_n, pclk, presetn
-     - y = 1,072.68, 1,082.76, 1,093.26, 1,103.34, 1,113.42, 1,123.50
+     - y = 1,063.86, 1,073.52, 1,083.18, 1,092.84, 1,102.50, 1,112.16
      - Metal3
    * -
      - apb_paddr, apb_psel, apb_penable, apb_pwrite
-     - y = 1,134.00 to 1,246.14, 1,256.22, 1,266.30, 1,276.38
+     - y = 1,121.40 to 1,227.66, 1,237.32, 1,246.98, 1,256.64
      - Metal3
    * -
      - apb_pwdata, apb_prdata
-     - y = 1,286.88 to 1,602.72, 1,612.80 to 1,928.64
+     - y = 1,266.30 to 1,565.34, 1,575.00 to 1,874.04
      - Metal3
    * -
      - apb_pready, apb_pslverr, irq
-     - y = 1,939.14, 1,949.22, 1,959.30
+     - y = 1,883.70, 1,893.36, 1,903.02
      - Metal3
 
 3 Clocks and resets
 ===================
 
-``core_clk`` (125 MHz) and ``pclk`` (50 MHz) are asynchronous to each other,
+``core_clk`` (100 MHz) and ``pclk`` (50 MHz) are asynchronous to each other,
 and each has its own tree inside the block. In the shift mode both run at
-25 MHz. The block is timed with core_clk at 8.0 ns, and a chip may clock it
-slower, for example at release 1.4's 100 MHz. Every crossing between the
-clocks is a synchronizer or a four-phase handshake, so the chip may run them
-from any sources. Inside the block the crossing paths are bounded by one
-core_clk period (8.0 ns). Each SRAM is clocked about 0.8 ns ahead of its read
-registers from its own branch of the core_clk tree (useful skew, *Block
-Specification*, section 6.2). Port budgets count from the mean clock arrival
-at the block's registers, as the table shows.
+25 MHz. The block is timed with core_clk at 10 ns, and a chip may clock it
+slower but not faster. Every crossing between the clocks is a synchronizer or
+a four-phase handshake, so the chip may run them from any sources. Inside the
+block the crossing paths are bounded by one core_clk period (10 ns). Every
+SRAM is a sink of the core_clk tree like its read registers, with no clock
+advance (*Block Specification*, section 6.2). Port budgets count from the
+mean clock arrival at the block's registers, as the table shows.
 
 .. list-table::
    :header-rows: 1
@@ -214,8 +230,8 @@ section 7.
 4 Test
 ======
 
-Every flop is a scan flop, the 218 spare flops included. Eight chains are
-stitched by placement: chains 0 to 6 on core_clk (1,140 or 1,141 flops each)
+Every flop is a scan flop, the 216 spare flops included. Eight chains are
+stitched by placement: chains 0 to 6 on core_clk (1,284 or 1,285 flops each)
 and chain 7 on pclk (504 flops), so no chain mixes clocks. In shift mode
 ``test_mode`` and ``scan_en`` are 1, both clocks run at 25 MHz, every clock
 gate (the spare clusters' included) is transparent through its test enable,
@@ -231,14 +247,16 @@ The SRAMs' VDDARRAY joins VDD. Metal1 follow-pins feed the rows, Metal5 straps
 run east to west over the core and over every macro, where they join the
 macros' Metal4 supply pins, and TopMetal1 straps run north to south as the
 block's supply pins. The chip's grid connects on TopMetal1 from TopMetal2. The
-static IR drop limit of 3% per rail is the block's own share.
+static IR drop limit of 3% per rail is the block's own share. Sign-off's
+static analysis of run 27 gives 0.0485% (0.582 mV) on VDD and 0.0777%
+(0.932 mV) on VSS.
 
-The release LEF gives 27 VDD straps (x = 78.08 to 2,678.08 um) and 28 VSS
-straps (x = 28.08 to 2,728.08 um), 4 um wide on TopMetal1, each 100 um from
-the next of its net, running from y = 11 um to 1,985 um.
+The release LEF gives 27 VDD straps (x = 78.08 to 2,678.08 um) and 27 VSS
+straps (x = 28.08 to 2,628.08 um), 4 um wide on TopMetal1, each 100 um from
+the next of its net, running from y = 11 um to 1,928 um.
 
-The project's power run on the routed netlist of run 25 gives 26.75 mW on the
-workload at the typical corner (33,799 cycles at 125 MHz). The table splits
+The project's power run on the routed netlist of run 27 gives 19.15 mW on the
+workload at the typical corner (35,036 cycles at 100 MHz). The table splits
 it by group.
 
 .. list-table::
@@ -247,75 +265,100 @@ it by group.
    * - Group
      - Power
    * - sequential
-     - 6.04 mW
+     - 5.45 mW
    * - combinational
-     - 3.04 mW
+     - 2.70 mW
    * - clock
-     - 7.08 mW
+     - 5.87 mW
    * - macros
-     - 10.59 mW
+     - 5.12 mW
    * - total
-     - 26.75 mW
+     - 19.15 mW
 
-Sign-off of the release layout gives 26.73 mW on the workload at the typical corner at 8.0 ns (run 25).
+Sign-off of the release layout gives 19.12 mW on the workload at the typical
+corner at 10 ns (run 27), against the limit of 30.0 mW. In the project's
+power run the capture buffers' pins take their drivers' activity, because
+the simulator's activity file leaves out the kit's model of the single-port
+SRAM (*Flow tools*, section 4).
 
 6 Hand-off views
 ================
 
 ``make handoff`` builds every view from the committed files and collects them
 in build/handoff with MANIFEST.txt, which gives each file's size and SHA-256
-and the commit that built it. The table lists the views.
+and the commit that built it. The hand-off of run 27 was collected from the
+working tree's layout at commit 72390b0. Its manifest marks the tree dirty,
+because the layout picture and these notes were not yet committed. Neither
+is a view, and no view changed with them. The table lists the 16 views,
+555,887,879 bytes in all.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Corner
+     - Bytes
      - Use
-   * - cell_searcher.odb, cell_searcher.def
-     - n/a
-     - routed database and its DEF
+   * - cell_searcher.odb
+     - 141,471,076
+     - routed database
+   * - cell_searcher.def
+     - 80,579,445
+     - DEF of the routed database
    * - cell_searcher.gds
-     - n/a
+     - 78,757,200
      - layout with the SRAMs' and cells' layouts merged
    * - cell_searcher.lef
-     - n/a
+     - 87,890
      - abstract for chip placement and routing
-   * - cell_searcher_slow.lib, _typ.lib, _fast.lib
-     - slow 1.08 V 125 C, typical 1.2 V 25 C, fast 1.32 V -40 C
-     - timing models, each written in a session of its own
+   * - cell_searcher_slow.lib
+     - 595,833
+     - timing model at the slow corner, written in a session of its own
+   * - cell_searcher_typ.lib
+     - 597,147
+     - timing model at the typical corner, written in a session of its own
+   * - cell_searcher_fast.lib
+     - 603,779
+     - timing model at the fast corner, written in a session of its own
    * - cell_searcher.v
-     - n/a
+     - 11,089,740
      - final netlist with scan, spare and decap cells, fill cells left out
    * - cell_searcher.spares.txt
-     - n/a
+     - 145,684
      - spare list: each spare's instance, master, location, orientation and
        clock, for a metal-only fix, with a header that names the enable of
        each cluster's clock gate
-   * - cell_searcher.slow.spef, .typ.spef, .fast.spef
-     - slow, typical, fast
-     - parasitics for flat timing with the netlist; slow and fast are the
-       nominal extraction with its capacitance scaled by 1.12 and 0.88, as
-       sign-off derives its corners
-   * - cell_searcher.func.sdc, cell_searcher.shift.sdc
-     - n/a
-     - constraints by mode, written from the final database (core_clk
-       8.0 ns in func, 40 ns in shift)
+   * - cell_searcher.slow.spef
+     - 80,558,474
+     - parasitics at the slow corner: the nominal extraction with its
+       capacitance scaled by 1.12, as sign-off derives its corners
+   * - cell_searcher.typ.spef
+     - 80,586,332
+     - parasitics at the typical corner (nominal extraction)
+   * - cell_searcher.fast.spef
+     - 80,596,292
+     - parasitics at the fast corner: capacitance scaled by 0.88
+   * - cell_searcher.func.sdc
+     - 102,747
+     - functional constraints written from the final database (core_clk
+       10 ns, pclk 20 ns)
+   * - cell_searcher.shift.sdc
+     - 102,614
+     - shift constraints written from the final database (both clocks 40 ns)
    * - pin_order.txt
-     - n/a
+     - 5,865
      - every pin in order with its edge and layer
    * - bank_map.rst
-     - n/a
+     - 7,761
      - *ARCATA-SRCH Cell Searcher: Bin Bank Map and Figures*
 
 The constraints by mode hold numbers only and source nothing, and
-``make handoff`` stops if either does otherwise. Their port budgets name a
-leaf clock pin of the block's netlist as reference pin, so they serve flat
-timing with the netlist and SPEF. With the Liberty views, the chip sets the
-budgets of section 3 at its own level.
+``make handoff`` stops if either does otherwise. Both passed that check in
+run 27. Their port budgets name a leaf clock pin of the block's netlist as
+reference pin, so they serve flat timing with the netlist and SPEF. With the
+Liberty views, the chip sets the budgets of section 3 at its own level.
 
-The timing models are timed with core_clk at 8.0 ns, and the slow model gives
-core_clk a minimum period of 7.858 ns. They carry the clock tree inside the
+The timing models are timed with core_clk at 10 ns, and the slow model gives
+core_clk a minimum period of 8.694 ns. They carry the clock tree inside the
 block. The table gives the clock latency from the block's clock pin that each
 model holds (minimum to maximum, rising edge), as the read-back of the views
 reports it.
@@ -328,27 +371,27 @@ reports it.
      - Typical
      - Fast
    * - core_clk
-     - 1.130 to 1.966 ns
-     - 0.698 to 1.222 ns
-     - 0.455 to 0.804 ns
+     - 1.715 to 1.973 ns
+     - 1.097 to 1.240 ns
+     - 0.741 to 0.824 ns
    * - pclk
-     - 0.804 to 0.860 ns
-     - 0.502 to 0.537 ns
-     - 0.334 to 0.359 ns
+     - 0.757 to 0.844 ns
+     - 0.474 to 0.531 ns
+     - 0.309 to 0.350 ns
 
 Each timing model is written in a session with its own corner alone, since
 with several corners loaded the fast model takes the slow clock-to-output.
-The fast model's clock-to-output (1.213 ns for s_axis_sample_tready, against
-3.118 ns in the slow one) shows that it holds the fast delays.
+The fast model's clock-to-output (1.262 ns for s_axis_sample_tready, against
+3.156 ns in the slow one) shows that it holds the fast delays.
 
-The LEF and the three Liberty views of run 25 were read with the block as a
+The LEF and the three Liberty views of run 27 were read with the block as a
 macro under a generated top netlist, one corner a session
-(``make integration-read``), with ideal clocks at the top ports at 8.0 and
-20 ns, the port
-budgets of section 3, 10 fF on each output, no driving cell and minimum
-delays of 0. Every interface group met its budget at every corner, as the
-table shows: setup and hold slack in ns, with the model's worst arc from the
-block's clock pin (clock-to-output for outputs, setup time for inputs).
+(``make integration-read``), with ideal clocks at the top ports at 10 and
+20 ns, the port budgets of section 3, 10 fF on each output, no driving cell
+and minimum delays of 0. Every interface group passed its budget at every
+corner, as the table shows: setup and hold slack in ns, with the model's
+worst arc from the block's clock pin (clock-to-output for outputs, setup
+time for inputs).
 
 .. list-table::
    :header-rows: 1
@@ -358,33 +401,34 @@ block's clock pin (clock-to-output for outputs, setup time for inputs).
      - Typical: arc, setup, hold
      - Fast: arc, setup, hold
    * - sample inputs (49), budget 4.0 ns
-     - -0.076, 2.946, 0.577
-     - -0.109, 3.412, 0.344
-     - -0.101, 3.646, 0.213
+     - 0.174, 4.110, 0.590
+     - 0.008, 4.895, 0.340
+     - -0.061, 5.320, 0.204
    * - s_axis_sample_tready, budget 4.0 ns
-     - 3.118, 2.848, 1.888
-     - 1.899, 3.323, 1.132
-     - 1.213, 3.590, 0.726
+     - 3.156, 4.816, 1.342
+     - 1.948, 5.292, 0.783
+     - 1.262, 5.562, 0.488
    * - m_axis_report_tready, budget 4.5 ns
-     - 0.577, 1.793, 0.699
-     - 0.322, 2.481, 0.432
-     - 0.178, 2.867, 0.274
+     - 0.863, 2.922, 0.856
+     - 0.451, 3.953, 0.511
+     - 0.247, 4.512, 0.317
    * - report outputs (66), budget 4.5 ns
-     - 2.850, 2.616, 1.365
-     - 1.756, 2.967, 0.853
-     - 1.135, 3.169, 0.560
+     - 3.072, 4.401, 0.801
+     - 1.910, 4.830, 0.488
+     - 1.244, 5.080, 0.313
    * - APB inputs (47, 26 with arcs), budget 10 ns
-     - 5.036, 4.160, 0.706
-     - 3.000, 6.498, 0.419
-     - 1.863, 7.804, 0.262
+     - 5.277, 3.966, 0.776
+     - 3.134, 6.392, 0.459
+     - 1.929, 7.762, 0.286
    * - APB outputs and irq (35), budget 10 ns
-     - 2.290, 8.570, 0.839
-     - 1.376, 9.161, 0.498
-     - 0.866, 9.493, 0.317
+     - 1.906, 8.938, 0.810
+     - 1.157, 9.373, 0.484
+     - 0.737, 9.614, 0.313
 
 The read-back session takes the periods of the functional constraints,
-core_clk 8.0 ns and pclk 20 ns. The smallest setup slack read is 1.793 ns,
-on m_axis_report_tready at the slow corner.
+core_clk 10 ns and pclk 20 ns. The smallest setup slack read is 2.922 ns, on
+m_axis_report_tready at the slow corner, and the smallest hold slack 0.204 ns,
+on the sample inputs at the fast corner.
 
 The models have no arc for the 21 APB inputs that the block never reads
 (apb_paddr[1:0] and apb_pwdata[31:13]), and the session leaves the resets and
@@ -418,8 +462,25 @@ modes. The typical corner gives the power figure.
      - 1.32 V, -55 C (the kit's fast SRAM view)
      - cell_searcher_fast.lib, cell_searcher.fast.spef
 
-Sign-off of the release layout, with core_clk at 8.0 ns in the functional
-mode and 40 ns in the shift mode, gives setup slack +0.177 ns (functional mode, 8.0 ns) and +17.526 ns (shift mode, 40 ns) at the slow corner and hold slack +0.072 ns at the fast corner in both modes (run 25).
+Sign-off of the release layout (run 27) times the functional mode with
+core_clk at 10 ns and the shift mode at 40 ns. The table gives its worst
+slack at each corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Setup
+     - Hold
+   * - slow
+     - +1.429 ns (functional), +17.252 ns (shift)
+     - +0.286 ns
+   * - typical
+     - +3.119 ns (functional)
+     - +0.149 ns
+   * - fast
+     - +3.948 ns (functional)
+     - +0.055 ns in both modes
 
 8 Changes from release 1.0
 ==========================
@@ -710,8 +771,8 @@ Release 1.5 is release 1.4's function closed with core_clk at 125 MHz
 block is timed at 8.0 ns, and a chip may still clock it at release 1.4's
 100 MHz. The ports, the interfaces and their budgets in ns, the register map
 and the report beat are those of release 1.4. ID is unchanged (0x43530101),
-so software cannot tell the speed grade from a register. These notes name it,
-and the Liberty views are timed at 8.0 ns (section 6).
+so software cannot tell the speed grade from a register. Release 1.5's notes
+named it, and its Liberty views were timed at 8.0 ns.
 
 Software sees the same registers and function as release 1.4. STATUS shows
 PHASE 3 sooner after the core enters it, within 48 ns of that core edge
@@ -790,8 +851,8 @@ The table compares the two releases for the chip. Where the notes of release
      - 33,799
      - 33,799
 
-A chip whose clock tree balances the block's internal latency takes the
-figures of section 6 in place of release 1.4's.
+A chip whose clock tree balanced the block's internal latency took release
+1.5's figures in place of release 1.4's.
 
 12.1 Base for metal-only fixes
 ------------------------------
@@ -811,3 +872,129 @@ it to the new enable, so that the flop takes a clock (*Block Specification*,
 section 11.3). The header of the spare list says so. Such a fix is judged by
 sign-off's frozen check against release 1.5's database or DEF, which the
 hand-off keeps for that purpose.
+
+13 Changes from release 1.5
+===========================
+
+Release 1.6 is a derivative of release 1.5 for a lower-cost scanner, as a new
+base in which every mask changes. Its capture buffers are single-port
+macros, and core_clk runs at 100 MHz (10 ns). The ports, the interfaces and
+their budgets in ns, the register map and the report beat are those of
+release 1.5.
+
+Software sees no change. The register map, ID 0x43530101, the report format
+and the bin word are those of release 1.5, and the bench holds the bins and
+reports bit-identical with the unchanged reference model. The detection takes
+154 cycles more a candidate without stalls (2,330 against 2,176, *Block
+Specification*, section 14.1), so the workload takes 35,036 cycles in place
+of 33,799. Software sees this only as time. At 100 MHz the workload ends
+after about 350 us, against about 270 us for release 1.5 at 125 MHz. No
+register tells the two releases apart, so these notes name the release.
+
+The abstracts were compared with ``scripts/lef_compare.py``, release 1.5's
+hand-off LEF against release 1.6's. It reports them DIFFERENT in 225 items:
+the size, the VDD and VSS pins, the obstructions and all 221 signal pins.
+Both abstracts hold the same 223 pins with the same directions, uses and
+layers, in the same order on the same edges. The obstructions cover the whole
+outline on Metal1 to TopMetal1 in both, so they shrink with it. The die is
+79.20 um narrower and 56.70 um shorter. All 117 north pins moved 56.70 um south
+with the top edge, the report bus 1.44 to 227.52 um east and the sample bus
+81.60 to 306.24 um west, so both buses now lie closer to the middle of the
+edge. The 104 west pins moved 0.42 to 56.28 um south, and none kept its
+place. The VDD straps keep their number, width and x positions. The VSS
+straps lose the one at x = 2,728.08 um, which the narrower die no longer
+holds, and the north ends of all straps moved from y = 1,985 um to 1,928 um.
+The chip's floorplan and its routing to the block are therefore redone.
+
+Inside the block the capture buffers are RM_IHPSG13_1P_1024x32_c2_bm_bist
+macros of 416.64 x 336.46 um in place of two-port macros of 685.49 x
+385.37 um, and the macros take 1,600,096 um2 in place of 1,848,065 um2. The
+capture buffers stay flush with the north edge in its middle (section 1.1).
+The chip sees the macros only through the abstract.
+
+No SRAM is clocked ahead of its read registers any more. Release 1.5 clocked
+every SRAM about 0.8 ns early from a branch of its own, and release 1.6 feeds
+the SRAMs from the core_clk tree like their read registers. The core_clk
+latency in the slow model therefore has a narrower range (1.715 to 1.973 ns
+against 1.130 to 1.966 ns), and its largest value moved by 0.007 ns.
+
+The table compares the two releases for the chip.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.5 (run 25's views)
+     - Release 1.6 (run 27's views)
+   * - core_clk
+     - 125 MHz (8.0 ns)
+     - 100 MHz (10 ns)
+   * - die
+     - 2,782.56 x 1,995.84 um (5,553,545 um2)
+     - 2,703.36 x 1,939.14 um (5,242,194 um2)
+   * - core
+     - 2,762.40 x 1,973.16 um, 522 rows
+     - 2,683.20 x 1,916.46 um, 507 rows
+   * - capture buffers
+     - two-port, 685.49 x 385.37 um
+     - single-port, 416.64 x 336.46 um
+   * - report bus pins, north (centres)
+     - x = 35.04 to 660.96 um
+     - x = 36.48 to 888.48 um
+   * - sample bus pins, north (centres)
+     - x = 2,123.52 to 2,746.08 um
+     - x = 1,817.28 to 2,664.48 um
+   * - west pins (centres)
+     - y = 909.72 to 1,959.30 um
+     - y = 909.30 to 1,903.02 um
+   * - supply straps, TopMetal1, 4 um at a 100 um pitch
+     - 27 VDD (x = 78.08 to 2,678.08 um), 28 VSS (x = 28.08 to 2,728.08 um),
+       y = 11 to 1,985 um
+     - 27 VDD (x = 78.08 to 2,678.08 um), 27 VSS (x = 28.08 to 2,628.08 um),
+       y = 11 to 1,928 um
+   * - core_clk latency in the slow model
+     - 1.130 to 1.966 ns
+     - 1.715 to 1.973 ns
+   * - pclk latency in the slow model
+     - 0.804 to 0.860 ns
+     - 0.757 to 0.844 ns
+   * - s_axis_sample_tready clock-to-output, slow model
+     - 3.118 ns
+     - 3.156 ns
+   * - report outputs, worst clock-to-output, slow model
+     - 2.850 ns
+     - 3.072 ns
+   * - APB inputs, worst setup arc, slow model
+     - 5.036 ns
+     - 5.277 ns
+   * - smallest setup slack of the read-back, slow
+     - 1.793 ns at 8.0 ns (m_axis_report_tready)
+     - 2.922 ns at 10 ns (m_axis_report_tready)
+   * - power on the workload, typical (sign-off)
+     - 26.73 mW at 8.0 ns
+     - 19.12 mW at 10 ns
+   * - utilization (decap and fill left out)
+     - 51.82%
+     - 52.05%
+   * - placed and routed cells
+     - 52,842, of which 1,635 spares
+     - 57,096, of which 1,620 spares
+   * - workload cycles (limit 50,000)
+     - 33,799
+     - 35,036
+
+A chip whose clock tree balances the block's internal latency takes the
+figures of section 6 in place of release 1.5's.
+
+13.1 Base for metal-only fixes
+------------------------------
+
+The base holds 108 spare clusters with 1,620 spare instances (216 flops and
+108 clock gates among them) and 35,917 decap cells of 435,578 um2. Of the
+100 core_clk clusters, 87 lie on the grid, 11 were added for reach and 2
+sit beside units, and 8 clusters are on pclk. Every row site lies within
+about 150 um of a cluster (148.8 um at the farthest sampled site). Each
+cluster holds the cells of release 1.5's clusters with their clock gate
+(section 12.1), and a fix takes its cells as for release 1.5. Such a fix is
+judged by sign-off's frozen check against release 1.6's database or DEF,
+which the hand-off keeps for that purpose.

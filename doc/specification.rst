@@ -907,7 +907,7 @@ budgets, so the total holds.
 
 Release 1.6 replaces the detector's butterfly with the group datapath, its
 group buffer and its result buffers (section 4.5), so the detector's budget
-is set again from the synthesis of that release (section 14).
+is set again from the synthesis of that release (section 14.4).
 
 5 Memories
 ==========
@@ -1073,9 +1073,49 @@ both corners.
 Every read completes in one cycle, so the block has no multicycle path, and
 the bin update keeps its five edges (section 4.2).
 
-The figures of this section are the plan's, from the Liberty tables alone.
-The slack of the read and input paths on the routed design is given by the
-memory path report (``make memory-paths``) of the release 1.6 layout.
+The figures above are the plan's, from the Liberty tables alone. The memory
+path report (``make memory-paths``) times the read and input paths of the
+routed release 1.6 layout with its extracted parasitics. The table gives its
+worst slack in each mode and corner (run 27).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Read setup
+     - Read hold
+     - Input setup
+     - Input hold
+   * - functional, slow
+     - +1.526 ns
+     - +6.705 ns
+     - +3.975 ns
+     - +0.550 ns
+   * - functional, fast
+     - +6.687 ns
+     - +2.444 ns
+     - +7.656 ns
+     - +0.186 ns
+   * - shift, slow
+     - +31.526 ns
+     - +6.705 ns
+     - no timed path
+     - no timed path
+   * - shift, fast
+     - +36.687 ns
+     - +2.444 ns
+     - no timed path
+     - no timed path
+
+The worst read setup is a bin bank's (bin bank 4 into its read register).
+Its slack after wire and skew is above the 1.4 ns that the plan leaves for
+them, because the plan takes the largest entry of the delay table. The worst
+read hold is on capture buffer 1's read
+register. The worst input setup runs from the bin accumulator's update
+register to bin bank 2's address, and the worst input hold from the capture
+port's data register (port_data1) to capture buffer 1's DIN, which keeps the
+0.1 ns hold margin at both corners. In the shift mode the wrappers hold the
+SRAMs disabled, so no path into them is timed.
 
 6.3 Crossings and resets
 ------------------------
@@ -1110,9 +1150,45 @@ is the tolerance of a layout and not a second target. Spare cells count as
 standard cells, and decap, like fill, is left out.
 
 Release 1.6's capture buffers take 247,969 um2 less than release 1.5's
-(section 5), and its die area is held to at most 5,250,000 um2, so its
-outline is derived again by the same rule from the cells of its own layout
-(section 14). The rest of this section gives the outline of release 1.5,
+(section 5), and its die area has a ceiling of 5,250,000 um2. Its outline is
+derived again from the cells of its own first placement at 10 ns, with
+release 1.5's growth from placement to the routed design added because no
+routed release 1.6 design existed yet. The table gives the derivation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item (um2)
+     - Release 1.6
+   * - placed cells, first placement at 10 ns (55,526 cells, spares
+       included, decap left out)
+     - 1,046,609
+   * - growth after placement, release 1.5's (run 25)
+     - 29,368
+   * - routed standard cells, estimate
+     - 1,075,977
+   * - macros (five bin banks, two single-port capture buffers)
+     - 1,600,096
+   * - core at 52%
+     - 5,146,294
+
+The core height is rounded up to the row grid and the width to the site grid
+at aspect 1.4. A core of 5,146,294 um2 needs 508 rows of 3.78 um, whose die
+of 2,708.64 x 1,942.92 um (5,262,671 um2) passes the ceiling. Where that
+happens the core takes the most rows whose die stays under the ceiling, and
+utilization ends above 52%. The core of release 1.6 is therefore 507 rows
+and 5,590 sites of 0.48 um, 2,683.20 x 1,916.46 um (5,142,245 um2, aspect
+1.400, long edge north), with 10.08 um and 11.34 um of margin to the die of
+2,703.36 x 1,939.14 um (5,242,194 um2, 7,806 um2 under the ceiling). The
+planned utilization is 52.04%, inside the floorplan check's half point. On
+the placed design the check gave 51.47%, and 52.04% with the growth added.
+The routed design of run 27 holds 1,076,542 um2 of standard cells and gives
+52.05%. Its own growth after placement is 29,932 um2, 564 um2 more than the
+figure that the outline took. The flow takes the core size as given and
+stops if the rule above gives another one. The second row keeps 371.4 um
+free at each end and between banks 3 and 4.
+
+Earlier outlines followed the same rule. Release 1.5's was
 derived from its routed 8.0 ns design as measured in run 25 on release 1.3's
 outline. The table gives that derivation, with the figures of releases 1.0
 (run 08), 1.1 (run 13) and 1.2 (run 19) beside it.
@@ -1152,15 +1228,12 @@ outline. The table gives that derivation, with the figures of releases 1.0
      - 5,432,026
 
 The core height is rounded up to the row grid and the width to the site grid
-at aspect 1.4, so that utilization does not exceed 52%. The core is
-2,762.40 x 1,973.16 um (522 rows, aspect 1.400, long edge north), with
-10.08 um and 11.34 um of margin to the die of 2,782.56 x 1,995.84 um
-(5,553,545 um2), inside that release's die-area goal of 5,450,000 to
-5,560,000 um2. The routed design gives 51.82% on it. The flow takes the core
-size as given and stops if the rule above gives another one. On the placed
-design the floorplan check adds the measured 29,368 um2 of growth after
-placement before it compares with the target. The second row keeps more than
-300 um free at each end and between banks 3 and 4.
+at aspect 1.4, so that utilization does not exceed 52%. Release 1.5's core
+was 2,762.40 x 1,973.16 um (522 rows), with the same margins to the die of
+2,782.56 x 1,995.84 um (5,553,545 um2), inside that release's die-area goal
+of 5,450,000 to 5,560,000 um2. Its routed design gave 51.82%. On the placed
+design the floorplan check adds the growth after placement (29,368 um2 in
+releases 1.5 and 1.6) before it compares with the target.
 
 Release 1.3's die (2,761.44 x 1,980.72 um, 5,469,639 um2, with a core of
 2,741.28 x 1,958.04 um in 518 rows) would have held release 1.5's routed
@@ -1204,6 +1277,49 @@ table lists the rows, with 20 um halos around every macro.
    * - west of the capture buffers
      - report stream and APB registers
 
+From release 1.6 the capture buffers are single-port macros of 416.64 x
+336.46 um, in place of release 1.5's two-port 685.49 x 385.37 um. Both stand
+flush with the core's north edge (y = 1,927.80 um), 40.32 um apart and
+centred on the core, so the report bus ends west of them and the sample bus
+starts east of them. The table gives the places of release 1.6's macros in
+its DEF, in um from the die's lower-left corner (run 27).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Orientation
+     - Lower left
+     - Upper right
+   * - bin bank 0
+     - MX
+     - 134.88, 11.34
+     - 919.36, 347.80
+   * - bin bank 1
+     - MX
+     - 959.52, 11.34
+     - 1,744.00, 347.80
+   * - bin bank 2
+     - MX
+     - 1,784.16, 11.34
+     - 2,568.64, 347.80
+   * - bin bank 3
+     - R0
+     - 381.60, 548.10
+     - 1,166.08, 884.56
+   * - bin bank 4
+     - R0
+     - 1,537.44, 548.10
+     - 2,321.92, 884.56
+   * - capture buffer 0
+     - R0
+     - 914.88, 1,591.34
+     - 1,331.52, 1,927.80
+   * - capture buffer 1
+     - R0
+     - 1,371.84, 1,591.34
+     - 1,788.48, 1,927.80
+
 7.3 Pins
 --------
 
@@ -1239,6 +1355,12 @@ gates. Leaf clusters hold at most eight sinks, because the library's fanout
 limit of 8 also binds clock nets, and the tree builder's skew is bounded to
 150 ps. In the shift mode every gate is transparent through its test enable,
 which scan_en drives.
+
+The clock tree stage reports each SRAM's clock latency against the mean
+latency of its read registers, with the placement's parasitics. In release
+1.6 (run 27) each SRAM's clock arrives between 0.087 ns before and 0.008 ns
+after its read registers' (2.151 to 2.259 ns at the SRAMs). The report holds
+these figures to no bound.
 
 8.2 Clock gates
 ---------------
@@ -1651,23 +1773,32 @@ u_control and u_report, where a control or report fix lands. Eight pclk
 clusters sit at the centres of eight groups of the pclk registers (k-means
 from centres spread in y), which lie in u_regs and the crossings. These ten
 clusters are placed first, so the grid leaves out its points near them and
-the reach counts them too. The table gives the clusters of release 1.5
-(run 25).
+the reach counts them too. The table gives the clusters of release 1.6
+(run 27) beside those of release 1.5 (run 25).
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Value
+     - Release 1.6
+     - Release 1.5
    * - core_clk clusters on the grid, added for reach, beside units
+     - 87, 11, 2
      - 93, 6, 2
    * - pclk clusters
      - 8
+     - 8
    * - spare instances
+     - 1,620 (216 flops, 108 clock gates)
      - 1,635 (218 flops, 109 clock gates)
    * - spare cell area
+     - 30,373 um2, 0.59 points of utilization
      - 30,654 um2, 0.56 points of utilization
+   * - sampled row sites
+     - 29,059
+     - 29,492
    * - largest distance from a sampled row site to a cluster
+     - 148.8 um
      - 149.3 um
 
 The clusters are placed after global placement, when the units' places are
@@ -1728,8 +1859,9 @@ transistors (kit netlist and the oxide thickness of the kit's models:
      - 0.42 NMOS, 1.00 PMOS
      - 24.0
 
-The layout places 35,437 decap cells of 434,718 um2, guided by the grid's
-static drop.
+The layout places decap guided by the grid's static drop: 35,437 cells of
+434,718 um2 in release 1.3, and 35,917 cells of 435,578 um2 in release 1.6
+(run 27).
 
 Release 1.2 kept decap out of the rows because decap was held to break Metal1
 spacing (M1.b). Release 1.2's routing filled with decap after routing showed
@@ -2055,6 +2187,25 @@ No multicycle path and no timing exception were added. Every SRAM read
 completes in one cycle with its macro clocked from the tree like its read
 registers (section 6.2). Every bench run takes ``+period_ns=10``.
 
+Sign-off of the routed release 1.6 layout (run 27) gave the verification
+figures in the table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - bench, twelve runs at 10 ns
+     - all pass, workload 35,036 cycles, bin update 5 cycles
+   * - mutants
+     - 27 of 30 against the bar of 26 (survivors 9, 12 and 15, known from
+       earlier releases), control mutants 20 of 20
+   * - coverage
+     - lines 100% (1,640), branches 99.33% (745 of 750)
+
+The transform's unit bench (76 jobs) measured 2,330 cycles a candidate
+without stalls.
+
 14.2 Memories and power
 -----------------------
 
@@ -2088,6 +2239,11 @@ table gives the accesses of a candidate to each buffer.
      - 128 writes
      - 128 writes
 
+The pair probe (``make pair-probe``) counted the accesses of its runs pairs
+and offsets, eight candidates each, at 13,056 reads, 5,120 write-backs and
+1,024 capture writes to each buffer. That is 2,272 accesses of the detector
+and 128 capture writes a candidate, as planned (run 27).
+
 The capture buffers' macros drew 8.22 mW on the workload at 10 ns in release
 1.2 (run 20), and the same in releases 1.3 and 1.4, which keep its detector.
 A read costs 48.27 pJ and a write 58.92 pJ in both macros (section 5), so the
@@ -2095,9 +2251,109 @@ buffers' power follows their accesses. Scaled from 3,296 to 2,400 accesses a
 candidate, the capture writes included, the estimate for release 1.6 is
 about 6.0 mW at 10 ns, 2.2 mW less. Weighted by the energies of reads and
 writes it is 5.95 mW, and the longer workload (35,036 against 33,799 cycles)
-lowers the average by a further 4%. These are estimates from the Liberty
-figures. The measured power comes from the power run of the release 1.6
-layout.
+lowers the average by a further 4%, to about 5.7 mW. These are estimates
+from the Liberty figures.
+
+On the routed release 1.6 layout (run 27) the workload draws 19.12 mW at the
+typical corner at 10 ns in sign-off (internal 14.31 mW, switching 4.77 mW,
+leakage 0.045 mW), against the limit of 30.0 mW. The project's power run
+(``make power-run CASE=workload``, routed netlist, typical corner, 10 ns)
+gives 19.15 mW. The table gives both by group.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Sign-off (mW)
+     - Power run (mW)
+   * - sequential
+     - 5.49
+     - 5.45
+   * - combinational
+     - 2.71
+     - 2.70
+   * - clock
+     - 5.79
+     - 5.87
+   * - macros
+     - 5.13
+     - 5.12
+   * - total
+     - 19.12
+     - 19.15
+
+The capture buffers draw 5.04 mW with their wrappers and read registers, of
+which 4.85 mW is in the two macros, against the estimate of about 6.0 mW
+(5.7 mW for the longer workload) and release 1.4's 8.49 mW. The workload's
+accesses (eight candidates of 1,632 reads and 768 writes to each buffer) at
+the energies of section 5 come to 5.66 mW in the macros, 0.81 mW above the
+power run's figure. In the power run the capture buffers' pins take their
+drivers' activity, because the simulator leaves the kit's model of the
+single-port SRAM out of its activity file (*Flow tools*, section 4). The difference was
+not traced further.
+
+The table splits the power run by unit, each unit's flops, gates, SRAMs and
+logic together, beside the same run on release 1.4's layout at 10 ns (run
+25, section 4 of its record), in mW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Release 1.4
+     - Release 1.6
+   * - capture RAMs
+     - 8.49
+     - 5.04
+   * - clock tree (top level)
+     - 4.98
+     - 4.86
+   * - u_detector
+     - 2.55
+     - 3.45
+   * - u_correlator
+     - 2.05
+     - 1.97
+   * - u_combiner
+     - 0.63
+     - 0.69
+   * - other top-level buffers
+     - 0.51
+     - 0.64
+   * - u_intake
+     - 0.60
+     - 0.56
+   * - u_bins
+     - 0.52
+     - 0.51
+   * - u_capture_port
+     - (none)
+     - 0.31
+   * - u_window
+     - 0.24
+     - 0.24
+   * - crossings and reset bridges
+     - 0.17
+     - 0.18
+   * - spare cells
+     - 0.90
+     - 0.16
+   * - u_capture
+     - 0.35
+     - 0.14
+   * - u_report, u_regs, u_list, u_control, decap
+     - 0.38
+     - 0.41
+   * - total
+     - 22.38
+     - 19.15
+
+Release 1.6 draws 3.23 mW less than release 1.4 at the same clock. The
+capture RAMs give 3.45 mW and the spare cells, whose flops sit behind clock
+gates from release 1.5, give 0.74 mW. The detector takes 0.90 mW more, with
+the flops of its group datapath (section 14.4). The capture and its port
+register (u_capture and u_capture_port) together draw 0.45 mW, against
+u_capture's 0.35 mW in release 1.4.
 
 14.3 Timing
 -----------
@@ -2108,6 +2364,179 @@ ahead of its read registers. The flow keeps the advance stage of release 1.5,
 switched off. The SRAM inputs come from registers and need at most 0.974 ns
 of setup. Without the advance their hold is no longer eased, and the layout
 adds delay cells at the inputs where hold needs them (section 6.2). The
-crossings are bounded by one core_clk period, 10 ns (section 6.3). The
-figures of this section are the plan's. The measured slack of the whole
-design and of the SRAM paths comes from the layout runs of release 1.6.
+crossings are bounded by one core_clk period, 10 ns (section 6.3).
+
+Sign-off of the routed release 1.6 layout (run 27) gives the worst slack in
+the table, with core_clk at 10 ns in the functional mode and both clocks at
+40 ns in the shift mode. The SRAM paths are those of the memory path report
+(section 6.2).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Slow
+     - Typical
+     - Fast
+   * - setup, functional mode
+     - +1.429 ns
+     - +3.119 ns
+     - +3.948 ns
+   * - setup, shift mode
+     - +17.252 ns
+     -
+     -
+   * - hold
+     - +0.286 ns
+     - +0.149 ns
+     - +0.055 ns in both modes
+   * - SRAM read setup, functional mode
+     - +1.526 ns
+     -
+     - +6.687 ns
+   * - SRAM input hold, functional mode
+     - +0.550 ns
+     -
+     - +0.186 ns
+
+Sign-off timed 62,863 endpoints under 11 exceptions, as many exceptions as
+in release 1.5 (run 25), so none was added. The slow timing model of the
+hand-off gives core_clk a minimum period of 8.694 ns, and the hand-off read
+back as a macro met every interface budget at the three corners, with
+2.922 ns of setup slack at the least (*ARCATA-SRCH Cell Searcher:
+Integration Notes*, section 6).
+
+14.4 Cells
+----------
+
+Release 1.6 synthesizes to 46,597 cells, 9,279 of them flops, at LANES 12
+(run 27). That is below the ceiling of 62,000 and below the 48,000 held since
+release 1.2, and the total also stays within the 50,000 of section 4.8. The
+figures are those of the unit report of the synthesized netlist, which
+sign-off's cell count matches. The summary of synthesis counts 7 cells more
+in both releases (46,604 and 42,469). The table gives the unit report, with
+all cells below each unit, beside release 1.5's (run 25).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Release 1.5 cells
+     - Release 1.6 cells
+     - Release 1.6 flops
+     - Release 1.6 area (um2)
+   * - u_correlator
+     - 14,458
+     - 14,504
+     - 1,446
+     - 200,967
+   * - u_detector
+     - 8,420
+     - 12,203
+     - 1,849
+     - 192,457
+   * - u_combiner
+     - 8,080
+     - 7,996
+     - 595
+     - 102,162
+   * - u_window
+     - 3,512
+     - 3,517
+     - 3,072
+     - 154,585
+   * - u_bins
+     - 1,526
+     - 1,534
+     - 571
+     - 38,062
+   * - u_list
+     - 1,343
+     - 1,346
+     - 288
+     - 23,977
+   * - u_regs
+     - 1,194
+     - 1,189
+     - 401
+     - 27,220
+   * - top level
+     - 936
+     - 1,102
+     - 0
+     - 10,895
+   * - u_intake
+     - 969
+     - 900
+     - 168
+     - 15,214
+   * - u_capture_port
+     - (none)
+     - 669
+     - 76
+     - 10,110
+   * - u_report
+     - 536
+     - 535
+     - 323
+     - 18,576
+   * - u_capture
+     - 741
+     - 408
+     - 86
+     - 7,074
+   * - crossings and reset bridges
+     - 308
+     - 306
+     - 236
+     - 12,563
+   * - u_control
+     - 283
+     - 276
+     - 102
+     - 6,759
+   * - u_capture_ram_0 and _1 (wrappers)
+     - 156
+     - 112
+     - 66
+     - 3,756
+   * - total
+     - 42,462
+     - 46,597
+     - 9,279
+     - 824,376
+
+The detector grows by 3,783 cells. Its group datapath (u_detector.u_group)
+holds 5,766 cells and 1,302 flops, the shared multiplier 3,387 cells, the
+m-sequence search 2,158 and the detector's own control 892. The port
+register of both buffers is a unit of its own, u_capture_port (section 4).
+
+The detector's budget is set at 12,500 cells from release 1.6, the measured
+12,203 with about 2% of margin, in place of release 1.1's 11,200. The table
+gives the budgets of section 4.8 with this change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Budget
+     - Release 1.6
+   * - u_correlator
+     - 16,800
+     - 14,504
+   * - u_detector
+     - 12,500
+     - 12,203
+   * - u_combiner
+     - 7,000
+     - 7,996
+   * - u_capture
+     - 1,500
+     - 408
+   * - u_report
+     - 1,300
+     - 535
+
+The combiner stays above its budget, as in every release since 1.1 (section
+4.8). The correlator, the capture and the report give more than that, so the
+total holds.
