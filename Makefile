@@ -26,7 +26,7 @@ export REPORTS
 export DESIGN_TOP
 
 .PHONY: all tech synth floorplan place cts grt drt eco final gds views signoff signoff-slack \
-        handoff handoff-bad memory-paths placed-spef path-groups function-standin integration-read drc-full layout-picture equivalence early check-floorplan check-floorplan-routed check-floorplan-bad \
+        handoff handoff-bad memory-paths placed-spef path-groups integration-read drc-full layout-picture equivalence early check-floorplan check-floorplan-routed check-floorplan-bad \
         check-constraints-bad pin-order picture flow-ci ci ci-function model-tests clean-flow FORCE
 FORCE:
 
@@ -649,24 +649,6 @@ CI_SIGNOFF_ONLY ?= lock,design,bench,mutants,coverage
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF_ONLY) --out $(BUILD)/signoff/ci -j $(THREADS)
-
-# The sign-off command's coverage and mutants checks stop on the abort run's
-# listed miss at 8.0 ns (signoff/pending). They run here on a copy of the
-# design file without that run, all else as committed.
-STANDIN     := $(BUILD)/standin
-STANDIN_RUN := test=abort
-
-function-standin:
-	rm -rf $(STANDIN)
-	mkdir -p $(STANDIN)
-	$(PYTHON) -c 'import json, sys; d = json.load(open("$(DESIGN_JSON)")); runs = d["bench"]["plusargs"]; \
-	    keep = [r for r in runs if r.split()[0] != "+$(STANDIN_RUN)"]; \
-	    sys.exit("no run +$(STANDIN_RUN) in the design file") if len(keep) != len(runs) - 1 else None; \
-	    d["bench"]["plusargs"] = keep; json.dump(d, open("$(STANDIN)/design.json", "w"), indent=2)'
-	sed 's|^design *= *"$(DESIGN_JSON)"|design  = "$(STANDIN)/design.json"|' $(SIGNOFF_CONFIG) > $(STANDIN)/$(DESIGN_TOP).toml
-	grep -q '^design  = "$(STANDIN)/design.json"' $(STANDIN)/$(DESIGN_TOP).toml
-	signoff run $(STANDIN)/$(DESIGN_TOP).toml --only coverage,mutants --out $(STANDIN)/out -j $(THREADS) \
-	    > $(STANDIN)/standin.log 2>&1; status=$$?; grep -v '^ *$$' $(STANDIN)/standin.log | cut -c1-400; exit $$status
 
 # The reference model's own tests, and the committed cases regenerated
 # byte for byte
