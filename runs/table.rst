@@ -251,3 +251,21 @@ route, and area the utilization of the core (cells and macros).
      - 0 (main rules, extra rules clean)
      - 51.82%
      - 52,842
+   * - 26
+     - release 1.5's RTL on the bench at 10 ns with the limits of release 1.6 (lock passes): all twelve runs pass, the abort run included; the 8.0 ns pending rows removed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - 27
+     - release 1.6 at 10 ns: single-port capture buffers, transform in paired passes; mutants 27 of 30 on the first RTL; first placement over the die ceiling at 52%, operand change, outline at 507 rows under the ceiling; make signoff PASS from a clean clone, --release PASS; extra DRC rules clean (862 rules); hand-off read back at 10 ns
+     - 1.306 (flow; sign-off 1.429)
+     - 0
+     - 0.083 (flow; sign-off 0.055)
+     - 0
+     - 0 (main rules, extra rules clean)
+     - 52.05%
+     - 57,096
