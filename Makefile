@@ -658,7 +658,7 @@ model-tests:
 	git diff --exit-code --stat -- tests/cases
 
 # Every step runs even after a failure, so that one CI run reports them all.
-CI_STEPS ?= model-tests ci-function unit-bench transform-bench transform-bench-bad lanes-bench lanes-bench-bad timing-probe timing-probe-bad pair-probe pair-probe-bad \
+CI_STEPS ?= model-tests ci-function unit-bench transform-bench transform-bench-bad request-hold-bad lanes-bench lanes-bench-bad timing-probe timing-probe-bad pair-probe pair-probe-bad \
             shift-probe shift-probe-bad gate-probe gate-probe-bad start-probe start-probe-bad phase-probe phase-probe-bad \
             flow-ci xcheck xcheck-bad xcheck-settle-bad scan-sim scan-sim-bad handoff-bad
 

@@ -1551,10 +1551,10 @@ port of the capture buffers and the transform (section 4.5).
    * - Assertion
      - Module
      - Holds
-   * - one_access
+   * - request_held
      - capture_port
-     - never a capture write and a granted access of the detector in one
-       cycle
+     - a detector request that waits keeps its address and write flag, and a
+       write its data, until granted or until an abort sends the detector idle
    * - capture_not_in_job
      - capture_port
      - no capture write into the slot that the detector works on

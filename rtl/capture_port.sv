@@ -63,9 +63,15 @@ module capture_port (
   // The reset is also read by the assertions' disable condition
   /* verilator lint_off SYNCASYNCNET */
 
-  // One access a cycle, and the capture never fills the slot under detection
-  one_access : assert property (@(posedge clk) disable iff (!rst_n)
-    !(cap_write && det_valid && det_ready));
+  // One access a cycle holds by the port register's construction. A detector
+  // request that waits must be held until it is granted, unless an abort
+  // has sent the detector idle. The data lines are held for a write alone,
+  // because the detector drives them from its result buffer during a read
+  // and the port writes nothing then.
+  request_held : assert property (@(posedge clk) disable iff (!rst_n)
+    det_valid && !det_ready |=> !det_busy
+                                || det_valid && $stable(det_write) && $stable(det_addr)
+                                   && (!det_write || $stable(det_data0) && $stable(det_data1)));
 
   capture_not_in_job : assert property (@(posedge clk) disable iff (!rst_n)
     cap_write && det_busy |-> cap_addr[9:7] != det_slot);

@@ -358,6 +358,30 @@ transform-bench-bad:
 	    || { echo "FAIL the transform bench failed (exit $$status), but not first on a word"; exit 1; }
 	@echo "the bad input failed as it must"
 
+# A detector whose search read moves on while a capture write stalls it must
+# fail the transform bench on request_held. A time-out is no such failure,
+# even after the assertion has fired.
+REQUEST_HOLD_CASE   := tests/cases/request_moves_on_stall.patch
+
+.PHONY: request-hold-bad
+request-hold-bad:
+	rm -rf $(TRANSFORM_DIR)/hold
+	mkdir -p $(TRANSFORM_DIR)/hold
+	cp -r rtl $(TRANSFORM_DIR)/hold/rtl
+	patch -d $(TRANSFORM_DIR)/hold -p1 --fuzz=0 --no-backup-if-mismatch < $(REQUEST_HOLD_CASE)
+	$(call transform_files,$(addprefix $(TRANSFORM_DIR)/hold/,$(RTL_FILES)),$(TRANSFORM_DIR)/hold)
+	@status=0; \
+	$(call simulation,$(TRANSFORM_DIR)/hold/files.f,transform_tb,$(TRANSFORM_DIR)/hold/transform.args) \
+	    > $(TRANSFORM_DIR)/hold/transform.log 2>&1 || status=$$?; \
+	grep -v '^JOB ' $(TRANSFORM_DIR)/hold/transform.log | tail -n 8; \
+	if [ $$status -eq 0 ]; then echo "FAIL the transform bench passed a request that moves while it waits"; exit 1; fi; \
+	if [ $$status -eq 124 ]; then echo "FAIL the transform bench ran out of time"; exit 1; fi; \
+	count=$$(grep -cw 'request_held' $(TRANSFORM_DIR)/hold/transform.log || true); \
+	test "$$count" -gt 0 \
+	    || { echo "FAIL the transform bench failed (exit $$status), but request_held did not fire"; exit 1; }; \
+	echo "request_held named on $$count lines of $(TRANSFORM_DIR)/hold/transform.log, exit $$status"
+	@echo "the bad input failed as it must"
+
 # ------------------------------------------------------------------------------
 # Locked bench at every legal LANES
 # ------------------------------------------------------------------------------
