@@ -539,11 +539,12 @@ armed.
 4.5 SSS detector
 ----------------
 
-The detector takes one full slot at a time and works on it in place, antenna
-0 in buffer 0 and antenna 1 in buffer 1. Both buffers share one port, so
-every access reads or writes the same address in both. The transform makes
-five passes over the slot, and each pass reads every word once and writes it
-back once. Then come the even and the odd search.
+The detector takes one full slot at a time and works on it in place, antenna 0
+in buffer 0 and antenna 1 in buffer 1. Both buffers share one port, so every
+access reads or writes the same address in both. The transform reads every
+word of the slot once and writes it back once in the derotation, and again in
+each of four passes of the radix-2 stages. Then come the even and the odd
+search.
 
 The port register (capture_port) takes one access a cycle for both buffers:
 enable, write, address and the two data words. A capture write (cap_write)
@@ -554,7 +555,7 @@ writes only slots that are still filling and the detector takes only full
 slots, so they contend for the port alone. A read taken in cycle t is in the
 read registers in cycle t + 3, whatever the port does in between.
 
-The derotation pass reads each sample once, multiplies it by
+The derotation reads each sample once, multiplies it by
 W((k_off n) mod 256), rounds at bit 10 (section 3.8) and writes it back. The
 port alternates the read of sample k with the write of sample k - 3. A sample
 takes the shared multiplier for two cycles, one product for each antenna.

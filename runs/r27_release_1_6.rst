@@ -10,11 +10,12 @@ Run 27: Release 1.6, Single-Port Capture Buffers
 ==========
 
 The RTL of release 1.6 (02eb60e) replaces the two-port capture buffers with
-single-port wrappers behind one port arbiter and runs the transform in five
-passes (*Block Specification*, sections 4.5 and 14). Its first sign-off
-function run (``signoff run signoff/cell_searcher.toml --only
-bench,coverage,mutants``) passed all twelve bench runs at 10 ns, with 35,036
-workload cycles and a bin update of five cycles, and gave:
+single-port wrappers behind one port arbiter and runs the transform as the
+derotation's write-back and four passes (*Block Specification*, sections 4.5
+and 14). Its first sign-off function run (``signoff run
+signoff/cell_searcher.toml --only bench,coverage,mutants``) passed all twelve
+bench runs at 10 ns, with 35,036 workload cycles and a bin update of five
+cycles, and gave:
 
 .. code-block:: text
 
