@@ -63,6 +63,26 @@ define equivalence_check
 	cd $$(realpath $(EQ_DIR)/$(1)) && $(EQUIV_RUN) --config job.yaml
 endef
 
+EQUIV_NETLIST_JOB = tools/eqcheck/netlists.yaml.in
+EQUIV_VERDICT     = $(PYTHON) tools/eqcheck/verdict.py
+
+# A netlist against another netlist of the same design: $(1) name of the
+# check, $(2) golden netlist, $(3) candidate netlist, $(4) the verdict that
+# passes (equivalent, or different for a bad input). The job names no mode, so
+# registers pair one to one by name, and every port is compared with no input
+# held. The checker's exit status is judged with its report, so that a
+# failed run still prints its counts.
+define netlist_equivalence_check
+	rm -rf $(EQ_DIR)/$(1)
+	mkdir -p $(EQ_DIR)/$(1)/in
+	cp $(2) $(EQ_DIR)/$(1)/in/golden.v
+	cp $(3) $(EQ_DIR)/$(1)/in/candidate.v
+	sed -e '/^#/d' -e "s|@TOP@|$(DESIGN_TOP)|g" -e "s|@LIBERTY@|$(EQUIV_LIBERTY)|" \
+	    -e "s|@WALL@|$(EQUIV_WALL_S)|" -e "s|@THREADS@|$(THREADS)|" $(EQUIV_NETLIST_JOB) > $(EQ_DIR)/$(1)/job.yaml
+	status=0; (cd $$(realpath $(EQ_DIR)/$(1)) && $(EQUIV_RUN) --config job.yaml > run.log 2>&1) || status=$$?; \
+	$(EQUIV_VERDICT) $(EQ_DIR)/$(1)/report.json --status $$status --expect $(4)
+endef
+
 empty :=
 space := $(empty) $(empty)
 comma := ,
