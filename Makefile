@@ -26,7 +26,8 @@ export REPORTS
 export DESIGN_TOP
 
 .PHONY: all tech synth floorplan place cts grt drt eco final gds views signoff signoff-slack \
-        handoff handoff-bad memory-paths placed-spef path-groups integration-read drc-full layout-picture equivalence early check-floorplan check-floorplan-routed check-floorplan-bad \
+        handoff handoff-bad memory-paths placed-spef path-groups integration-read drc-full layout-picture equivalence \
+        equivalence-release equivalence-release-bad early check-floorplan check-floorplan-routed check-floorplan-bad \
         check-constraints-bad pin-order picture flow-ci ci ci-function model-tests clean-flow FORCE
 FORCE:
 
@@ -412,6 +413,37 @@ $(EQ_DIR)/placed.done: $(EQ_DIR)/placed.stamp
 	touch $@
 
 equivalence: $(EQ_DIR)/synth.done $(EQ_DIR)/placed.done
+
+# Previous release
+PREVIOUS_RELEASE := 8915329
+RELEASE_DIR      := $(BUILD)/release_1_6
+RELEASE_NETLIST  := $(RELEASE_DIR)/build/flow/synth/$(DESIGN_TOP).v
+RELEASE_SOURCES  := Makefile design.json rtl constraints flow scripts tools
+
+# Release 1.6 is synthesized from its commit alone, by its own Makefile and
+# scripts. The call drops MAKEFLAGS, so that a variable set on this command
+# line can't change the release's netlist.
+$(RELEASE_NETLIST): FORCE
+	rm -rf $(RELEASE_DIR)/src
+	mkdir -p $(RELEASE_DIR)/src
+	git archive $(PREVIOUS_RELEASE) $(RELEASE_SOURCES) | tar -x -C $(RELEASE_DIR)/src
+	env -u MAKEFLAGS $(MAKE) -C $(RELEASE_DIR)/src BUILD=$(abspath $(RELEASE_DIR))/build THREADS=$(THREADS) synth
+
+# The byte comparison is printed for the record, and the proof decides.
+equivalence-release: $(RELEASE_NETLIST) $(SYNTH_NETLIST)
+	@cmp -s $(RELEASE_NETLIST) $(SYNTH_NETLIST) && echo "netlists byte-identical" \
+	    || echo "netlists differ in bytes"
+	$(call netlist_equivalence_check,release,$(RELEASE_NETLIST),$(SYNTH_NETLIST),equivalent)
+
+# Bad input: the release netlist with its first sg13g2_nand2_1 turned into a
+# sg13g2_nor2_1, which has the same pins
+RELEASE_BAD_NETLIST := $(EQ_DIR)/release_bad.v
+
+equivalence-release-bad: $(RELEASE_NETLIST)
+	@mkdir -p $(EQ_DIR)
+	sed '0,/^  sg13g2_nand2_1 /s//  sg13g2_nor2_1 /' $(RELEASE_NETLIST) > $(RELEASE_BAD_NETLIST)
+	@if cmp -s $(RELEASE_NETLIST) $(RELEASE_BAD_NETLIST); then echo "FAIL no gate was changed"; exit 1; fi
+	$(call netlist_equivalence_check,release_bad,$(RELEASE_NETLIST),$(RELEASE_BAD_NETLIST),different)
 
 # ------------------------------------------------------------------------------
 # Early sign-off on the placed layout
