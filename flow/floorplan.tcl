@@ -53,41 +53,53 @@ set core_area   [expr {($final_cells + $macro_area) / ($::env(CORE_UTILIZATION) 
 # Outline
 # ------------------------------------------------------------------------------
 
-# Long edge north, the height rounded up to the row grid and the width to the
-# site grid, so utilization does not exceed its target. The release's core
-# size is given in the settings; the rule above must give the same one.
-# Where that core would make the die larger than its ceiling, the core takes
-# the most rows whose die stays under it, and utilization ends above the
-# target (the floorplan check holds it within its band).
+# Long edge north. The height is rounded up to the row grid at the nominal
+# aspect and the width to the site grid, so utilization does not exceed its
+# target. Where that die passes the area ceiling or the height limit, the core
+# takes the most rows whose die at the nominal aspect stays inside them, and
+# then the most sites under the ceiling and the top of the aspect band, if
+# the target needs more; utilization then ends above the target, and the
+# floorplan check holds it within its band. The release's core size is given
+# in the settings, and the rule must give the same one.
 set aspect       $::env(CORE_ASPECT)
 set margin_x     $::env(CORE_MARGIN_X)
 set margin_y     $::env(CORE_MARGIN_Y)
 set die_ceiling  $::env(DIE_AREA_MAX_UM2)
+set die_tallest  $::env(DIE_HEIGHT_MAX_UM)
+set aspect_min   $::env(DIE_ASPECT_MIN)
+set aspect_max   $::env(DIE_ASPECT_MAX)
 
 proc rule_width {height} {
     expr {round($height * $::aspect / $::site_width) * $::site_width}
 }
 
-proc rule_die {rows} {
-    set height [expr {$rows * $::row_height}]
-    expr {([rule_width $height] + 2 * $::margin_x) * ($height + 2 * $::margin_y)}
+proc rule_fits {rows} {
+    set height [expr {$rows * $::row_height + 2 * $::margin_y}]
+    set width  [expr {[rule_width [expr {$rows * $::row_height}]] + 2 * $::margin_x}]
+    expr {$width * $height <= $::die_ceiling && $height <= $::die_tallest}
 }
 
 set rows_needed  [expr {int(ceil(sqrt($core_area / $aspect) / $row_height - 1e-9))}]
 set rows         $rows_needed
-while {[rule_die $rows] > $die_ceiling} {
+while {![rule_fits $rows]} {
     incr rows -1
 }
 set rule_height  [expr {$rows * $row_height}]
-set rule_width   [rule_width $rule_height]
+set die_height   [expr {$rule_height + 2 * $margin_y}]
+set sites_needed [expr {int(ceil($core_area / $rule_height / $site_width - 1e-9))}]
+set sites_area   [expr {int(floor(($die_ceiling / $die_height - 2 * $margin_x) / $site_width + 1e-9))}]
+set sites_aspect [expr {int(floor(($aspect_max * $die_height - 2 * $margin_x) / $site_width + 1e-9))}]
+set rule_width   [expr {min($sites_needed, $sites_area, $sites_aspect) * $site_width}]
 set core_width   $::env(CORE_WIDTH)
 set core_height  $::env(CORE_HEIGHT)
 if {abs($core_width - $rule_width) > 0.001 || abs($core_height - $rule_height) > 0.001} {
-    stop [format "the core of %.2f x %.2f um is not the %.2f x %.2f um that %g%% of the measured cells and the die ceiling give" \
+    stop [format "the core of %.2f x %.2f um is not the %.2f x %.2f um that %g%% of the measured cells and the die limits give" \
         $core_width $core_height $rule_width $rule_height $::env(CORE_UTILIZATION)]
 }
 set die_width   [expr {$core_width + 2 * $margin_x}]
-set die_height  [expr {$core_height + 2 * $margin_y}]
+if {$die_width / $die_height < $aspect_min} {
+    stop [format "the die of %.2f x %.2f um is below the aspect band" $die_width $die_height]
+}
 
 initialize_floorplan \
     -die_area  [list 0 0 $die_width $die_height] \
@@ -154,15 +166,29 @@ foreach inst [lrange $banks 0 [expr {$south_count - 1}]] {
     set x [snap_east [expr {$x + $bank_width + $south_gap}]]
 }
 
-# Second row, banks 3 and 4, pins south towards the bin channel, with equal
-# room at both ends and between them for vertical routes
+# Second row, banks 3 and 4, pins south towards the bin channel, with room
+# for vertical routes at both ends and between them: equal gaps (spread), or
+# the least gap at each end and the rest in the middle (ends)
 set row2_y     [snap_y [expr {$margin_y + $bank_height + $::env(BIN_CHANNEL_HEIGHT)}]]
 set row2_banks [lrange $banks $south_count end]
-set row2_gap   [expr {($core_width - [llength $row2_banks] * $bank_width) / ([llength $row2_banks] + 1)}]
-if {$row2_gap < $::env(BIN_ROW2_MIN_GAP)} {
-    stop "second bin row leaves [format %.1f $row2_gap] um free, below $::env(BIN_ROW2_MIN_GAP) um"
+set row2_free  [expr {$core_width - [llength $row2_banks] * $bank_width}]
+switch $::env(BIN_ROW2_ARRANGEMENT) {
+    spread {
+        set row2_end [expr {$row2_free / ([llength $row2_banks] + 1)}]
+        set row2_gap $row2_end
+    }
+    ends {
+        set row2_end $::env(BIN_ROW2_MIN_GAP)
+        set row2_gap [expr {($row2_free - 2 * $row2_end) / ([llength $row2_banks] - 1)}]
+    }
+    default {
+        stop "unknown second row arrangement $::env(BIN_ROW2_ARRANGEMENT)"
+    }
 }
-set x [expr {$margin_x + $row2_gap}]
+if {min($row2_end, $row2_gap) < $::env(BIN_ROW2_MIN_GAP)} {
+    stop "second bin row leaves [format %.1f [expr {min($row2_end, $row2_gap)}]] um free, below $::env(BIN_ROW2_MIN_GAP) um"
+}
+set x [expr {$margin_x + $row2_end}]
 foreach inst $row2_banks {
     place_fixed $inst [snap_x $x] $row2_y R0
     set x [expr {$x + $bank_width + $row2_gap}]
@@ -216,13 +242,15 @@ puts $report [format "%-28s %12.1f um2" "synthesized cells" $cell_area]
 puts $report [format "%-28s %12.1f um2" "scan growth" $scan_growth]
 puts $report [format "%-28s %12.1f um2" "routed cells (measured)" $final_cells]
 puts $report [format "%-28s %12.1f um2" "macros" $macro_area]
-puts $report [format "%-28s %12d rows, %d under the die ceiling of %.0f um2" "rows" $rows_needed $rows $die_ceiling]
+puts $report [format "%-28s %12d rows, %d under the die limits" "rows" $rows_needed $rows]
+puts $report [format "%-28s %12d sites, %d under the ceiling, %d under the aspect band" "sites" $sites_needed $sites_area $sites_aspect]
 puts $report [format "%-28s %12.2f %%" "planned utilization" [expr {100.0 * ($final_cells + $macro_area) / ($core_width * $core_height)}]]
 puts $report [format "%-28s %12.1f x %.2f um" "core" $core_width $core_height]
-puts $report [format "%-28s %12.1f x %.2f um" "die" $die_width $die_height]
+puts $report [format "%-28s %12.2f x %.2f um, %.0f um2, aspect %.3f" "die" $die_width $die_height \
+    [expr {$die_width * $die_height}] [expr {$die_width / $die_height}]]
 puts $report [format "%-28s %12.2f %%" "synthesized utilization" [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 puts $report [format "%-28s %12.2f %%" "planned utilization" [expr {100.0 * ($final_cells + $macro_area) / ($core_width * $core_height)}]]
-puts $report [format "%-28s %12.1f um" "second row gap" $row2_gap]
+puts $report [format "%-28s %12.1f um at the ends, %.1f um between" "second row free" $row2_end $row2_gap]
 foreach inst [concat $banks $captures] {
     set box [$inst getBBox]
     puts $report [format "%-44s %-4s %9.2f %9.2f %9.2f %9.2f" [$inst getName] [$inst getOrient] \

@@ -37,30 +37,31 @@ export FLOW_SDC              = constraints/func.sdc
 export CORE_UTILIZATION      = 52
 export UTILIZATION_MIN       = 51.5
 export UTILIZATION_MAX       = 52.5
-export CORE_ASPECT           = 1.4
+export CORE_ASPECT           = 2.0
 export CORE_MARGIN_X         = 10.08
 export CORE_MARGIN_Y         = 11.34
 
-# Placed cells of the release 1.6 RTL measured on its first placement at
-# 10 ns (1,046,609 um2, 55,526 cells with the spares, decap left out), with
-# release 1.5's growth from placement to the routed design added until this
-# release's routed design measures it.
-export ROUTED_CELL_AREA_UM2  = 1075977
-export POST_PLACE_GROWTH_UM2 = 29368
+# Standard cells of release 1.6's routed design (run 27, 1,076,542 um2,
+# spares included, decap left out) and its own growth from placement to the
+# routed design (29,932 um2). Release 1.7 lays out the same netlist.
+export ROUTED_CELL_AREA_UM2  = 1076542
+export POST_PLACE_GROWTH_UM2 = 29932
 
-# Outline: the smallest core at aspect 1.4 on the row and site grid whose
-# area is at least what 52% of the routed cells and the macros needs, unless
-# its die passes the ceiling. The macros are five 784.48 x 336.46 um bin banks
-# and two 416.64 x 336.46 um capture buffers, 1,600,096 um2. 52% needs
-# (1,075,977 + 1,600,096) / 0.52 = 5,146,294 um2 of core, 508 rows of 3.78 um
-# at 1.4:1, whose die of 2,708.64 x 1,942.92 um (5,262,671 um2) passes the
-# ceiling. The core therefore takes 507 rows (1,916.46 um) and 5,590 sites of
-# 0.48 um (2,683.20 um), 5,142,245 um2, for 52.04% planned, within the
-# floorplan check's half point. The die is 2,703.36 x 1,939.14 um, 5,242,194
-# um2.
+# Outline: the strip under the neighbouring DSP block is at most 1,650 um
+# tall, and the die keeps 1.96 to 2.04 of width over height. 52% of the
+# routed cells and the 1,600,096 um2 of macros needs 5,147,381 um2 of core,
+# 425 rows at 2:1, whose die of 3,233.28 x 1,629.18 um (5,267,595 um2) passes
+# the area ceiling. The rule therefore takes the most rows whose 2:1 die
+# stays under the ceiling (424 rows, 1,602.72 um) and then the most sites of
+# 0.48 um under the ceiling and inside the aspect band, if fewer than 52%
+# needs: 6,687 sites (3,209.76 um), core 5,144,347 um2 at 52.03% planned. The
+# die is 3,229.92 x 1,625.40 um, 5,249,912 um2, aspect 1.987.
 export DIE_AREA_MAX_UM2      = 5250000
-export CORE_WIDTH            = 2683.20
-export CORE_HEIGHT           = 1916.46
+export DIE_HEIGHT_MAX_UM     = 1650
+export DIE_ASPECT_MIN        = 1.96
+export DIE_ASPECT_MAX        = 2.04
+export CORE_WIDTH            = 3209.76
+export CORE_HEIGHT           = 1602.72
 
 # ------------------------------------------------------------------------------
 # Macros
@@ -73,6 +74,7 @@ export BIN_BANKS_SOUTH       = 3
 export BIN_ROW_GAP           = 40
 export BIN_CHANNEL_HEIGHT    = 200
 export BIN_ROW2_MIN_GAP      = 300
+export BIN_ROW2_ARRANGEMENT  = spread
 export CAPTURE_GAP           = 40
 
 # ------------------------------------------------------------------------------
