@@ -606,3 +606,74 @@ recomputed and found right. One fault was shown.
        word) and ``make transform-bench-bad`` (one rounding constant
        changed, failing on a word); ``make gate-probe-bad`` and ``make
        pair-probe-bad`` failing on their bad inputs (run 27)
+
+8 Release 1.7 review
+====================
+
+The plan of release 1.7, release 1.6 on a 2:1 outline under the DSP block
+(*Block Specification*, section 15), was read against the requirements, the
+whole plan, the earlier findings, the locked limits with the die-height and
+aspect goals, the specification's sections 7 and 8, run 27's record and the
+floorplan, pin, spare and power-grid scripts. The row and site pitches, the
+die's height and aspect as sign-off evaluates them, the macro area, the bin
+channel, the free room around the second row, the north pin spans, the strap
+pitches, power and IR margins, the length of the clock and scan-enable trees
+and the shift setup were recomputed and found right. No limit is broken. One
+medium and three low faults were shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 29
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - Release 1.6's routed cells and macros (2,676,638 um2) need 425 rows
+       at 52% and 2:1, whose die (5,267,595 um2) passes the ceiling. The
+       outline rule then took 424 rows at an unchanged site count, 52.10%,
+       with 20,509 um2 of growth before 52.5%.
+     - medium
+     - The rule takes the most rows whose 2:1 die fits, then the most sites
+       under the ceiling and inside the aspect band: 424 rows, 6,687 sites,
+       die 3,229.92 x 1,625.40 um (5,249,912 um2), 52.03% planned. The first
+       placement may hold about 1,071,000 um2 of cells.
+     - the floorplan stage's rule and its stop on another core size; the
+       floorplan check on the first placement (1,044,615 um2, 51.41%,
+       51.99% with the growth after placement, run 28) and on the routed
+       design (52.08%, run 29); sign-off's die-area, die-height and aspect
+       goals (run 29)
+   * - H2
+     - The pin script and the floorplan check keep the 104 west pins above
+       the second row, 689.5 um of edge (6.6 um a pin) against 1,003 um in
+       release 1.6.
+     - low
+     - The plan states 689.5 um. The span may start at the core's bottom,
+       since the nearest macros stand 388 um and 547 um in from the west
+       edge. The span stays above the second row, so core_clk keeps entering
+       near the middle of the edge's height and the APB pins stay beside the
+       registers.
+     - the pin-order check of the floorplan check and the pin-order file
+       compared with the pin script's at every placement (runs 28 and 29);
+       the hand-off's integration read (run 29)
+   * - H3
+     - The 260 um triangular spare grid gives 104 places on the new core
+       against 110, so release 1.6's 1,620 spares is not the expected count.
+     - low
+     - The count and area come from the spares report, count against H1's
+       headroom and are stated in the documents.
+     - the spares report (104 clusters, 1,560 instances, 29,248 um2, run 28)
+       and the spare count check at every stage from the spare stage on
+       (run 29)
+   * - H4
+     - The plan gave the flow's 40 um gap as the reason for three banks in
+       the south row; four banks 20 um apart take 3,197.92 um of the
+       3,209.76 um core and fit, but leave under 6 um at each end, so no
+       route passes the row at either end.
+     - low
+     - The plan gives that reason, and the second arrangement is judged on
+       it.
+     - the placement and global-route trial of both second-row arrangements
+       (run 28)

@@ -1150,6 +1150,42 @@ design to 52% within half a point. The 50 to 54% band of the sign-off limits
 is the tolerance of a layout and not a second target. Spare cells count as
 standard cells, and decap, like fill, is left out.
 
+From release 1.7 the block sits in a strip under the neighbouring DSP block,
+so the die is at most 1,650 um tall and its width over its height lies
+between 1.96 and 2.04, with the long edge north. The die-area ceiling of
+5,250,000 um2 stays. Release 1.7 lays out release 1.6's netlist, so its
+outline is derived from release 1.6's routed design (run 27). The table gives
+the derivation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item (um2)
+     - Release 1.7
+   * - routed standard cells of release 1.6 (run 27, spares included, decap
+       left out)
+     - 1,076,542
+   * - growth after placement, release 1.6's (run 27)
+     - 29,932
+   * - macros (five bin banks, two single-port capture buffers)
+     - 1,600,096
+   * - core at 52%
+     - 5,147,381
+
+At 2:1 that core needs 425 rows of 3.78 um, whose die of 3,233.28 x
+1,629.18 um (5,267,595 um2) passes the ceiling. The core then takes the most
+rows whose 2:1 die stays under the ceiling and the height limit, 424 rows
+(1,602.72 um), and the most sites of 0.48 um under the ceiling and the top of
+the aspect band, 6,687 sites (3,209.76 um), since 52% would need 6,691. The
+core of 5,144,347 um2 has the margins of release 1.6, so the die is 3,229.92
+x 1,625.40 um (5,249,912 um2, 88 um2 under the ceiling, aspect 1.987). The
+planned utilization is 52.03%, which leaves 24,144 um2 of growth before
+52.5%. The first placement on it held 1,044,615 um2 of cells, 51.41% and
+51.99% with the growth added (run 28), and the routed design of run 29 holds
+1,078,888 um2 and gives 52.08%, 21,798 um2 inside the band. The rows are
+settled at the nominal aspect first. A core of 425 rows and 6,671 sites would
+also fit, at aspect 1.978, but its area (5,144,142 um2) is no larger.
+
 Release 1.6's capture buffers take 247,969 um2 less than release 1.5's
 (section 5), and its die area has a ceiling of 5,250,000 um2. Its outline is
 derived again from the cells of its own first placement at 10 ns, with
@@ -1280,46 +1316,63 @@ table lists the rows, with 20 um halos around every macro.
 
 From release 1.6 the capture buffers are single-port macros of 416.64 x
 336.46 um, in place of release 1.5's two-port 685.49 x 385.37 um. Both stand
-flush with the core's north edge (y = 1,927.80 um), 40.32 um apart and
-centred on the core, so the report bus ends west of them and the sample bus
-starts east of them. The table gives the places of release 1.6's macros in
-its DEF, in um from the die's lower-left corner (run 27).
+flush with the core's north edge, 40.32 um apart and centred on the core, so
+the report bus ends west of them and the sample bus starts east of them.
+
+In release 1.7 the south row stands 388.32 um in from each side of the core.
+The second row spreads banks 3 and 4 evenly, with 546.9 um free at each end
+and between them. A second arrangement with 300 um at each end and 1,040.8 um
+between them placed and routed worse (run 28). Between the capture buffers'
+bottom (1,277.60 um) and the second row's top (884.56 um) 393 um remain for
+the SSS capture, the port arbiter and the detector. Four banks in the south
+row would fit only with 20 um gaps, leaving under 6 um at either end of the
+row, so no route could pass it. The table gives the places of release 1.7's
+macros in its DEF, in um from the die's lower-left corner (run 29), beside
+release 1.6's (run 27).
 
 .. list-table::
    :header-rows: 1
 
    * - Macro
      - Orientation
-     - Lower left
-     - Upper right
+     - Release 1.7 lower left
+     - Release 1.7 upper right
+     - Release 1.6 lower left
    * - bin bank 0
      - MX
+     - 398.40, 11.34
+     - 1,182.88, 347.80
      - 134.88, 11.34
-     - 919.36, 347.80
    * - bin bank 1
      - MX
+     - 1,223.04, 11.34
+     - 2,007.52, 347.80
      - 959.52, 11.34
-     - 1,744.00, 347.80
    * - bin bank 2
      - MX
+     - 2,047.68, 11.34
+     - 2,832.16, 347.80
      - 1,784.16, 11.34
-     - 2,568.64, 347.80
    * - bin bank 3
      - R0
+     - 556.80, 548.10
+     - 1,341.28, 884.56
      - 381.60, 548.10
-     - 1,166.08, 884.56
    * - bin bank 4
      - R0
+     - 1,888.32, 548.10
+     - 2,672.80, 884.56
      - 1,537.44, 548.10
-     - 2,321.92, 884.56
    * - capture buffer 0
      - R0
+     - 1,178.40, 1,277.60
+     - 1,595.04, 1,614.06
      - 914.88, 1,591.34
-     - 1,331.52, 1,927.80
    * - capture buffer 1
      - R0
+     - 1,635.36, 1,277.60
+     - 2,052.00, 1,614.06
      - 1,371.84, 1,591.34
-     - 1,788.48, 1,927.80
 
 7.3 Pins
 --------
@@ -1331,6 +1384,14 @@ capture buffers and the sample bus east of them. The west edge carries the APB
 bus, irq, both clocks, both resets and the test ports on Metal3, above the
 second macro row. The pin-order file (flow/pin_order.txt) is written by the
 same script that places the pins.
+
+In release 1.7 the 67 report pins spread over 1,128.3 um and the 50 sample
+pins over 1,127.8 um of the north edge. The 104 west pins take 689.5 um, from
+20 um above the second row (904.56 um) to 20 um below the core's top
+(1,594.06 um), 6.6 um a pin. The nearest macros stand 388 um (south row) and
+547 um (second row) in from the west edge, so the span could reach down to
+the core's bottom. It stays above the second row, where core_clk enters near
+the middle of the edge's height and the APB pins lie beside the registers.
 
 7.4 Power grid
 --------------
@@ -1360,8 +1421,36 @@ which scan_en drives.
 The clock tree stage reports each SRAM's clock latency against the mean
 latency of its read registers, with the placement's parasitics. In release
 1.6 (run 27) each SRAM's clock arrives between 0.087 ns before and 0.008 ns
-after its read registers' (2.151 to 2.259 ns at the SRAMs). The report holds
-these figures to no bound.
+after its read registers' (2.151 to 2.259 ns at the SRAMs). In release 1.7
+(run 29) it arrives 0.004 to 0.087 ns before them (2.171 to 2.218 ns). The
+report holds these figures to no bound.
+
+The wider core of release 1.7 did not lengthen the tree. The table gives the
+project's clock report on the routed designs, core_clk's sinks in the
+functional mode, insertion delay without derates (release 1.7 in run 29,
+release 1.6 in run 27).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.7
+     - Release 1.6
+   * - core_clk insertion, slow, min / mean / max (ns)
+     - 1.899 / 1.980 / 2.090
+     - 1.883 / 2.032 / 2.140
+   * - core_clk skew, slow (ns)
+     - 0.191
+     - 0.257
+   * - core_clk insertion, fast, min / mean / max (ns)
+     - 0.776 / 0.819 / 0.850
+     - 0.791 / 0.848 / 0.874
+   * - core_clk skew, fast (ns)
+     - 0.074
+     - 0.083
+   * - pclk insertion, slow, mean, and skew (ns)
+     - 0.988, 0.074
+     - 0.956, 0.086
 
 8.2 Clock gates
 ---------------
@@ -1774,31 +1863,40 @@ u_control and u_report, where a control or report fix lands. Eight pclk
 clusters sit at the centres of eight groups of the pclk registers (k-means
 from centres spread in y), which lie in u_regs and the crossings. These ten
 clusters are placed first, so the grid leaves out its points near them and
-the reach counts them too. The table gives the clusters of release 1.6
-(run 27) beside those of release 1.5 (run 25).
+the reach counts them too. The table gives the clusters of release 1.7
+(run 29) beside those of releases 1.6 (run 27) and 1.5 (run 25). On release
+1.7's wider and lower core the same grid pitch gives 104 clusters against
+108, and their area counts against the outline's headroom (section 7.1).
 
 .. list-table::
    :header-rows: 1
 
    * - Item
+     - Release 1.7
      - Release 1.6
      - Release 1.5
    * - core_clk clusters on the grid, added for reach, beside units
+     - 86, 8, 2
      - 87, 11, 2
      - 93, 6, 2
    * - pclk clusters
      - 8
      - 8
+     - 8
    * - spare instances
+     - 1,560 (208 flops, 104 clock gates)
      - 1,620 (216 flops, 108 clock gates)
      - 1,635 (218 flops, 109 clock gates)
    * - spare cell area
+     - 29,248 um2, 0.57 points of utilization
      - 30,373 um2, 0.59 points of utilization
      - 30,654 um2, 0.56 points of utilization
    * - sampled row sites
+     - 29,354
      - 29,059
      - 29,492
    * - largest distance from a sampled row site to a cluster
+     - 149.0 um
      - 148.8 um
      - 149.3 um
 
@@ -2541,3 +2639,92 @@ gives the budgets of section 4.8 with this change.
 The combiner stays above its budget, as in every release since 1.1 (section
 4.8). The correlator, the capture and the report give more than that, so the
 total holds.
+
+15 Release 1.7: 2:1 outline
+===========================
+
+Release 1.7 is release 1.6's design for a chip that places the searcher in
+a strip under its DSP block, with the DSP block's frozen edge along the
+block's north side. The function, the register map, ID 0x43530101, the
+report format, the bin word, the memories, the spares' grid, the decap, the
+scan chains' rules, the clock gates and the constraints are those of release
+1.6 (section 14). The only RTL change is one assertion of the port arbiter
+(section 15.1), which synthesis removes, and the synthesized netlist is
+byte-identical with release 1.6's. The equivalence checker proved the two
+netlists equal register by register (31,148 of 31,148 compare points, ``make
+equivalence-release``).
+
+The limits add two goals to release 1.6's: the die is at most 1,650 um tall,
+and its width over its height lies between 1.96 and 2.04. Every other limit
+stays, the die-area ceiling of 5,250,000 um2 among them.
+
+15.1 Port arbiter assertion
+---------------------------
+
+Release 1.6 checked one access a port and cycle with an assertion that could
+not fail, since det_ready is the inverse of the capture write. One access a
+cycle holds by the port register's construction, where a capture write
+takes the port before the detector's access. The assertion request_held
+takes its place (section 10): a detector request that waits keeps its
+address and write flag, and a write its data, until it is granted or an
+abort sends the detector idle. The data lines of a waiting read may change,
+because the detector drives them from its result buffer and the port writes
+nothing on a read. ``make request-hold-bad`` runs the transform's unit bench
+on a detector whose search read moves on while it waits, and requires the run
+to fail on request_held.
+
+15.2 Outline and floorplan
+--------------------------
+
+The outline is derived in section 7.1 and the macros and pins are placed as
+sections 7.2 and 7.3 give. The core is 3,209.76 x 1,602.72 um and the die
+3,229.92 x 1,625.40 um (aspect 1.987). The height fell by 313.74 um and the
+width grew by 526.56 um against release 1.6. The south row and the second row
+keep their rules, the capture buffers stay centred on the north edge, and
+the second row spreads banks 3 and 4 evenly, which placed and routed better
+than keeping the least gap at both ends (run 28). The power grid keeps its
+pitches, which are set in rows and um. The spare grid keeps its pitch and
+gives 104 clusters (section 11.1). The scan chains are stitched again by
+location, seven chains of 1,283 or 1,284 flops on core_clk and one of 504
+on pclk. The clock tree is no longer than release 1.6's (section 8.1).
+
+15.3 Figures
+------------
+
+The table gives the figures of release 1.7 (run 29) beside release 1.6's
+(run 27). Timing is sign-off's, at the slow corner for setup and the fast
+corner for hold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.7
+     - Release 1.6
+   * - setup slack, func at 10 ns, shift at 40 ns
+     - +1.535 ns, +17.734 ns
+     - +1.429 ns, +17.252 ns
+   * - hold slack, func and shift
+     - +0.072 ns
+     - +0.055 ns
+   * - SRAM read setup at slow, hold at fast
+     - +1.552 ns, +2.463 ns
+     - +1.526 ns, +2.444 ns
+   * - SRAM input setup at slow, hold at fast
+     - +3.171 ns, +0.158 ns
+     - +3.975 ns, +0.186 ns
+   * - wire length, routed
+     - 3,454,723 um
+     - 3,355,220 um
+   * - cells at synthesis, placed, routed (spares)
+     - 46,597, 55,499, 57,307 (1,560)
+     - 46,597, 55,526, 57,096 (1,620)
+   * - standard cells, routed
+     - 1,078,888 um2, 52.08%
+     - 1,076,542 um2, 52.05%
+   * - static IR drop, VDD and VSS
+     - 0.098%, 0.031%
+     - 0.049%, 0.078%
+   * - power on the workload, typical, sign-off
+     - 19.18 mW
+     - 19.12 mW
