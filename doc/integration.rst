@@ -6,39 +6,39 @@
 ARCATA-SRCH Cell Searcher: Integration Notes
 =============================================
 
-These notes describe release 1.6 and its views, as built by run 27. Release
-1.6 is the single-port capture derivative of release 1.5. It runs core_clk at
-100 MHz (10 ns) at the slow corner, and its two capture buffers are
-single-port RM_IHPSG13_1P_1024x32_c2_bm_bist macros in place of the two-port
-ones (*Block Specification*, section 14). It has release 1.5's ports, pin
-order, pin edges and layers, interfaces, budgets in ns and register map, and
-ID still reads 0x43530101. The outline is smaller, so the abstract differs
-from release 1.5's. Every figure below is read from the layout and views of
-run 27 unless another source is named. Section 13 lists what changed for the
-chip since release 1.5, and sections 8 to 12 are kept as the history of
-releases 1.1 to 1.5.
+These notes describe release 1.7 and its views, as built by run 29. Release
+1.7 is release 1.6's design laid out again on an outline of about 2:1, so
+that the block fits a strip under the neighbouring DSP block. Its synthesized
+netlist is byte-identical with release 1.6's, and the equivalence checker
+proved the two equal (31,148 of 31,148 compare points, run 28). It runs
+core_clk at 100 MHz (10 ns) at the slow corner and has release 1.6's ports,
+pin order, pin edges and layers, interfaces, budgets in ns and register map,
+and ID still reads 0x43530101. The outline, the pin places and the supply
+straps are new, so the abstract differs from release 1.6's. Every figure
+below is read from the layout and views of run 29 unless another source is
+named. Section 14 lists what changed for the chip since release 1.6, and
+sections 8 to 13 are kept as the history of releases 1.1 to 1.6.
 
-Run 27 laid out the working tree, whose design, flow and constraints commit
-72390b0 holds. Sign-off on that layout passed 29 checks and
-failed the record check alone, because the sign-off record
-(runs/signoff.csv) still held release 1.5's figures. Commit 72390b0 writes
-run 27's figures into the record. In a clean clone of 72390b0, ``make
-signoff`` gave ``SIGNOFF PASS cell_searcher: 29 passed``, with the record
-matched (17 of 17 items) and the project's own checks passing. That clone laid
-out the same design: its final DEF has the working tree's SHA-256
-(fc97b3ba...), and ``scripts/gds_compare.py`` finds the two GDS files EQUAL
-in cells, instances and shapes. The release run (``signoff run
-signoff/cell_searcher.toml --release``) had not ended when these notes were
-written.
+Run 29 laid out commit 60c693a from a clean clone. Sign-off of the same
+layout in the working tree first passed 29 checks and failed the record
+check alone, because the sign-off record (runs/signoff.csv) still held
+release 1.6's figures, and commit 6cc37b6 writes release 1.7's figures into
+it. In the clean clone ``make signoff`` gave ``SIGNOFF PASS cell_searcher:
+29 passed``, with the record matched (18 of 18 items) and the project's own
+checks passing, and ``signoff run signoff/cell_searcher.toml --release``
+gave the same verdict. The clone's final DEF has the working tree's SHA-256
+(f5356246...), and the two GDS files compare EQUAL in cells, instances and
+shapes.
 
 1 Block outline
 ===============
 
 The block is one flat hard macro with seven SRAMs inside. Its outline is a
-rectangle of aspect 1.4:1 with the long edge north, sized for 52% utilization
-of the routed core (standard cells and macros over the core area) and held
-under the die-area ceiling of 5,250,000 um2. The table gives the outline of
-the release as its LEF and DEF hold it.
+rectangle of aspect 1.987 with the long edge north, sized for 52% utilization
+of the routed core (standard cells and macros over the core area). It is held
+under the die-area ceiling of 5,250,000 um2 and the height limit of 1,650 um,
+with its aspect inside the band of 1.96 to 2.04. The table gives the outline
+of the release as its LEF and DEF hold it.
 
 .. list-table::
    :header-rows: 1
@@ -46,13 +46,13 @@ the release as its LEF and DEF hold it.
    * - Item
      - Value
    * - die (LEF SIZE)
-     - 2,703.36 x 1,939.14 um (5,242,194 um2)
+     - 3,229.92 x 1,625.40 um (5,249,912 um2)
    * - core
-     - 2,683.20 x 1,916.46 um from (10.08, 11.34), 507 rows
+     - 3,209.76 x 1,602.72 um from (10.08, 11.34), 424 rows
    * - macros
      - 1.600 mm2 (five 784.48 x 336.46 um, two 416.64 x 336.46 um)
    * - utilization of the routed core
-     - 52.05% (decap and fill left out)
+     - 52.08% (decap and fill left out)
    * - signal layers
      - Metal1 to Metal5
    * - supply pins
@@ -60,14 +60,15 @@ the release as its LEF and DEF hold it.
    * - TopMetal2
      - free for the chip
 
-The core is derived from the first placement of the release 1.6 RTL at
-10 ns (1,046,609 um2 of placed cells) with release 1.5's growth after
-placement (29,368 um2) added. 52% of those cells and the macros needs 508
-rows, whose die of 5,262,671 um2 passes the ceiling, so the core takes 507
-rows, the most under it (*Block Specification*, section 7.1). The release
-layout holds 57,096 placed and routed standard cells, 1,620 spare cells of
-30,373 um2 among them, and the rows hold 35,917 decap cells of 435,578 um2
-besides.
+The core is derived from release 1.6's routed design (run 27, 1,076,542 um2
+of standard cells) with its own growth after placement (29,932 um2) added,
+because release 1.7 lays out the same netlist. At 2:1, 52% of those cells and
+the macros needs 425 rows, whose die of 5,267,595 um2 passes the ceiling. The
+core therefore takes 424 rows, the most whose die stays under the ceiling and
+the height limit, and 6,687 sites, the most under the ceiling and the top of
+the aspect band (*Block Specification*, section 7.1). The release layout holds
+57,307 placed and routed standard cells, 1,560 spare cells of 29,248 um2 among
+them, and the rows hold 35,693 decap cells of 435,177 um2 besides.
 
 1.1 Macro positions
 -------------------
@@ -89,42 +90,44 @@ sees them only through the block's abstract, which names no SRAM.
    * - u_bins.u_bank_0.u_sram
      - RM_IHPSG13_1P_1024x64_c2_bm_bist
      - FS
-     - 134.88, 11.34
-     - 919.36, 347.80
+     - 398.40, 11.34
+     - 1,182.88, 347.80
    * - u_bins.u_bank_1.u_sram
      - RM_IHPSG13_1P_1024x64_c2_bm_bist
      - FS
-     - 959.52, 11.34
-     - 1,744.00, 347.80
+     - 1,223.04, 11.34
+     - 2,007.52, 347.80
    * - u_bins.u_bank_2.u_sram
      - RM_IHPSG13_1P_1024x64_c2_bm_bist
      - FS
-     - 1,784.16, 11.34
-     - 2,568.64, 347.80
+     - 2,047.68, 11.34
+     - 2,832.16, 347.80
    * - u_bins.u_bank_3.u_sram
      - RM_IHPSG13_1P_1024x64_c2_bm_bist
      - N
-     - 381.60, 548.10
-     - 1,166.08, 884.56
+     - 556.80, 548.10
+     - 1,341.28, 884.56
    * - u_bins.u_bank_4.u_sram
      - RM_IHPSG13_1P_1024x64_c2_bm_bist
      - N
-     - 1,537.44, 548.10
-     - 2,321.92, 884.56
+     - 1,888.32, 548.10
+     - 2,672.80, 884.56
    * - u_capture_ram_0.u_sram
      - RM_IHPSG13_1P_1024x32_c2_bm_bist
      - N
-     - 914.88, 1,591.34
-     - 1,331.52, 1,927.80
+     - 1,178.40, 1,277.60
+     - 1,595.04, 1,614.06
    * - u_capture_ram_1.u_sram
      - RM_IHPSG13_1P_1024x32_c2_bm_bist
      - N
-     - 1,371.84, 1,591.34
-     - 1,788.48, 1,927.80
+     - 1,635.36, 1,277.60
+     - 2,052.00, 1,614.06
 
-The capture buffers stand flush with the core's north edge in its middle,
-with their pins south toward the capture port and the detector. The report
-pins lie west of them and the sample pins east of them.
+The south row stands 388.32 um in from each side of the core, and the second
+row leaves 546.9 um free at each end and between its two banks. The capture
+buffers stand flush with the core's north edge in its middle, with their pins
+south toward the capture port and the detector. The report pins lie west of
+them and the sample pins east of them.
 
 2 Pins
 ======
@@ -138,7 +141,7 @@ above the second macro row. flow/pin_order.txt lists every pin in order with
 its edge and layer. It is generated by the script that places the pins. The
 table gives the pin centres of the release LEF, in um from the die's
 lower-left corner. North pins are 0.20 x 0.72 um on Metal4 with their centre
-0.36 um inside the top edge (y = 1,938.78), and west pins are 0.72 x 0.20 um
+0.36 um inside the top edge (y = 1,625.04), and west pins are 0.72 x 0.20 um
 on Metal3 at x = 0.36.
 
 .. list-table::
@@ -150,39 +153,39 @@ on Metal3 at x = 0.36.
      - Layer
    * - north, west to east
      - m_axis_report_tdata[0] to [63]
-     - x = 36.48 to 849.60
+     - x = 38.40 to 1,099.68
      - Metal4
    * -
      - m_axis_report_tvalid, m_axis_report_tready, m_axis_report_tlast
-     - x = 862.56, 875.52, 888.48
+     - x = 1,116.48, 1,133.28, 1,150.08
      - Metal4
    * -
      - s_axis_sample_tdata[0] to [47]
-     - x = 1,817.28 to 2,629.92
+     - x = 2,083.20 to 3,143.52
      - Metal4
    * -
      - s_axis_sample_tvalid, s_axis_sample_tready
-     - x = 2,647.20, 2,664.48
+     - x = 3,166.08, 3,188.64
      - Metal4
    * - west, south to north
      - scan_in[0] to [7], scan_out[0] to [7]
-     - y = 909.30 to 976.92, 986.58 to 1,054.20
+     - y = 908.04 to 954.24, 960.96 to 1,007.16
      - Metal3
    * -
      - scan_en, test_mode, core_clk, core_rst_n, pclk, presetn
-     - y = 1,063.86, 1,073.52, 1,083.18, 1,092.84, 1,102.50, 1,112.16
+     - y = 1,013.88, 1,020.60, 1,027.32, 1,034.04, 1,040.34, 1,047.06
      - Metal3
    * -
      - apb_paddr, apb_psel, apb_penable, apb_pwrite
-     - y = 1,121.40 to 1,227.66, 1,237.32, 1,246.98, 1,256.64
+     - y = 1,053.78 to 1,126.86, 1,133.16, 1,139.88, 1,146.60
      - Metal3
    * -
      - apb_pwdata, apb_prdata
-     - y = 1,266.30 to 1,565.34, 1,575.00 to 1,874.04
+     - y = 1,153.32 to 1,358.70, 1,365.42 to 1,570.80
      - Metal3
    * -
      - apb_pready, apb_pslverr, irq
-     - y = 1,883.70, 1,893.36, 1,903.02
+     - y = 1,577.52, 1,584.24, 1,590.54
      - Metal3
 
 3 Clocks and resets
@@ -230,8 +233,8 @@ section 7.
 4 Test
 ======
 
-Every flop is a scan flop, the 216 spare flops included. Eight chains are
-stitched by placement: chains 0 to 6 on core_clk (1,284 or 1,285 flops each)
+Every flop is a scan flop, the 208 spare flops included. Eight chains are
+stitched by placement: chains 0 to 6 on core_clk (1,283 or 1,284 flops each)
 and chain 7 on pclk (504 flops), so no chain mixes clocks. In shift mode
 ``test_mode`` and ``scan_en`` are 1, both clocks run at 25 MHz, every clock
 gate (the spare clusters' included) is transparent through its test enable,
@@ -248,14 +251,14 @@ run east to west over the core and over every macro, where they join the
 macros' Metal4 supply pins, and TopMetal1 straps run north to south as the
 block's supply pins. The chip's grid connects on TopMetal1 from TopMetal2. The
 static IR drop limit of 3% per rail is the block's own share. Sign-off's
-static analysis of run 27 gives 0.0485% (0.582 mV) on VDD and 0.0777%
-(0.932 mV) on VSS.
+static analysis of run 29 gives 0.0977% (1.172 mV) on VDD and 0.0314%
+(0.377 mV) on VSS.
 
-The release LEF gives 27 VDD straps (x = 78.08 to 2,678.08 um) and 27 VSS
-straps (x = 28.08 to 2,628.08 um), 4 um wide on TopMetal1, each 100 um from
-the next of its net, running from y = 11 um to 1,928 um.
+The release LEF gives 32 VDD straps (x = 78.08 to 3,178.08 um) and 32 VSS
+straps (x = 28.08 to 3,128.08 um), 4 um wide on TopMetal1, each 100 um from
+the next of its net, running from y = 11 um to 1,614 um.
 
-The project's power run on the routed netlist of run 27 gives 19.15 mW on the
+The project's power run on the routed netlist of run 29 gives 19.20 mW on the
 workload at the typical corner (35,036 cycles at 100 MHz). The table splits
 it by group.
 
@@ -265,18 +268,18 @@ it by group.
    * - Group
      - Power
    * - sequential
-     - 5.45 mW
+     - 5.48 mW
    * - combinational
-     - 2.70 mW
+     - 2.78 mW
    * - clock
-     - 5.87 mW
+     - 5.82 mW
    * - macros
      - 5.12 mW
    * - total
-     - 19.15 mW
+     - 19.20 mW
 
-Sign-off of the release layout gives 19.12 mW on the workload at the typical
-corner at 10 ns (run 27), against the limit of 30.0 mW. In the project's
+Sign-off of the release layout gives 19.18 mW on the workload at the typical
+corner at 10 ns (run 29), against the limit of 30.0 mW. In the project's
 power run the capture buffers' pins take their drivers' activity, because
 the simulator's activity file leaves out the kit's model of the single-port
 SRAM (*Flow tools*, section 4).
@@ -286,11 +289,8 @@ SRAM (*Flow tools*, section 4).
 
 ``make handoff`` builds every view from the committed files and collects them
 in build/handoff with MANIFEST.txt, which gives each file's size and SHA-256
-and the commit that built it. The hand-off of run 27 was collected from the
-working tree's layout at commit 72390b0. Its manifest marks the tree dirty,
-because the layout picture and these notes were not yet committed. Neither
-is a view, and no view changed with them. The table lists the 16 views,
-555,887,879 bytes in all.
+and the commit that built it. The table lists the 16 views, 560,163,454 bytes
+in all, with the sizes of the built files of run 29.
 
 .. list-table::
    :header-rows: 1
@@ -299,50 +299,50 @@ is a view, and no view changed with them. The table lists the 16 views,
      - Bytes
      - Use
    * - cell_searcher.odb
-     - 141,471,076
+     - 139,422,315
      - routed database
    * - cell_searcher.def
-     - 80,579,445
+     - 81,069,263
      - DEF of the routed database
    * - cell_searcher.gds
-     - 78,757,200
+     - 79,587,898
      - layout with the SRAMs' and cells' layouts merged
    * - cell_searcher.lef
-     - 87,890
+     - 88,230
      - abstract for chip placement and routing
    * - cell_searcher_slow.lib
-     - 595,833
+     - 603,192
      - timing model at the slow corner, written in a session of its own
    * - cell_searcher_typ.lib
-     - 597,147
+     - 603,438
      - timing model at the typical corner, written in a session of its own
    * - cell_searcher_fast.lib
-     - 603,779
+     - 600,405
      - timing model at the fast corner, written in a session of its own
    * - cell_searcher.v
-     - 11,089,740
+     - 11,101,533
      - final netlist with scan, spare and decap cells, fill cells left out
    * - cell_searcher.spares.txt
-     - 145,684
+     - 140,284
      - spare list: each spare's instance, master, location, orientation and
        clock, for a metal-only fix, with a header that names the enable of
        each cluster's clock gate
    * - cell_searcher.slow.spef
-     - 80,558,474
+     - 82,218,841
      - parasitics at the slow corner: the nominal extraction with its
        capacitance scaled by 1.12, as sign-off derives its corners
    * - cell_searcher.typ.spef
-     - 80,586,332
+     - 82,247,177
      - parasitics at the typical corner (nominal extraction)
    * - cell_searcher.fast.spef
-     - 80,596,292
+     - 82,258,977
      - parasitics at the fast corner: capacitance scaled by 0.88
    * - cell_searcher.func.sdc
-     - 102,747
+     - 98,701
      - functional constraints written from the final database (core_clk
        10 ns, pclk 20 ns)
    * - cell_searcher.shift.sdc
-     - 102,614
+     - 109,574
      - shift constraints written from the final database (both clocks 40 ns)
    * - pin_order.txt
      - 5,865
@@ -351,17 +351,20 @@ is a view, and no view changed with them. The table lists the 16 views,
      - 7,761
      - *ARCATA-SRCH Cell Searcher: Bin Bank Map and Figures*
 
+The manifest of run 29 names commit 60c693a with a clean tree, 16 files
+and 560,163,454 bytes.
+
 The constraints by mode hold numbers only and source nothing, and
-``make handoff`` stops if either does otherwise. Both passed that check in
-run 27. Their port budgets name a leaf clock pin of the block's netlist as
-reference pin, so they serve flat timing with the netlist and SPEF. With the
-Liberty views, the chip sets the budgets of section 3 at its own level.
+``make handoff`` stops if either does otherwise. The check that it runs
+passed both files of run 29. Their port budgets name a leaf clock pin of the
+block's netlist as reference pin, so they serve flat timing with the netlist
+and SPEF. With the Liberty views, the chip sets the budgets of section 3 at
+its own level.
 
 The timing models are timed with core_clk at 10 ns, and the slow model gives
-core_clk a minimum period of 8.694 ns. They carry the clock tree inside the
+core_clk a minimum period of 8.546 ns. They carry the clock tree inside the
 block. The table gives the clock latency from the block's clock pin that each
-model holds (minimum to maximum, rising edge), as the read-back of the views
-reports it.
+model holds (minimum to maximum, rising edge, at a clock transition of 0).
 
 .. list-table::
    :header-rows: 1
@@ -371,27 +374,27 @@ reports it.
      - Typical
      - Fast
    * - core_clk
-     - 1.715 to 1.973 ns
-     - 1.097 to 1.240 ns
-     - 0.741 to 0.824 ns
+     - 1.835 to 2.026 ns
+     - 1.143 to 1.258 ns
+     - 0.756 to 0.829 ns
    * - pclk
-     - 0.757 to 0.844 ns
-     - 0.474 to 0.531 ns
-     - 0.309 to 0.350 ns
+     - 0.894 to 0.968 ns
+     - 0.557 to 0.606 ns
+     - 0.361 to 0.403 ns
 
 Each timing model is written in a session with its own corner alone, since
 with several corners loaded the fast model takes the slow clock-to-output.
-The fast model's clock-to-output (1.262 ns for s_axis_sample_tready, against
-3.156 ns in the slow one) shows that it holds the fast delays.
 
-The LEF and the three Liberty views of run 27 were read with the block as a
+The clock-to-output of s_axis_sample_tready is 1.347 ns in the fast model
+and 3.504 ns in the slow one.
+
+The LEF and the three Liberty views of run 29 are read with the block as a
 macro under a generated top netlist, one corner a session
 (``make integration-read``), with ideal clocks at the top ports at 10 and
 20 ns, the port budgets of section 3, 10 fF on each output, no driving cell
-and minimum delays of 0. Every interface group passed its budget at every
-corner, as the table shows: setup and hold slack in ns, with the model's
-worst arc from the block's clock pin (clock-to-output for outputs, setup
-time for inputs).
+and minimum delays of 0. The table is to give, for each interface group and
+corner, the model's worst arc from the block's clock pin (clock-to-output for
+outputs, setup time for inputs) and the setup and hold slack, in ns.
 
 .. list-table::
    :header-rows: 1
@@ -401,34 +404,36 @@ time for inputs).
      - Typical: arc, setup, hold
      - Fast: arc, setup, hold
    * - sample inputs (49), budget 4.0 ns
-     - 0.174, 4.110, 0.590
-     - 0.008, 4.895, 0.340
-     - -0.061, 5.320, 0.204
+     - 0.518, 3.647, 0.530
+     - 0.210, 4.647, 0.334
+     - 0.075, 5.170, 0.219
    * - s_axis_sample_tready, budget 4.0 ns
-     - 3.156, 4.816, 1.342
-     - 1.948, 5.292, 0.783
-     - 1.262, 5.562, 0.488
+     - 3.504, 4.522, 1.526
+     - 2.123, 5.135, 0.880
+     - 1.347, 5.483, 0.544
    * - m_axis_report_tready, budget 4.5 ns
-     - 0.863, 2.922, 0.856
-     - 0.451, 3.953, 0.511
-     - 0.247, 4.512, 0.317
+     - 0.760, 2.905, 0.765
+     - 0.413, 3.945, 0.461
+     - 0.235, 4.509, 0.286
    * - report outputs (66), budget 4.5 ns
-     - 3.072, 4.401, 0.801
-     - 1.910, 4.830, 0.488
-     - 1.244, 5.080, 0.313
+     - 2.880, 4.646, 0.598
+     - 1.779, 4.978, 0.378
+     - 1.155, 5.175, 0.251
    * - APB inputs (47, 26 with arcs), budget 10 ns
-     - 5.277, 3.966, 0.776
-     - 3.134, 6.392, 0.459
-     - 1.929, 7.762, 0.286
+     - 4.703, 4.403, 0.607
+     - 2.798, 6.645, 0.360
+     - 1.728, 7.910, 0.227
    * - APB outputs and irq (35), budget 10 ns
-     - 1.906, 8.938, 0.810
-     - 1.157, 9.373, 0.484
-     - 0.737, 9.614, 0.313
+     - 1.852, 9.116, 0.717
+     - 1.130, 9.476, 0.434
+     - 0.726, 9.677, 0.284
 
 The read-back session takes the periods of the functional constraints,
-core_clk 10 ns and pclk 20 ns. The smallest setup slack read is 2.922 ns, on
-m_axis_report_tready at the slow corner, and the smallest hold slack 0.204 ns,
-on the sample inputs at the fast corner.
+core_clk 10 ns and pclk 20 ns.
+
+Every interface group meets its budget at every corner. The smallest setup
+slack is 2.905 ns (m_axis_report_tready, slow) and the smallest hold slack
+0.219 ns (sample inputs, fast).
 
 The models have no arc for the 21 APB inputs that the block never reads
 (apb_paddr[1:0] and apb_pwdata[31:13]), and the session leaves the resets and
@@ -462,7 +467,7 @@ modes. The typical corner gives the power figure.
      - 1.32 V, -55 C (the kit's fast SRAM view)
      - cell_searcher_fast.lib, cell_searcher.fast.spef
 
-Sign-off of the release layout (run 27) times the functional mode with
+Sign-off of the release layout (run 29) times the functional mode with
 core_clk at 10 ns and the shift mode at 40 ns. The table gives its worst
 slack at each corner.
 
@@ -473,14 +478,14 @@ slack at each corner.
      - Setup
      - Hold
    * - slow
-     - +1.429 ns (functional), +17.252 ns (shift)
-     - +0.286 ns
+     - +1.535 ns (functional), +17.734 ns (shift)
+     - +0.289 ns
    * - typical
-     - +3.119 ns (functional)
-     - +0.149 ns
+     - +3.501 ns (functional)
+     - +0.150 ns
    * - fast
-     - +3.948 ns (functional)
-     - +0.055 ns in both modes
+     - +4.110 ns (functional)
+     - +0.072 ns in both modes
 
 8 Changes from release 1.0
 ==========================
@@ -909,8 +914,9 @@ The chip's floorplan and its routing to the block are therefore redone.
 Inside the block the capture buffers are RM_IHPSG13_1P_1024x32_c2_bm_bist
 macros of 416.64 x 336.46 um in place of two-port macros of 685.49 x
 385.37 um, and the macros take 1,600,096 um2 in place of 1,848,065 um2. The
-capture buffers stay flush with the north edge in its middle (section 1.1).
-The chip sees the macros only through the abstract.
+capture buffers stay flush with the north edge in its middle (*Block
+Specification*, section 7.2). The chip sees the macros only through the
+abstract.
 
 No SRAM is clocked ahead of its read registers any more. Release 1.5 clocked
 every SRAM about 0.8 ns early from a branch of its own, and release 1.6 feeds
@@ -983,8 +989,8 @@ The table compares the two releases for the chip.
      - 33,799
      - 35,036
 
-A chip whose clock tree balances the block's internal latency takes the
-figures of section 6 in place of release 1.5's.
+A chip whose clock tree balanced the block's internal latency took release
+1.6's figures in place of release 1.5's.
 
 13.1 Base for metal-only fixes
 ------------------------------
@@ -998,3 +1004,136 @@ cluster holds the cells of release 1.5's clusters with their clock gate
 (section 12.1), and a fix takes its cells as for release 1.5. Such a fix is
 judged by sign-off's frozen check against release 1.6's database or DEF,
 which the hand-off keeps for that purpose.
+
+14 Changes from release 1.6
+===========================
+
+Release 1.7 is release 1.6's design laid out again for a strip under the
+neighbouring DSP block, as a new base in which every mask changes. Its outline
+of about 2:1 meets the strip's limits on height and aspect (section 1 and
+*Block Specification*, section 7.1). The RTL is release 1.6's, and the
+synthesized netlist is byte-identical with release 1.6's and proved equal to
+it. The ports, the interfaces and their budgets in ns, the register map and
+the report beat are those of release 1.6, and core_clk still runs at 100 MHz.
+
+Software sees no change. The register map, ID 0x43530101, the function and the
+cycle counts are those of release 1.6, and the workload still takes 35,036
+cycles. No register tells the two releases apart, so these notes name the
+release.
+
+The abstracts were compared with ``scripts/lef_compare.py``, release 1.6's
+hand-off LEF against release 1.7's. It reports them DIFFERENT in 225 items:
+the size, the VDD and VSS pins, the obstructions and all 221 signal pins. Both
+abstracts hold the same 223 pins with the same directions, uses, layers and
+shapes, in the same order on the same edges. The die is 526.56 um wider and
+313.74 um shorter. The obstructions cover the whole outline on Metal1 to
+TopMetal1 in both, so they now measure 3,229.92 x 1,625.40 um.
+
+All 117 north pins moved 313.74 um south with the top edge. The report bus
+moved 1.92 to 261.60 um east and the sample bus 265.92 to 524.16 um east, so
+the pitch along the edge grew on the report bus (16.80 or 17.28 um, against
+12.48 or 12.96 um) and on the sample bus (22.56 um, against 17.28 or 17.76
+um). The 104 west pins moved 1.26 to 312.48 um south, at a pitch of 6.30 or
+6.72 um in place of 9.24 or 9.66 um. They take the span between 20 um above
+the second macro row (904.56 um) and 20 um below the core's top (1,594.06 um),
+with centres from y = 908.04 to 1,590.54 um. No pin kept its place.
+
+The supply straps keep their width of 4 um, their pitch of 100 um and the x
+positions of release 1.6's 27 straps of each net. Five more straps of each net
+lie east of those on the wider die, VDD at x = 2,778.08 to 3,178.08 um and VSS
+at x = 2,728.08 to 3,128.08 um, so each net has 32. The north ends of all
+straps moved from y = 1,928 um to 1,614 um. The chip's floorplan, its supply
+connection and its routing to the block are therefore redone.
+
+The timing views keep release 1.6's interface. The three Liberty views hold
+the same pins with the same directions and the same arcs by pin, related pin
+and timing type as release 1.6's, at every corner. The constraints by mode
+hold release 1.6's port budgets, and their reference pins name leaf clock pins
+of release 1.7's netlist. The clock latency in the models moved with the new
+tree (section 6).
+
+Inside the block every macro moved with the outline (section 1.1), and the
+capture buffers stay flush with the north edge in its middle. The chip sees
+the macros only through the abstract.
+
+The table compares the two releases for the chip.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.6 (run 27's views)
+     - Release 1.7 (run 29's views)
+   * - die
+     - 2,703.36 x 1,939.14 um (5,242,194 um2)
+     - 3,229.92 x 1,625.40 um (5,249,912 um2)
+   * - core
+     - 2,683.20 x 1,916.46 um, 507 rows
+     - 3,209.76 x 1,602.72 um, 424 rows
+   * - report bus pins, north (centres)
+     - x = 36.48 to 888.48 um
+     - x = 38.40 to 1,150.08 um
+   * - sample bus pins, north (centres)
+     - x = 1,817.28 to 2,664.48 um
+     - x = 2,083.20 to 3,188.64 um
+   * - west pins (centres)
+     - y = 909.30 to 1,903.02 um
+     - y = 908.04 to 1,590.54 um
+   * - supply straps, TopMetal1, 4 um at a 100 um pitch
+     - 27 VDD (x = 78.08 to 2,678.08 um), 27 VSS (x = 28.08 to 2,628.08 um),
+       y = 11 to 1,928 um
+     - 32 VDD (x = 78.08 to 3,178.08 um), 32 VSS (x = 28.08 to 3,128.08 um),
+       y = 11 to 1,614 um
+   * - core_clk latency in the slow model
+     - 1.715 to 1.973 ns
+     - 1.835 to 2.026 ns
+   * - pclk latency in the slow model
+     - 0.757 to 0.844 ns
+     - 0.894 to 0.968 ns
+   * - core_clk minimum period in the slow model
+     - 8.694 ns
+     - 8.546 ns
+   * - s_axis_sample_tready clock-to-output, slow model
+     - 3.156 ns
+     - 3.504 ns
+   * - report outputs, worst clock-to-output, slow model
+     - 3.072 ns
+     - 2.880 ns
+   * - APB inputs, worst setup arc, slow model
+     - 5.277 ns
+     - 4.703 ns
+   * - smallest setup slack of the read-back, slow
+     - 2.922 ns at 10 ns (m_axis_report_tready)
+     - 2.905 ns at 10 ns (m_axis_report_tready)
+   * - static IR drop, VDD and VSS (sign-off)
+     - 0.0485%, 0.0777%
+     - 0.0977%, 0.0314%
+   * - power on the workload, typical (sign-off)
+     - 19.12 mW at 10 ns
+     - 19.18 mW at 10 ns
+   * - utilization (decap and fill left out)
+     - 52.05%
+     - 52.08%
+   * - placed and routed cells
+     - 57,096, of which 1,620 spares
+     - 57,307, of which 1,560 spares
+   * - workload cycles (limit 50,000)
+     - 35,036
+     - 35,036
+
+A chip whose clock tree balances the block's internal latency takes the
+figures of section 6 in place of release 1.6's.
+
+14.1 Base for metal-only fixes
+------------------------------
+
+The base holds 104 spare clusters with 1,560 spare instances (208 flops and
+104 clock gates among them) and 35,693 decap cells of 435,177 um2. Of the 96
+core_clk clusters, 86 lie on the grid, 8 were added for reach and 2 sit beside
+units, and 8 clusters are on pclk. The same grid pitch gives fewer clusters on
+the wider and lower core. Every row site lies within about 150 um of a cluster
+(149.0 um at the farthest of 29,354 sampled sites). Each cluster holds the
+cells of release 1.6's clusters with their clock gate (section 12.1), and a
+fix takes its cells as for release 1.6. Such a fix is judged by sign-off's
+frozen check against release 1.7's database or DEF, which the hand-off keeps
+for that purpose.
