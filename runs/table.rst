@@ -269,3 +269,21 @@ route, and area the utilization of the core (cells and macros).
      - 0 (main rules, extra rules clean)
      - 52.05%
      - 57,096
+   * - 28
+     - release 1.7 outline under the die ceiling and the height and aspect limits (424 rows, 6,687 sites); second bin row spread evenly against a wide middle opening, both to global route; the even spread kept and routed
+     - 1.454 (flow, even spread; global route 1.506, opening 1.236)
+     - 0
+     - 0.058 (flow)
+     - 0
+     - 0
+     - 52.08%
+     - 57,307
+   * - 29
+     - release 1.7 on the 2:1 outline: request_held in the port arbiter, netlist proved equal to release 1.6's; make signoff PASS from a clean clone, --release PASS; hand-off read back at 10 ns; extra DRC rules clean (862 rules)
+     - 1.454 (flow; sign-off 1.535)
+     - 0
+     - 0.058 (flow; sign-off 0.072)
+     - 0
+     - 0 (main rules, extra rules clean)
+     - 52.08%
+     - 57,307
