@@ -6,8 +6,7 @@
     "rtl/reset_sync.sv",
     "rtl/clock_gate.sv",
     "rtl/bin_bank.sv",
-    "rtl/capture_ram.sv",
-    "rtl/capture_port.sv",
+    "rtl/two_port/capture_ram.sv",
     "rtl/cdc_handshake.sv",
     "rtl/sample_intake.sv",
     "rtl/sample_window.sv",
@@ -16,19 +15,21 @@
     "rtl/offset_combiner.sv",
     "rtl/bin_accumulator.sv",
     "rtl/candidate_list.sv",
-    "rtl/sss_capture.sv",
+    "rtl/two_port/sss_capture.sv",
     "rtl/sss_multiplier.sv",
     "rtl/sss_twiddle_rom.sv",
-    "rtl/sss_group.sv",
+    "rtl/two_port/sss_butterfly.sv",
     "rtl/sss_msearch.sv",
     "rtl/nid1_decode.sv",
-    "rtl/sss_detector.sv",
+    "rtl/two_port/sss_detector.sv",
     "rtl/report_stream.sv",
     "rtl/search_control.sv",
     "rtl/apb_regs.sv",
     "rtl/cell_searcher.sv"
   ],
-  "inc": [],
+  "inc": [
+    "rtl/two_port"
+  ],
   "clocks": [
     {
       "port": "core_clk",
@@ -83,11 +84,11 @@
   "model": "model/cell_searcher_model.py",
   "macros": [
     "RM_IHPSG13_1P_1024x64_c2_bm_bist",
-    "RM_IHPSG13_1P_1024x32_c2_bm_bist"
+    "RM_IHPSG13_2P_1024x32_c2_bm_bist"
   ],
   "platform": "ihp-sg13g2",
   "flow": {
-    "config": "flow/settings.mk",
+    "config": "flow/cell_searcher.mk",
     "sdc": [
       "constraints/func.sdc"
     ]

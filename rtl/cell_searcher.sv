@@ -135,26 +135,13 @@ module cell_searcher #(
   logic [7:0][2:0]  entry_offset;
   logic [7:0]       entry_sample;
 
-  // Capture buffers
-  logic             cap_write;
-  logic [9:0]       cap_addr;
-  logic [31:0]      cap_data0;
-  logic [31:0]      cap_data1;
-  logic             req_valid;
-  logic             req_write;
-  logic [9:0]       req_addr;
-  logic [31:0]      req_data0;
-  logic [31:0]      req_data1;
-  logic             req_ready;
-  logic             detector_busy;
-  logic [2:0]       detector_slot;
-  logic             port_en;
-  logic             port_we;
-  logic [9:0]       port_addr;
-  logic [31:0]      port_data0;
-  logic [31:0]      port_data1;
-  logic [31:0]      rd_data0;
-  logic [31:0]      rd_data1;
+  // Capture buffers. Their nets and the capture and detection units below
+  // differ between the two configurations, the two-port design of the
+  // drive-test block and the single-port design of the lower-cost block
+  // (Block Specification, section 16): each configuration's design file
+  // names the folder whose fragments are included, rtl/two_port or
+  // rtl/single_port.
+  `include "capture_nets.svh"
   logic             capture_done;
 
   // Detector
@@ -421,109 +408,7 @@ module cell_searcher #(
   // SSS capture and detection
   // --------------------------------------------------------------------------
 
-  sss_capture u_capture (
-    .clk             (core_clk),
-    .rst_n           (core_reset_n),
-    .test_enable     (scan_en),
-    .search_start    (search_start),
-    .search_abort    (search_abort),
-    .first_index     (capture_first),
-    .first_halfframe (capture_halfframe),
-    .first_remainder (capture_remainder),
-    .list_final      (list_final),
-    .entry_position  (entry_position),
-    .entry_sample    (entry_sample),
-    .entry_nid2      (entry_nid2),
-    .entry_offset    (entry_offset),
-    .smp_valid       (smp_valid),
-    .smp_ready       (smp_ready),
-    .smp_index       (smp_index),
-    .smp_data        (smp_data),
-    .cap_write       (cap_write),
-    .cap_addr        (cap_addr),
-    .cap_data0       (cap_data0),
-    .cap_data1       (cap_data1),
-    .job_valid       (job_valid),
-    .job_ready       (job_ready),
-    .job_slot        (job_slot),
-    .job_offset      (job_offset),
-    .job_nid2        (job_nid2),
-    .job_odd         (job_odd),
-    .capture_done    (capture_done)
-  );
-
-  capture_port u_capture_port (
-    .clk        (core_clk),
-    .rst_n      (core_reset_n),
-    .cap_write  (cap_write),
-    .cap_addr   (cap_addr),
-    .cap_data0  (cap_data0),
-    .cap_data1  (cap_data1),
-    .det_valid  (req_valid),
-    .det_write  (req_write),
-    .det_addr   (req_addr),
-    .det_data0  (req_data0),
-    .det_data1  (req_data1),
-    .det_ready  (req_ready),
-    .det_busy   (detector_busy),
-    .det_slot   (detector_slot),
-    .port_en    (port_en),
-    .port_we    (port_we),
-    .port_addr  (port_addr),
-    .port_data0 (port_data0),
-    .port_data1 (port_data1)
-  );
-
-  capture_ram u_capture_ram_0 (
-    .clk       (core_clk),
-    .rst_n     (core_reset_n),
-    .test_mode (test_mode),
-    .en        (port_en),
-    .we        (port_we),
-    .addr      (port_addr),
-    .wdata     (port_data0),
-    .rdata     (rd_data0)
-  );
-
-  capture_ram u_capture_ram_1 (
-    .clk       (core_clk),
-    .rst_n     (core_reset_n),
-    .test_mode (test_mode),
-    .en        (port_en),
-    .we        (port_we),
-    .addr      (port_addr),
-    .wdata     (port_data1),
-    .rdata     (rd_data1)
-  );
-
-  sss_detector u_detector (
-    .clk           (core_clk),
-    .rst_n         (core_reset_n),
-    .cfg_sss_shift (cfg_sss_shift),
-    .search_abort  (search_abort),
-    .job_valid     (job_valid),
-    .job_ready     (job_ready),
-    .job_slot      (job_slot),
-    .job_offset    (job_offset),
-    .job_nid2      (job_nid2),
-    .job_odd       (job_odd),
-    .res_valid     (res_valid),
-    .res_slot      (res_slot),
-    .res_nid1      (res_nid1),
-    .res_subframe  (res_subframe),
-    .res_metric    (res_metric),
-    .res_ok        (res_ok),
-    .req_valid     (req_valid),
-    .req_write     (req_write),
-    .req_addr      (req_addr),
-    .req_data0     (req_data0),
-    .req_data1     (req_data1),
-    .req_ready     (req_ready),
-    .rd_data0      (rd_data0),
-    .rd_data1      (rd_data1),
-    .busy          (detector_busy),
-    .busy_slot     (detector_slot)
-  );
+  `include "capture_units.svh"
 
   // --------------------------------------------------------------------------
   // Reports and control
