@@ -8,9 +8,23 @@ SHELL         := /bin/bash
 .SUFFIXES:
 
 PYTHON        ?= python3
-DESIGN_JSON   ?= design.json
 
-BUILD         := build
+# Two configurations of one tree, each with its own design file, layout
+# settings, build folder and sign-off configuration: the drive-test block
+# (cell_searcher, two-port capture buffers, the default) and the lower-cost
+# block (cell_searcher_lowcost, single-port capture buffers). CONFIG picks one
+# for the flow and the checks; make signoff signs off both.
+CONFIGS       := cell_searcher cell_searcher_lowcost
+CONFIG        ?= cell_searcher
+ifeq ($(filter $(CONFIG),$(CONFIGS)),)
+$(error CONFIG is '$(CONFIG)', not one of $(CONFIGS))
+endif
+DESIGN_JSON_cell_searcher         := design.json
+DESIGN_JSON_cell_searcher_lowcost := design_lowcost.json
+DESIGN_JSON     := $(DESIGN_JSON_$(CONFIG))
+CONFIG_SETTINGS := flow/$(CONFIG).mk
+
+BUILD         := build/$(CONFIG)
 TECH          := $(BUILD)/tech
 FLOW          := $(BUILD)/flow
 LOGS          := $(FLOW)/logs
@@ -18,6 +32,7 @@ REPORTS       := $(FLOW)/reports
 
 include tools/tools.mk
 include flow/settings.mk
+include $(CONFIG_SETTINGS)
 -include $(TECH)/tech.mk
 
 export THREADS
@@ -50,7 +65,7 @@ define layout_stage
 	$(PYTHON) scripts/check_log.py $(LOGS)/$(1).log $(PNR_LOG_ERRORS)
 endef
 
-LAYOUT_COMMON = flow/load.tcl flow/settings.mk tools/tools.mk $(TECH)/tech.tcl \
+LAYOUT_COMMON = flow/load.tcl flow/settings.mk $(CONFIG_SETTINGS) tools/tools.mk $(TECH)/tech.tcl \
                 $(FLOW_SDC) constraints/clocks.sdc constraints/exceptions.sdc
 
 # ------------------------------------------------------------------------------
@@ -58,7 +73,7 @@ LAYOUT_COMMON = flow/load.tcl flow/settings.mk tools/tools.mk $(TECH)/tech.tcl \
 # ------------------------------------------------------------------------------
 
 $(TECH)/tech.stamp: FORCE
-	@$(STAMP) $@ $(DESIGN_JSON) flow/tech_setup.py $(wildcard rtl/*.sv rtl/*.svh)
+	@$(STAMP) $@ $(DESIGN_JSON) flow/tech_setup.py $(wildcard rtl/*.sv rtl/*.svh rtl/*/*.sv rtl/*/*.svh)
 
 $(TECH)/tech.mk $(TECH)/tech.tcl &: $(TECH)/tech.stamp
 	$(PYTHON) flow/tech_setup.py --design $(DESIGN_JSON) --out $(TECH)
@@ -74,8 +89,11 @@ SYNTH_DIR      := $(FLOW)/synth
 SYNTH_NETLIST  := $(SYNTH_DIR)/$(DESIGN_TOP).v
 SYNTH_SDC      := constraints/synth.sdc
 
+# Files that the RTL includes from the configuration's include folders
+RTL_HEADERS     = $(wildcard $(addsuffix /*.svh,$(RTL_INCLUDES)))
+
 $(SYNTH_DIR)/synth.stamp: FORCE $(TECH)/tech.mk
-	@$(STAMP) $@ $(RTL_FILES) $(SYNTH_SCRIPT) $(SYNTH_SDC) $(FLOW_SDC) constraints/clocks.sdc \
+	@$(STAMP) $@ $(RTL_FILES) $(RTL_HEADERS) $(SYNTH_SCRIPT) $(SYNTH_SDC) $(FLOW_SDC) constraints/clocks.sdc \
 	    constraints/exceptions.sdc $(TECH)/tech.tcl --text "$(SYNTH_RUN) $(CLOCK_GATE_MIN_BITS)"
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/synth.stamp
@@ -329,16 +347,16 @@ DRC_FULL := $(BUILD)/drc_full
 drc-full: $(FINAL_GDS)
 	rm -rf $(DRC_FULL)
 	mkdir -p $(DRC_FULL)
-	sed 's/^extra_rules *= *false/extra_rules = true/' $(SIGNOFF_CONFIG) > $(DRC_FULL)/$(DESIGN_TOP).toml
-	grep -q '^extra_rules = true' $(DRC_FULL)/$(DESIGN_TOP).toml
-	signoff run $(DRC_FULL)/$(DESIGN_TOP).toml --only drc --out $(DRC_FULL)/out -j $(THREADS) \
+	sed 's/^extra_rules *= *false/extra_rules = true/' $(SIGNOFF_CONFIG) > $(DRC_FULL)/$(CONFIG).toml
+	grep -q '^extra_rules = true' $(DRC_FULL)/$(CONFIG).toml
+	signoff run $(DRC_FULL)/$(CONFIG).toml --only drc --out $(DRC_FULL)/out -j $(THREADS) \
 	    > $(DRC_FULL)/drc.log 2>&1; status=$$?; tail -n 20 $(DRC_FULL)/drc.log; exit $$status
 
 # ------------------------------------------------------------------------------
 # Floorplan and scan check
 # ------------------------------------------------------------------------------
 
-CHECK_FLOORPLAN = $(PYTHON) scripts/check_floorplan.py --settings flow/settings.mk \
+CHECK_FLOORPLAN = $(PYTHON) scripts/check_floorplan.py --settings flow/settings.mk --settings $(CONFIG_SETTINGS) \
                   --lef $(TECH_LEF) --lef $(CELL_LEF) $(addprefix --lef ,$(MACRO_LEFS))
 OUTLINE_BAD_CASE := tests/cases/outline_before_release.txt
 
@@ -399,10 +417,10 @@ pin-order: $(FLOW)/2_pins.odb
 EQ_DIR := $(FLOW)/eq
 
 $(EQ_DIR)/synth.stamp: FORCE $(SYNTH_NETLIST)
-	@$(STAMP) $@ $(SYNTH_NETLIST) $(RTL_FILES) tools/tools.mk $(EQUIV_JOB) $(EQUIV_NETLIST)
+	@$(STAMP) $@ $(SYNTH_NETLIST) $(RTL_FILES) $(RTL_HEADERS) tools/tools.mk $(EQUIV_JOB) $(EQUIV_NETLIST)
 
 $(EQ_DIR)/placed.stamp: FORCE $(PLACED_NETLIST)
-	@$(STAMP) $@ $(PLACED_NETLIST) $(RTL_FILES) tools/tools.mk $(EQUIV_JOB) $(EQUIV_NETLIST)
+	@$(STAMP) $@ $(PLACED_NETLIST) $(RTL_FILES) $(RTL_HEADERS) tools/tools.mk $(EQUIV_JOB) $(EQUIV_NETLIST)
 
 $(EQ_DIR)/synth.done: $(EQ_DIR)/synth.stamp
 	$(call equivalence_check,synth,$(SYNTH_NETLIST))
@@ -414,20 +432,32 @@ $(EQ_DIR)/placed.done: $(EQ_DIR)/placed.stamp
 
 equivalence: $(EQ_DIR)/synth.done $(EQ_DIR)/placed.done
 
-# Previous release
-PREVIOUS_RELEASE := 8915329
-RELEASE_DIR      := $(BUILD)/release_1_6
+# Previous release of each configuration. The lower-cost block is proved
+# against release 1.7's netlist, synthesized from its commit alone by its own
+# Makefile and scripts. The drive-test block is proved against release 1.5's
+# RTL (its rtl folder and design file) synthesized by this tree's script and
+# constraints, at 10 ns. Each call drops MAKEFLAGS, so that a variable set on
+# this command line can't change the release's netlist.
+PREVIOUS_RELEASE_cell_searcher         := 8ee7ce2
+PREVIOUS_RELEASE_cell_searcher_lowcost := 9b56ddf
+PREVIOUS_RELEASE := $(PREVIOUS_RELEASE_$(CONFIG))
+RELEASE_DIR      := $(BUILD)/release_$(PREVIOUS_RELEASE)
 RELEASE_NETLIST  := $(RELEASE_DIR)/build/flow/synth/$(DESIGN_TOP).v
 RELEASE_SOURCES  := Makefile design.json rtl constraints flow scripts tools
+RELEASE_SCRIPTS  := Makefile constraints flow scripts tools
 
-# Release 1.6 is synthesized from its commit alone, by its own Makefile and
-# scripts. The call drops MAKEFLAGS, so that a variable set on this command
-# line can't change the release's netlist.
 $(RELEASE_NETLIST): FORCE
 	rm -rf $(RELEASE_DIR)/src
 	mkdir -p $(RELEASE_DIR)/src
+ifeq ($(CONFIG),cell_searcher)
+	tar -c $(RELEASE_SCRIPTS) | tar -x -C $(RELEASE_DIR)/src
+	git archive $(PREVIOUS_RELEASE) rtl design.json | tar -x -C $(RELEASE_DIR)/src
+	env -u MAKEFLAGS $(MAKE) -C $(RELEASE_DIR)/src CONFIG=cell_searcher BUILD=$(abspath $(RELEASE_DIR))/build \
+	    THREADS=$(THREADS) synth
+else
 	git archive $(PREVIOUS_RELEASE) $(RELEASE_SOURCES) | tar -x -C $(RELEASE_DIR)/src
 	env -u MAKEFLAGS $(MAKE) -C $(RELEASE_DIR)/src BUILD=$(abspath $(RELEASE_DIR))/build THREADS=$(THREADS) synth
+endif
 
 # The byte comparison is printed for the record, and the proof decides.
 equivalence-release: $(RELEASE_NETLIST) $(SYNTH_NETLIST)
@@ -490,13 +520,13 @@ path-groups:
 	cat $(REPORTS)/groups.$(GROUP_NAME).rpt
 
 early: $(PLACED_DEF)
-	signoff run signoff/$(DESIGN_TOP).toml --early $(PLACED_DEF) --out $(FLOW)/early -j $(THREADS)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(FLOW)/early -j $(THREADS)
 
 # ------------------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------------------
 
-SIGNOFF_CONFIG := signoff/$(DESIGN_TOP).toml
+SIGNOFF_CONFIG := signoff/$(CONFIG).toml
 SIGNOFF_OUT    := $(BUILD)/signoff
 SIGNOFF_ARGS   ?=
 
@@ -512,23 +542,41 @@ signoff-slack: $(FINAL_DEF)
 	    > $(SIGNOFF_OUT)/slack.log 2>&1 || true
 	tail -n 40 $(SIGNOFF_OUT)/slack.log
 
-# The whole sign-off from a clean build. The command needs up to 31 GB, so its
-# log goes to the build folder and the recipe can run unattended
-# (make signoff > /dev/null 2>&1 &). The verdict and the project's checks
-# decide the exit status.
-SIGNOFF_CONFIGS = $(SIGNOFF_CONFIG)
+# The whole sign-off from a clean build, of both configurations. The command
+# needs up to 31 GB, so the two layouts are built side by side and then
+# signed off one after the other. Each log goes to its configuration's build
+# folder, and the recipe can run unattended (make signoff > /dev/null 2>&1 &).
+# The verdicts and the project's checks decide the exit status.
+SIGNOFF_LAYOUTS = $(addprefix signoff-layout-,$(CONFIGS))
+
+.PHONY: signoff-config $(SIGNOFF_LAYOUTS)
+
+$(SIGNOFF_LAYOUTS): signoff-layout-%:
+	rm -rf build/$*/flow build/$*/tech build/$*/views
+	$(MAKE) --no-print-directory CONFIG=$* gds views > build/$*.layout.log 2>&1 \
+	    || { tail -n 40 build/$*.layout.log; exit 1; }
 
 signoff:
-	rm -rf $(FLOW) $(TECH) $(VIEWS)
-	$(MAKE) gds views
-	@mkdir -p $(SIGNOFF_OUT)
+	@mkdir -p build
+	$(MAKE) -j 2 $(SIGNOFF_LAYOUTS)
 	status=0; \
-	for config in $(SIGNOFF_CONFIGS); do \
-	    log=$(SIGNOFF_OUT)/$$(basename $$config .toml).log; \
-	    signoff run $$config -j $(THREADS) $(SIGNOFF_ARGS) > $$log 2>&1 || status=$$?; \
-	    echo "== $$config"; tail -n 60 $$log; \
+	for config in $(CONFIGS); do \
+	    $(MAKE) --no-print-directory CONFIG=$$config signoff-config || status=1; \
 	done; \
-	for target in $(SIGNOFF_SCRIPTS); do $(MAKE) $$target || status=1; done; \
+	for config in $(CONFIGS); do \
+	    echo "== $$config: $$(grep -h '^SIGNOFF' build/$$config/signoff/$$config.log || echo 'no verdict')"; \
+	done; \
+	exit $$status
+
+# One configuration on its present layout: the sign-off command, then the
+# project's checks that read the final layout
+signoff-config:
+	$(call need_files,$(FINAL_DEF) $(FINAL_GDS) $(VIEWS)/$(DESIGN_TOP).lef)
+	@mkdir -p $(SIGNOFF_OUT)
+	status=0; log=$(SIGNOFF_OUT)/$(CONFIG).log; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) > $$log 2>&1 || status=$$?; \
+	echo "== $(SIGNOFF_CONFIG)"; tail -n 60 $$log; \
+	for target in $(SIGNOFF_SCRIPTS); do $(MAKE) --no-print-directory CONFIG=$(CONFIG) $$target || status=1; done; \
 	exit $$status
 
 # ------------------------------------------------------------------------------
@@ -672,42 +720,7 @@ power-report-bad:
 # Continuous integration and housekeeping
 # ------------------------------------------------------------------------------
 
-flow-ci: SPARE_STAGES = 6_spares 7_scan_stitch 8_detail_place
-flow-ci: place check-floorplan check-floorplan-bad check-constraints-bad spare-count spare-count-bad equivalence early
-
-# The sign-off command's function checks, on the sources alone
-CI_OUT          := $(BUILD)/ci
-CI_SIGNOFF_ONLY ?= lock,design,bench,mutants,coverage
-
-ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF_ONLY) --out $(BUILD)/signoff/ci -j $(THREADS)
-
-# The reference model's own tests, and the committed cases regenerated
-# byte for byte
-model-tests:
-	$(PYTHON) -m pytest -q -p no:cacheprovider tests/test_model.py
-	$(PYTHON) model/gen_cases.py
-	git diff --exit-code --stat -- tests/cases
-
-# Every step runs even after a failure, so that one CI run reports them all.
-CI_STEPS ?= model-tests ci-function unit-bench transform-bench transform-bench-bad request-hold-bad lanes-bench lanes-bench-bad timing-probe timing-probe-bad pair-probe pair-probe-bad \
-            shift-probe shift-probe-bad gate-probe gate-probe-bad start-probe start-probe-bad phase-probe phase-probe-bad \
-            flow-ci xcheck xcheck-bad xcheck-settle-bad scan-sim scan-sim-bad handoff-bad
-
-ci:
-	@mkdir -p $(CI_OUT); passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-	    start=$$(date +%s); \
-	    if $(MAKE) --no-print-directory $$step > $(CI_OUT)/$$step.log 2>&1; then \
-	        passed=$$((passed + 1)); verdict=PASS; \
-	    else \
-	        failed=$$((failed + 1)); verdict=FAIL; tail -n 40 $(CI_OUT)/$$step.log; \
-	    fi; \
-	    echo "$$verdict $$step ($$(( $$(date +%s) - start )) s)"; \
-	done; \
-	grep -h "^SIGNOFF" $(CI_OUT)/ci-function.log $(CI_OUT)/flow-ci.log || true; \
-	echo "ci: $$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+include scripts/ci.mk
 
 clean-flow:
 	rm -rf $(FLOW)

@@ -65,7 +65,11 @@ set aspect       $::env(CORE_ASPECT)
 set margin_x     $::env(CORE_MARGIN_X)
 set margin_y     $::env(CORE_MARGIN_Y)
 set die_ceiling  $::env(DIE_AREA_MAX_UM2)
+# A configuration without a height limit gives none.
 set die_tallest  $::env(DIE_HEIGHT_MAX_UM)
+if {$die_tallest eq "none"} {
+    set die_tallest Inf
+}
 set aspect_min   $::env(DIE_ASPECT_MIN)
 set aspect_max   $::env(DIE_ASPECT_MAX)
 

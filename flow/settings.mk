@@ -37,44 +37,21 @@ export FLOW_SDC              = constraints/func.sdc
 export CORE_UTILIZATION      = 52
 export UTILIZATION_MIN       = 51.5
 export UTILIZATION_MAX       = 52.5
-export CORE_ASPECT           = 2.0
 export CORE_MARGIN_X         = 10.08
 export CORE_MARGIN_Y         = 11.34
 
-# Standard cells of release 1.6's routed design (run 27, 1,076,542 um2,
-# spares included, decap left out) and its own growth from placement to the
-# routed design (29,932 um2). Release 1.7 lays out the same netlist.
-export ROUTED_CELL_AREA_UM2  = 1076542
-export POST_PLACE_GROWTH_UM2 = 29932
-
-# Outline: the strip under the neighbouring DSP block is at most 1,650 um
-# tall, and the die keeps 1.96 to 2.04 of width over height. 52% of the
-# routed cells and the 1,600,096 um2 of macros needs 5,147,381 um2 of core,
-# 425 rows at 2:1, whose die of 3,233.28 x 1,629.18 um (5,267,595 um2) passes
-# the area ceiling. The rule therefore takes the most rows whose 2:1 die
-# stays under the ceiling (424 rows, 1,602.72 um) and then the most sites of
-# 0.48 um under the ceiling and inside the aspect band, if fewer than 52%
-# needs: 6,687 sites (3,209.76 um), core 5,144,347 um2 at 52.03% planned. The
-# die is 3,229.92 x 1,625.40 um, 5,249,912 um2, aspect 1.987.
-export DIE_AREA_MAX_UM2      = 5250000
-export DIE_HEIGHT_MAX_UM     = 1650
-export DIE_ASPECT_MIN        = 1.96
-export DIE_ASPECT_MAX        = 2.04
-export CORE_WIDTH            = 3209.76
-export CORE_HEIGHT           = 1602.72
+# The outline, its limits and the measured cells that it is derived from
+# are the configuration's (flow/cell_searcher.mk, flow/cell_searcher_lowcost.mk).
 
 # ------------------------------------------------------------------------------
 # Macros
 # ------------------------------------------------------------------------------
 
 export MACRO_HALO            = 20
-export BIN_BANK_MASTER       = RM_IHPSG13_1P_1024x64_c2_bm_bist
-export CAPTURE_MASTER        = RM_IHPSG13_1P_1024x32_c2_bm_bist
 export BIN_BANKS_SOUTH       = 3
 export BIN_ROW_GAP           = 40
 export BIN_CHANNEL_HEIGHT    = 200
 export BIN_ROW2_MIN_GAP      = 300
-export BIN_ROW2_ARRANGEMENT  = spread
 export CAPTURE_GAP           = 40
 
 # ------------------------------------------------------------------------------
@@ -108,8 +85,6 @@ export MACRO_STRAP_M5_OFFSET = 6.0
 # Scan
 # ------------------------------------------------------------------------------
 
-export SCAN_CHAINS_CORE      = 7
-export SCAN_CHAINS_PCLK      = 1
 export SCAN_ENABLE_PORT      = scan_en
 export SCAN_FLOP_MAP         = sg13g2_dfrbp_1:sg13g2_sdfrbp_1 sg13g2_dfrbp_2:sg13g2_sdfrbp_2 \
                                sg13g2_dfrbpq_1:sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2:sg13g2_sdfrbpq_2
@@ -149,8 +124,6 @@ export SPARE_PITCH           = 260
 export SPARE_REACH           = 150
 export SPARE_SAMPLE_STEP     = 10
 export SPARE_SPACING         = 10
-export SPARE_UNITS           = u_control u_report
-export SPARE_CLUSTERS_PCLK   = 8
 
 # ------------------------------------------------------------------------------
 # Clock tree and repair
@@ -162,20 +135,13 @@ export SPARE_CLUSTERS_PCLK   = 8
 export CTS_CLUSTER_SIZE      = 8
 export CTS_MAX_SKEW          = 0.15
 
-# The advance stage is off at 10 ns. Clock to DOUT at the slow corner is 7.14
-# to 7.55 ns for the capture buffers and 7.16 to 7.58 ns for the bin banks,
-# at most 7.96 ns with the 5% derate, so a read with the read register's setup
-# (about 0.32 ns) and 300 ps of uncertainty needs about 8.55 to 8.58 ns of the
-# period. The SRAMs then take their clock from the tree like their read
-# registers. The stage and its settings stay for a faster grade.
-export MACRO_ADVANCE_STAGE   = off
+# Whether the SRAM clock advance stage runs is the configuration's.
 
 # With the stage on, the SRAMs are clocked ahead of their read registers by
 # the advance, within the bounds, from a buffer of their own fed by an upper
 # net of their tree. The buffer's delay and the tap price, the wire's delay in
 # ns per um, are first estimates, which delay buffers then correct.
 export MACRO_CLOCK_PORT      = core_clk
-export MACRO_CLOCK_PINS      = 7
 export MACRO_CLOCK_BUFFER    = sg13g2_buf_8
 export MACRO_BUFFER_DELAY    = 0.25
 export MACRO_ADVANCE         = 0.8

@@ -443,14 +443,17 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True, type=Path)
     parser.add_argument("--lef", action="append", required=True)
-    parser.add_argument("--settings", required=True, type=Path)
+    parser.add_argument("--settings", action="append", required=True, type=Path,
+                        help="settings files, read in order; a later one adds to the earlier")
     parser.add_argument("--pin-order", required=True, type=Path)
     parser.add_argument("--stage", choices=("placed", "routed"), default="placed")
     args = parser.parse_args()
 
     check = Checker()
     try:
-        settings = read_settings(args.settings)
+        settings = {}
+        for path in args.settings:
+            settings.update(read_settings(path))
         cells = read_lef(args.lef)
         layout = read_def(args.def_file)
         order = read_pin_order(args.pin_order)
