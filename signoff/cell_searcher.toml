@@ -1,5 +1,5 @@
 # ==============================================================================
-# cell_searcher.toml        Sign-off configuration of the cell searcher
+# cell_searcher.toml        Sign-off configuration of the drive-test block
 # ==============================================================================
 
 include = "signoff/cell_searcher.limits.toml"
@@ -10,9 +10,9 @@ design  = "design.json"
 # ------------------------------------------------------------------------------
 
 [files]
-synth = "build/flow/synth/cell_searcher.v"
-def   = "build/flow/final/cell_searcher.def"
-gds   = "build/flow/final/cell_searcher.gds"
+synth = "build/cell_searcher/flow/synth/cell_searcher.v"
+def   = "build/cell_searcher/flow/final/cell_searcher.def"
+gds   = "build/cell_searcher/flow/final/cell_searcher.gds"
 
 # ------------------------------------------------------------------------------
 # Platform
@@ -49,14 +49,9 @@ gds   = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_1024x64_c2_
 lib   = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_fast_1p32V_m55C.lib" }
 model = ["tb/bench_pkg.sv", "tb/sram_1p_model.sv"]
 
-# The flow platform has no views of this macro, so the kit's are named, which
-# the flow reads too. They state max_capacitance in their own unit, the
-# picofarad. The bench runs on the kit's model.
+# The two-port capture buffers' views are the flow platform's.
 [[macro]]
-name  = "RM_IHPSG13_1P_1024x32_c2_bm_bist"
-lef   = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_1024x32_c2_bm_bist.lef"
-gds   = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_1024x32_c2_bm_bist.gds"
-lib   = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_1024x32_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_1024x32_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_1024x32_c2_bm_bist_fast_1p32V_m55C.lib" }
+name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
 
 # ------------------------------------------------------------------------------
 # Scan
