@@ -9,7 +9,8 @@
 # Four states throughout. Timing checks are off because every model is
 # functional, and the kit's SRAM models would otherwise flag hold on
 # zero-delay edges.
-SIM_RUN          = poppy sim --threads $(CHECK_THREADS) --timescale 1ns/1ps -nospecify
+# The configuration's include folders are given to every run.
+SIM_RUN          = poppy sim --threads $(CHECK_THREADS) --timescale 1ns/1ps -nospecify $(addprefix +incdir+,$(RTL_INCLUDES))
 SIM_SEED        ?= 1
 SIM_WALL_S      ?= 900
 

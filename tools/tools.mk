@@ -105,9 +105,9 @@ simulation_tops = timeout $(SIM_WALL_S) $(SIM_RUN) --build-threads $(CHECK_THREA
 activity_simulation = $(call simulation_tops,$(1),$(2),$(3)) --activity $(4) --activity-scope $(5)
 
 # The simulator writes no activity inside a `celldefine module, and the kit's
-# model of the capture buffers' 1024x32 single-port SRAM is one, so the power
-# run allows these cells' pins to have none.
-ACTIVITY_MISSING_CELLS = RM_IHPSG13_1P_1024x32_c2_bm_bist
+# models of the capture buffers' SRAMs (the 1024x32 single-port and two-port)
+# are such modules, so the power run allows these cells' pins to have none.
+ACTIVITY_MISSING_CELLS = $(CAPTURE_MASTER)
 
 # ------------------------------------------------------------------------------
 # Power
