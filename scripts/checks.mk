@@ -5,6 +5,27 @@
 CHECKS          := $(BUILD)/checks
 CHECK_THREADS   ?= 4
 
+# Capture design of each configuration. Probes and bad inputs that differ
+# between the two designs are kept in a folder of that name under tests/probe
+# and tests/cases.
+CAPTURE_DESIGN_cell_searcher         := two_port
+CAPTURE_DESIGN_cell_searcher_lowcost := single_port
+CAPTURE_DESIGN  := $(CAPTURE_DESIGN_$(CONFIG))
+DESIGN_PROBES   := tests/probe/$(CAPTURE_DESIGN)
+DESIGN_CASES    := tests/cases/$(CAPTURE_DESIGN)
+
+ifeq ($(CAPTURE_DESIGN),)
+$(error no capture design for CONFIG $(CONFIG))
+endif
+
+# The floorplan check's bad outline (check-floorplan-bad) is the design's own.
+OUTLINE_BAD_CASE := $(DESIGN_CASES)/outline_before_release.txt
+
+# A check of one capture design stops at once on the other.
+define design_only
+	$(if $(filter $(1),$(CAPTURE_DESIGN)),,$(error $@ checks the $(1) design, and $(CONFIG) has the $(CAPTURE_DESIGN) one))
+endef
+
 # The latest layout netlist: the final one once it exists, else the placed one
 LAYOUT_NETLIST  ?= $(firstword $(wildcard $(FINAL_NETLIST)) $(PLACED_NETLIST))
 SCAN_REPORT     ?= $(REPORTS)/scan_chains.rpt
@@ -67,6 +88,7 @@ $(MACRO_STUBS): $(MACRO_LIBS_SLOW) scripts/checks.mk
 	    -p "$(foreach lib,$(MACRO_LIBS_SLOW),read_liberty -lib $(lib);) write_verilog -noattr -blackboxes $@"
 
 check-models: $(CELL_MODELS) $(MACRO_STUBS)
+	$(if $(filter rtl/$(CAPTURE_DESIGN),$(RTL_INCLUDES)),,$(error the RTL of $(CONFIG) does not include rtl/$(CAPTURE_DESIGN)))
 
 # ------------------------------------------------------------------------------
 # Scan shift
@@ -298,13 +320,14 @@ unit-bench:
 
 .PHONY: transform-bench transform-bench-bad
 
-# The detector, the port arbiter and both capture buffers on the kit's own
-# single-port model, against the words that the model gives after each pass.
-# The cases are regenerated first and must match the committed ones.
+# The single-port design's detector, port arbiter and both capture buffers on
+# the kit's own single-port model, against the words that the model gives
+# after each pass. The cases are regenerated first and must match the
+# committed ones. The two-port design has no such bench.
 TRANSFORM_DIR       := $(CHECKS)/transform
 TRANSFORM_BENCH     := tests/unit/transform_tb.sv
 TRANSFORM_CASES     := tests/cases/transform
-TRANSFORM_BAD_CASE  := tests/cases/transform_rounding_changed.patch
+TRANSFORM_BAD_CASE  := $(DESIGN_CASES)/transform_rounding_changed.patch
 TRANSFORM_PASS      := ^UNIT PASS transform
 TRANSFORM_BAD_LINE  := ^UNIT FAIL transform: .* first: .*word mismatch in pass
 TRANSFORM_MODELS     = $(filter %/RM_IHPSG13_1P_1024x32_c2_bm_bist.v %/RM_IHPSG13_1P_core_behavioral_bm_bist.v,$(MACRO_MODELS))
@@ -328,6 +351,7 @@ define transform_files
 endef
 
 transform-bench:
+	$(call design_only,single_port)
 	rm -rf $(TRANSFORM_DIR)/cases
 	$(PYTHON) model/gen_transform_cases.py --out $(TRANSFORM_DIR)/cases
 	diff -r $(TRANSFORM_CASES) $(TRANSFORM_DIR)/cases \
@@ -344,6 +368,7 @@ transform-bench:
 # The RTL with one rounding constant of the transform changed must fail on
 # a word of the slot, before any other check.
 transform-bench-bad:
+	$(call design_only,single_port)
 	rm -rf $(TRANSFORM_DIR)/bad
 	mkdir -p $(TRANSFORM_DIR)/bad
 	cp -r rtl $(TRANSFORM_DIR)/bad/rtl
@@ -361,10 +386,11 @@ transform-bench-bad:
 # A detector whose search read moves on while a capture write stalls it must
 # fail the transform bench on request_held. A time-out is no such failure,
 # even after the assertion has fired.
-REQUEST_HOLD_CASE   := tests/cases/request_moves_on_stall.patch
+REQUEST_HOLD_CASE   := $(DESIGN_CASES)/request_moves_on_stall.patch
 
 .PHONY: request-hold-bad
 request-hold-bad:
+	$(call design_only,single_port)
 	rm -rf $(TRANSFORM_DIR)/hold
 	mkdir -p $(TRANSFORM_DIR)/hold
 	cp -r rtl $(TRANSFORM_DIR)/hold/rtl
@@ -401,20 +427,9 @@ LANES_BAD_LINE  := report beat 4 of case workload_bad_report: got
 BENCH_PERIOD     := $(shell sed -n 's/^set core_clk_period *\([0-9.]*\)$$/\1/p' constraints/func.sdc)
 BENCH_CLOCK_ARGS := +period_ns=$(BENCH_PERIOD)
 
-# At 8.0 ns the bench's abort run fails its irq latency loop on one listed
-# miss, which lies in the bench (the sign-off pending list gives the reason).
-# A probe that runs it takes that failure, and no other, in place of BENCH
-# PASS, and still needs its own verdict.
-BENCH_MISS_RUN   := abort
-BENCH_MISS_LINE  := the first STATUS read showed ABORTED, so the irq latency was not measured
-
 # $(1) log, $(2) bench test
 define bench_verdict
-	grep -q '^BENCH PASS' $(1) || { \
-	    test "$(2)" = "$(BENCH_MISS_RUN)" && grep -q '^BENCH FAIL (1 errors in run $(BENCH_MISS_RUN))' $(1) \
-	        && test $$(grep -c '^ERROR at' $(1)) -eq 1 && grep -q '^ERROR at .*$(BENCH_MISS_LINE)' $(1) \
-	        && echo "listed miss in run $(2): $(BENCH_MISS_LINE)" | tee -a $(1); } \
-	    || { tail -n 20 $(1); echo "FAIL bench in run $(2), see $(1)"; exit 1; }
+	grep -q '^BENCH PASS' $(1) || { tail -n 20 $(1); echo "FAIL bench in run $(2), see $(1)"; exit 1; }
 endef
 
 # The bin banks run on the bench's own model, which logs every access for the
@@ -496,7 +511,12 @@ lanes-bench-bad: $(LANES_DIR)/files.f
 # ------------------------------------------------------------------------------
 
 PROBE_DIR       := $(CHECKS)/probe
-PROBE_TOP       := tests/probe/timing_probe.sv
+PROBE_TOP       := $(DESIGN_PROBES)/timing_probe.sv
+
+# The detector stalls on a write-back in the two-port design, and on any
+# access in the single-port design.
+PROBE_STALLS_two_port    := write-back
+PROBE_STALLS_single_port := access
 
 $(PROBE_DIR)/files.f: check-models FORCE
 	@mkdir -p $(@D)
@@ -529,7 +549,7 @@ timing-probe: $(PROBE_DIR)/files.f
 	    row=$$(grep -h '^PROBE ROW' $(PROBE_DIR)/run/$$lanes.log 2>/dev/null) || row="PROBE ROW $$lanes - - - - - - -"; \
 	    printf '%-6s  %-16s  %-11s  %-10s  %-7s  %-13s  %-8s  %s\n' $${row#PROBE ROW }; \
 	done; \
-	echo "Detector cycles a candidate (slot:cycles/access stall cycles), in detection order:"; \
+	echo "Detector cycles a candidate (slot:cycles/$(PROBE_STALLS_$(CAPTURE_DESIGN)) stall cycles), in detection order:"; \
 	for lanes in $(LANES_VALUES); do \
 	    grep -h '^PROBE DETECTOR' $(PROBE_DIR)/run/$$lanes.log 2>/dev/null | sed 's/.*detection order:/LANES '$$lanes':/' \
 	        || echo "LANES $$lanes: -"; \
@@ -555,19 +575,46 @@ timing-probe-bad: $(PROBE_DIR)/files.f
 # Detector write-backs and capture stalls
 # ------------------------------------------------------------------------------
 
-# The probe counts the write-backs of each detector job at the capture
-# buffers' port, which must be 640 with each word of the job's slot written
-# once a pass, and the detector accesses that a capture write stalls, with
-# those on a pass's turn from reads to writes or on a write. Case pairs is run
-# without gaps, and the back-pressure run of case offsets stalls at random.
-# Each run must stall the detector on a turn or a write.
+# The probe counts the write-backs of each detector job and the detector's
+# stalls behind capture writes. Case pairs is run without gaps, and the
+# back-pressure run of case offsets stalls at random. Every job must take
+# PAIR_WRITE_BACKS, and each run must stall the detector where a stall is
+# hardest to get right (PAIR_STALL_ON).
 PAIR_DIR        := $(CHECKS)/pairs
-PAIR_TOP        := tests/probe/pair_stall_probe.sv
+PAIR_TOP        := $(DESIGN_PROBES)/pair_stall_probe.sv
 PAIR_RUNS       := pairs offsets_gaps
 PAIR_ARGS_pairs        := +test=offsets +case=pairs
 PAIR_ARGS_offsets_gaps := +test=backpressure +case=offsets +gaps=30 +stall=60 +seed=1
 PAIR_ARGS_workload     := +test=workload
-PAIR_BAD_CASE   := tests/cases/port_enables_held.patch
+
+# Two-port design: a capture write stalls the write-back on port A, and a
+# stall on a pair cycle must hold the pair. The butterfly with its pair flag
+# set on every stall, which leaves every report as it was, must fail the
+# write-back count in case pairs.
+ifeq ($(CAPTURE_DESIGN),two_port)
+PAIR_WRITE_BACKS := 1024
+PAIR_JOB_RULE    := 1,024 write-backs
+PAIR_STALL_COUNT := stalls that start on one
+PAIR_STALL_ON    := pair cycle
+PAIR_BAD_CASE    := $(DESIGN_CASES)/pair_valid_set_on_stall.patch
+PAIR_BAD_CHANGE  := changed butterfly
+PAIR_BAD_RUNS    := pairs
+endif
+
+# Single-port design: a capture write stalls any access of the detector at
+# the shared port, and every word of the slot is written once a pass. Port
+# enables that hold while the port is idle repeat its last access, which
+# leaves every report as it was. The bench must pass the workload and case
+# pairs with them, and the probe must fail both on the write-back count.
+ifeq ($(CAPTURE_DESIGN),single_port)
+PAIR_WRITE_BACKS := 640
+PAIR_JOB_RULE    := 640 write-backs, each word once a pass in its slot
+PAIR_STALL_COUNT := stalls on a turn or a write
+PAIR_STALL_ON    := turn or a write
+PAIR_BAD_CASE    := $(DESIGN_CASES)/port_enables_held.patch
+PAIR_BAD_CHANGE  := held enables
+PAIR_BAD_RUNS    := workload pairs
+endif
 
 # $(1) file list, $(2) run name, $(3) folder of its log
 define pair_run
@@ -590,19 +637,20 @@ $(PAIR_DIR)/run/%.pass: FORCE
 	grep -q '^BENCH PASS' $(@D)/$*.log || { tail -n 20 $(@D)/$*.log; echo "FAIL bench in run $*, see $(@D)/$*.log"; exit 1; }
 	grep -q '^PROBE PASS' $(@D)/$*.log || { echo "FAIL pair probe in run $*, see $(@D)/$*.log"; exit 1; }
 	grep -qx 'exit status 0' $(@D)/$*.log || { tail -n 20 $(@D)/$*.log; echo "FAIL run $* did not exit cleanly"; exit 1; }
-	@turns=$$(sed -n 's/^PROBE PAIRS total .*stalls on a turn or a write \([0-9]*\)$$/\1/p' $(@D)/$*.log); \
-	test -n "$$turns" || { echo "FAIL no count of stalls on a turn or a write in $(@D)/$*.log"; exit 1; }; \
-	test "$$turns" -gt 0 || { echo "FAIL run $* stalled no access on a turn or a write"; exit 1; }
+	@stalls=$$(sed -n 's/^PROBE PAIRS total .*$(PAIR_STALL_COUNT) \([0-9]*\)$$/\1/p' $(@D)/$*.log); \
+	test -n "$$stalls" || { echo "FAIL no figure '$(PAIR_STALL_COUNT)' in $(@D)/$*.log"; exit 1; }; \
+	test "$$stalls" -gt 0 || { echo "FAIL run $* never stalled the detector on a $(PAIR_STALL_ON)"; exit 1; }
 	@touch $@
 
 pair-probe: $(PAIR_DIR)/files.f
 	rm -rf $(PAIR_DIR)/run
 	$(LANES_MAKE) $(foreach run,$(PAIR_RUNS),$(PAIR_DIR)/run/$(run).pass)
-	@echo "pair-probe: every job took 640 write-backs, each word once a pass in its slot, and each run stalled the detector on a turn or a write"
+	@echo "pair-probe: every job took $(PAIR_JOB_RULE), and each run stalled the detector on a $(PAIR_STALL_ON)"
 
-# Port enables that hold while the port is idle repeat its last access, which
-# leaves every report as it was. The bench must pass the workload and case
-# pairs with them, and the probe must fail both on the write-back count.
+$(PAIR_DIR)/bad/%.done: FORCE
+	$(call pair_run,$(PAIR_DIR)/bad/files.f,$*,$(@D))
+	@touch $@
+
 pair-probe-bad: check-models
 	rm -rf $(PAIR_DIR)/bad
 	mkdir -p $(PAIR_DIR)/bad
@@ -610,13 +658,12 @@ pair-probe-bad: check-models
 	patch -d $(PAIR_DIR)/bad -p1 --fuzz=0 --no-backup-if-mismatch < $(PAIR_BAD_CASE)
 	printf '%s\n' $(filter-out $(RTL_FILES),$(BENCH_FILES)) > $(PAIR_DIR)/bad/files.f
 	printf '%s\n' $(addprefix $(PAIR_DIR)/bad/,$(RTL_FILES)) $(PAIR_TOP) >> $(PAIR_DIR)/bad/files.f
-	$(call pair_run,$(PAIR_DIR)/bad/files.f,workload,$(PAIR_DIR)/bad)
-	$(call pair_run,$(PAIR_DIR)/bad/files.f,pairs,$(PAIR_DIR)/bad)
-	@for run in workload pairs; do \
+	$(LANES_MAKE) $(foreach run,$(PAIR_BAD_RUNS),$(PAIR_DIR)/bad/$(run).done)
+	@for run in $(PAIR_BAD_RUNS); do \
 	    log=$(PAIR_DIR)/bad/$$run.log; \
-	    grep -q '^BENCH PASS' $$log || { tail -n 20 $$log; echo "FAIL the bench itself failed on the held enables in run $$run"; exit 1; }; \
-	    if grep -q '^PROBE PASS' $$log; then echo "FAIL the pair probe passed the held enables in run $$run"; exit 1; fi; \
-	    grep -q '^PROBE FAIL: .* did not take 640 write-backs' $$log \
+	    grep -q '^BENCH PASS' $$log || { tail -n 20 $$log; echo "FAIL the bench itself failed on the $(PAIR_BAD_CHANGE) in run $$run"; exit 1; }; \
+	    if grep -q '^PROBE PASS' $$log; then echo "FAIL the pair probe passed the $(PAIR_BAD_CHANGE) in run $$run"; exit 1; fi; \
+	    grep -q '^PROBE FAIL: .* did not take $(PAIR_WRITE_BACKS) write-backs' $$log \
 	        || { echo "FAIL the pair probe failed in run $$run, but not on the write-back count"; exit 1; }; \
 	done
 	@echo "the bad input failed as it must"
@@ -673,7 +720,7 @@ $(SHIFT_DIR)/run/%.pass: FORCE
 	$(call shift_run,$(SHIFT_DIR)/files.f,$*,$(@D))
 	$(call bench_verdict,$(@D)/$*.log,$(patsubst +test=%,%,$(firstword $(SHIFT_ARGS_$*))))
 	grep -q '^PROBE PASS' $(@D)/$*.log || { echo "FAIL shift probe in run $*, see $(@D)/$*.log"; exit 1; }
-	grep -qx 'exit status 0' $(@D)/$*.log || { grep -qx 'exit status 1' $(@D)/$*.log && grep -q '^listed miss in run' $(@D)/$*.log; } || { tail -n 20 $(@D)/$*.log; echo "FAIL run $* did not exit cleanly"; exit 1; }
+	grep -qx 'exit status 0' $(@D)/$*.log || { tail -n 20 $(@D)/$*.log; echo "FAIL run $* did not exit cleanly"; exit 1; }
 	@touch $@
 
 # Every run side by side, then each run's verdict and its searches, with
@@ -724,7 +771,7 @@ shift-probe-bad: check-models
 # Every gate must open, and every wrapper read, in at least one run.
 GATE_DIR        := $(CHECKS)/gates
 GATE_TOPS       := clock_gate_probe read_register_probe
-GATE_FILES      := tests/probe/clock_gate_probe.sv tests/probe/read_register_probe.sv
+GATE_FILES      := tests/probe/clock_gate_probe.sv $(DESIGN_PROBES)/read_register_probe.sv
 GATE_RUNS       := workload fullwin backpressure abort registers resets
 
 # $(1) file list, $(2) bench test, $(3) folder of its log
@@ -748,7 +795,7 @@ $(GATE_DIR)/run/%.pass: FORCE
 	$(call bench_verdict,$(@D)/$*.log,$*)
 	grep -q '^PROBE PASS clock gates' $(@D)/$*.log || { echo "FAIL clock gate probe in run $*, see $(@D)/$*.log"; exit 1; }
 	grep -q '^PROBE PASS read registers' $(@D)/$*.log || { echo "FAIL read register probe in run $*, see $(@D)/$*.log"; exit 1; }
-	grep -qx 'exit status 0' $(@D)/$*.log || { grep -qx 'exit status 1' $(@D)/$*.log && grep -q '^listed miss in run' $(@D)/$*.log; } || { tail -n 20 $(@D)/$*.log; echo "FAIL run $* did not exit cleanly"; exit 1; }
+	grep -qx 'exit status 0' $(@D)/$*.log || { tail -n 20 $(@D)/$*.log; echo "FAIL run $* did not exit cleanly"; exit 1; }
 	@touch $@
 
 gate-probe: $(GATE_DIR)/files.f
@@ -765,6 +812,9 @@ gate-probe: $(GATE_DIR)/files.f
 # instances that it changes, and pass the other.
 GATE_BAD_CASES  := lane_gate_sce_high read_register_always_loads
 
+GATE_BAD_PATCH_lane_gate_sce_high         := tests/cases/lane_gate_sce_high.patch
+GATE_BAD_PATCH_read_register_always_loads := $(DESIGN_CASES)/read_register_always_loads.patch
+
 GATE_BAD_FAIL_lane_gate_sce_high         := ^PROBE FAIL: clock gates, 1 of
 GATE_BAD_LINE_lane_gate_sce_high         := ^PROBE GATE .*\.g_group\[1\]\.u_lane_gate opened .*, 0 missed, [1-9][0-9]* extra
 GATE_BAD_PASS_lane_gate_sce_high         := ^PROBE PASS read registers
@@ -777,7 +827,7 @@ $(GATE_DIR)/bad/%.bad: check-models FORCE
 	rm -rf $(@D)/$*
 	mkdir -p $(@D)/$*
 	cp -r rtl $(@D)/$*/rtl
-	patch -d $(@D)/$* -p1 --fuzz=0 --no-backup-if-mismatch < tests/cases/$*.patch
+	patch -d $(@D)/$* -p1 --fuzz=0 --no-backup-if-mismatch < $(GATE_BAD_PATCH_$*)
 	printf '%s\n' $(filter-out $(RTL_FILES),$(BENCH_FILES)) > $(@D)/$*/files.f
 	printf '%s\n' $(addprefix $(@D)/$*/,$(RTL_FILES)) $(GATE_FILES) >> $(@D)/$*/files.f
 	$(call gate_run,$(@D)/$*/files.f,workload,$(@D)/$*)
