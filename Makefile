@@ -583,7 +583,11 @@ signoff-config:
 # Layout pictures
 # ------------------------------------------------------------------------------
 
-LAYOUT_PICTURE := doc/layout.png
+# The drive-test block's picture is doc/layout.png, the lower-cost block's
+# doc/layout_lowcost.png.
+LAYOUT_PICTURE_cell_searcher         := doc/layout.png
+LAYOUT_PICTURE_cell_searcher_lowcost := doc/layout_lowcost.png
+LAYOUT_PICTURE := $(LAYOUT_PICTURE_$(CONFIG))
 
 picture: $(FLOW)/placed.png $(FINAL_DIR)/routed.png $(FLOW)/congestion.png
 
