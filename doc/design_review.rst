@@ -677,3 +677,100 @@ medium and three low faults were shown.
        it.
      - the placement and global-route trial of both second-row arrangements
        (run 28)
+
+9 Release 1.8 review
+====================
+
+The review of the plan of release 1.8, two configurations of the block from
+one source tree (*Block Specification*, section 16), found one high, two
+medium and two low faults, in the drive-test block at 10 ns, in the
+lower-cost block kept as release 1.7 and in the checks that hold both. The
+table gives each fault with its failing case, the fix taken and the run and
+checks that cover it. Run 30 is the work in the working tree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 29
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - J1
+     - The default configuration cannot be counted on to pass the mutants
+       bar. Its RTL is release 1.5's, so sign-off's mutants check draws the
+       mutants of releases 1.3 to 1.5. Survivors 8, 12, 15 and 16 change
+       nothing at the ports, and mutant 20 is set aside only when the
+       check's analysis finishes inside its fixed CPU limit of 20 s.
+     - high
+     - The drive-test block is judged as release 1.3 was. The mutants
+       check's 'tool:' row in sign-off's list of pending checks carries this
+       release's counts, release 1.5's probes of the two-port design stand
+       in and run in CI, and the release runs are reported in the README
+       and the run record as they come. The bench stays locked
+       (*Block Specification*, section 16.6).
+     - the sign-off of the drive-test block in run 30 (25 of 30 against 26,
+       control 19 of 20, mutant 20's analysis cut off at 16.95 s) and the
+       release runs of both configurations; the probes' bad inputs in CI
+       (``make gate-probe-bad``, ``make pair-probe-bad``, ``make
+       timing-probe-bad``, ``make shift-probe-bad``, ``make
+       xcheck-settle-bad``)
+   * - J2
+     - The plan's expected die was the core area. Under release 1.7's
+       outline rule at 52% and 1.4:1, 966,794 to 976,588 um2 of routed
+       cells give a die of about 5,516,000 to 5,535,000 um2. The ceiling of
+       5,560,000 um2 is reached at about 989,000 um2 of cells, and 52.5% on
+       a die at the ceiling at about 1,016,500 um2. With the advance off, the SRAMs' input hold
+       cells (about 15,500 um2) return.
+     - medium
+     - The outline is derived from the first routed design at 10 ns
+       (978,638 um2 of cells). The core is 2,755.20 x 1,973.16 um and the
+       die 2,775.36 x 1,995.84 um (5,539,175 um2, aspect 1.391), with
+       52.00% planned (*Block Specification*, section 16.5).
+     - the outline derivation from the first routed design (run 30); the
+       floorplan check on the routed design (51.97%, run 30); sign-off's
+       die-area and aspect goals (run 30)
+   * - J3
+     - The plan gave the two-port read as 8.5 ns. B_DOUT reaches 7.71 ns at
+       the slow corner and 8.10 ns with the 5% derate, so with the read
+       register's setup and 300 ps of uncertainty the read needs about
+       8.72 ns, which leaves about 1.28 ns for wire and skew.
+     - low
+     - The specification derives 8.72 ns and the margin of 1.28 ns. The
+       advance stage stays off, and every SRAM is a sink of the core_clk
+       tree like its read registers (*Block Specification*, section 16.4).
+     - the memory path report at 10 ns (``make memory-paths``, run 30): read
+       setup +1.470 ns at slow on capture buffer 1, read hold +2.474 ns at
+       fast
+   * - J4
+     - A shared unit's growth can break the lower-cost outline unseen.
+       Release 1.7 leaves 21,798 um2 of cells before 52.5% on a die at its
+       ceiling, and a change to a shared unit that is laid out only in the
+       default configuration leaves the lower-cost layout untried.
+     - medium
+     - CI places both configurations and runs the floorplan check on each,
+       and 21,798 um2 of routed cells is the area budget of a change to a
+       shared unit (*Block Specification*, section 16.7).
+     - CI (``make ci``, the layout flow through detailed placement with the
+       floorplan check and its bad input, in each configuration)
+   * - J5
+     - The DEF hash assumes that only flow commands change the lower-cost
+       DEF, but the flat netlist names instances by hierarchy path, so
+       moving the capture and detection units into fragments could change
+       the DEF without any change of function.
+     - low
+     - Release 1.7's instance paths are kept where the split allows, since
+       the fragments give the units release 1.7's instance names, and the
+       run record names the cause of any difference (*Block Specification*,
+       section 16.2).
+     - the lower-cost final DEF's SHA-256 against run 29's (f5356246...,
+       the same in run 30), with its netlist byte-identical with release
+       1.7's and proved equal (31,148 of 31,148 compare points, run 30);
+       the sign-off of the lower-cost configuration
+
+One finding of the runs is not a fault of the plan. Sign-off's record check
+still held release 1.7's figures under the name cell_searcher, so it failed
+on the drive-test block in run 30. Release 1.7's rows were renamed
+cell_searcher_lowcost, whose layout is unchanged, and the drive-test block's
+figures were written under cell_searcher.

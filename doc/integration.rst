@@ -6,18 +6,24 @@
 ARCATA-SRCH Cell Searcher: Integration Notes
 =============================================
 
-These notes describe release 1.7 and its views, as built by run 29. Release
-1.7 is release 1.6's design laid out again on an outline of about 2:1, so
-that the block fits a strip under the neighbouring DSP block. Its synthesized
-netlist is byte-identical with release 1.6's, and the equivalence checker
-proved the two equal (31,148 of 31,148 compare points, run 28). It runs
-core_clk at 100 MHz (10 ns) at the slow corner and has release 1.6's ports,
-pin order, pin edges and layers, interfaces, budgets in ns and register map,
-and ID still reads 0x43530101. The outline, the pin places and the supply
-straps are new, so the abstract differs from release 1.6's. Every figure
-below is read from the layout and views of run 29 unless another source is
-named. Section 14 lists what changed for the chip since release 1.6, and
-sections 8 to 13 are kept as the history of releases 1.1 to 1.6.
+Release 1.8 builds the block in two configurations, the drive-test block
+(cell_searcher, the default) and the lower-cost block
+(cell_searcher_lowcost), and each has its own views. Sections 1 to 7 of
+these notes describe release 1.7 and its views, as built by run 29, and hold
+unchanged for the lower-cost block, whose views are release 1.7's. Section 15
+gives both configurations of release 1.8 and the drive-test block's views.
+
+Release 1.7 is release 1.6's design laid out again on an outline of about 2:1,
+so that the block fits a strip under the neighbouring DSP block. Its
+synthesized netlist is byte-identical with release 1.6's, and the equivalence
+checker proved the two equal (31,148 of 31,148 compare points, run 28). It
+runs core_clk at 100 MHz (10 ns) at the slow corner and has release 1.6's
+ports, pin order, pin edges and layers, interfaces, budgets in ns and register
+map, and ID still reads 0x43530101. The outline, the pin places and the supply
+straps are new, so the abstract differs from release 1.6's. Every figure below
+is read from the layout and views of run 29 unless another source is named.
+Section 14 lists what changed for the chip since release 1.6, and sections 8
+to 13 are kept as the history of releases 1.1 to 1.6.
 
 Run 29 laid out commit 60c693a from a clean clone. Sign-off of the same
 layout in the working tree first passed 29 checks and failed the record
@@ -287,10 +293,11 @@ SRAM (*Flow tools*, section 4).
 6 Hand-off views
 ================
 
-``make handoff`` builds every view from the committed files and collects them
-in build/handoff with MANIFEST.txt, which gives each file's size and SHA-256
-and the commit that built it. The table lists the 16 views, 560,163,454 bytes
-in all, with the sizes of the built files of run 29.
+``make handoff`` builds every view of the configuration that CONFIG names
+from the committed files and collects them in build/CONFIG/handoff
+(build/handoff in release 1.7) with MANIFEST.txt, which gives each file's
+size and SHA-256 and the commit that built it. The table lists the 16 views,
+560,163,454 bytes in all, with the sizes of the built files of run 29.
 
 .. list-table::
    :header-rows: 1
@@ -1137,3 +1144,279 @@ cells of release 1.6's clusters with their clock gate (section 12.1), and a
 fix takes its cells as for release 1.6. Such a fix is judged by sign-off's
 frozen check against release 1.7's database or DEF, which the hand-off keeps
 for that purpose.
+15 Release 1.8: two configurations
+==================================
+
+Release 1.8 builds the block in two configurations from one source tree
+(*Block Specification*, section 16). The table gives each with its views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Drive-test block
+     - Lower-cost block
+   * - configuration (CONFIG)
+     - cell_searcher, the default
+     - cell_searcher_lowcost
+   * - design
+     - release 1.5's function and RTL at 10 ns
+     - release 1.7
+   * - capture buffers
+     - two-port RM_IHPSG13_2P_1024x32_c2_bm_bist
+     - single-port RM_IHPSG13_1P_1024x32_c2_bm_bist
+   * - die
+     - 2,775.36 x 1,995.84 um (5,539,175 um2)
+     - 3,229.92 x 1,625.40 um (5,249,912 um2)
+   * - hand-off
+     - build/cell_searcher/handoff
+     - build/cell_searcher_lowcost/handoff
+   * - integration notes
+     - section 15.1
+     - sections 1 to 7 and 15.2
+
+``make handoff`` with CONFIG set builds one configuration's views. Both
+hand-offs hold the 16 views of section 6 under the same file names, and both
+abstracts name the macro cell_searcher, so a chip takes the views of one
+configuration. Software sees release 1.4's function in both, and ID reads
+0x43530101. No register tells the configurations apart, so these notes name
+the configuration.
+
+15.1 Drive-test block
+---------------------
+
+The drive-test block is release 1.5's design closed with core_clk at
+100 MHz (10 ns) in place of 125 MHz. Its synthesized netlist is the one that
+release 1.5's RTL gives at 10 ns, byte-identical and proved equal by the
+equivalence checker (28,122 of 28,122 compare points, run 30). It has release
+1.5's ports, pin order, pin edges and layers, interfaces, budgets in ns,
+register map and report beat. The figures of this section are read from the
+layout and views of run 30, built in the working tree.
+
+The outline is a rectangle of aspect 1.391 with the long edge north, sized
+for 52% utilization of the routed core and derived from the first routed
+design at 10 ns (*Block Specification*, section 16.5). It is held under the
+die-area ceiling of 5,560,000 um2, with its width over its height between
+1.36 and 1.44. The table gives the outline as the LEF and DEF hold it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - die (LEF SIZE)
+     - 2,775.36 x 1,995.84 um (5,539,175 um2)
+   * - core
+     - 2,755.20 x 1,973.16 um from (10.08, 11.34), 522 rows
+   * - macros
+     - 1.848 mm2 (five 784.48 x 336.46 um, two 685.49 x 385.37 um)
+   * - utilization of the routed core
+     - 51.97% (decap and fill left out)
+   * - signal layers
+     - Metal1 to Metal5
+   * - supply pins
+     - VDD and VSS straps on TopMetal1, vertical
+   * - TopMetal2
+     - free for the chip
+
+The layout holds 52,744 placed and routed standard cells, 1,635 spare cells
+of 30,654 um2 among them. The table gives each SRAM as the DEF places it, in
+um from the die's lower-left corner, with the orientations of section 1.1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Orientation
+     - x0, y0
+     - x1, y1
+   * - u_bins.u_bank_0.u_sram
+     - RM_IHPSG13_1P_1024x64_c2_bm_bist
+     - FS
+     - 170.88, 11.34
+     - 955.36, 347.80
+   * - u_bins.u_bank_1.u_sram
+     - RM_IHPSG13_1P_1024x64_c2_bm_bist
+     - FS
+     - 995.52, 11.34
+     - 1,780.00, 347.80
+   * - u_bins.u_bank_2.u_sram
+     - RM_IHPSG13_1P_1024x64_c2_bm_bist
+     - FS
+     - 1,820.16, 11.34
+     - 2,604.64, 347.80
+   * - u_bins.u_bank_3.u_sram
+     - RM_IHPSG13_1P_1024x64_c2_bm_bist
+     - N
+     - 405.60, 548.10
+     - 1,190.08, 884.56
+   * - u_bins.u_bank_4.u_sram
+     - RM_IHPSG13_1P_1024x64_c2_bm_bist
+     - N
+     - 1,585.44, 548.10
+     - 2,369.92, 884.56
+   * - u_capture_ram_0.u_sram
+     - RM_IHPSG13_2P_1024x32_c2_bm_bist
+     - N
+     - 682.08, 1,599.13
+     - 1,367.57, 1,984.50
+   * - u_capture_ram_1.u_sram
+     - RM_IHPSG13_2P_1024x32_c2_bm_bist
+     - N
+     - 1,407.84, 1,599.13
+     - 2,093.33, 1,984.50
+
+The capture buffers stand flush with the core's north edge in its middle,
+the report pins west of them and the sample pins east of them, as in release
+1.5.
+
+The abstract was compared with release 1.5's hand-off LEF (run 25's views of
+commit 8ee7ce2). The comparison reports them DIFFERENT in 117 items. The die
+is 7.20 um narrower at the same height, and the supply straps and the
+obstructions, which cover the outline, changed with it. Of the 117 north
+pins, 114 moved, and the 104 west pins kept their places (centres y =
+909.72 to 1,959.30 um). Both abstracts hold the same 221 signal pins and VDD
+and VSS, with the same names, on the same edges, in the same order along
+each edge and on the same layers.
+
+The block is timed with core_clk at 10 ns and pclk at 20 ns in the
+functional mode and both clocks at 40 ns in the shift mode, with the port
+budgets of section 3. A chip may clock it slower but not faster. Every SRAM
+is a sink of the core_clk tree like its read registers, with no clock
+advance. The LEF and the three Liberty views were read back as a macro under
+a generated top netlist at the slow, typical and fast corners, with core_clk
+at 10 ns and pclk at 20 ns (``make integration-read``). All six interface
+groups meet their budgets at every corner. The smallest setup slack is
+2.914 ns (m_axis_report_tready, slow) and the smallest hold slack 0.236 ns
+(sample inputs, fast).
+
+Sign-off of the layout gives the worst slack in the table (run 30).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Setup
+     - Hold
+   * - slow
+     - +1.368 ns (functional), +18.141 ns (shift)
+     -
+   * - typical
+     - +3.466 ns (functional)
+     -
+   * - fast
+     - +4.081 ns (functional)
+     - +0.040 ns in both modes
+
+Sign-off's static IR drop is 0.043% on VDD and 0.031% on VSS, against the
+block's share of 3% per rail.
+
+Every flop is a scan flop, the 218 spare flops included. Chains 0 to 6 are
+on core_clk (1,140 or 1,141 flops each) and chain 7 on pclk (504 flops).
+The base for metal-only fixes holds 109 spare clusters (91 on the core_clk
+grid, 8 added for reach, 2 beside units and 8 on pclk) with 1,635 spare
+instances, all free. Each cluster holds the cells of release 1.5's clusters
+with their clock gate (section 12.1), and a fix takes its cells as for
+release 1.5. Such a fix is judged by sign-off's frozen check against the
+drive-test block's database or DEF, which its hand-off keeps.
+
+The table compares the drive-test block for the chip with releases 1.4 and
+1.5. Release 1.4's abstract is EQUAL to release 1.3's (section 11).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.4
+     - Release 1.5 (run 25's views)
+     - Drive-test block (run 30's views)
+   * - core_clk
+     - 100 MHz (10 ns)
+     - 125 MHz (8.0 ns)
+     - 100 MHz (10 ns)
+   * - die
+     - 2,761.44 x 1,980.72 um (5,469,639 um2)
+     - 2,782.56 x 1,995.84 um (5,553,545 um2)
+     - 2,775.36 x 1,995.84 um (5,539,175 um2)
+   * - core
+     - 2,741.28 x 1,958.04 um, 518 rows
+     - 2,762.40 x 1,973.16 um, 522 rows
+     - 2,755.20 x 1,973.16 um, 522 rows
+   * - north pins
+     - report bus x = 34.56 to 650.88 um, sample bus x = 2,112.96 to
+       2,724.96 um
+     - report bus x = 35.04 to 660.96 um, sample bus x = 2,123.52 to
+       2,746.08 um
+     - 114 of the 117 moved against release 1.5
+   * - west pins (centres)
+     - y = 909.72 to 1,944.18 um
+     - y = 909.72 to 1,959.30 um
+     - y = 909.72 to 1,959.30 um
+   * - SRAM clocks
+     - from the core_clk tree
+     - about 0.8 ns ahead of the read registers
+     - from the core_clk tree
+   * - smallest setup slack of the read-back, slow
+     - (not listed)
+     - 1.793 ns at 8.0 ns (m_axis_report_tready)
+     - 2.914 ns at 10 ns (m_axis_report_tready)
+   * - utilization (decap and fill left out)
+     - 52.44%
+     - 51.82%
+     - 51.97%
+   * - placed and routed cells
+     - 52,181, of which 1,498 spares
+     - 52,842, of which 1,635 spares
+     - 52,744, of which 1,635 spares
+   * - workload cycles (limit 50,000)
+     - 33,799
+     - 33,799
+     - 33,799
+
+A chip team coming from release 1.5 sets core_clk to 10 ns in place of
+8.0 ns, since the block is timed at 10 ns alone, and takes the new abstract
+and timing views. Its floorplan takes the narrower die, and its routing to
+the north pins and its connection to the supply straps are redone. The west
+connections can stay. Software sees no change, and the workload takes the
+same 33,799 cycles, which end after about 340 us at 100 MHz against about
+270 us at 125 MHz.
+
+A chip team coming from release 1.3 or 1.4 keeps core_clk at 10 ns and
+takes the new abstract and timing views. Release 1.5's outline already
+differed from release 1.3's in 222 items (section 12), and this one differs
+again, so the chip's floorplan, its routing to the block and its supply
+connection are redone. Software sees release 1.4's function, ID 0x43530101
+with the ABORTED interrupt (section 11), which is new only to a chip coming
+from release 1.3, and STATUS shows PHASE 3 sooner after the core enters it,
+as from release 1.5 (section 12). The drive-test block is a new base in
+which every mask changes, so a metal-only fix of release 1.3's base does not
+carry over.
+
+15.2 Lower-cost block
+---------------------
+
+The lower-cost block is release 1.7 unchanged. Its synthesized netlist is
+byte-identical with release 1.7's and proved equal to it (31,148 of 31,148
+compare points), and its flow gives release 1.7's final DEF. The table gives
+its hand-off views against release 1.7's (run 29's clean clone of commit
+60c693a), as compared in run 30.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Against release 1.7's
+   * - cell_searcher.lef
+     - EQUAL
+   * - cell_searcher.gds
+     - EQUAL (same cells, instances and shapes)
+   * - cell_searcher.def
+     - byte-identical (SHA-256 f5356246...)
+   * - every other view of section 6
+     - byte-identical
+
+Sections 1 to 7 therefore hold for the lower-cost block as written, with the
+figures of run 29, and nothing changes for its chip team. Its views are built
+with CONFIG=cell_searcher_lowcost into build/cell_searcher_lowcost/handoff,
+whose manifest names the commit that built it.

@@ -15,19 +15,27 @@ primary synchronization signal (PSS) roots under seven frequency-offset
 hypotheses. The energies of 4,800 timing positions are accumulated over 1 to 16
 half-frames in five single-port SRAM banks, and a sorted list keeps the eight
 strongest (position, root) pairs. The secondary synchronization signal (SSS)
-symbol of each candidate is then captured into two single-port SRAMs,
-transformed in place by a 128-point FFT and correlated against the
-m-sequences, which resolves the physical-layer cell identity group N_ID_1 and
-the frame timing. Each resolved candidate leaves the block as one 64-bit
-report beat.
+symbol of each candidate is then captured into two SRAMs, transformed in
+place by a 128-point FFT and correlated against the m-sequences, which
+resolves the physical-layer cell identity group N_ID_1 and the frame timing.
+Each resolved candidate leaves the block as one 64-bit report beat.
 
 The block runs on ``core_clk`` (100 MHz) with a register interface on ``pclk``
 (50 MHz, asynchronous). It is built for IHP SG13G2 with five
-RM_IHPSG13_1P_1024x64_c2_bm_bist bin banks and two
-RM_IHPSG13_1P_1024x32_c2_bm_bist capture buffers. Ports, registers, the bin
-word, the report beat and reset behaviour are specified in *ARCATA-SRCH Cell
-Searcher: Interface*. The signal definitions follow 3GPP TS 36.211,
-*Physical channels and modulation*, section 6.11 (synchronization signals).
+RM_IHPSG13_1P_1024x64_c2_bm_bist bin banks and two capture buffers. Ports,
+registers, the bin word, the report beat and reset behaviour are specified in
+*ARCATA-SRCH Cell Searcher: Interface*. The signal definitions follow 3GPP TS
+36.211, *Physical channels and modulation*, section 6.11 (synchronization
+signals).
+
+From release 1.8 the block is built in two configurations from one source
+tree. The default, cell_searcher, is the drive-test scanner's block, with
+two-port RM_IHPSG13_2P_1024x32_c2_bm_bist capture buffers and release 1.5's
+detector. The lower-cost derivative, cell_searcher_lowcost, has single-port
+RM_IHPSG13_1P_1024x32_c2_bm_bist capture buffers behind one port register
+and is release 1.7 unchanged. Both have the same ports, registers and
+function and run core_clk at 100 MHz. Section 16 describes the two
+configurations and gives the sections that describe each.
 
 2 Operation
 ===========
@@ -90,6 +98,10 @@ access of the detector (section 4.5). In the workload the captures overlap
 the first half-frame's tail and a candidate without stalls takes 2,330
 cycles, so the bench measures less, 35,036 cycles (section 14). The
 real-time budget is 52 core cycles a sample (100 MHz / 1.92 Msps).
+
+These are the lower-cost block's figures. The drive-test block's detector has
+a budget of 2,200 cycles a candidate, and its bound is 44,361 cycles
+(section 16.3).
 
 3 Signal processing
 ===================
@@ -236,8 +248,10 @@ Slot k of both capture buffers receives candidate k (rank k). Sample n
 {sext16(Q), sext16(I)} of that antenna's 12-bit sample. The capture writes
 one word a cycle to each buffer, so a sample that falls into several armed
 slots is written to one slot a cycle, in rank order, while the intake holds
-TREADY low. A slot is full when its sample 127 is written. Capture writes
-have priority over every access of the detector to the buffers' single port.
+TREADY low. A slot is full when its sample 127 is written. In the
+lower-cost block capture writes have priority over every access of the
+detector to the buffers' single port. In the drive-test block they have
+priority over the detector's write-back on port A (section 16.3).
 
 3.8 SSS detection
 -----------------
@@ -340,6 +354,10 @@ Each unit is one module in one file. The table lists them in data-flow order.
      - register file on pclk, four-phase handshakes, status synchronizers
    * - clock_gate, sync_cell, reset_sync
      - wrappers of the kit's clock gate, synchronizer and reset bridge
+
+The capture and detection rows are those of the lower-cost block. The
+drive-test block has two-port capture buffer wrappers, no capture_port, and a
+butterfly (sss_butterfly) in its detector (section 16.3).
 
 4.1 Lanes
 ---------
@@ -507,6 +525,9 @@ bench's check at sample F would fail (section 4.7).
 
 4.4 SSS capture
 ---------------
+
+This section and the next describe the single-port design of the lower-cost
+block. The drive-test block's capture and detector are given in section 16.3.
 
 The capture keeps one half-frame cursor in place of eight absolute slot
 starts. The cursor holds (n + 137) mod 9600 for the offered sample n, and a
@@ -913,6 +934,10 @@ is set again from the synthesis of that release (section 14.4).
 5 Memories
 ==========
 
+This section describes the memories of the lower-cost block. Those of the
+drive-test block are given in section 16.4, and the figures of its two-port
+macro in the second table below.
+
 All seven macros sit behind wrappers. Clock to output reaches 7.58 ns at the
 slow corner for the bin banks and 7.55 ns for the capture buffers, so every
 DOUT goes straight into a read register beside its macro (section 6.2). Bit
@@ -1025,6 +1050,9 @@ its output register, and its TREADY reaches only that register's load enable.
 
 6.2 Memory paths
 ----------------
+
+This section gives the memory paths of the lower-cost block. The drive-test
+block's two-port read at 10 ns is derived in section 16.4.
 
 The table gives the macros' clock to output from the kit's Liberty files,
 over the range of their delay tables.
@@ -1141,6 +1169,11 @@ crossing's data register. The minimum reset length of 160 ns is derived in
 7 Floorplan
 ===========
 
+The utilization target, the macro regions, the pin order and the power grid
+of this section hold for both configurations. The outline, macro places and
+pin places that it gives are the lower-cost block's, and section 16.5 gives
+the drive-test block's.
+
 7.1 Outline
 -----------
 
@@ -1150,9 +1183,9 @@ design to 52% within half a point. The 50 to 54% band of the sign-off limits
 is the tolerance of a layout and not a second target. Spare cells count as
 standard cells, and decap, like fill, is left out.
 
-From release 1.7 the block sits in a strip under the neighbouring DSP block,
-so the die is at most 1,650 um tall and its width over its height lies
-between 1.96 and 2.04, with the long edge north. The die-area ceiling of
+From release 1.7 the lower-cost block sits in a strip under the neighbouring
+DSP block, so the die is at most 1,650 um tall and its width over its height
+lies between 1.96 and 2.04, with the long edge north. The die-area ceiling of
 5,250,000 um2 stays. Release 1.7 lays out release 1.6's netlist, so its
 outline is derived from release 1.6's routed design (run 27). The table gives
 the derivation.
@@ -1314,10 +1347,11 @@ table lists the rows, with 20 um halos around every macro.
    * - west of the capture buffers
      - report stream and APB registers
 
-From release 1.6 the capture buffers are single-port macros of 416.64 x
-336.46 um, in place of release 1.5's two-port 685.49 x 385.37 um. Both stand
-flush with the core's north edge, 40.32 um apart and centred on the core, so
-the report bus ends west of them and the sample bus starts east of them.
+From release 1.6 the lower-cost block's capture buffers are single-port
+macros of 416.64 x 336.46 um, in place of release 1.5's two-port 685.49 x
+385.37 um. Both stand flush with the core's north edge, 40.32 um apart and
+centred on the core, so the report bus ends west of them and the sample bus
+starts east of them.
 
 In release 1.7 the south row stands 388.32 um in from each side of the core.
 The second row spreads banks 3 and 4 evenly, with 546.9 um free at each end
@@ -1615,10 +1649,10 @@ synchronizer's first stage. In the shift mode scan_en and test_mode are 1,
 test_mode bypasses the reset synchronizers and the wrappers hold the SRAMs
 disabled. The scan ports exist in the RTL, with scan_out driven low until the
 chains are stitched. The spare flops of section 11 join their domain's chains
-like every other flop. So do the capture port's register and the detector's
-group and result buffers. Whatever the scan load leaves in the port register,
-the capture buffers take no access in test mode, because their wrappers hold
-MEN low.
+like every other flop. In the lower-cost block so do the capture port's
+register and the detector's group and result buffers. Whatever the scan load
+leaves in the port register, the capture buffers take no access in test mode,
+because their wrappers hold MEN low.
 
 10 Verification
 ===============
@@ -1633,7 +1667,8 @@ latency seen in that run).
 
 The assertions of the RTL are checked in every simulation run, and one that
 fails ends the run with an error. The table lists those that guard the shared
-port of the capture buffers and the transform (section 4.5).
+port of the lower-cost block's capture buffers and its transform (section
+4.5).
 
 .. list-table::
    :header-rows: 1
@@ -1734,11 +1769,13 @@ once in each cycle in which the latched enable or the test enable is 1, and
 never in any other cycle. The gates that synthesis infers exist only in the
 netlist, so the probe does not see them. A read register probe is bound into
 every capture buffer and bin bank wrapper and holds the read registers to the
-load rule of section 8.2. A read is en with we low while test_mode is low, in
-both kinds of wrapper, and the probe compares both the cycles and the counts
-of reads and loads. A gate that opens too often, or a read register that
-reloads the output that the array holds, changes only the power, so the bench
-cannot see either.
+load rule of section 8.2. A read is en with we low while test_mode is low in
+the wrappers of the bin banks and of the single-port capture buffers, and
+pb_en while test_mode is low in those of the drive-test block's two-port
+capture buffers. The probe compares both the cycles and the counts of reads
+and loads. A gate that opens too often, or a read register that reloads the
+output that the array holds, changes only the power, so the bench cannot see
+either.
 
 ``make gate-probe`` runs both probes with the bench at LANES 12 in the runs
 below, prints the cycles in which each gate opened and the reads of each
@@ -2728,3 +2765,597 @@ corner for hold.
    * - power on the workload, typical, sign-off
      - 19.18 mW
      - 19.12 mW
+
+16 Release 1.8: two configurations
+==================================
+
+Release 1.8 builds two configurations of the block from one source tree. The
+default, cell_searcher, is the drive-test scanner's block. It is release
+1.5's function and RTL, with two-port capture buffers, the abort interrupt
+and ID 0x43530101, closed with core_clk at 100 MHz (10 ns) on a 1.4:1
+outline with the long edge north. The second, cell_searcher_lowcost, is the
+lower-cost scanner's block. It is release 1.7 exactly (sections 14 and 15)
+and is held to release 1.7's limits. Both configurations have the ports, the
+register map, the report beat, the bin word and the port budgets in ns of
+release 1.5, and software sees release 1.4's function in both. No register
+tells them apart.
+
+The drive-test block's limits are those of release 1.6 (section 14) with a
+die-area ceiling of 5,560,000 um2, the ceiling of releases 1.1 to 1.5, and a
+die width over height of 1.36 to 1.44. It has no height limit. Power,
+static drop, cells, the workload, the bin update, the supply layers and the
+pins keep the limits of release 1.6.
+
+16.1 Configurations
+-------------------
+
+The make variable CONFIG picks the configuration for every target, and
+cell_searcher is the default. The table gives what each configuration builds
+and the files that select it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - cell_searcher (default)
+     - cell_searcher_lowcost
+   * - product
+     - drive-test scanner
+     - lower-cost scanner
+   * - design
+     - release 1.5's function and RTL
+     - release 1.7
+   * - capture buffers
+     - two RM_IHPSG13_2P_1024x32_c2_bm_bist, port A writes, port B reads
+     - two RM_IHPSG13_1P_1024x32_c2_bm_bist behind the port register
+       (capture_port)
+   * - transform
+     - derotation and seven radix-2 stages, one pass each
+     - derotation and four passes of stage pairs
+   * - core_clk, functional mode
+     - 10 ns
+     - 10 ns
+   * - outline
+     - 1.4:1, long edge north, die 2,775.36 x 1,995.84 um
+     - 2:1 strip, long edge north, die 3,229.92 x 1,625.40 um
+   * - die limits
+     - at most 5,560,000 um2, width over height 1.36 to 1.44
+     - at most 5,250,000 um2 and 1,650 um tall, width over height 1.96 to
+       2.04
+   * - design file
+     - design.json
+     - design_lowcost.json
+   * - flow settings
+     - flow/settings.mk and flow/cell_searcher.mk
+     - flow/settings.mk and flow/cell_searcher_lowcost.mk
+   * - build folder
+     - build/cell_searcher
+     - build/cell_searcher_lowcost
+   * - sign-off configuration
+     - signoff/cell_searcher.toml
+     - signoff/cell_searcher_lowcost.toml
+   * - sign-off limits
+     - signoff/cell_searcher.limits.toml
+     - signoff/cell_searcher_lowcost.limits.toml
+   * - workload, bin update
+     - 33,799 cycles, 5 cycles
+     - 35,036 cycles, 5 cycles
+
+flow/settings.mk holds the layout settings that both configurations share.
+Each configuration's own settings file gives its outline and its limits, the
+macro masters and their clock pins, the advance stage, the scan chains and
+the spare units. ``make signoff`` builds both layouts side by side and signs
+off both configurations one after the other, and ``make ci`` runs the steps
+of both configurations side by side.
+
+16.2 Sources
+------------
+
+The units that both configurations share stay in rtl/: the intake, the
+window, the lanes and the correlator, the combiner, the bin accumulator and
+its banks, the candidate list, the detector's multiplier, twiddle table,
+m-sequence search and N_ID_1 decode, the report stream, search control, the
+register file, the crossings and the wrappers of the kit's cells. The capture
+and detection units of each configuration are in a folder of their own, as
+the table shows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - rtl/two_port (cell_searcher)
+     - rtl/single_port (cell_searcher_lowcost)
+   * - capture buffer wrapper and read register
+     - capture_ram.sv, release 1.5's
+     - capture_ram.sv, release 1.7's
+   * - port register of both buffers
+     - none
+     - capture_port.sv
+   * - SSS capture
+     - sss_capture.sv, release 1.5's
+     - sss_capture.sv, release 1.7's
+   * - SSS detector
+     - sss_detector.sv, release 1.5's
+     - sss_detector.sv, release 1.7's
+   * - transform datapath
+     - sss_butterfly.sv
+     - sss_group.sv
+   * - capture nets of the top
+     - capture_nets.svh
+     - capture_nets.svh
+   * - capture and detection instances of the top
+     - capture_units.svh
+     - capture_units.svh
+
+The top (rtl/cell_searcher.sv) is one file for both configurations. It
+includes capture_nets.svh among its signals and capture_units.svh in its
+capture-and-detection section, and the include folder that the design file
+names (rtl/two_port or rtl/single_port) supplies both fragments. The
+fragments give the instances the same names in both configurations
+(u_capture, u_capture_ram_0, u_capture_ram_1 and u_detector, and in the
+lower-cost block also u_capture_port), so the lower-cost block's synthesized
+netlist stays release 1.7's byte for byte. Probes and bad inputs that differ
+between the two designs are kept in folders named two_port and single_port
+under tests/probe and tests/cases.
+
+``make equivalence-release`` proves each configuration's netlist against its
+previous release. Its bad input (``make equivalence-release-bad``) turns one
+NAND2 of the release netlist into a NOR2. The table gives the results of run
+30.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Reference
+     - Result
+     - Bad input
+   * - cell_searcher
+     - release 1.5's RTL (commit 8ee7ce2), synthesized at 10 ns in this
+       tree
+     - netlists byte-identical, EQUIVALENT, 28,122 of 28,122 compare points
+     - NOT-EQUIVALENT
+   * - cell_searcher_lowcost
+     - release 1.7's netlist (commit 9b56ddf), built by its own Makefile
+     - netlists byte-identical, EQUIVALENT, 31,148 of 31,148 compare points
+     - NOT-EQUIVALENT
+
+16.3 Drive-test block: capture and detection
+--------------------------------------------
+
+The drive-test block keeps release 1.5's capture and detector. Each capture
+buffer is a two-port macro. Port A takes the capture's writes and the
+detector's write-backs, and port B the detector's reads. Capture writes
+keep priority over the detector's write-back on port A, so the sample stream
+never waits for the detector.
+
+The capture is that of section 4.4, with its half-frame cursor, its four
+steps and its assertions, and it writes on port A. A sample in j open slots
+holds TREADY low for j - 1 cycles, and the capture adds no cycle to the
+search. The combiner, the candidate list and search control are shared, so
+list final, PHASE 3 and capture armed come at the cycles of section 4.7 in
+both configurations.
+
+The detector takes one full slot at a time. The transform reads 1,152 words:
+256 for the derotation, in which each sample is read twice and the first
+read is used, and 128 for each of the seven radix-2 stages of section 3.8,
+each stage a pass of its own through the butterfly (sss_butterfly). The
+derotation and every stage write their 128 words back on port A, 1,024
+write-backs a candidate. The even and the odd search are those of section
+4.5, 496 reads each with two shifts a read. The table gives the accesses and
+cycles of a candidate without stalls.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Reads
+     - Writes
+     - Cycles
+   * - transform
+     - 1,152
+     - 1,024
+     - 1,160
+   * - even search
+     - 496
+     - 0
+     - 507
+   * - odd search and result
+     - 496
+     - 0
+     - 508
+   * - candidate
+     - 2,144
+     - 1,024
+     - 2,175
+
+Counted from the cycle that takes the slot to the cycle with the result, both
+included, a candidate takes 2,176 cycles. The budget is 2,200 cycles a
+candidate. A capture write that meets a write-back stalls it and delays the
+candidate by one cycle, and the reads restart three cycles after a stall.
+The capture adds 128 writes a candidate on port A. With the budget of 2,200
+cycles the bound of section 2.2 becomes
+
+.. code-block:: text
+
+   accumulation half-frame   128 x 44 + 9,472         15,104 cycles
+   capture                   9,600 + 137 + 7 x 128    10,633 cycles
+   detection after capture   8 x 2,200 + 1,024        18,624 cycles
+   total                                              44,361 cycles
+
+which is 11% below the limit of 50,000 cycles. The bench measures the
+workload at 33,799 cycles, as in releases 1.1 to 1.5, and the bin update at 5
+cycles (run 30).
+
+16.4 Drive-test block: memories and read path
+---------------------------------------------
+
+The table lists the drive-test block's macros. The figures of the two-port
+macro stand beside those of the single-port one in section 5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Use
+   * - bin banks 0 to 4 (u_bins.u_bank_0.u_sram to u_bank_4)
+     - RM_IHPSG13_1P_1024x64_c2_bm_bist
+     - bins, bank = p[12:10], address = p[9:0]
+   * - capture buffers 0 and 1 (u_capture_ram_0.u_sram, u_capture_ram_1)
+     - RM_IHPSG13_2P_1024x32_c2_bm_bist
+     - antenna 0 and antenna 1, 8 slots x 128 words, port A writes, port B
+       reads
+
+The seven macros take 1,848,065 um2. Bit masks are tied high, BIST inputs
+low, and A_DLY and B_DLY high, and in test mode the wrappers hold MEN low.
+Each capture buffer's B_DOUT goes straight into its read register (pb_data)
+beside the macro, which loads only in the cycle after a read (section 8.2).
+
+The two-port read is the longest memory path. B_DOUT comes 7.298 to
+7.714 ns after the clock at the slow corner, 8.10 ns with the 5% late
+derate. With the read register's setup (about 0.32 ns) and 300 ps of
+uncertainty the read needs
+
+.. code-block:: text
+
+   8.10 + 0.32 + 0.30 = 8.72 ns
+
+of the 10 ns period, which leaves about 1.28 ns for the wire to the read
+register and the clock skew. The bin banks need 8.58 ns (section 6.2).
+
+The flow keeps release 1.5's advance stage switched off, so every SRAM is a
+sink of the core_clk tree like its read registers, as in the lower-cost
+block. After the clock tree each SRAM's clock arrives between 0.006 ns after
+and 0.090 ns before its read registers' (run 30). Without the advance the
+SRAMs' input hold is no longer eased, so the hold cells at their inputs
+(about 15,500 um2) return, and the layout keeps the 0.1 ns hold margin there
+at both corners.
+
+The memory path report (``make memory-paths``) times the read and input
+paths of the routed layout with its extracted parasitics. The table gives
+its worst slack in each check (run 30).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Mode, corner
+     - Slack
+     - Worst path
+   * - read setup
+     - functional, slow
+     - +1.470 ns
+     - capture buffer 1 into its read register (pb_data)
+   * - read hold
+     - functional, fast
+     - +2.474 ns
+     -
+   * - input setup
+     - functional, slow
+     - +3.197 ns
+     - bin accumulator's update register to bin bank 4's A_MEN
+   * - input hold
+     - functional, fast
+     - +0.124 ns
+     - bin accumulator's write word to bin bank 2's A_DIN
+   * - read setup
+     - shift, slow
+     - +31.470 ns
+     - capture buffer 1 into its read register
+   * - input setup and hold
+     - shift
+     - no timed path
+     - the wrappers hold the SRAMs disabled
+
+The two-port read keeps +1.470 ns after wire and skew, above the 1.28 ns
+that the derivation leaves, because the derivation takes the largest entry
+of the delay table. The input hold keeps the 0.1 ns margin at the fast
+corner.
+
+16.5 Drive-test block: outline and floorplan
+--------------------------------------------
+
+The outline follows the rule of section 7.1 at 52% and aspect 1.4. The core
+height is rounded up to the row grid and the width to the site grid, and the
+die adds 10.08 um of margin at each side and 11.34 um at the top and the
+bottom, so the die area is larger than the core area at 52%. Under this rule
+966,794 um2 (release 1.4 at 10 ns, run 23) to 976,588 um2 (release 1.5 at 8.0
+ns, run 25) of routed cells give a die of about 5,516,000 to 5,535,000 um2.
+The ceiling of 5,560,000 um2 is reached at about 989,000 um2 of routed cells,
+and on a die at the ceiling the cells reach the floorplan check's 52.5% at
+about 1,016,500 um2. Release 1.5's cells were routed with the SRAM clock
+advance, and with the advance off the SRAMs' input hold cells (about 15,500
+um2) return. The outline is therefore derived from the first routed design at
+10 ns, not from release 1.5's figure. The table gives both steps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - First layout at 10 ns
+     - Derived outline, signed off
+   * - routed standard cells that the outline takes (um2)
+     - 976,588 (release 1.5, run 25)
+     - 978,638 (first layout at 10 ns)
+   * - macros (um2)
+     - 1,848,065
+     - 1,848,065
+   * - core at 52% (um2)
+     - 5,432,026
+     - 5,435,967
+   * - core (um)
+     - 2,753.28 x 1,973.16
+     - 2,755.20 x 1,973.16 (522 rows, 5,740 sites)
+   * - die (um)
+     - 2,773.44 x 1,995.84
+     - 2,775.36 x 1,995.84 (5,539,175 um2, aspect 1.391)
+   * - placed standard cells (um2)
+     - 945,134
+     -
+   * - routed standard cells (um2)
+     - 978,638, 52.03%
+     - 977,385, 51.97%
+
+The first layout's cells grew by 33,504 um2 from placement to the routed
+design. Derived again from its 978,638 um2, 52% of the cells and macros needs
+5,435,967 um2 of core. At 1.4:1 that is 522 rows (1,973.16 um), and 52%
+needs 5,740 sites of 0.48 um on them (2,755.20 um). The planned utilization
+is 52.00%, and the die of 2,775.36 x 1,995.84 um (5,539,175 um2, aspect
+1.391) lies 20,825 um2 under the ceiling. It is 7.20 um narrower than release
+1.5's die of 2,782.56 x 1,995.84 um (5,553,545 um2) at the same height. The
+routed design on it gives 51.97% (run 30). The flow takes the core size as
+given and stops if the rule gives another one. On the placed design the
+floorplan check adds the growth after placement (33,504 um2) before it
+compares with the target.
+
+The macros keep release 1.5's arrangement by the rules of section 7.2. The
+south row holds bin banks 0 to 2 (MX), the second row banks 3 and 4 (R0)
+with 395.4 um free at each end and between them, and the capture buffers
+(R0) stand flush with the core's north edge, centred on it. The table gives
+the places in the DEF, in um from the die's lower-left corner (run 30),
+beside release 1.5's (run 25).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Orientation
+     - Lower left
+     - Upper right
+     - Release 1.5 lower left
+   * - bin bank 0
+     - MX
+     - 170.88, 11.34
+     - 955.36, 347.80
+     - 174.72, 11.34
+   * - bin bank 1
+     - MX
+     - 995.52, 11.34
+     - 1,780.00, 347.80
+     - 999.36, 11.34
+   * - bin bank 2
+     - MX
+     - 1,820.16, 11.34
+     - 2,604.64, 347.80
+     - 1,824.00, 11.34
+   * - bin bank 3
+     - R0
+     - 405.60, 548.10
+     - 1,190.08, 884.56
+     - 408.00, 548.10
+   * - bin bank 4
+     - R0
+     - 1,585.44, 548.10
+     - 2,369.92, 884.56
+     - 1,590.24, 548.10
+   * - capture buffer 0
+     - R0
+     - 682.08, 1,599.13
+     - 1,367.57, 1,984.50
+     - 685.92, 1,599.13
+   * - capture buffer 1
+     - R0
+     - 1,407.84, 1,599.13
+     - 2,093.33, 1,984.50
+     - 1,411.68, 1,599.13
+
+The pins follow section 7.3 and the same pin-order file as the lower-cost
+block: 117 on the north edge on Metal4, the report bus west of the capture
+buffers and the sample bus east of them, and 104 on the west edge on Metal3
+above the second row. The west pins keep release 1.5's places, and 114 of
+the 117 north pins moved with the narrower die. The power grid follows
+section 7.4.
+
+The spare grid of section 11.1 gives release 1.5's count, 109 clusters (91
+on the grid, 8 added for reach, 2 beside units and 8 on pclk) with 1,635
+instances and 30,654 um2, all free. The scan chains are stitched by
+location, seven of 1,140 or 1,141 flops on core_clk and one of 504 on pclk.
+The floorplan check passed on the routed design, with the pin order, the
+regions, the keep-outs, the layers and the eight chains (run 30).
+
+The table gives the project's clock report on the routed design, core_clk's
+sinks in the functional mode, insertion delay without derates (run 30).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - core_clk insertion, slow
+     - 1.877 to 2.086 ns, skew 0.209 ns
+   * - core_clk at the SRAM clock pins, slow
+     - 1.908 to 1.986 ns
+   * - core_clk insertion, fast
+     - 0.758 to 0.843 ns, skew 0.085 ns
+   * - pclk insertion, slow
+     - 0.974 to 1.021 ns
+
+16.6 Drive-test block: verification and figures
+-----------------------------------------------
+
+Sign-off of the drive-test block's layout in the working tree (run 30) gave
+the figures in the table. Setup is timed at the slow corner and hold at the
+fast corner, with core_clk at 10 ns in the functional mode and both clocks
+at 40 ns in the shift mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - bench, twelve runs at 10 ns, the abort run included
+     - 16 of 16 items, workload 33,799 cycles, bin update 5 cycles
+   * - setup, slow, functional and shift
+     - +1.368 ns, +18.141 ns
+   * - setup, functional, typical and fast
+     - +3.466 ns, +4.081 ns
+   * - hold, fast, functional and shift
+     - +0.040 ns in both modes (a spare flop's output into the scan input
+       of a correlator flop)
+   * - coverage
+     - lines 100% (1,552 of 1,552), branches 99.26% (666 of 671)
+   * - mutants
+     - 25 of 30 against the bar of 26, control mutants 19 of 20
+   * - die area and aspect
+     - 5,539,175 um2 (at most 5,560,000), 1.3906 (1.36 to 1.44)
+   * - static IR drop, VDD and VSS
+     - 0.043%, 0.031% (at most 3%)
+   * - cells at synthesis, placed, routed (spares)
+     - 42,347, 50,773, 52,744 (1,635)
+   * - standard cells, routed
+     - 977,385 um2, 51.97%
+   * - wire length, routed
+     - 3,106,039 um
+
+Release 1.5 synthesized to 42,462 cells at 8.0 ns and held 51,146 placed and
+52,842 routed cells (run 25).
+
+The mutants check draws release 1.5's mutants, the draw of releases 1.3 to
+1.5. Mutant 20 holds the test pin of a lane clock gate at 1, so the gate
+stays open and only the power changes. The check sets such a mutant aside by
+its own rule when the analysis behind the rule finishes inside its fixed CPU
+limit of 20 s. In run 30 the analysis was cut off at 16.95 s and the check
+counted 25 of 30. The
+drive-test block is therefore judged as release 1.3 was. The mutants check
+stands in sign-off's list of pending checks with this release's counts, and
+release 1.5's probes of the two-port design stand in for the survivors and
+run in CI, each with its bad input. The bench stays locked. The table gives
+the survivors and the probe or check that stands in for each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Stands in
+   * - 8
+     - u_bins.bus_3 never reset
+     - no probe (bus_2 flushes it on the first clock of any reset)
+   * - 12
+     - u_intake.reach[1] inverted
+     - the shift probe (``make shift-probe``)
+   * - 15
+     - u_control.settle never reset
+     - the four-state reset check (``make xcheck-rtl``)
+   * - 16
+     - u_capture_ram_1.read_q stuck at 1
+     - the read register probe (``make gate-probe``)
+   * - 20
+     - test pin of the lane gate of group 1 stuck at 1
+     - the clock gate probe (``make gate-probe``), whose bad input is this
+       change
+   * - control 107
+     - u_detector.u_butterfly.pair_valid stuck at 1
+     - the pair probe (``make pair-probe``)
+
+Survivors 8, 12, 15 and 16 change nothing at the ports. The probes of the
+two-port design are those of release 1.5. The timing probe prints the cycles
+and the stalls of every candidate. The pair probe holds every job to 1,024
+write-backs and requires a write-back stalled on a pair cycle to hold its
+pair, and its bad input sets the butterfly's pair flag on every stall. The
+read register probe takes a read as pb_en while test_mode is low, and its bad
+input loads the capture read registers in every cycle. The transform's unit
+bench and the request-hold bad input belong to the single-port design alone.
+
+16.7 Lower-cost block
+---------------------
+
+The lower-cost block is release 1.7 as sections 14 and 15 describe it,
+unchanged: its function, its single-port capture buffers behind the port
+register, its transform in paired passes, its limits, its outline of
+3,229.92 x 1,625.40 um, its macros, pins and spares, and its figures (run
+29). Its capture and detection files moved to rtl/single_port unchanged. Its
+synthesized netlist is byte-identical with release 1.7's and proved equal to
+it (section 16.2), and its flow gives release 1.7's final DEF, with run 29's
+SHA-256 (f5356246...). Its hand-off views are release 1.7's. The abstract
+and the GDS compare EQUAL with release 1.7's, the GDS in cells, instances and
+shapes, and every other view is byte-identical (run 30).
+
+The flat netlist and the DEF name instances by hierarchy path, so a change
+of hierarchy changes the DEF without any change of function. The split keeps
+release 1.7's instance paths, and a run record names the cause of any
+difference in the DEF's SHA-256.
+
+Release 1.7 leaves 21,798 um2 of routed cells before the floorplan check's
+52.5%, on a die 88 um2 under its ceiling (section 7.1). A change to a shared
+unit may therefore add at most 21,798 um2 to the lower-cost block's routed
+cells, since its outline can't grow. CI places both configurations and runs
+the floorplan check on each.
+
+16.8 Sections by configuration
+------------------------------
+
+The sections of this specification hold for both configurations unless the
+table names one. A figure names the release and the run that gave it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sections
+     - Lower-cost block
+     - Drive-test block
+   * - 1, 2.1, 3, 4.1 to 4.3, 4.6 to 4.8, 6.1, 6.3, 8 to 11
+     - as written
+     - as written
+   * - 2.2
+     - as written
+     - bound in section 16.3
+   * - 4.4, 4.5
+     - as written (single-port design)
+     - section 16.3
+   * - 5, 6.2
+     - as written (single-port design)
+     - section 16.4
+   * - 7
+     - as written (release 1.7's outline)
+     - section 16.5, by the rules of section 7
+   * - 12, 13
+     - history of releases 1.4 and 1.5
+     - releases 1.4 and 1.5, whose function and RTL it keeps
+   * - 14, 15
+     - the design (releases 1.6 and 1.7)
+     - not this block
+   * - 16
+     - section 16.7
+     - sections 16.3 to 16.6
