@@ -358,7 +358,6 @@ drc-full: $(FINAL_GDS)
 
 CHECK_FLOORPLAN = $(PYTHON) scripts/check_floorplan.py --settings flow/settings.mk --settings $(CONFIG_SETTINGS) \
                   --lef $(TECH_LEF) --lef $(CELL_LEF) $(addprefix --lef ,$(MACRO_LEFS))
-OUTLINE_BAD_CASE := tests/cases/outline_before_release.txt
 
 # The committed pin-order file must be the one that the pin script writes.
 # The placed design is held to the utilization target once the measured
