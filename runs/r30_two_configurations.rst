@@ -180,7 +180,7 @@ clock, so the check counted 25 of 30 against a bar of 26 (control 19 of
 of the two-port design stand in (*Block Specification*, section 16). The
 record check still held release 1.7's figures under the name cell_searcher;
 those rows were renamed cell_searcher_lowcost, whose layout is unchanged,
-and ``--record`` wrote the drive-test block's figures (3d7c285).
+and ``--record`` wrote the drive-test block's figures (c5ac8d8).
 
 The other checks give: setup +1.368 ns (func, slow) and +18.141 ns (shift),
 hold +0.040 ns at fast in both modes, lines 100% (1,552) and branches 99.26%
