@@ -3298,6 +3298,55 @@ read register probe takes a read as pb_en while test_mode is low, and its bad
 input loads the capture read registers in every cycle. The transform's unit
 bench and the request-hold bad input belong to the single-port design alone.
 
+The probes of the two-port design ran on the drive-test block's RTL at 10 ns
+in run 30, and each failed on its bad input. The table gives their results.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Probe
+     - Result
+     - Bad input
+   * - timing probe (``make timing-probe``)
+     - pass at LANES 12 to 24
+     - the registers run, aborted before any hypothesis, fails on the
+       signals that never show
+   * - pair probe (``make pair-probe``)
+     - every job took 1,024 write-backs; 48 and 2 stalls on a pair cycle
+       in case pairs and the back-pressure run
+     - pair flag set on every stall: slot 2 took 1,025 write-backs
+   * - shift probe (``make shift-probe``)
+     - 12 of 12 runs pass
+     - the window shifted on every sample: 30,127 shifts against 510
+   * - gate and read register probe (``make gate-probe``)
+     - all 35 clock gates opened, all 7 SRAM wrappers read
+     - lane gate SCE held at 1; read registers that always load
+       (u_capture_ram_1 loads in 16,970 cycles that differ)
+   * - four-state reset check (``make xcheck``)
+     - every control output known after reset in the RTL, synthesized and
+       final netlists
+     - PSLVERR register without its reset: apb_pslverr unknown; search
+       control's settle flags without their reset: the capture threshold
+       unknown after reset
+   * - phase probe (``make phase-probe``)
+     - 12 of 12 runs pass at 10 ns
+     - the snapshot view alone at 8.0 ns fails 2 of 12 runs
+
+PHASE 3 reaches STATUS 38.1 ns after list final in every gapless run of the
+phase probe at LANES 12 to 24. With the bench's read allowance of 70.0 ns
+that is 108.1 ns, against a margin of 310 ns (31 core cycles at 10 ns)
+before sample F can come.
+
+Sign-off gives 21.74 mW on the workload at the typical corner at 10 ns,
+against release 1.4's 22.36 mW at the same period. The project's power run on
+the routed netlist gives 21.76 mW, of which the capture buffers take 8.49 mW,
+the top-level clock tree 4.96 mW and the detector 2.55 mW; the spare cells
+behind their clock gates take 0.16 mW against release 1.4's 0.90 mW. The
+capture macros draw 8.21 mW in that run, and their access count at the
+Liberty energies (17,152 reads and 9,216 writes a buffer for the workload's
+eight candidates, at 48.3 pJ and 58.9 pJ) gives 8.11 mW, so no correction is
+added.
+
 16.7 Lower-cost block
 ---------------------
 

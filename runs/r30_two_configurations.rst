@@ -2,9 +2,9 @@
 .. r30_two_configurations.rst        Two configurations, drive-test block at 10 ns
 .. ============================================================================
 
-=================================================================
+==================================================================
 Run 30: Two Configurations, the Drive-Test Block Laid Out at 10 ns
-=================================================================
+==================================================================
 
 1 Sources and proofs
 ====================
@@ -275,7 +275,39 @@ block's LEF compares EQUAL with release 1.7's (run 29's clone), its GDS
 compares EQUAL (same cells, instances and shapes), and its other views are
 byte-identical with release 1.7's.
 
-7 What was not run or stays open
+7 Project checks
+================
+
+Every project check ran on both configurations, and every bad input failed
+as it must. On the drive-test block the two-port probes of release 1.5 came
+back: the pair probe counted 1,024 write-backs in every job (48 and 2
+write-backs stalled on a pair cycle in case pairs and the back-pressure run)
+and failed on the butterfly with its pair flag set on every stall (slot 2
+took 1,025). The read register probe saw every read register load only after
+a read, and failed on the registers that load every cycle (u_capture_ram_1,
+16,970 cycles differ). The shift, gate, start and phase probes and the
+four-state reset checks passed and failed as in release 1.7. The allowance
+for the abort run's miss at 8.0 ns was taken out of the checks, since every
+abort run passes at 10 ns on both designs. The lower-cost block's checks gave
+release 1.7's results (the transform bench's 76 jobs, request_held named on
+171 lines of its bad input, 640 write-backs a job).
+
+The phase probe at 10 ns on the drive-test block:
+
+.. code-block:: text
+
+   12_workload  BENCH PASS  PROBE PASS  LANES 12, core_clk 10.00 ns, 1 search: latency 38.1 ns,
+                allowance 70.0 ns, sum 108.1 ns, margin 310.0 ns (31 cycles)
+
+and the same figures in all twelve gapless runs at LANES 12 to 24. ``make
+own-checks`` passed on both layouts (8 chains shift, every control output
+known after reset in the RTL and both netlists, clock report, routed
+floorplan, spare count 1,635 of 1,635 and 1,560 of 1,560 at every stage).
+``make ci`` ran both configurations side by side and gave ``ci: 50 passed, 0
+failed`` in 810 s on the working tree, with the mutants check of the
+drive-test block open under its pending row.
+
+8 What was not run or stays open
 ================================
 
 - Mutant 20 of the drive-test block was not set aside in this run; the
