@@ -542,8 +542,9 @@ signoff-slack: $(FINAL_DEF)
 	tail -n 40 $(SIGNOFF_OUT)/slack.log
 
 # The whole sign-off from a clean build, of both configurations. The command
-# needs up to 31 GB, so the two layouts are built side by side and then
-# signed off one after the other. Each log goes to its configuration's build
+# needs up to 31 GB, so the two layouts are built side by side, each by a
+# make of its own that runs one recipe at a time, and then signed off one
+# after the other. Each log goes to its configuration's build
 # folder, and the recipe can run unattended (make signoff > /dev/null 2>&1 &).
 # The verdicts and the project's checks decide the exit status.
 SIGNOFF_LAYOUTS = $(addprefix signoff-layout-,$(CONFIGS))
@@ -552,7 +553,7 @@ SIGNOFF_LAYOUTS = $(addprefix signoff-layout-,$(CONFIGS))
 
 $(SIGNOFF_LAYOUTS): signoff-layout-%:
 	rm -rf build/$*/flow build/$*/tech build/$*/views
-	$(MAKE) --no-print-directory CONFIG=$* gds views > build/$*.layout.log 2>&1 \
+	$(MAKE) -j 1 --no-print-directory CONFIG=$* gds views > build/$*.layout.log 2>&1 \
 	    || { tail -n 40 build/$*.layout.log; exit 1; }
 
 signoff:
