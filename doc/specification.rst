@@ -3346,6 +3346,8 @@ capture macros draw 8.21 mW in that run, and their access count at the
 Liberty energies (17,152 reads and 9,216 writes a buffer for the workload's
 eight candidates, at 48.3 pJ and 58.9 pJ) gives 8.11 mW, so no correction is
 added.
+Case fullwin, 5.48 ms of searching over every window position, gives 21.33
+mW on the routed netlist at 10 ns (release 1.5: 25.62 mW at 8.0 ns).
 
 16.7 Lower-cost block
 ---------------------

@@ -253,6 +253,12 @@ reads and 9,216 writes for eight candidates over the workload's 33,799
 cycles at 10 ns. The run's figure is 0.10 mW above the count, so no
 correction is added to the drive-test block's power.
 
+Case fullwin on the routed netlist (``make power-run CASE=fullwin``) gives
+21.33 mW at 10 ns (release 1.5: 25.62 mW at 8.0 ns; release 1.2: 19.63 mW at
+10 ns): sequential 7.58, combinational 6.23, clock 6.36 and macros 1.16 mW.
+The lower-cost block's workload run gives 19.20 mW with the capture macros
+at 4.85 mW, release 1.7's figures, on its unchanged netlist and parasitics.
+
 Sign-off's static drop is 0.043% on VDD (0.51 mV) and 0.031% on VSS.
 
 6 Hand-off
