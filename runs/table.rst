@@ -287,3 +287,22 @@ route, and area the utilization of the core (cells and macros).
      - 0 (main rules, extra rules clean)
      - 52.08%
      - 57,307
+   * - 30
+     - release 1.8 in the working tree: two configurations from one tree; drive-test block (release 1.5's RTL) laid out at 10 ns on release 1.5's outline estimate, outline derived again from its first routed design (978,638 um2) and routed; netlists proved equal to releases 1.5 and 1.7; sign-off 28 passed, mutants 25 of 30 (mutant 20's analysis cut off) and record failed, record written; lower-cost block's DEF equal to release 1.7's
+     - 1.299 (flow; sign-off 1.368)
+     - 0
+     - 0.024 (flow; sign-off 0.040)
+     - 0
+     - 0
+     - 51.97%
+     - 52,744
+   * - 31
+     - release 1.8 from a clean clone of 2809e6d: make signoff builds both layouts (DEFs equal to run 30's, the lower-cost one to release 1.7's) and gives cell_searcher SIGNOFF OPEN (mutants under its 'tool:' row, 25 of 30) and cell_searcher_lowcost SIGNOFF PASS; --release FAIL on mutants alone and PASS; hand-offs read back at 10 ns; both netlists proved equal to their previous releases; extra DRC rules clean on both
+     - 1.299 and 1.454 (flow; sign-off 1.368 and 1.535)
+     - 0
+     - 0.024 and 0.058 (flow; sign-off 0.040 and 0.072)
+     - 0
+     - 0 (main rules, extra rules clean)
+     - 51.97% and 52.08%
+     - 52,744 and 57,307
+
