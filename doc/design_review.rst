@@ -686,7 +686,8 @@ one source tree (*Block Specification*, section 16), found one high, two
 medium and two low faults, in the drive-test block at 10 ns, in the
 lower-cost block kept as release 1.7 and in the checks that hold both. The
 table gives each fault with its failing case, the fix taken and the run and
-checks that cover it. Run 30 is the work in the working tree.
+checks that cover it. Run 30 is the work in the working tree, and run 31 the
+release runs from a clean clone.
 
 .. list-table::
    :header-rows: 1
@@ -712,7 +713,9 @@ checks that cover it. Run 30 is the work in the working tree.
        (*Block Specification*, section 16.6).
      - the sign-off of the drive-test block in run 30 (25 of 30 against 26,
        control 19 of 20, mutant 20's analysis cut off at 16.95 s) and the
-       release runs of both configurations; the probes' bad inputs in CI
+       release runs of run 31 (``make signoff`` OPEN under the row,
+       ``--release`` FAIL on mutants alone, the lower-cost block PASS in
+       both); the probes' bad inputs in CI
        (``make gate-probe-bad``, ``make pair-probe-bad``, ``make
        timing-probe-bad``, ``make shift-probe-bad``, ``make
        xcheck-settle-bad``)
@@ -721,8 +724,8 @@ checks that cover it. Run 30 is the work in the working tree.
        outline rule at 52% and 1.4:1, 966,794 to 976,588 um2 of routed
        cells give a die of about 5,516,000 to 5,535,000 um2. The ceiling of
        5,560,000 um2 is reached at about 989,000 um2 of cells, and 52.5% on
-       a die at the ceiling at about 1,016,500 um2. With the advance off, the SRAMs' input hold
-       cells (about 15,500 um2) return.
+       a die at the ceiling at about 1,016,500 um2. With the advance off,
+       the SRAMs' input hold cells (about 15,500 um2) return.
      - medium
      - The outline is derived from the first routed design at 10 ns
        (978,638 um2 of cells). The core is 2,755.20 x 1,973.16 um and the
@@ -756,9 +759,10 @@ checks that cover it. Run 30 is the work in the working tree.
        floorplan check and its bad input, in each configuration)
    * - J5
      - The DEF hash assumes that only flow commands change the lower-cost
-       DEF, but the flat netlist names instances by hierarchy path, so
-       moving the capture and detection units into fragments could change
-       the DEF without any change of function.
+       DEF, but the flat netlist names instances by hierarchy path, so a
+       capture-and-detection unit one level down would change every name
+       under it, and with them the DEF, the path groups and the power
+       split, without any change of function.
      - low
      - Release 1.7's instance paths are kept where the split allows, since
        the fragments give the units release 1.7's instance names, and the
@@ -767,7 +771,8 @@ checks that cover it. Run 30 is the work in the working tree.
      - the lower-cost final DEF's SHA-256 against run 29's (f5356246...,
        the same in run 30), with its netlist byte-identical with release
        1.7's and proved equal (31,148 of 31,148 compare points, run 30);
-       the sign-off of the lower-cost configuration
+       the sign-off of the lower-cost configuration (run 31, ``make
+       signoff`` and ``--release`` SIGNOFF PASS)
 
 One finding of the runs is not a fault of the plan. Sign-off's record check
 still held release 1.7's figures under the name cell_searcher, so it failed
