@@ -373,15 +373,32 @@ check-floorplan-routed:
 	diff -u $(PIN_ORDER_FILE) $(REPORTS)/pin_order.txt
 	$(CHECK_FLOORPLAN) --def $(FINAL_DEF) --stage routed --pin-order $(PIN_ORDER_FILE)
 
-# Two bad inputs: a pin-order file with two pins swapped must fail the check
-# on pin order, and the placed design on the outline used before the release
-# (its die area in the case file) must fail it on utilization.
+# Four bad inputs: a pin-order file with two pins swapped must fail the check
+# on pin order; the pin-order file with TLAST east of the report handshake,
+# and the placed design with its pins so moved, must fail it on the bus order
+# rule; and the placed design on the outline used before the release (its die
+# area in the case file) must fail it on utilization.
+BUS_ORDER_BAD_CASE  = tests/cases/pin_order_tlast_east.txt
+BUS_ORDER_BAD_MOVES = --move m_axis_report_tvalid=m_axis_report_tlast --move m_axis_report_tready=m_axis_report_tvalid \
+                      --move m_axis_report_tlast=m_axis_report_tready
+
 check-floorplan-bad: $(PLACED_DEF)
 	@if $(CHECK_FLOORPLAN) --def $(PLACED_DEF) --stage placed --pin-order tests/cases/pin_order_swapped.txt \
 	        > $(REPORTS)/check_floorplan_bad.log 2>&1; then \
 	    echo "check_floorplan passed a swapped pin order"; exit 1; \
 	fi
 	grep "FAIL pin_order" $(REPORTS)/check_floorplan_bad.log
+	@if $(CHECK_FLOORPLAN) --def $(PLACED_DEF) --stage placed --pin-order $(BUS_ORDER_BAD_CASE) \
+	        > $(REPORTS)/check_bus_file_bad.log 2>&1; then \
+	    echo "check_floorplan passed a pin-order file with TLAST east of the handshake"; exit 1; \
+	fi
+	grep "FAIL bus_order_file" $(REPORTS)/check_bus_file_bad.log
+	$(PYTHON) scripts/move_pins.py --def $(PLACED_DEF) --out $(REPORTS)/bus_order_bad.def $(BUS_ORDER_BAD_MOVES)
+	@if $(CHECK_FLOORPLAN) --def $(REPORTS)/bus_order_bad.def --stage placed --pin-order $(PIN_ORDER_FILE) \
+	        > $(REPORTS)/check_bus_pins_bad.log 2>&1; then \
+	    echo "check_floorplan passed a layout with TLAST east of the handshake"; exit 1; \
+	fi
+	grep "FAIL bus_order_pins" $(REPORTS)/check_bus_pins_bad.log
 	@die=$$(grep -v '^#' $(OUTLINE_BAD_CASE) | grep DIEAREA) || { echo "no DIEAREA in $(OUTLINE_BAD_CASE)"; exit 1; }; \
 	sed "s/^DIEAREA .*/$$die/" $(PLACED_DEF) > $(REPORTS)/outline_bad.def; \
 	grep -q "^$$die" $(REPORTS)/outline_bad.def || { echo "the case's die area was not written"; exit 1; }; \

@@ -9,8 +9,9 @@ source flow/load.tcl
 # ------------------------------------------------------------------------------
 
 # North, west to east, in the neighbouring DSP block's order: the report bus
-# west of the capture buffers, the sample bus east of them.
-set report_bus {m_axis_report_tdata m_axis_report_tvalid m_axis_report_tready m_axis_report_tlast}
+# west of the capture buffers, the sample bus east of them. Each bus runs LSB
+# first, TLAST with the data, and ends with its handshake, TVALID then TREADY.
+set report_bus {m_axis_report_tdata m_axis_report_tlast m_axis_report_tvalid m_axis_report_tready}
 set sample_bus {s_axis_sample_tdata s_axis_sample_tvalid s_axis_sample_tready}
 
 # West, south to north, above the second macro row.

@@ -278,6 +278,36 @@ def check_keepouts(check, layout, cells, settings, macros):
     check.result("keepouts", not intruders, f"{len(intruders)} cells inside a {halo:g} um macro halo {intruders[:3]}")
 
 
+# North edge, west to east: the report bus, then the sample bus, each LSB
+# first with TLAST beside the data, and its handshake, TVALID then TREADY, at
+# its east end.
+NORTH_BUSES = ("m_axis_report", "s_axis_sample")
+BUS_TAIL = ("tlast", "tvalid", "tready")
+
+
+def bus_rule(names):
+    """The north order that the pin rule gives for the set of names."""
+    wanted = []
+    for bus in NORTH_BUSES:
+        data = [name for name in names if re.fullmatch(rf"{bus}_tdata\[\d+\]", name)]
+        wanted += sorted(data, key=lambda name: int(name.rsplit("[", 1)[1][:-1]))
+        wanted += [f"{bus}_{tail}" for tail in BUS_TAIL if f"{bus}_{tail}" in names]
+    return wanted
+
+
+def check_bus_order(check, what, north):
+    """Holds a north pin list, west to east, to the pin rule."""
+    wanted = bus_rule(set(north))
+    wrong = [(placed, rule) for placed, rule in zip(north, wanted) if placed != rule]
+    complete = len(wanted) == len(north) and all(
+        any(name == f"{bus}_tvalid" for name in north) and any(name == f"{bus}_tready" for name in north)
+        for bus in NORTH_BUSES)
+    check.result(f"bus_order_{what}", complete and not wrong,
+                 f"{len(north)} north pins, {len(north) - len(wanted)} outside the buses, "
+                 f"{len(wrong)} out of the rule's place"
+                 + (f", first {wrong[0][0]} where {wrong[0][1]} belongs" if wrong else ""))
+
+
 def check_pins(check, layout, order, settings, macros, cells):
     die = layout["die"]
     pins = layout["pins"]
@@ -301,6 +331,8 @@ def check_pins(check, layout, order, settings, macros, cells):
     wrong = [(placed, wanted) for placed, wanted in zip(north + west, order["north"] + order["west"]) if placed != wanted]
     check.result("pin_order", not wrong and len(north + west) == len(order["north"] + order["west"]),
                  f"{len(wrong)} pins out of the order file's place" + (f", first {wrong[0][0]} where {wrong[0][1]} belongs" if wrong else ""))
+    check_bus_order(check, "file", order["north"])
+    check_bus_order(check, "pins", north)
 
     captures = [box_of(component, cells) for component in macros.values()
                 if component["master"] == settings["CAPTURE_MASTER"]]
