@@ -133,6 +133,7 @@ module apb_regs (
   logic             abort_pending_next;
   logic             abort_wait;
   logic             abort_fresh;
+  logic             abort_seen;
   logic             start_held;
   logic [31:0]      read_data;
   logic             complete;
@@ -154,10 +155,11 @@ module apb_regs (
   assign missed_setup = psel && penable && !pready && (state == BUS_IDLE);
   assign access_start = (setup_phase || missed_setup) && !start_held;
 
-  // A START written after an ABORT is not decoded until the status view has
-  // seen the search stop, so that ABORTED reaches IRQ_STATUS before the next
-  // START clears it. The access phase repeats as a missed setup meanwhile.
-  assign start_held = abort_wait && is_ctrl && pwrite && pwdata[0] && !pwdata[1];
+  // A START written after an ABORT is not decoded until the first status
+  // snapshot requested after the ABORT's handshake has loaded the view. The
+  // access phase repeats as a missed setup meanwhile. The wait is bounded by
+  // the two crossings alone, never by the report stream.
+  assign start_held = abort_wait && !abort_seen && is_ctrl && pwrite && pwdata[0] && !pwdata[1];
 
   always_comb begin
     case (word)
@@ -220,7 +222,11 @@ module apb_regs (
             load_data = 1'b1;
           end else if (pwrite) begin
             if (is_ctrl && !pwdata[1] && pwdata[0]) begin
-              if (config_bad || !core_up) begin
+              // While the aborted search still closes its packet the view
+              // shows BUSY, and the START ends with PSLVERR here rather than
+              // at the core, so that no START reaches the core before the
+              // view has loaded ABORTED and IRQ_STATUS[1] is set
+              if (config_bad || !core_up || abort_wait) begin
                 complete = 1'b1;
                 error    = 1'b1;
               end else begin
@@ -387,6 +393,18 @@ module apb_regs (
       abort_fresh <= 1'b0;
     end else if (!abort_pending && command_ready && status_ready) begin
       abort_fresh <= 1'b1;
+    end
+  end
+
+  // The first snapshot requested after the ABORT's handshake has loaded the
+  // view: a START is decoded from then on
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      abort_seen <= 1'b0;
+    end else if (!abort_wait) begin
+      abort_seen <= 1'b0;
+    end else if (status_done && abort_fresh) begin
+      abort_seen <= 1'b1;
     end
   end
 

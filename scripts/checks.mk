@@ -847,15 +847,22 @@ gate-probe-bad:
 # START after ABORT in the register file
 # ------------------------------------------------------------------------------
 
-.PHONY: start-probe start-probe-bad
+.PHONY: start-probe start-probe-bad start-probe-held-bad
 
 # The register file runs alone. The probe drives APB and the pclk side of the
-# command and status crossings, so the unit needs no core clock.
-START_DIR       := $(CHECKS)/start
-START_TOP       := tests/probe/start_wait_probe.sv
-START_FILES     := $(GATE_MODELS) rtl/clock_gate.sv
-START_BAD_EDIT  := s/status_done && abort_fresh && !status_response\[0\]/status_done \&\& !status_response[0]/
-START_BAD_LINE  := ^PROBE FAIL: START after ABORT completed
+# command and status crossings, so the unit needs no core clock. A START
+# written after an ABORT waits only until the first status snapshot requested
+# after the ABORT's handshake has loaded the view. It ends with PSLVERR if
+# that snapshot shows BUSY, and runs as any START if not. The probe's rounds
+# take both outcomes, and one of them closes the aborted search as slowly as
+# a stalled report sink would.
+START_DIR            := $(CHECKS)/start
+START_TOP            := tests/probe/start_wait_probe.sv
+START_FILES          := $(GATE_MODELS) rtl/clock_gate.sv
+START_BAD_EDIT       := s/status_done && abort_fresh && !status_response\[0\]/status_done \&\& !status_response[0]/
+START_BAD_LINE       := ^PROBE FAIL: [0-9]* failures, first: round 1: START after ABORT completed at .* before the first fresh snapshot
+START_HELD_BAD_EDIT  := s/!abort_seen && //
+START_HELD_BAD_LINE  := ^PROBE FAIL: [0-9]* failures, first: round 1: START after ABORT without PREADY after [0-9]* wait states
 
 # $(1) the register file, $(2) copy made from it by $(3), $(4) its folder.
 # An edit that leaves the file as it was is a failure.
@@ -875,12 +882,20 @@ start-probe:
 	    || { echo "FAIL START_LAUNCH never waited for the command crossing"; exit 1; }
 
 # The register file that ends the wait on any snapshot with BUSY low, fresh
-# or not, gets the same verdicts as the unchanged one in the twelve bench
-# runs. The probe must fail on the START's PREADY.
+# or not. The probe must fail first on a START that completes before the
+# first fresh snapshot.
 start-probe-bad:
 	$(call edited_copy,rtl/apb_regs.sv,$(START_DIR)/bad/apb_regs.sv,$(START_BAD_EDIT),$(START_DIR)/bad)
 	printf '%s\n' $(START_FILES) $(START_DIR)/bad/apb_regs.sv $(START_TOP) > $(START_DIR)/bad/files.f
 	$(call failing_run,$(START_DIR)/bad/files.f,start_wait_probe,,$(START_DIR)/bad/start.log,$(START_BAD_LINE))
+
+# The register file that holds the START until a snapshot shows BUSY low, so
+# that a stalled report sink holds the bus. The probe must fail first on the
+# START's bound in the round with the slow closing.
+start-probe-held-bad:
+	$(call edited_copy,rtl/apb_regs.sv,$(START_DIR)/held_bad/apb_regs.sv,$(START_HELD_BAD_EDIT),$(START_DIR)/held_bad)
+	printf '%s\n' $(START_FILES) $(START_DIR)/held_bad/apb_regs.sv $(START_TOP) > $(START_DIR)/held_bad/files.f
+	$(call failing_run,$(START_DIR)/held_bad/files.f,start_wait_probe,,$(START_DIR)/held_bad/start.log,$(START_HELD_BAD_LINE))
 
 # ------------------------------------------------------------------------------
 # PHASE 3 from the core to STATUS
@@ -980,3 +995,38 @@ phase-probe-bad: check-models
 	done; \
 	test $$failed -gt 0 || { echo "FAIL the probe passed every run of the view-only STATUS"; exit 1; }; \
 	echo "the bad input failed as it must, in $$failed of $(words $(PHASE_RUNS)) runs"
+
+# ------------------------------------------------------------------------------
+# START after ABORT with the report sink stalled
+# ------------------------------------------------------------------------------
+
+.PHONY: abort-stall-bad
+
+# The bench's abort_stall run on a copy of the RTL whose register file holds a
+# START written after an ABORT until a snapshot shows BUSY low. The START then
+# waits for the whole stall of the sink, and the bench must fail first on its
+# bound. A time-out, or a run that stops without a verdict, is no such failure.
+STALL_DIR       := $(CHECKS)/abort_stall
+STALL_BAD_CASE  := tests/cases/start_held_while_busy.patch
+STALL_BAD_LINE  := START after ABORT with the sink stalled completed [0-9]* pclk cycles after
+
+abort-stall-bad: check-models
+	rm -rf $(STALL_DIR)/bad
+	mkdir -p $(STALL_DIR)/bad
+	cp -r rtl $(STALL_DIR)/bad/rtl
+	patch -d $(STALL_DIR)/bad -p1 --fuzz=0 --no-backup-if-mismatch < $(STALL_BAD_CASE)
+	printf '%s\n' $(patsubst rtl/%,$(STALL_DIR)/bad/rtl/%,$(BENCH_FILES)) > $(STALL_DIR)/bad/files.f
+	grep -qx '$(STALL_DIR)/bad/rtl/apb_regs.sv' $(STALL_DIR)/bad/files.f \
+	    || { echo "FAIL the file list does not name the patched register file"; exit 1; }
+	printf '%s\n' +test=abort_stall +cases=tests/cases $(BENCH_CLOCK_ARGS) > $(STALL_DIR)/bad/bench.args
+	@status=0; \
+	$(call simulation_tops,$(STALL_DIR)/bad/files.f,cell_searcher_tb lanes_12,$(STALL_DIR)/bad/bench.args) \
+	    > $(STALL_DIR)/bad/bench.log 2>&1 || status=$$?; \
+	grep -v '^JOB ' $(STALL_DIR)/bad/bench.log | tail -n 12; \
+	if [ $$status -eq 0 ]; then echo "FAIL the bench passed a START held for the whole stall"; exit 1; fi; \
+	if [ $$status -eq 124 ]; then echo "FAIL the bench ran out of time"; exit 1; fi; \
+	grep -q '^BENCH FAIL' $(STALL_DIR)/bad/bench.log \
+	    || { echo "FAIL the bench stopped (exit $$status) without a verdict"; exit 1; }; \
+	grep -m1 '^ERROR' $(STALL_DIR)/bad/bench.log | grep '$(STALL_BAD_LINE)' \
+	    || { echo "FAIL the bench failed (exit $$status), but not first on the START's bound"; exit 1; }
+	@echo "the bad input failed as it must"

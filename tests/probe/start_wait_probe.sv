@@ -18,15 +18,35 @@ module start_wait_probe;
   localparam logic [31:0] CTRL_START      = 32'h1;
   localparam logic [31:0] CTRL_ABORT      = 32'h2;
 
+  // STATUS[2:0] as ABORTED, DONE, BUSY
+  localparam logic [2:0]  SHOWS_BUSY      = 3'b001;
+  localparam logic [2:0]  SHOWS_ABORTED   = 3'b100;
+
   // Far side timing in pclk cycles
-  localparam int COMMAND_CYCLES = 6;
-  localparam int COMMAND_DROP   = 4;
-  localparam int STATUS_CYCLES  = 5;
-  localparam int STATUS_DROP    = 2;
-  localparam int CLOSING_CYCLES = 40;
-  localparam int ABORT_STALL    = 3;
-  localparam int LAUNCH_STALL   = 4;
-  localparam int APB_TIMEOUT    = 400;
+  localparam int COMMAND_CYCLES  = 6;
+  localparam int COMMAND_DROP    = 4;
+  localparam int STATUS_CYCLES   = 5;
+  localparam int STATUS_DROP     = 2;
+  localparam int STALE_SHORT     = 3;
+  localparam int STALE_LONG      = 14;
+  localparam int ABORT_STALL     = 3;
+  localparam int LAUNCH_STALL    = 4;
+
+  // Closing of the aborted search in pclk cycles. CLOSING_OVER ends within
+  // the ABORT's handshake. CLOSING_STALLED stands for a report sink that holds
+  // TREADY low, and is far beyond every bound below.
+  localparam int CLOSING_OVER    = 2;
+  localparam int CLOSING_CYCLES  = 40;
+  localparam int CLOSING_STALLED = 5000;
+
+  // Bounds in pclk cycles. START_BOUND holds the START's wait states in every
+  // round: the ABORT's handshake, a stale snapshot that ends after it, the
+  // first fresh one and a START that runs, with margin.
+  localparam int START_BOUND     = 64;
+  localparam int VIEW_TO_ERROR   = 2;
+  localparam int VIEW_TO_START   = 32;
+  localparam int SNAPSHOT_BOUND  = 2 * (STATUS_CYCLES + STATUS_DROP + 2);
+  localparam int APB_TIMEOUT     = 400;
 
   // --------------------------------------------------------------------------
   // Clock, reset and the unit
@@ -121,11 +141,12 @@ module start_wait_probe;
   // Core model
   // --------------------------------------------------------------------------
 
-  bit       core_busy    = 1'b0;
-  bit       core_done    = 1'b0;
-  bit       core_aborted = 1'b0;
-  bit [2:0] core_phase   = 3'd0;
-  int       closing_left = 0;
+  bit       core_busy      = 1'b0;
+  bit       core_done      = 1'b0;
+  bit       core_aborted   = 1'b0;
+  bit [2:0] core_phase     = 3'd0;
+  int       closing_left   = 0;
+  int       closing_cycles = CLOSING_CYCLES;
 
   function automatic logic [5:0] core_status();
     return {core_phase, core_aborted, core_done, core_busy};
@@ -145,7 +166,7 @@ module start_wait_probe;
     end
     if (core_busy && closing_left == 0) begin
       core_phase   = 3'd5;
-      closing_left = CLOSING_CYCLES;
+      closing_left = closing_cycles;
     end
     return 1'b0;
   endfunction
@@ -162,21 +183,22 @@ module start_wait_probe;
   endfunction
 
   // --------------------------------------------------------------------------
-  // Expected START wait
+  // Round record
   // --------------------------------------------------------------------------
 
-  // The wait opens with the ABORT write. Snapshots requested before the
-  // ABORT's four-phase handshake has completed are stale, and the first
-  // fresh one with BUSY low closes the wait.
+  // The ABORT's handshake is over once the command crossing is ready again.
+  // Snapshots requested before that are stale, and the first fresh one to
+  // load the view decides the START.
   typedef enum int {ABORT_NONE, ABORT_HANDSHAKE, ABORT_WAITING} abort_state_t;
 
   abort_state_t abort_state    = ABORT_NONE;
   bit           abort_answered = 1'b0;
   realtime      handshake_at   = -1.0;
-  realtime      wait_end_at    = -1.0;
-  realtime      start_sent_at  = -1.0;
+  realtime      view_at        = -1.0;
+  bit           view_busy      = 1'b0;
   int           stale_seen     = 0;
-  int           fresh_busy     = 0;
+  int           starts_sent    = 0;
+  realtime      start_sent_at  = -1.0;
 
   // --------------------------------------------------------------------------
   // Far side of the crossings
@@ -194,7 +216,7 @@ module start_wait_probe;
   bit          status_hold   = 1'b0;
   bit          status_fresh  = 1'b0;
   logic [5:0]  status_word   = '0;
-  int          stale_delay   = STATUS_CYCLES;
+  int          stale_delay   = STALE_SHORT;
 
   // Outputs to the unit change on the rising edge, as from registers, and
   // every decision reads the values that the unit sees at that edge. The
@@ -223,7 +245,10 @@ module start_wait_probe;
           end
           if (command_ready && command_valid) begin
             command_start = command_request[44];
-            if (command_start && start_sent_at < 0) start_sent_at = $realtime;
+            if (command_start) begin
+              starts_sent++;
+              start_sent_at = $realtime;
+            end
             command_ready <= 1'b0;
             command_count = COMMAND_CYCLES;
             command_state = LINK_WAIT;
@@ -264,7 +289,7 @@ module start_wait_probe;
               status_count = STATUS_CYCLES;
             end else begin
               // A stale snapshot shows BUSY low whatever the core holds, so
-              // that a register file that took it would end the wait
+              // that a register file that took it would end the wait early
               status_word  = 6'd0;
               status_count = stale_delay;
               stale_seen++;
@@ -284,13 +309,13 @@ module start_wait_probe;
           end
         end
         LINK_DONE: begin
+          // A START that runs meets a stalled command crossing, so that
+          // START_LAUNCH waits
           if (abort_state == ABORT_WAITING && status_fresh) begin
-            if (status_word[0]) begin
-              fresh_busy++;
-            end else begin
-              abort_state = ABORT_NONE;
-              wait_end_at = $realtime;
-            end
+            abort_state   = ABORT_NONE;
+            view_at       = $realtime;
+            view_busy     = status_word[0];
+            command_stall = LAUNCH_STALL;
           end
           status_count = STATUS_DROP;
           status_state = LINK_DROP;
@@ -303,8 +328,6 @@ module start_wait_probe;
           end
         end
       endcase
-
-      if (wait_end_at == $realtime) command_stall = LAUNCH_STALL;
     end
   end
 
@@ -327,12 +350,14 @@ module start_wait_probe;
   // --------------------------------------------------------------------------
 
   // A transfer starts on a falling edge, at once when the last one has just
-  // ended, so that a START can follow an ABORT without an idle cycle
+  // ended, so that a START can follow an ABORT without an idle cycle. A
+  // transfer still waiting after its limit is dropped with ready_at at -1, so
+  // that the rounds after it still run.
   realtime free_at = -1.0;
 
   task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] data,
-                            output logic [31:0] read_value, output bit error, output int waits,
-                            output realtime ready_at);
+                            input int limit, output logic [31:0] read_value, output bit error,
+                            output int waits, output realtime ready_at);
     if ($realtime != free_at) @(negedge pclk);
     psel    = 1'b1;
     penable = 1'b0;
@@ -341,18 +366,18 @@ module start_wait_probe;
     pwdata  = write ? data : 32'd0;
     @(posedge pclk);
     @(negedge pclk);
-    penable = 1'b1;
-    waits = 0;
+    penable  = 1'b1;
+    waits    = 0;
+    ready_at = -1.0;
     forever begin
       @(posedge pclk);
-      if (pready === 1'b1) break;
-      waits++;
-      if (waits > APB_TIMEOUT) begin
-        fail($sformatf("%s of 0x%03h: no PREADY after %0d cycles", write ? "write" : "read", address, APB_TIMEOUT));
+      if (pready === 1'b1) begin
+        ready_at = $realtime;
         break;
       end
+      if (waits == limit) break;
+      waits++;
     end
-    ready_at   = $realtime;
     read_value = prdata;
     error      = pslverr === 1'b1;
     @(negedge pclk);
@@ -364,14 +389,15 @@ module start_wait_probe;
   task automatic apb_write(input logic [11:0] address, input logic [31:0] data, output bit error,
                            output int waits, output realtime ready_at);
     logic [31:0] unused;
-    apb_access(1'b1, address, data, unused, error, waits, ready_at);
+    apb_access(1'b1, address, data, APB_TIMEOUT, unused, error, waits, ready_at);
+    if (ready_at < 0) fail($sformatf("write of 0x%03h: no PREADY after %0d cycles", address, APB_TIMEOUT));
   endtask
 
-  task automatic apb_read(input logic [11:0] address, output logic [31:0] value);
+  task automatic apb_read(input logic [11:0] address, output logic [31:0] value, output int waits);
     bit      error;
-    int      waits;
     realtime ready_at;
-    apb_access(1'b0, address, 32'd0, value, error, waits, ready_at);
+    apb_access(1'b0, address, 32'd0, APB_TIMEOUT, value, error, waits, ready_at);
+    if (ready_at < 0) fail($sformatf("read of 0x%03h: no PREADY after %0d cycles", address, APB_TIMEOUT));
     if (error) fail($sformatf("read of 0x%03h ended with PSLVERR", address));
   endtask
 
@@ -383,49 +409,126 @@ module start_wait_probe;
     repeat (count) @(negedge pclk);
   endtask
 
-  task automatic expect_status(input string when);
+  task automatic expect_status(input logic [2:0] expected, input string when);
     logic [31:0] value;
-    apb_read(ADDR_STATUS, value);
-    if (value[2:0] != 3'b001)
-      fail($sformatf("STATUS 0x%08h %s, expected BUSY without DONE or ABORTED", value, when));
+    int          waits;
+    apb_read(ADDR_STATUS, value, waits);
+    if (value[2:0] != expected)
+      fail($sformatf("STATUS 0x%08h %s, expected ABORTED, DONE and BUSY at %03b", value, when, expected));
   endtask
 
   // A START with the command crossing stalled, so that the START waits in
   // its launch for the crossing
-  task automatic first_start();
+  task automatic plain_start(input string when);
     bit      error;
     int      waits;
     realtime ready_at;
+    int      sent_before;
+    sent_before   = starts_sent;
     command_stall = 8;
     apb_write(ADDR_CTRL, CTRL_START, error, waits, ready_at);
-    if (error) fail("START without ABORT ended with PSLVERR");
-    expect_status("after a START without ABORT");
+    if (error) fail($sformatf("START %s ended with PSLVERR", when));
+    if (starts_sent != sent_before + 1)
+      fail($sformatf("START %s reached the command crossing %0d times, expected once", when, starts_sent - sent_before));
+    expect_status(SHOWS_BUSY, $sformatf("after the START %s", when));
   endtask
 
-  // ABORT, then at once a START that must wait for a fresh snapshot with
-  // BUSY low. Status snapshots are held until the ABORT has been taken, so
-  // that the first one after it is requested during the handshake.
-  task automatic abort_then_start(input int round, input int delay);
+  task automatic clear_aborted(input int round);
+    logic [31:0] value;
+    bit          error;
+    int          waits;
+    realtime     ready_at;
+    apb_write(ADDR_IRQ_STATUS, 32'h2, error, waits, ready_at);
+    apb_read(ADDR_IRQ_STATUS, value, waits);
+    if (value[1]) fail($sformatf("round %0d: IRQ_STATUS 0x%08h after clearing ABORTED", round, value));
+  endtask
+
+  // The aborted search still closes when the first fresh snapshot loads the
+  // view. The START ends with PSLVERR, and so does every START until a
+  // snapshot shows the search stopped.
+  task automatic closing_rest(input int round, input int sent_before);
+    logic [31:0] value;
+    logic [31:0] irq_value;
+    bit          error;
+    int          waits;
+    realtime     ready_at;
+    realtime     closed_at;
+    int          cycles;
+
+    // Further STARTs while it closes
+    repeat (2) begin
+      apb_write(ADDR_CTRL, CTRL_START, error, waits, ready_at);
+      if (!error || waits != 0)
+        fail($sformatf("round %0d: START while the aborted search closes ended after %0d wait states %s PSLVERR",
+                       round, waits, error ? "with" : "without"));
+    end
+    if (starts_sent != sent_before)
+      fail($sformatf("round %0d: %0d STARTs reached the command crossing while the aborted search closed",
+                     round, starts_sent - sent_before));
+
+    // Other accesses meanwhile
+    apb_read(ADDR_STATUS, value, waits);
+    if (waits != 0 || value[2:0] != SHOWS_BUSY)
+      fail($sformatf("round %0d: STATUS 0x%08h after %0d wait states while the aborted search closes, expected BUSY at once",
+                     round, value, waits));
+    apb_read(ADDR_IRQ_STATUS, value, waits);
+    if (waits != 0 || value[1])
+      fail($sformatf("round %0d: IRQ_STATUS 0x%08h after %0d wait states while the aborted search closes, expected ABORTED clear at once",
+                     round, value, waits));
+
+    // Closing over
+    cycles = 0;
+    while (core_busy && cycles <= closing_cycles) begin
+      @(negedge pclk);
+      cycles++;
+    end
+    closed_at = $realtime;
+    pclk_cycles(SNAPSHOT_BOUND);
+    apb_read(ADDR_STATUS, value, waits);
+    apb_read(ADDR_IRQ_STATUS, irq_value, waits);
+    $display("PROBE ROUND %0d: closing over at %0.1f ns, STATUS 0x%08h and IRQ_STATUS 0x%08h %0d cycles later",
+             round, closed_at, value, irq_value, SNAPSHOT_BOUND);
+    if (value[2:0] != SHOWS_ABORTED)
+      fail($sformatf("round %0d: STATUS 0x%08h %0d cycles after the closing, expected ABORTED alone",
+                     round, value, SNAPSHOT_BOUND));
+    if (!irq_value[1])
+      fail($sformatf("round %0d: IRQ_STATUS 0x%08h %0d cycles after the closing, ABORTED never reached it",
+                     round, irq_value, SNAPSHOT_BOUND));
+
+    // A START from now on runs
+    plain_start($sformatf("after the closing of round %0d", round));
+  endtask
+
+  // ABORT, then at once a START. Status snapshots are held until the ABORT
+  // has been taken, so that the first one after it is requested during the
+  // handshake and is stale.
+  task automatic abort_then_start(input int round, input int stale, input int closing, input bit busy_aimed);
     bit          error;
     int          waits;
     realtime     ready_at;
     realtime     abort_at;
     logic [31:0] value;
+    int          sent_before;
+    int          sent;
+    int          limit;
+    int          after_view;
     int          failures_before;
+    int          cycles;
 
-    if (!core_busy) first_start();
+    if (!core_busy) plain_start($sformatf("ahead of round %0d", round));
     failures_before = failures;
     status_hold = 1'b1;
     while (status_state != LINK_IDLE || command_state != LINK_IDLE) @(negedge pclk);
     @(negedge pclk);
-    stale_delay    = delay;
+    stale_delay    = stale;
+    closing_cycles = closing;
     command_stall  = ABORT_STALL + 2;
-    wait_end_at    = -1.0;
-    start_sent_at  = -1.0;
     handshake_at   = -1.0;
+    view_at        = -1.0;
+    view_busy      = 1'b0;
     abort_answered = 1'b0;
     stale_seen     = 0;
-    fresh_busy     = 0;
+    sent_before    = starts_sent;
     abort_state    = ABORT_HANDSHAKE;
 
     fork
@@ -438,29 +541,59 @@ module start_wait_probe;
     apb_write(ADDR_CTRL, CTRL_ABORT, error, waits, abort_at);
     if (error || waits != 0)
       fail($sformatf("round %0d: ABORT ended with %0d wait states%s", round, waits, error ? " and PSLVERR" : ""));
-    apb_write(ADDR_CTRL, CTRL_START, error, waits, ready_at);
+    apb_access(1'b1, ADDR_CTRL, CTRL_START, START_BOUND, value, error, waits, ready_at);
     wait fork;
+    sent = starts_sent - sent_before;
 
-    $display("PROBE ROUND %0d: ABORT at %0.1f ns, handshake over at %0.1f ns, %0d stale and %0d fresh busy snapshots, wait over at %0.1f ns, START sent at %0.1f ns, PREADY at %0.1f ns after %0d wait states",
-             round, abort_at, handshake_at, stale_seen, fresh_busy, wait_end_at, start_sent_at, ready_at, waits);
+    // A START that ended too early is judged on the snapshot that follows
+    cycles = 0;
+    while (view_at < 0 && cycles < START_BOUND) begin
+      @(negedge pclk);
+      cycles++;
+    end
 
-    if (wait_end_at < 0 || ready_at <= wait_end_at)
-      fail($sformatf("START after ABORT completed at %0.1f ns, before a fresh snapshot showed BUSY low (round %0d%s)",
-                     ready_at, round, wait_end_at < 0 ? ", none yet" : $sformatf(", at %0.1f ns", wait_end_at)));
-    if (start_sent_at >= 0 && (wait_end_at < 0 || start_sent_at <= wait_end_at))
-      fail($sformatf("round %0d: START reached the command crossing at %0.1f ns, while the wait was open",
-                     round, start_sent_at));
-    if (error) fail($sformatf("round %0d: START after ABORT ended with PSLVERR", round));
-    if (failures == failures_before && (stale_seen == 0 || fresh_busy == 0))
-      fail($sformatf("round %0d: %0d stale and %0d fresh busy snapshots, the stimulus missed its aim",
-                     round, stale_seen, fresh_busy));
+    $display("PROBE ROUND %0d: closing %0d cycles, ABORT at %0.1f ns, handshake over at %0.1f ns, %0d stale snapshots, first fresh at %0.1f ns with BUSY %0d, START PREADY at %0.1f ns after %0d wait states %s PSLVERR, %0d STARTs to the command crossing",
+             round, closing, abort_at, handshake_at, stale_seen, view_at, view_busy, ready_at, waits,
+             error ? "with" : "without", sent);
 
-    apb_read(ADDR_IRQ_STATUS, value);
-    if (!value[1]) fail($sformatf("round %0d: IRQ_STATUS 0x%08h after the START, ABORTED never reached it", round, value));
-    apb_write(ADDR_IRQ_STATUS, 32'h2, error, waits, ready_at);
-    apb_read(ADDR_IRQ_STATUS, value);
-    if (value[1]) fail($sformatf("round %0d: IRQ_STATUS 0x%08h after clearing ABORTED", round, value));
-    expect_status($sformatf("after the START of round %0d", round));
+    // Completion against the first fresh snapshot
+    limit      = view_busy ? VIEW_TO_ERROR : VIEW_TO_START;
+    after_view = int'((ready_at - view_at) / PCLK_NS);
+    if (ready_at < 0)
+      fail($sformatf("round %0d: START after ABORT without PREADY after %0d wait states, its bound",
+                     round, START_BOUND));
+    else if (view_at < 0 || ready_at <= view_at)
+      fail($sformatf("round %0d: START after ABORT completed at %0.1f ns, before the first fresh snapshot loaded the view%s",
+                     round, ready_at, view_at < 0 ? "" : $sformatf(" at %0.1f ns", view_at)));
+    else if (after_view > limit)
+      fail($sformatf("round %0d: START after ABORT completed %0d cycles after the first fresh snapshot loaded the view, bound %0d",
+                     round, after_view, limit));
+
+    if (view_busy) begin
+      if (!error)
+        fail($sformatf("round %0d: START after ABORT ended without PSLVERR while the view showed BUSY", round));
+      if (sent != 0)
+        fail($sformatf("round %0d: START after ABORT reached the command crossing at %0.1f ns while the view showed BUSY",
+                       round, start_sent_at));
+      closing_rest(round, sent_before);
+    end else begin
+      if (error)
+        fail($sformatf("round %0d: START after ABORT ended with PSLVERR while the view showed the search stopped", round));
+      if (sent != 1)
+        fail($sformatf("round %0d: START after ABORT reached the command crossing %0d times, expected once", round, sent));
+      else if (view_at < 0 || start_sent_at <= view_at)
+        fail($sformatf("round %0d: START after ABORT reached the command crossing at %0.1f ns, before the first fresh snapshot loaded the view",
+                       round, start_sent_at));
+      apb_read(ADDR_IRQ_STATUS, value, waits);
+      if (!value[1])
+        fail($sformatf("round %0d: IRQ_STATUS 0x%08h after the START, ABORTED never reached it", round, value));
+      expect_status(SHOWS_BUSY, $sformatf("after the START of round %0d", round));
+    end
+    clear_aborted(round);
+
+    if (failures == failures_before && (stale_seen == 0 || view_at < 0 || view_busy != busy_aimed))
+      fail($sformatf("round %0d: %0d stale snapshots and the first fresh one %s, the stimulus missed its aim",
+                     round, stale_seen, view_at < 0 ? "never came" : $sformatf("with BUSY %0d", view_busy)));
   endtask
 
   // --------------------------------------------------------------------------
@@ -472,13 +605,20 @@ module start_wait_probe;
     presetn = 1'b1;
     pclk_cycles(30);
 
-    first_start();
+    plain_start("without ABORT");
     pclk_cycles(20);
 
-    // The stale snapshot ends within the handshake, then after it
-    abort_then_start(1, 3);
+    // The view shows BUSY, the stale snapshot ending within the handshake,
+    // then after it
+    abort_then_start(1, STALE_SHORT, CLOSING_STALLED, 1'b1);
     pclk_cycles(20);
-    abort_then_start(2, 14);
+    abort_then_start(2, STALE_LONG, CLOSING_CYCLES, 1'b1);
+    pclk_cycles(20);
+
+    // The closing is over before the first fresh snapshot
+    abort_then_start(3, STALE_SHORT, CLOSING_OVER, 1'b0);
+    pclk_cycles(20);
+    abort_then_start(4, STALE_LONG, CLOSING_OVER, 1'b0);
     pclk_cycles(10);
 
     $display("PROBE LAUNCH: START_LAUNCH waited %0d cycles with command_ready low, %0d with the ABORT pending",
