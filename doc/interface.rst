@@ -24,7 +24,7 @@ runs from an input port to an output port.
      - in
      - 1
      -
-     - core clock, 125 MHz (release 1.4 and earlier: 100 MHz)
+     - core clock, 100 MHz
    * - core_rst_n
      - in
      - 1
@@ -60,6 +60,11 @@ runs from an input port to an output port.
      - 64
      - core_clk
      - report beat (section 4)
+   * - m_axis_report_tlast
+     - out
+     - 1
+     - core_clk
+     - last beat of a search's packet
    * - m_axis_report_tvalid
      - out
      - 1
@@ -70,11 +75,6 @@ runs from an input port to an output port.
      - 1
      - core_clk
      - report ready
-   * - m_axis_report_tlast
-     - out
-     - 1
-     - core_clk
-     - last beat of a search's packet
    * - apb_paddr
      - in
      - 12
@@ -148,7 +148,8 @@ samples are accepted and discarded.
 
 The report stream sends one packet of eight beats for each completed search.
 TVALID may stay low between beats. Back-pressure on TREADY delays the packet
-and the end of the search, and has no other effect.
+and the end of the search, and has no other effect. No APB access waits on the
+report stream.
 
 3 Sample word
 =============
@@ -218,10 +219,12 @@ except TLAST on the eighth.
 ===========
 
 Registers are 32 bits wide at word addresses. Unused bits read 0 and ignore
-writes. An access to an address not listed completes with PSLVERR and has no
+writes. A write to a read-only register completes without error and has no
+effect. An access to an address not listed completes with PSLVERR and has no
 effect. Accesses that need no core data complete with one PREADY in the access
-phase (no wait state). PRDATA changes only in a cycle in which PREADY is high,
-so it holds its last value during wait states and between accesses.
+phase (no wait state). A write takes effect at the pclk edge that ends its
+setup phase. PRDATA changes only in a cycle in which PREADY is high, so it
+holds its last value during wait states and between accesses.
 
 .. list-table::
    :header-rows: 1
@@ -235,7 +238,7 @@ so it holds its last value during wait states and between accesses.
      - ID
      - RO
      - 0x43530101
-     - block identifier and version (release 1.3 and earlier: 0x43530100)
+     - block identifier and version
    * - 0x004
      - CTRL
      - WO
@@ -301,7 +304,8 @@ so it holds its last value during wait states and between accesses.
      - BIN_DATA_HI
      - RO
      - 0
-     - bin word [63:32] of the last BIN_DATA_LO read
+     - bin word [63:32] of the last BIN_DATA_LO read that ended without
+       PSLVERR
    * - 0x040 + 8k
      - RESULT_LO k
      - RO
@@ -311,35 +315,36 @@ so it holds its last value during wait states and between accesses.
      - RESULT_HI k
      - RO
      - 0
-     - report beat [63:32] of the last RESULT_LO k read
+     - report beat [63:32] of the last RESULT_LO k read that ended without
+       PSLVERR
 
 PHASE is 0 idle, 1 accumulate, 2 rank, 3 capture, 4 detect, 5 report.
-BUSY is 1 from the search's start to its end. DONE is set when the eighth
-report beat has been accepted and cleared when the next START is taken.
-ABORTED is set when a search ends by ABORT and cleared by START. CORE_RESET
-is 1 while the core is in reset as seen from pclk.
+PHASE 3 lasts until every slot is full, PHASE 4 until every result is
+resolved and PHASE 5 until the packet ends. Detection and report beats can
+begin in PHASE 3. From an ABORT until BUSY falls, PHASE reads 5. BUSY is 1
+from the search's start to its end. DONE is set when the eighth report beat
+has been accepted, and ABORTED when a search ends by ABORT. DONE and ABORTED
+are cleared by the next START and by core_rst_n. CORE_RESET is 1 while the
+core is in reset as seen from pclk.
 
-The low byte of ID counts metal revisions of version 1. Releases 1.4 and 1.5
-read 0x43530101. Release 1.5 is the same function at 125 MHz, and ID does not
-tell the two apart; the hand-off's notes name the speed grade.
+The low byte of ID counts metal revisions of version 1.
 
 The pclk side keeps a view of STATUS that a loop of status snapshots renews
 about every 8 to 9 pclk cycles. PHASE 3 also reaches the pclk side through a
-level of its own: while the view shows BUSY and a phase below 3, a STATUS
-read shows PHASE 3 once the core has entered it, within 48 ns of that core
-edge and 108 ns to the end of a read that polls every two pclk cycles
-(release 1.4: through the snapshot loop alone, 120 to 310 ns). IRQ_STATUS[0] is set by the snapshot that
-first shows DONE, and IRQ_STATUS[1] by the one that first shows ABORTED, so
-each is set once for every search that ends that way. A write of 1 to an
-IRQ_STATUS bit clears it. A set and a clearing write in the same cycle leave
-the bit set. A search lost to core_rst_n ends with neither DONE nor ABORTED
-and sets nothing.
+level of its own: while the view shows BUSY and a phase below 3, a STATUS read
+shows PHASE 3 once the core has entered it, within 48 ns of that core edge and
+108 ns to the end of a read that polls every two pclk cycles. IRQ_STATUS[0] is
+set by the snapshot that first shows DONE, and IRQ_STATUS[1] by the one that
+first shows ABORTED, so each is set once for every search that ends that way. A
+write of 1 to an IRQ_STATUS bit clears it. A set and a clearing write in the
+same cycle leave the bit set. A search lost to core_rst_n ends with neither
+DONE nor ABORTED and sets nothing.
 
-``irq`` is high while IRQ_STATUS[n] and IRQ_ENABLE[n] are both 1 for some n.
-It comes from a register, so it rises and falls one pclk cycle after the
-bits. It rises exactly one pclk cycle after DONE or ABORTED reaches the pclk
-view, the same for both bits, which is one cycle after the edge from which a
-STATUS read shows it. Release 1.3 had bit 0 alone and read ID as 0x43530100.
+``irq`` is high while IRQ_STATUS[n] and IRQ_ENABLE[n] are both 1 for some n. It
+comes from a register, so it rises and falls one pclk cycle after the bits, the
+same for both bits. A read that needs no core data loads its data at the edge
+that ends its setup phase, and irq rises at the first edge at which a STATUS
+read loads DONE or ABORTED.
 
 6 Access rules
 ==============
@@ -360,18 +365,28 @@ ABORT ends a running search and completes without wait state once requested.
 ABORT with no search running has no effect on the core. START and ABORT
 written together are treated as ABORT alone.
 
-A START written after an ABORT waits, with PREADY low, until the view shows
-that the search has stopped, so that the view sees ABORTED before the next
-START clears it. The wait begins with the ABORT write and ends at the first
-status snapshot that is requested after the ABORT's four-phase handshake has
-completed and shows BUSY = 0. It also ends when the core goes into reset, and
-the START then ends with PSLVERR as any START does while the core is in reset.
-presetn ends the wait together with the access. The START is decoded as any
-START once the wait is over, and its wait adds to the START's own wait states.
-Other accesses are not held. An ABORT written while CORE_RESET reads 1 has no
-effect and starts no wait.
-Release 1.3 took such a START at once, and a search that it restarted could
-end without ABORTED ever reaching the view.
+A START written after an ABORT waits, with PREADY low, until the first status
+snapshot requested after the ABORT's four-phase handshake has completed has
+loaded the view. If that snapshot shows BUSY = 0, the view has loaded the end
+of the search, with ABORTED and IRQ_STATUS[1] set for a search that the ABORT
+ended, and the START is decoded as any START, whose own wait states follow. If
+it shows BUSY = 1, because the aborted search still closes its report packet
+and the packet waits on TREADY, the START ends with PSLVERR and is not passed
+to the core. Every START after it ends with PSLVERR without wait state until a
+snapshot shows BUSY = 0, and ABORTED and IRQ_STATUS[1] follow when the packet
+closes. The wait also ends when the core goes into reset, and the START then
+ends with PSLVERR as any START does while the core is in reset. presetn ends
+the wait together with the access. Other accesses are not held. An ABORT
+written while CORE_RESET reads 1 has no effect and starts no wait.
+
+The wait never depends on TREADY. It ends within 24 core_clk periods plus 26
+pclk periods of the ABORT's setup edge, and a START that then ends with
+PSLVERR completes two pclk cycles later, within 800 ns (40 pclk cycles) at
+10 ns and 20 ns. The bound adds the tail of a START's handshake that the
+ABORT's request may wait for (four core_clk and five pclk periods), the
+ABORT's handshake (eight of each), one status snapshot loop (eight core_clk
+and nine pclk periods) and one snapshot (four of each), with each two-stage
+synchronizer taking up to three periods of its clock.
 
 6.2 Bin and result reads
 ------------------------
@@ -381,9 +396,10 @@ handshake. PREADY stays low until the word arrives. The core reads the bank
 only in a cycle in which no bin update holds it, so the word is the bin before
 or after an update, never a mix. BIN_ADDR above 4,799 gives PSLVERR. A read of
 RESULT_LO k fetches the result register of rank k the same way. Result
-registers hold the beats of the last completed search. They are cleared when
-a search starts and by core_rst_n. Either read ends with PSLVERR if the core is or goes into reset
-before the data arrives.
+registers are cleared when a search starts and by core_rst_n. Rank k holds its
+beat from the time it is resolved, so after an ABORT only the ranks resolved
+before it are non-zero. Either read ends with PSLVERR if the core is or goes
+into reset before the data arrives.
 
 6.3 Requests that meet
 ----------------------
@@ -411,7 +427,7 @@ The cases where two requests can meet on one resource are settled as follows.
      - stored, used by the next START
    * - ABORT before the first report beat is loaded
      - no packet; the search ends with ABORTED
-   * - ABORT after the first report beat is loaded (PHASE 4 or 5)
+   * - ABORT after the first report beat is loaded (PHASE 3 to 5)
      - the offered beat is kept until accepted, then zero beats close the
        packet, TLAST on the eighth; the search ends with ABORTED (section 7.3)
    * - ABORT in the cycle of the eighth handshake
@@ -428,8 +444,9 @@ The cases where two requests can meet on one resource are settled as follows.
    * - IRQ_STATUS set and a clearing write in one cycle
      - the bit stays set
    * - START after ABORT
-     - waits with PREADY low until a snapshot after the ABORT's handshake
-       shows BUSY = 0 (section 6.1)
+     - waits with PREADY low for the first snapshot requested after the
+       ABORT's handshake; PSLVERR if that snapshot shows BUSY = 1
+       (section 6.1)
 
 7 Resets
 ========
@@ -437,40 +454,65 @@ The cases where two requests can meet on one resource are settled as follows.
 7.1 Reset length
 ----------------
 
-Each reset must be held low for at least 160 ns. The other domain sees a reset
-through a two-stage synchronizer of the reset flag, which takes up to three
-cycles of its clock (60 ns on pclk, 24 ns on core_clk), and the reset's own
-synchronizer needs two further cycles of its clock after release (40 ns on
-pclk). 160 ns is eight pclk cycles, which covers both with margin, and is
-twenty core_clk cycles, which clears the longest core pipeline (the bin
-update, five cycles, and the sample stream's skid buffer, two).
+Each reset must be held low for at least 160 ns and for at least four
+periods of core_clk and of pclk. At 10 ns and 20 ns, 160 ns is the longest
+of the three, sixteen core_clk and eight pclk cycles. Four periods of either
+clock are longer once that clock is slower than 40 ns.
+
+The periods come from the handshakes that a reset cuts. Every two-stage
+synchronizer takes up to three periods of its clock, and each reset bridge
+releases its domain two or three edges after the reset rises. presetn drops
+the register file's requests at once. The core sees a request fall within
+three core_clk periods and drops its acknowledge at the next edge, within
+four core_clk periods of presetn falling. The register file's acknowledge
+synchronizer leaves reset reading 0 and first samples the acknowledge at the
+first pclk edge after the bridge has released, more than two pclk periods
+after presetn rises. An acknowledge still high at that edge completes the
+next request with the cut access's word, so presetn must be low for longer
+than four core_clk periods less two pclk periods. core_rst_n makes every
+request of the register file fail, and each falls within two pclk periods,
+while the core's request synchronizers first sample more than two core_clk
+periods after core_rst_n rises. A request still high then is taken as a new
+one, so core_rst_n must be low for longer than two pclk periods less two
+core_clk periods. Four periods of each clock meet both bounds with at
+least two periods of the other clock to spare.
 
 7.2 core_rst_n alone
 --------------------
 
 The core returns to idle and any search is lost. While the core is in reset,
-S_AXIS TREADY and M_AXIS TVALID are low. An APB access that needs the core
-(START, a bin read, a result read) ends with PSLVERR, and one set up while
-CORE_RESET reads 1 ends so without wait state. The result registers are
-cleared. Register values on the pclk side are kept, and STATUS shows
-CORE_RESET. IRQ_ENABLE and IRQ_STATUS keep their values too, and a search
-lost to the reset sets no IRQ_STATUS bit. The first sample after the
-release is accepted and discarded, since no search runs.
+S_AXIS TREADY and M_AXIS TVALID are low. A packet in progress ends without
+TLAST, so the report sink must be reset with core_rst_n, as AXI4-Stream's
+ARESETn is. An APB access that needs the core (START, a bin read, a result
+read) ends with PSLVERR, and one set up while CORE_RESET reads 1 ends so
+without wait state. The result registers are cleared. Register values on the
+pclk side are kept, and STATUS shows CORE_RESET. A STATUS read that loads at
+the first pclk edge after core_rst_n falls can show CORE_RESET with the earlier
+BUSY, DONE, ABORTED and PHASE. Later reads show them as 0 until the core leaves
+reset. IRQ_ENABLE and IRQ_STATUS keep their values too, and a search lost to
+the reset sets no IRQ_STATUS bit. A search that ends less than eight core_clk
+periods plus 13 pclk periods (17 pclk cycles at 10 ns and 20 ns) before
+core_rst_n falls may set no IRQ_STATUS bit, although its packet is complete.
+Its end reaches the view only with a snapshot that the core answers after it,
+up to one snapshot loop (eight core_clk and nine pclk periods) and four pclk
+periods later. The first sample after the release is accepted and discarded,
+since no search runs.
 
 7.3 presetn alone
 -----------------
 
 The register file and the pclk side of every crossing are reset. A search in
 progress runs on with the configuration of its start register and sends its
-reports. STATUS then shows the core's live state. PREADY resets low.
+reports. STATUS reads 0 until the first status snapshot after the release,
+within eight pclk periods plus four core_clk periods (ten pclk cycles at
+10 ns and 20 ns), and then shows the core's live state. The bound counts
+three pclk periods for the reset bridge, one to raise the snapshot's request
+and four of each clock for the snapshot. PREADY resets low.
 
 The first status snapshot after presetn only loads the view and sets no
 IRQ_STATUS bit, because the core still holds DONE or ABORTED of a search that
-ended before the reset. A search that ends while presetn is low therefore
-sets nothing, and one that ends after the first snapshot sets its bit as
-usual. In release 1.3 that first snapshot set IRQ_STATUS[0] for a search that
-had completed before the reset, against the rule of section 6.3 that only a
-packet of eight result beats sets it. The
+ended before the reset. A search that ends while presetn is low therefore sets
+nothing, and one that ends after the first snapshot sets its bit as usual. The
 reset synchronizer holds the register file in reset for two pclk edges after
 presetn rises, so an access whose setup phase falls in the first pclk cycle
 after the release completes correctly with two wait states, one in the second
@@ -479,6 +521,14 @@ cycle with one wait state, and later ones without.
 An ABORT written during reporting keeps a beat that is already offered until it
 is accepted, and then closes the packet with beats whose bits are all zero,
 TLAST on the eighth.
+
+An ABORT that presetn follows within six core_clk periods plus two pclk periods
+of its completion (five pclk cycles at 10 ns and 20 ns) may be lost, and the
+search then runs on to DONE, because presetn can drop the ABORT's request
+before the core has captured it. The request rises at the ABORT's completion,
+or up to four core_clk and two pclk periods later while the handshake of a
+START that ended with PSLVERR just before still ends, and the core's
+synchronizer captures it within two core_clk periods.
 
 7.4 Both resets
 ---------------

@@ -47,7 +47,10 @@ Software writes the window start W0 (0 to 4,799), the window length WL (64 to
 4,800 positions), the number of accumulation half-frames A (1 to 16), the
 quantizer shift, the energy shift and the SSS metric shift, and then writes
 START. Sample 0 is the first sample that the core accepts after it has taken
-START. Between searches samples are accepted and discarded.
+START. With the stream running, sample 0 is one of the samples accepted from
+two before the START write's setup phase to the write's completion. To know
+it exactly, stop the stream around START. Between searches samples are
+accepted and discarded.
 
 Position p (0 to 4,799) of half-frame h covers the two PSS start hypotheses at
 sample indexes 9600h + 2p and 9600h + 2p + 1. A hypothesis t is correlated when
@@ -64,7 +67,8 @@ A search passes through five phases.
 2. Rank. During half-frame A-1 every bin update offers its three (position,
    root) energies to the candidate list, which keeps the eight strongest. The
    list is final once the last window position of that half-frame has been
-   offered.
+   offered. PHASE 2 begins with the first bin update of half-frame A-1 (for
+   A = 1, with the search's first bin update).
 3. Capture. The SSS symbol of each candidate is captured at its first
    occurrence that starts at or after sample index F (section 3.7).
 4. Detect. Each captured symbol is derotated, transformed and correlated, and
@@ -737,7 +741,7 @@ cells more.
 
 The report stream keeps the results by rank (216 bits), the detection order
 (24 bits) and its control (17 bits), and sends its beats from one output
-register. Results arrive in detection order from PHASE 4 on, and each is sent
+register. Results arrive in detection order from PHASE 3 on, and each is sent
 as it arrives. A beat is loaded when a result is waiting, no register read
 holds the beat multiplexer, and the output register is empty or its beat is
 taken in the same cycle. TVALID, TDATA and TLAST leave from that register, and
@@ -1152,9 +1156,9 @@ SRAMs disabled, so no path into them is timed.
 Configuration is held in the start register during a search. Status levels
 cross through two-flop synchronizers, and START, ABORT, bin reads and result
 reads through four-phase request and acknowledge handshakes whose data is held
-stable from before the request until the acknowledge. From release 1.5 the
-PHASE 3 level of section 4.7 is one more status level, carried by its own
-two-flop synchronizer and listed as a synchronizer crossing in sign-off's
+stable from before the request until the acknowledge. The PHASE 3 level of
+section 4.7 is one more status level, carried by its own two-flop
+synchronizer and listed as a synchronizer crossing in sign-off's
 configuration. The crossing paths are bounded by set_max_delay of one
 core_clk period (10 ns) in both directions, without clock latency, and have
 no hold check. The bound keeps the data of a handshake within one destination
@@ -1163,8 +1167,23 @@ request needs. Both asynchronous resets are bounded the same way, by one
 period of their own clock.
 
 Each reset clears its own domain and its side of every crossing, never a
-crossing's data register. The minimum reset length of 160 ns is derived in
+crossing's data register. The minimum reset length is derived in
 *ARCATA-SRCH Cell Searcher: Interface*, section 7.1.
+
+The register file holds a START written after an ABORT with three pclk flags,
+by the rule of *ARCATA-SRCH Cell Searcher: Interface*, section 6.1.
+abort_wait is set with the ABORT and cleared when the core goes into reset or
+when a fresh snapshot shows BUSY = 0. abort_fresh is set once a snapshot
+request is taken while the command crossing is ready with no ABORT pending.
+The command crossing is ready again only after the ABORT's four-phase
+handshake has completed, so such a request is made after the ABORT's
+acknowledge. abort_seen is set when a snapshot loads the view while
+abort_fresh is 1. A START is held while abort_wait is 1 and abort_seen is 0,
+by taking PSEL away from the access decode, so PREADY stays low and the
+access phase is decoded as a missed setup once the hold ends. A START decoded
+while abort_wait is still 1 ends with PSLVERR in the register file and never
+reaches the core. The hold thus ends on the command and status crossings
+alone and never waits on the report stream.
 
 7 Floorplan
 ===========
@@ -1411,16 +1430,19 @@ release 1.6's (run 27).
 7.3 Pins
 --------
 
-The north edge carries, west to east, m_axis_report_tdata[0] to [63],
-m_axis_report_tvalid, _tready and _tlast, then s_axis_sample_tdata[0] to [47],
-s_axis_sample_tvalid and _tready, on Metal4. The report bus lies west of the
-capture buffers and the sample bus east of them. The west edge carries the APB
-bus, irq, both clocks, both resets and the test ports on Metal3, above the
-second macro row. The pin-order file (flow/pin_order.txt) is written by the
-same script that places the pins.
+The north edge carries both AXI4-Stream buses on Metal4 in the DSP block's
+order, west to east: reports then samples, LSB first, handshakes at each
+bus's east end. That is m_axis_report_tdata[0] to [63], m_axis_report_tlast,
+m_axis_report_tvalid and m_axis_report_tready, then s_axis_sample_tdata[0]
+to [47], s_axis_sample_tvalid and s_axis_sample_tready. TLAST belongs to the
+transfer, so it lies with the data. The report bus lies west of the capture
+buffers and the sample bus east of them. The west edge carries the APB bus,
+irq, both clocks, both resets and the test ports on Metal3, above the second
+macro row. The pin-order file (flow/pin_order.txt) is written by the same
+script that places the pins.
 
-In release 1.7 the 67 report pins spread over 1,128.3 um and the 50 sample
-pins over 1,127.8 um of the north edge. The 104 west pins take 689.5 um, from
+The 67 report pins spread over 1,128.3 um and the 50 sample pins over
+1,127.8 um of the north edge. The 104 west pins take 689.5 um, from
 20 um above the second row (904.56 um) to 20 um below the core's top
 (1,594.06 um), 6.6 um a pin. The nearest macros stand 388 um (south row) and
 547 um (second row) in from the west edge, so the span could reach down to
@@ -2066,12 +2088,8 @@ The set term of IRQ_STATUS[0] gains view_valid, which is the fix of the
 first snapshot after presetn. The next state of irq is the OR of both bits'
 IRQ_STATUS[n] AND IRQ_ENABLE[n], so irq still follows its bits by one cycle.
 PRDATA[0] gains ID's bit 0 and PRDATA[1] gains bit 1 of IRQ_ENABLE and
-IRQ_STATUS. A START write is held while abort_wait is 1 by taking PSEL away
-from the access decode: the register file then sees no access, PREADY stays
-low, and the access phase is decoded as a missed setup once the wait ends. The
-command crossing is ready again only after the ABORT's four-phase handshake
-has completed, so a snapshot request taken while it is ready with no ABORT
-pending is a request made after the ABORT's acknowledge.
+IRQ_STATUS. Section 6.3 describes how abort_wait and abort_fresh, with a
+third flag, hold a START written after an ABORT.
 
 12.2 Spare cells taken
 ----------------------
