@@ -448,32 +448,25 @@ $(EQ_DIR)/placed.done: $(EQ_DIR)/placed.stamp
 
 equivalence: $(EQ_DIR)/synth.done $(EQ_DIR)/placed.done
 
-# Previous release of each configuration. The lower-cost block is proved
-# against release 1.7's netlist, synthesized from its commit alone by its own
-# Makefile and scripts. The drive-test block is proved against release 1.5's
-# RTL (its rtl folder and design file) synthesized by this tree's script and
-# constraints, at 10 ns. Each call drops MAKEFLAGS, so that a variable set on
-# this command line can't change the release's netlist.
-PREVIOUS_RELEASE_cell_searcher         := 8ee7ce2
-PREVIOUS_RELEASE_cell_searcher_lowcost := 9b56ddf
-PREVIOUS_RELEASE := $(PREVIOUS_RELEASE_$(CONFIG))
+# Release 1.8 of each configuration, built from its commit by its own
+# Makefile and scripts, with this tree's register file in place of its own.
+# The register file is the one unit that this release changes, so the proof
+# shows that every other unit, and the synthesis that maps it, is unchanged.
+# The call drops MAKEFLAGS, so that a variable set on this command line can't
+# change the release's netlist.
+PREVIOUS_RELEASE := 0a5e93a
+CHANGED_UNITS    := rtl/apb_regs.sv
 RELEASE_DIR      := $(BUILD)/release_$(PREVIOUS_RELEASE)
 RELEASE_NETLIST  := $(RELEASE_DIR)/build/flow/synth/$(DESIGN_TOP).v
-RELEASE_SOURCES  := Makefile design.json rtl constraints flow scripts tools
-RELEASE_SCRIPTS  := Makefile constraints flow scripts tools
+RELEASE_SOURCES  := Makefile design.json design_lowcost.json rtl constraints flow scripts tools
 
 $(RELEASE_NETLIST): FORCE
 	rm -rf $(RELEASE_DIR)/src
 	mkdir -p $(RELEASE_DIR)/src
-ifeq ($(CONFIG),cell_searcher)
-	tar -c $(RELEASE_SCRIPTS) | tar -x -C $(RELEASE_DIR)/src
-	git archive $(PREVIOUS_RELEASE) rtl design.json | tar -x -C $(RELEASE_DIR)/src
-	env -u MAKEFLAGS $(MAKE) -C $(RELEASE_DIR)/src CONFIG=cell_searcher BUILD=$(abspath $(RELEASE_DIR))/build \
-	    THREADS=$(THREADS) synth
-else
 	git archive $(PREVIOUS_RELEASE) $(RELEASE_SOURCES) | tar -x -C $(RELEASE_DIR)/src
-	env -u MAKEFLAGS $(MAKE) -C $(RELEASE_DIR)/src BUILD=$(abspath $(RELEASE_DIR))/build THREADS=$(THREADS) synth
-endif
+	cp $(CHANGED_UNITS) $(RELEASE_DIR)/src/rtl/
+	env -u MAKEFLAGS $(MAKE) -C $(RELEASE_DIR)/src CONFIG=$(CONFIG) BUILD=$(abspath $(RELEASE_DIR))/build \
+	    THREADS=$(THREADS) synth
 
 # The byte comparison is printed for the record, and the proof decides.
 equivalence-release: $(RELEASE_NETLIST) $(SYNTH_NETLIST)
