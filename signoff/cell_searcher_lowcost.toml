@@ -5,6 +5,13 @@
 include = "signoff/cell_searcher_lowcost.limits.toml"
 design  = "design_lowcost.json"
 
+# The RTL check's first proof of the register file's release took longer than
+# its time-out on this netlist, and the check's fallback read of the RTL names
+# flattened arrays and the correlator's outputs otherwise than the netlist
+# does, so it failed on naming alone. Three times the time-outs let the first
+# proof finish.
+patience = 3
+
 # ------------------------------------------------------------------------------
 # Files
 # ------------------------------------------------------------------------------
