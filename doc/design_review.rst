@@ -779,3 +779,54 @@ still held release 1.7's figures under the name cell_searcher, so it failed
 on the drive-test block in run 30. Release 1.7's rows were renamed
 cell_searcher_lowcost, whose layout is unchanged, and the drive-test block's
 figures were written under cell_searcher.
+
+10 Release 1.9 findings
+=======================
+
+Two faults were found in release 1.8, one in the register file and one in
+the pin placement, each shown with a failing input on both configurations.
+The table gives each with its fix and the runs and checks that cover it.
+Run 32 is the work in the working tree and the release runs from a clean
+clone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 29
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - K1
+     - A START written right after an ABORT, while the sink holds TREADY
+       low with the third beat offered, held PREADY low for the whole
+       stall (9,615 to 9,840 wait states over 200 us), because the wait
+       ended only on a snapshot showing BUSY = 0 and the aborted search
+       stays busy until its zero beats are taken. A CPU that drains the
+       reports could never recover.
+     - high
+     - The START waits only for the first snapshot requested after the
+       ABORT's handshake (at most 24 core_clk plus 26 pclk periods), and
+       ends with PSLVERR in the register file if that snapshot shows BUSY,
+       so no START reaches the core before the view has seen ABORTED
+       (*ARCATA-SRCH Cell Searcher: Interface*, section 6.1). The bin and
+       result reads were checked for the same dependence and have none.
+     - the bench's abort run with the sink stalled for 20 us (START with
+       PSLVERR 23 and 24 pclk cycles after the ABORT, bound 40); ``make
+       abort-stall-bad`` (the former register file fails on the bound at
+       1,030 cycles); ``make start-probe`` and its two bad inputs; sign-off
+       of both configurations (run 32)
+   * - K2
+     - The report bus ended tdata[63], tvalid, tready, tlast, so TLAST lay
+       east of the handshake against the pin rule. The floorplan check
+       compared the pins with the generated pin-order file alone, so it
+       could not see a wrong rule.
+     - medium
+     - The pin script places tdata, tlast, tvalid, tready, and the
+       floorplan check holds the pin-order file and the placed pins to the
+       bus order rule (*Block Specification*, section 7.3).
+     - ``make check-floorplan-bad`` (the former pin-order file and a layout
+       with the three pins moved back fail on the rule); the floorplan
+       check on both routed layouts (run 32); the abstracts against release
+       1.8's (three pins differ)

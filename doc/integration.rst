@@ -6,12 +6,16 @@
 ARCATA-SRCH Cell Searcher: Integration Notes
 =============================================
 
-Release 1.8 builds the block in two configurations, the drive-test block
+Release 1.9 builds the block in two configurations, the drive-test block
 (cell_searcher, the default) and the lower-cost block
 (cell_searcher_lowcost), and each has its own views. Sections 1 to 7 of
-these notes describe release 1.7 and its views, as built by run 29, and hold
-unchanged for the lower-cost block, whose views are release 1.7's. Section 15
-gives both configurations of release 1.8 and the drive-test block's views.
+these notes describe the lower-cost block as release 1.7 built it (run 29),
+and section 15 both configurations as release 1.8 built them (runs 30 and
+31). Release 1.9 changes the register file and the report bus's pin order of
+both and lays each out again on the same outline. Section 16 gives what
+changed for the chip and the figures of release 1.9's layouts (run 32),
+which replace those of the earlier sections where they differ. The pin table
+of section 2 gives release 1.9's places.
 
 Release 1.7 is release 1.6's design laid out again on an outline of about 2:1,
 so that the block fits a strip under the neighbouring DSP block. Its
@@ -1180,8 +1184,8 @@ Release 1.8 builds the block in two configurations from one source tree
 ``make handoff`` with CONFIG set builds one configuration's views. Both
 hand-offs hold the 16 views of section 6 under the same file names, and both
 abstracts name the macro cell_searcher, so a chip takes the views of one
-configuration. Software sees release 1.4's function in both, and ID reads
-0x43530101. No register tells the configurations apart, so these notes name
+configuration. Software sees release 1.4's function in both, with the rule
+for a START after an ABORT of section 16, and ID reads 0x43530101. No register tells the configurations apart, so these notes name
 the configuration.
 
 15.1 Drive-test block
@@ -1398,7 +1402,7 @@ carry over.
 15.2 Lower-cost block
 ---------------------
 
-The lower-cost block is release 1.7 unchanged. Its synthesized netlist is
+In release 1.8 the lower-cost block is release 1.7 unchanged. Its synthesized netlist is
 byte-identical with release 1.7's and proved equal to it (31,148 of 31,148
 compare points), and its flow gives release 1.7's final DEF. The table gives
 its hand-off views against release 1.7's (run 29's clean clone of commit
@@ -1418,7 +1422,90 @@ its hand-off views against release 1.7's (run 29's clean clone of commit
    * - every other view of section 6
      - byte-identical
 
-Sections 1 to 7 therefore hold for the lower-cost block as written, with the
-figures of run 29, and nothing changes for its chip team. Its views are built
-with CONFIG=cell_searcher_lowcost into build/cell_searcher_lowcost/handoff,
-whose manifest names the commit that built it.
+Sections 1 to 7 therefore held for the lower-cost block of release 1.8 as
+written, with the figures of run 29. Its views are built with
+CONFIG=cell_searcher_lowcost into build/cell_searcher_lowcost/handoff, whose
+manifest names the commit that built it.
+
+16 Changes from release 1.8
+===========================
+
+Release 1.9 makes two changes to both configurations and lays each out
+again with release 1.8's outline, macro places, spare grid and flow. Nothing
+else in the design changes: release 1.8's sources with release 1.9's
+register file synthesize to netlists byte-identical with release 1.9's.
+
+- A START written after an ABORT no longer waits on the report stream. It
+  waits at most 24 core_clk plus 26 pclk periods for the first status
+  snapshot after the ABORT's handshake, and ends with PSLVERR if the aborted
+  search is still closing its packet (*ARCATA-SRCH Cell Searcher:
+  Interface*, section 6.1). Before, a report sink that held TREADY low held
+  that START, and with it the APB bus, for as long as it stalled.
+- The report bus ends m_axis_report_tdata[63], m_axis_report_tlast,
+  m_axis_report_tvalid, m_axis_report_tready, west to east, so TLAST lies
+  with the data and the handshake at the bus's east end (section 2).
+
+A driver that writes START right after ABORT must accept PSLVERR on it and
+write START again once STATUS shows BUSY = 0, or wait for irq with
+IRQ_ENABLE[1] set. Nothing else changes for software.
+
+``scripts/lef_compare.py`` finds each configuration's abstract DIFFERENT from
+release 1.8's in three items, the pins m_axis_report_tlast, tvalid and
+tready, which trade places on Metal4 along the north edge. The size, the
+supply pins, the obstructions and the other 220 signal pins are equal. The
+table gives the three pins' centres, in um from the die's lower-left corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Drive-test block x
+     - Lower-cost block x
+   * - m_axis_report_tlast
+     - 638.40 (release 1.8: 657.60)
+     - 1,116.48 (1,150.08)
+   * - m_axis_report_tvalid
+     - 648.00 (638.40)
+     - 1,133.28 (1,116.48)
+   * - m_axis_report_tready
+     - 657.60 (648.00)
+     - 1,150.08 (1,133.28)
+
+A chip that placed release 1.8 keeps the block's place and supply
+connection and reroutes the three report nets at the north edge. Every
+mask of the block changes with the new layout, so a metal-only fix of
+release 1.8 does not carry over.
+
+The table gives release 1.9's figures, sign-off's in run 32 unless another
+source is named.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Drive-test block
+     - Lower-cost block
+   * - setup slack at slow, functional mode
+     - +1.362 ns
+     - +1.626 ns
+   * - hold slack at fast, both modes
+     - +0.069 ns
+     - +0.040 ns
+   * - power on the workload, typical corner
+     - 21.17 mW
+     - 18.96 mW
+   * - static IR drop, VDD and VSS
+     - 0.121%, 0.039%
+     - 0.057%, 0.076%
+   * - cells routed, spares among them
+     - 53,024, 1,620
+     - 57,600, 1,545
+   * - utilization of the routed core
+     - 51.99%
+     - 52.19%
+   * - hand-off read back as a macro, smallest setup and hold slack
+     - 2.761 ns (m_axis_report_tready, slow), 0.217 ns (sample inputs,
+       fast)
+     - 3.092 ns (m_axis_report_tready, slow), 0.179 ns (sample inputs,
+       fast)
+

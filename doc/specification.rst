@@ -3428,3 +3428,128 @@ table names one. A figure names the release and the run that gave it.
    * - 16
      - section 16.7
      - sections 16.3 to 16.6
+   * - 17
+     - section 17
+     - section 17
+
+17 Release 1.9: START after ABORT and report pins
+================================================
+
+Release 1.9 changes the register file and the report bus's pin order of both
+configurations, and lays out each configuration again on its outline of
+release 1.8. No other unit changes. Release 1.8's sources with this
+release's register file put in synthesize to netlists byte-identical with
+this release's, and the equivalence checker proves them equal (``make
+equivalence-release``: 28,125 and 31,151 compare points), so no other unit
+and no step of synthesis changed.
+
+17.1 Register file
+------------------
+
+A START written after an ABORT used to wait until a status snapshot showed
+BUSY = 0. An aborted search whose report packet is open stays busy until the
+zero beats close the packet, and those wait on TREADY, so a stalled report
+sink held the APB bus without bound. The START now waits only for the first
+snapshot requested after the ABORT's handshake and ends with PSLVERR in the
+register file while that snapshot shows BUSY, by the rule of *ARCATA-SRCH
+Cell Searcher: Interface*, section 6.1 (section 6.3 gives the flags). The
+bin and result reads and the START's own wait end on their crossings and on
+the core's answer, which never depends on either stream.
+
+The change adds one flop (abort_seen) on pclk and its gates. The drive-test
+block synthesizes to 42,354 cells (release 1.8: 42,347) and the lower-cost
+block to 46,745 (46,597), since the synthesis maps the whole flat design
+again and its choices move by a few cells in every unit.
+
+17.2 Report pins
+----------------
+
+The report bus now ends m_axis_report_tdata[63], m_axis_report_tlast,
+m_axis_report_tvalid, m_axis_report_tready, west to east (section 7.3).
+The pin script spreads the bus over the same span as before, so TLAST takes
+TVALID's former place, TVALID TREADY's and TREADY TLAST's, and no other pin
+moves. The table gives the three pins' centres in each configuration.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Drive-test block x (um)
+     - Lower-cost block x (um)
+   * - m_axis_report_tlast
+     - 638.40
+     - 1,116.48
+   * - m_axis_report_tvalid
+     - 648.00
+     - 1,133.28
+   * - m_axis_report_tready
+     - 657.60
+     - 1,150.08
+
+The floorplan check holds both the pin-order file and the placed pins to the
+bus order rule, so it fails the former order in either.
+
+17.3 Layouts and figures
+------------------------
+
+Each configuration is laid out again with release 1.8's outline, macro
+places, spare grid and flow settings. The table gives sign-off's figures of
+run 32, with release 1.8's (run 31) in brackets. Setup is timed at the slow
+corner and hold at the fast corner, in both modes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Drive-test block
+     - Lower-cost block
+   * - setup, functional and shift
+     - +1.362 ns, +17.580 ns (+1.368, +18.141)
+     - +1.626 ns, +18.264 ns (+1.535, +17.734)
+   * - hold, both modes
+     - +0.069 ns (+0.040)
+     - +0.040 ns (+0.072)
+   * - power on the workload, typical
+     - 21.17 mW (21.74)
+     - 18.96 mW (19.18)
+   * - cells at synthesis, routed
+     - 42,354, 53,024 (42,347, 52,744)
+     - 46,745, 57,600 (46,597, 57,307)
+   * - standard cells, routed, and utilization
+     - 978,118 um2, 51.99% (977,385, 51.97%)
+     - 1,084,728 um2, 52.19% (1,078,890, 52.08%)
+   * - spare clusters and cells
+     - 108, 1,620 (109, 1,635)
+     - 103, 1,545 (104, 1,560)
+   * - wire length, routed
+     - 3,155,778 um (3,106,039)
+     - 3,447,137 um (3,454,723)
+   * - static IR drop, VDD and VSS
+     - 0.121%, 0.039% (0.043%, 0.031%)
+     - 0.057%, 0.076% (0.098%, 0.031%)
+
+The spare grid places a cluster where the placed logic leaves room, so its
+count follows the placement, and every site stays within 150 um of a
+cluster (149.3 and 149.7 um at the farthest). The lower-cost block keeps
+about 16,000 um2 of routed cells below the floorplan check's 52.5%, the area
+budget of any later change to a shared unit.
+
+17.4 Verification
+-----------------
+
+The bench's abort run ends with an ABORT while beat 2 is offered and TREADY
+is held low for 20 us, a START right behind it, further STARTs, reads of
+other registers and STATUS and IRQ_STATUS through the stall, and the packet,
+ABORTED and irq once TREADY rises. The START ends with PSLVERR 23 pclk
+cycles after the ABORT's setup edge in the drive-test block and 24 in the
+lower-cost block, against a bound of 40. ``make abort-stall-bad`` runs it on
+the register file before the change, which fails first on that bound (1,030
+cycles). The register file probe (``make start-probe``) takes four rounds,
+one whose aborted search closes as slowly as a stalled sink, and fails on
+both bad inputs (the old hold, and a wait that a stale snapshot ends).
+
+The abort run's sweep of ABORT during reporting, with the sink taking beats,
+still expects each START right behind an ABORT to begin a new search. That
+holds at 10 ns and 20 ns because the zero beats close the packet before the
+first snapshot after the handshake. At other clock periods such a START can
+end with PSLVERR by the rule, and the sweep would fail without a fault.
