@@ -306,3 +306,12 @@ route, and area the utilization of the core (cells and macros).
      - 51.97% and 52.08%
      - 52,744 and 57,307
 
+   * - 32
+     - release 1.9: START after ABORT ends on the first snapshot after the ABORT's handshake (PSLVERR while the aborted search closes its packet), report pins tdata, tlast, tvalid, tready; both configurations laid out again on release 1.8's outlines; lower-cost RTL check with patience = 3; make signoff from a clean clone of a19485d: cell_searcher SIGNOFF OPEN (mutants under its 'tool:' row, 25 of 30), cell_searcher_lowcost SIGNOFF PASS; hand-offs read back at 10 ns; extra DRC rules clean on both
+     - 1.249 and 1.581 (flow; sign-off 1.362 and 1.626)
+     - 0
+     - 0.073 and 0.063 (flow; sign-off 0.069 and 0.040)
+     - 0
+     - 0 (main rules, extra rules clean)
+     - 51.99% and 52.19%
+     - 53,024 and 57,600
