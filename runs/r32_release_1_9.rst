@@ -66,6 +66,9 @@ HOME) on a clean clone of 8c4f5c4.
    * - ``.ci/run`` (CI trial, clean clone of 8c4f5c4, empty HOME)
      - 2,237 s beside the sign-off and the extra rules
      - ``ci: 54 passed, 0 failed``
+   * - ``.ci/run`` (CI trial, clean clone of 2802e38, empty HOME)
+     - 450 s on the idle machine
+     - ``ci: 54 passed, 0 failed``
 
 Both clones laid out the working tree's designs: the final DEF of the
 drive-test block has SHA-256 717e1823... and that of the lower-cost block
