@@ -202,6 +202,14 @@ The table gives sign-off's figures in the clone, with release 1.8's (run
      - +1.249 ns, +0.073 ns, 0, 0
      - +1.581 ns, +0.063 ns, 0, 0
 
+The own power runs on the workload (``make power-run CASE=workload``,
+working tree, routed netlists) give 21.17 mW for the drive-test block, with
+the capture macros at 8.21 mW against 8.11 mW by their access count, so no
+correction is added, and 19.00 mW for the lower-cost block, with the capture
+macros at 4.85 mW against 5.66 mW by their access count (+0.81 mW, about
+19.77 mW with sign-off's 18.96 mW), as in release 1.8. The access counts are
+release 1.8's, since the capture and its reads are unchanged.
+
 The memory path report (``make memory-paths``, working tree, extracted)
 gives the drive-test block's read setup +1.365 ns at slow and read hold
 +2.480 ns at fast, input setup +3.657 ns and input hold +0.112 ns, and the
@@ -268,7 +276,7 @@ checked and the SRAMs are black boxes, as in every DRC run of the project.
   check's CPU limit, as in runs 30 and 31. The 'tool:' row names the probes
   that stand in.
 - The lower-cost block's RTL check needs patience = 3 (section 3).
-- The own power split by unit and the capture macros' access-count
-  comparison were not run on these layouts.
+- The lower-cost block's access-count correction (+0.81 mW) is an
+  estimate, not traced further.
 - ``make equivalence-release`` needs the repository's history and is not in
   CI.
