@@ -372,8 +372,9 @@ of the search, with ABORTED and IRQ_STATUS[1] set for a search that the ABORT
 ended, and the START is decoded as any START, whose own wait states follow. If
 it shows BUSY = 1, because the aborted search still closes its report packet
 and the packet waits on TREADY, the START ends with PSLVERR and is not passed
-to the core. Every START after it ends with PSLVERR without wait state until a
-snapshot shows BUSY = 0, and ABORTED and IRQ_STATUS[1] follow when the packet
+to the core. From then until a snapshot shows BUSY = 0, every START ends with
+PSLVERR without wait state, also one written after a further ABORT, which does
+not restart the wait, and ABORTED and IRQ_STATUS[1] follow when the packet
 closes. The wait also ends when the core goes into reset, and the START then
 ends with PSLVERR as any START does while the core is in reset. presetn ends
 the wait together with the access. Other accesses are not held. An ABORT
@@ -446,7 +447,7 @@ The cases where two requests can meet on one resource are settled as follows.
    * - START after ABORT
      - waits with PREADY low for the first snapshot requested after the
        ABORT's handshake; PSLVERR if that snapshot shows BUSY = 1
-       (section 6.1)
+       (section 6.1); a further ABORT does not restart the wait
 
 7 Resets
 ========
