@@ -28,7 +28,7 @@ module apb_regs (
   output logic [44:0] command_request,
   input  logic        command_done,
   input  logic        command_fail,
-  input  logic        command_response,
+  input  logic [1:0]  command_response,
 
   // Bin read crossing
   output logic        bin_valid,
@@ -135,6 +135,8 @@ module apb_regs (
   logic             abort_fresh;
   logic             abort_seen;
   logic             start_held;
+  logic             done_shown;
+  logic             done_taken;
   logic [31:0]      read_data;
   logic             complete;
   logic             error;
@@ -266,7 +268,7 @@ module apb_regs (
       end
 
       START_WAIT: begin
-        if (command_done && command_response) begin
+        if (command_done && command_response[0]) begin
           state_next = START_STATUS;
         end else if (command_done || command_fail) begin
           state_next = BUS_IDLE;
@@ -495,11 +497,19 @@ module apb_regs (
   end
 
   // A search that completes or aborts sets its IRQ_STATUS bit ahead of a
-  // clearing write
+  // clearing write. DONE is set by the snapshot that first shows it, or by
+  // the answer to a START that the core takes before any snapshot has shown
+  // it, since that START clears it. The core holds DONE only while idle, so
+  // an answer that carries DONE is always one to a START taken. ABORTED needs
+  // no such term: no START reaches the core after an ABORT before a snapshot
+  // has shown BUSY = 0, which loads ABORTED.
+  assign done_shown = status_done && status_response[1];
+  assign done_taken = (state == START_WAIT) && command_done && command_response[1];
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       irq_status[0] <= 1'b0;
-    end else if (status_done && status_response[1] && !view_done && core_up && view_valid) begin
+    end else if ((done_shown || done_taken) && !view_done && core_up && view_valid) begin
       irq_status[0] <= 1'b1;
     end else if (access_start && pwrite && (word == ADDR_IRQ_STATUS) && pwdata[0]) begin
       irq_status[0] <= 1'b0;

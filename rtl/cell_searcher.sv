@@ -169,7 +169,7 @@ module cell_searcher #(
   logic [44:0]      command_src_request;
   logic             command_src_done;
   logic             command_src_fail;
-  logic             command_src_response;
+  logic [1:0]       command_src_response;
   logic             bin_src_valid;
   logic             bin_src_ready;
   logic [12:0]      bin_src_request;
@@ -193,7 +193,7 @@ module cell_searcher #(
   logic             command_dst_valid;
   logic             command_dst_ready;
   logic [44:0]      command_dst_request;
-  logic             command_dst_response;
+  logic [1:0]       command_dst_response;
   logic             bin_dst_valid;
   logic             bin_dst_ready;
   logic [12:0]      bin_dst_request;
@@ -521,7 +521,7 @@ module cell_searcher #(
 
   cdc_handshake #(
     .REQUEST_WIDTH  (45),
-    .RESPONSE_WIDTH (1)
+    .RESPONSE_WIDTH (2)
   ) u_command_crossing (
     .src_clk      (pclk),
     .src_rst_n    (bus_reset_n),

@@ -11,7 +11,7 @@ module search_control (
   input  logic        command_valid,
   input  logic [44:0] command_request,
   output logic        command_ready,
-  output logic        command_response,
+  output logic [1:0]  command_response,
 
   // Status snapshots for the register bus
   input  logic        status_valid,
@@ -76,12 +76,15 @@ module search_control (
   // --------------------------------------------------------------------------
 
   // Request layout: {start, sss_shift, eshift, qshift, accum, win_len, win_start}.
-  // A request is answered in the cycle it is seen, with 1 for a START taken.
+  // A request is answered in the cycle it is seen: bit 0 is 1 for a START
+  // taken, and bit 1 is DONE as it stands before the START clears it, so that
+  // the register file learns of a completed search that no status snapshot
+  // has shown yet.
   assign take_start       = command_valid && command_request[44] && (state == IDLE);
   assign take_abort       = command_valid && !command_request[44] && (state != IDLE) && (state != CLOSING)
                             && !packet_done;
   assign command_ready    = command_valid;
-  assign command_response = take_start;
+  assign command_response = {done, take_start};
 
   clock_gate u_config_gate (
     .clk         (clk),

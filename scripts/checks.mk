@@ -1030,3 +1030,40 @@ abort-stall-bad: check-models
 	grep -m1 '^ERROR' $(STALL_DIR)/bad/bench.log | grep '$(STALL_BAD_LINE)' \
 	    || { echo "FAIL the bench failed (exit $$status), but not first on the START's bound"; exit 1; }
 	@echo "the bad input failed as it must"
+
+# ------------------------------------------------------------------------------
+# START right after a completed search
+# ------------------------------------------------------------------------------
+
+.PHONY: done-start-bad
+
+# The bench's sweep of STARTs right after the eighth handshake (the end of
+# the registers run, here run alone) on a copy of the RTL whose register file
+# sets IRQ_STATUS[0] from status snapshots alone. A START that reaches the
+# core before a snapshot has shown DONE then loses the interrupt, and the
+# bench must fail first on IRQ_STATUS after such a START. A time-out, or a run
+# that stops without a verdict, is no such failure.
+DONE_START_DIR      := $(CHECKS)/done_start
+DONE_START_BAD_CASE := tests/cases/done_lost_to_start.patch
+DONE_START_BAD_LINE := START set up [0-9]* core_clk periods after the eighth handshake (trial [0-9]*): IRQ_STATUS 0x00000000
+
+done-start-bad: check-models
+	rm -rf $(DONE_START_DIR)/bad
+	mkdir -p $(DONE_START_DIR)/bad
+	cp -r rtl $(DONE_START_DIR)/bad/rtl
+	patch -d $(DONE_START_DIR)/bad -p1 --fuzz=0 --no-backup-if-mismatch < $(DONE_START_BAD_CASE)
+	printf '%s\n' $(patsubst rtl/%,$(DONE_START_DIR)/bad/rtl/%,$(BENCH_FILES)) > $(DONE_START_DIR)/bad/files.f
+	grep -qx '$(DONE_START_DIR)/bad/rtl/apb_regs.sv' $(DONE_START_DIR)/bad/files.f \
+	    || { echo "FAIL the file list does not name the patched register file"; exit 1; }
+	printf '%s\n' +test=start_after_done +cases=tests/cases $(BENCH_CLOCK_ARGS) > $(DONE_START_DIR)/bad/bench.args
+	@status=0; \
+	$(call simulation_tops,$(DONE_START_DIR)/bad/files.f,cell_searcher_tb lanes_12,$(DONE_START_DIR)/bad/bench.args) \
+	    > $(DONE_START_DIR)/bad/bench.log 2>&1 || status=$$?; \
+	grep -v '^JOB ' $(DONE_START_DIR)/bad/bench.log | tail -n 12; \
+	if [ $$status -eq 0 ]; then echo "FAIL the bench passed a register file that loses DONE to a START"; exit 1; fi; \
+	if [ $$status -eq 124 ]; then echo "FAIL the bench ran out of time"; exit 1; fi; \
+	grep -q '^BENCH FAIL' $(DONE_START_DIR)/bad/bench.log \
+	    || { echo "FAIL the bench stopped (exit $$status) without a verdict"; exit 1; }; \
+	grep -m1 '^ERROR' $(DONE_START_DIR)/bad/bench.log | grep '$(DONE_START_BAD_LINE)' \
+	    || { echo "FAIL the bench failed (exit $$status), but not first on IRQ_STATUS after a START"; exit 1; }
+	@echo "the bad input failed as it must"

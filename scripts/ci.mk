@@ -30,7 +30,7 @@ CI_DESIGN_STEPS_single_port := transform-bench transform-bench-bad request-hold-
 
 CI_STEPS ?= ci-function unit-bench $(CI_DESIGN_STEPS_$(CAPTURE_DESIGN)) lanes-bench lanes-bench-bad \
             timing-probe timing-probe-bad pair-probe pair-probe-bad shift-probe shift-probe-bad \
-            gate-probe gate-probe-bad start-probe start-probe-bad start-probe-held-bad phase-probe phase-probe-bad abort-stall-bad \
+            gate-probe gate-probe-bad start-probe start-probe-bad start-probe-held-bad phase-probe phase-probe-bad abort-stall-bad done-start-bad \
             flow-ci xcheck xcheck-bad xcheck-settle-bad scan-sim scan-sim-bad handoff-bad
 
 # ------------------------------------------------------------------------------

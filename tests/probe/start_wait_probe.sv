@@ -71,7 +71,7 @@ module start_wait_probe;
   logic        command_ready    = 1'b0;
   wire  [44:0] command_request;
   logic        command_done     = 1'b0;
-  logic        command_response = 1'b0;
+  logic [1:0]  command_response = '0;
 
   wire         status_valid;
   logic        status_ready    = 1'b0;
@@ -152,23 +152,26 @@ module start_wait_probe;
     return {core_phase, core_aborted, core_done, core_busy};
   endfunction
 
-  // The core acts on a command when it acknowledges it, and answers 1 for a
-  // START that it takes. It never reaches PHASE 3, so its list final level
-  // stays low.
-  function automatic bit core_command(input bit start);
+  // The core acts on a command when it acknowledges it, and answers with
+  // DONE as it stood before the command and 1 for a START that it takes. It
+  // never reaches PHASE 3, so its list final level stays low, and no search
+  // of it completes.
+  function automatic logic [1:0] core_command(input bit start);
+    logic done_before;
+    done_before = core_done;
     if (start) begin
-      if (core_busy) return 1'b0;
+      if (core_busy) return {done_before, 1'b0};
       core_busy    = 1'b1;
       core_done    = 1'b0;
       core_aborted = 1'b0;
       core_phase   = 3'd1;
-      return 1'b1;
+      return {done_before, 1'b1};
     end
     if (core_busy && closing_left == 0) begin
       core_phase   = 3'd5;
       closing_left = closing_cycles;
     end
-    return 1'b0;
+    return {done_before, 1'b0};
   endfunction
 
   function automatic void core_step();
@@ -228,7 +231,7 @@ module start_wait_probe;
       status_state     = LINK_IDLE;
       command_ready    <= 1'b0;
       command_done     <= 1'b0;
-      command_response <= 1'b0;
+      command_response <= '0;
       status_ready     <= 1'b0;
       status_done      <= 1'b0;
     end else begin
