@@ -448,14 +448,14 @@ $(EQ_DIR)/placed.done: $(EQ_DIR)/placed.stamp
 
 equivalence: $(EQ_DIR)/synth.done $(EQ_DIR)/placed.done
 
-# Release 1.8 of each configuration, built from its commit by its own
-# Makefile and scripts, with this tree's register file in place of its own.
-# The register file is the one unit that this release changes, so the proof
-# shows that every other unit, and the synthesis that maps it, is unchanged.
-# The call drops MAKEFLAGS, so that a variable set on this command line can't
-# change the release's netlist.
-PREVIOUS_RELEASE := 0a5e93a
-CHANGED_UNITS    := rtl/apb_regs.sv
+# Release 1.9 of each configuration, built from its commit by its own
+# Makefile and scripts, with this tree's register file, search control and
+# top in place of its own. These are the units that this release changes, so
+# the proof shows that every other unit, and the synthesis that maps it, is
+# unchanged. The call drops MAKEFLAGS, so that a variable set on this command
+# line can't change the release's netlist.
+PREVIOUS_RELEASE := 22f5a76
+CHANGED_UNITS    := rtl/apb_regs.sv rtl/search_control.sv rtl/cell_searcher.sv
 RELEASE_DIR      := $(BUILD)/release_$(PREVIOUS_RELEASE)
 RELEASE_NETLIST  := $(RELEASE_DIR)/build/flow/synth/$(DESIGN_TOP).v
 RELEASE_SOURCES  := Makefile design.json design_lowcost.json rtl constraints flow scripts tools
