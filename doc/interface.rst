@@ -334,8 +334,13 @@ about every 8 to 9 pclk cycles. PHASE 3 also reaches the pclk side through a
 level of its own: while the view shows BUSY and a phase below 3, a STATUS read
 shows PHASE 3 once the core has entered it, within 48 ns of that core edge and
 108 ns to the end of a read that polls every two pclk cycles. IRQ_STATUS[0] is
-set by the snapshot that first shows DONE, and IRQ_STATUS[1] by the one that
-first shows ABORTED, so each is set once for every search that ends that way. A
+set by the snapshot that first shows DONE. If the core takes the next START
+before any snapshot has shown a search's DONE, the START clears DONE unseen,
+and IRQ_STATUS[0] is set instead when the core's acknowledge of that START
+reaches the pclk side, before the START completes; STATUS never shows that
+DONE. IRQ_STATUS[1] is set by the snapshot that first shows ABORTED, which
+always comes before a START written after the ABORT reaches the core (section
+6.1). Each bit is thus set once for every search that ends that way. A
 write of 1 to an IRQ_STATUS bit clears it. A set and a clearing write in the
 same cycle leave the bit set. A search lost to core_rst_n ends with neither
 DONE nor ABORTED and sets nothing.
@@ -344,7 +349,8 @@ DONE nor ABORTED and sets nothing.
 comes from a register, so it rises and falls one pclk cycle after the bits, the
 same for both bits. A read that needs no core data loads its data at the edge
 that ends its setup phase, and irq rises at the first edge at which a STATUS
-read loads DONE or ABORTED.
+read loads DONE or ABORTED, or, for a DONE that a START's acknowledge sets,
+while that START waits.
 
 6 Access rules
 ==============
@@ -357,7 +363,8 @@ time. A write of START copies them into a start register that presetn does
 not clear, and the core takes its configuration only from that register. The
 START write holds PREADY low until the core has acknowledged it and BUSY has
 reached the pclk side, so a STATUS read that follows shows BUSY = 1 and
-DONE = 0. The write ends with PSLVERR, and no search starts, if a search is
+DONE = 0. A search that had completed before the START without a snapshot
+showing its DONE has set IRQ_STATUS[0] by then (section 5). The write ends with PSLVERR, and no search starts, if a search is
 running, the core is in reset, or the configuration is out of range (W0 above
 4,799, WL below 64 or above 4,800, A of 0 or above 16, QSHIFT above 6).
 
@@ -424,6 +431,9 @@ The cases where two requests can meet on one resource are settled as follows.
      - ABORT alone
    * - START while BUSY
      - PSLVERR, the running search is unchanged
+   * - START right after the eighth handshake, before a snapshot shows DONE
+     - runs as any START; the completed search sets IRQ_STATUS[0] before the
+       START completes, and STATUS never shows its DONE (section 5)
    * - configuration write during a search
      - stored, used by the next START
    * - ABORT before the first report beat is loaded

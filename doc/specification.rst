@@ -1185,6 +1185,17 @@ while abort_wait is still 1 ends with PSLVERR in the register file and never
 reaches the core. The hold thus ends on the command and status crossings
 alone and never waits on the report stream.
 
+The command crossing answers each request with two bits: 1 for a START that
+search control takes, and DONE as it stood before the request. The core
+holds DONE only while idle, so an answer with DONE is always one to a START
+taken, and that START clears DONE in the cycle in which it is taken. The
+register file sets IRQ_STATUS[0] from a snapshot that shows DONE, or from
+that answer, in either case only while the view shows DONE = 0, after the
+first snapshot since presetn and with the core up, which is the rule of
+*ARCATA-SRCH Cell Searcher: Interface*, section 5. ABORTED needs no such
+answer, since a START written after an ABORT reaches the core only after a
+snapshot has shown BUSY = 0, which loads ABORTED.
+
 7 Floorplan
 ===========
 
