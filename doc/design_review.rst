@@ -830,3 +830,42 @@ clone.
        with the three pins moved back fail on the rule); the floorplan
        check on both routed layouts (run 32); the abstracts against release
        1.8's (three pins differ)
+
+11 Release 1.10 findings
+========================
+
+One fault was found in release 1.9, in the register file and search
+control, and shown with a failing input on both configurations. The table
+gives it with its fix and the runs and checks that cover it. Run 33 is the
+work in the working tree and the release runs from a clean clone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 29
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - A START set up 8 to 19 core_clk periods after the eighth report
+       handshake, before a status snapshot had shown the end, was taken by
+       the core, which cleared DONE in the same cycle. IRQ_STATUS[0] was set
+       only by a snapshot that showed DONE, so the completed search set no
+       interrupt, irq stayed low with IRQ_ENABLE[0] = 1, and no STATUS read
+       ever showed its DONE.
+     - high
+     - The command crossing returns the core's DONE as it stood before the
+       request beside the taken flag, and the register file sets
+       IRQ_STATUS[0] from it while the view shows DONE = 0 (*ARCATA-SRCH
+       Cell Searcher: Interface*, section 5; *Block Specification*, section
+       6.3). ABORTED was checked for the same loss and has none, since a
+       START written after an ABORT reaches the core only after a snapshot
+       has shown BUSY = 0.
+     - the bench's registers run, which ends with ten searches back to back,
+       each START set up right after the eighth handshake at ten phases of
+       the snapshot loop; ``make done-start-bad`` (the former register file
+       fails first on IRQ_STATUS after such a START, in six of the ten
+       trials); ``make start-probe`` and its two bad inputs; sign-off of both
+       configurations (run 33)
