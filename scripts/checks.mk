@@ -1038,7 +1038,7 @@ abort-stall-bad: check-models
 .PHONY: done-start-bad
 
 # The bench's sweep of STARTs right after the eighth handshake (the end of
-# the registers run, here run alone) on a copy of the RTL whose register file
+# the overlap run, here run alone) on a copy of the RTL whose register file
 # sets IRQ_STATUS[0] from status snapshots alone. A START that reaches the
 # core before a snapshot has shown DONE then loses the interrupt, and the
 # bench must fail first on IRQ_STATUS after such a START. A time-out, or a run
