@@ -863,7 +863,7 @@ work in the working tree and the release runs from a clean clone.
        6.3). ABORTED was checked for the same loss and has none, since a
        START written after an ABORT reaches the core only after a snapshot
        has shown BUSY = 0.
-     - the bench's registers run, which ends with ten searches back to back,
+     - the bench's overlap run, which ends with ten searches back to back,
        each START set up right after the eighth handshake at ten phases of
        the snapshot loop; ``make done-start-bad`` (the former register file
        fails first on IRQ_STATUS after such a START, in six of the ten

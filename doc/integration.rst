@@ -6,16 +6,18 @@
 ARCATA-SRCH Cell Searcher: Integration Notes
 =============================================
 
-Release 1.9 builds the block in two configurations, the drive-test block
+Release 1.10 builds the block in two configurations, the drive-test block
 (cell_searcher, the default) and the lower-cost block
 (cell_searcher_lowcost), and each has its own views. Sections 1 to 7 of
 these notes describe the lower-cost block as release 1.7 built it (run 29),
 and section 15 both configurations as release 1.8 built them (runs 30 and
-31). Release 1.9 changes the register file and the report bus's pin order of
-both and lays each out again on the same outline. Section 16 gives what
-changed for the chip and the figures of release 1.9's layouts (run 32),
-which replace those of the earlier sections where they differ. The pin table
-of section 2 gives release 1.9's places.
+31). Release 1.9 changed the register file and the report bus's pin order
+of both (section 16, run 32), and release 1.10 changes the register file
+and search control again and lays each configuration out again on the same
+outline with the same pins. Section 17 gives what changed for the chip and
+the figures of release 1.10's layouts (run 33), which replace those of the
+earlier sections where they differ. The pin table of section 2 gives the
+places of releases 1.9 and 1.10.
 
 Release 1.7 is release 1.6's design laid out again on an outline of about 2:1,
 so that the block fits a strip under the neighbouring DSP block. Its
@@ -1509,3 +1511,61 @@ source is named.
      - 3.092 ns (m_axis_report_tready, slow), 0.179 ns (sample inputs,
        fast)
 
+17 Changes from release 1.9
+===========================
+
+Release 1.10 makes one change to both configurations and lays each out
+again with release 1.9's outline, macro places, pins, spare grid and flow.
+Nothing else in the design changes: release 1.9's sources with release
+1.10's register file, search control and top synthesize to netlists
+byte-identical with release 1.10's.
+
+- A START that the core takes right after a search completes, before any
+  status snapshot has shown DONE, no longer loses that search's
+  interrupt: IRQ_STATUS[0] is set, and irq rises with IRQ_ENABLE[0] = 1,
+  before the START completes (*ARCATA-SRCH Cell Searcher: Interface*,
+  section 5). STATUS never shows that search's DONE, since the START has
+  cleared it.
+
+A driver that takes DONE from irq or IRQ_STATUS needs no change, and one
+that polls STATUS for DONE before it writes the next START sees no change.
+The START's wait states and every other access are as before.
+
+``scripts/lef_compare.py`` finds each configuration's abstract EQUAL to
+release 1.9's in outline, pins and obstructions, so a chip that placed
+release 1.9 keeps the block's place, pins and supply connection. Every mask
+of the block changes with the new layout, so a metal-only fix of release
+1.9 does not carry over.
+
+The table gives release 1.10's figures, sign-off's in run 33 unless another
+source is named.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Drive-test block
+     - Lower-cost block
+   * - setup slack at slow, functional mode
+     - +1.456 ns
+     - +1.469 ns
+   * - hold slack at fast, both modes
+     - +0.069 ns
+     - +0.064 ns
+   * - power on the workload, typical corner
+     - 21.08 mW
+     - 19.51 mW
+   * - static IR drop, VDD and VSS
+     - 0.059%, 0.039%
+     - 0.065%, 0.067%
+   * - cells routed, spares among them
+     - 52,658, 1,635
+     - 58,439, 1,545
+   * - utilization of the routed core
+     - 51.95%
+     - 52.32%
+   * - hand-off read back as a macro, smallest setup and hold slack
+     - 2.993 ns (m_axis_report_tready, slow), 0.216 ns (sample inputs,
+       fast)
+     - 2.734 ns (m_axis_report_tready, slow), 0.216 ns (sample inputs,
+       fast)

@@ -3564,3 +3564,99 @@ still expects each START right behind an ABORT to begin a new search. That
 holds at 10 ns and 20 ns because the zero beats close the packet before the
 first snapshot after the handshake. At other clock periods such a START can
 end with PSLVERR by the rule, and the sweep would fail without a fault.
+
+18 Release 1.10: DONE interrupt with a START right behind
+=========================================================
+
+Release 1.10 changes the register file, search control and the width of
+the command crossing's answer in both configurations, and lays out each
+configuration again on its outline of release 1.9. No other unit changes.
+Release 1.9's sources with this release's register file, search control and
+top put in synthesize to netlists byte-identical with this release's, and
+the equivalence checker proves them equal (``make equivalence-release``:
+28,128 and 31,154 compare points).
+
+18.1 Register file and search control
+-------------------------------------
+
+A START that the core takes clears DONE in the same cycle, and it can
+reach the core within one status snapshot loop of the eighth report
+handshake, before any snapshot has shown DONE. The command crossing returns
+DONE with its answer, and the register file sets IRQ_STATUS[0] from that
+answer as well as from the snapshots (section 6.3; *ARCATA-SRCH Cell
+Searcher: Interface*, section 5). The START's wait states and every other
+access are those of release 1.9.
+
+The change adds one held answer bit to the command crossing and a few gates
+to the register file. The drive-test block synthesizes to 42,419 cells
+(release 1.9: 42,354) and the lower-cost block to 46,638 (46,745), since the
+synthesis maps the whole flat design again and its choices move by a few
+cells in every unit.
+
+18.2 Layouts and figures
+------------------------
+
+Each configuration is laid out again with release 1.9's outline, macro
+places, pins, spare grid and flow settings. The table gives sign-off's
+figures of run 33, with release 1.9's (run 32) in brackets. Setup is timed
+at the slow corner and hold at the fast corner, in both modes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Drive-test block
+     - Lower-cost block
+   * - setup, functional and shift
+     - +1.456 ns, +17.574 ns (+1.362, +17.580)
+     - +1.469 ns, +18.107 ns (+1.626, +18.264)
+   * - hold, both modes
+     - +0.069 ns (+0.069)
+     - +0.064 ns (+0.040)
+   * - power on the workload, typical
+     - 21.08 mW (21.17)
+     - 19.51 mW (18.96)
+   * - cells at synthesis, routed
+     - 42,419, 52,658 (42,354, 53,024)
+     - 46,638, 58,439 (46,745, 57,600)
+   * - standard cells, routed, and utilization
+     - 976,310 um2, 51.95% (978,118, 51.99%)
+     - 1,091,563 um2, 52.32% (1,084,728, 52.19%)
+   * - spare clusters and cells
+     - 109, 1,635 (108, 1,620)
+     - 103, 1,545 (103, 1,545)
+   * - wire length, routed
+     - 3,113,539 um (3,155,778)
+     - 3,463,607 um (3,447,137)
+   * - static IR drop, VDD and VSS
+     - 0.059%, 0.039% (0.121%, 0.039%)
+     - 0.065%, 0.067% (0.057%, 0.076%)
+
+The lower-cost block's power rises by 0.55 mW, of which 0.48 mW is in its
+clock tree: sign-off's instance power gives the tree builder's 1,618
+buffers 5.08 mW, against 4.60 mW for release 1.9's 1,787. Its utilization leaves about 9,100 um2 of routed
+cells below the floorplan check's 52.5%, the area budget of any later change
+to a shared unit.
+
+18.3 Verification
+-----------------
+
+The bench's overlap run ends with ten searches of the early case back to
+back. Each ends with its eighth beat held and let go two core_clk cycles
+later than in the search before, which moves the handshake over one status
+snapshot loop, and the next START is set up at the first pclk edge that
+allows it, two core_clk periods after the handshake. Every trial must read
+IRQ_STATUS[0] set and see irq rise once for the search that ended, and the
+next search must run as any. ``make done-start-bad`` runs the sweep alone on
+the register file without the answer's DONE
+(tests/cases/done_lost_to_start.patch), which fails first on IRQ_STATUS
+after such a START, in six of the ten trials (3 to 8). The register file
+probe's core model answers with the same two bits.
+
+The drive-test block's mutants check sets mutant 20 (a lane clock gate's
+test pin held at 1) aside by its rule and counts 26 of 30, with survivors 8,
+12, 15 and 16 (control 19 of 20), when the analysis behind the rule
+finishes inside its fixed CPU limit. It finished in run 33's ``make
+signoff`` and was cut off in a ``--release`` run made under load, which
+counted 25 of 30, so the item keeps its place in sign-off's pending list and
+the probes of section 16.6 keep running in CI.
