@@ -315,3 +315,12 @@ route, and area the utilization of the core (cells and macros).
      - 0 (main rules, extra rules clean)
      - 51.99% and 52.19%
      - 53,024 and 57,600
+   * - 33
+     - release 1.10: the command crossing returns DONE with a START's answer and the register file sets IRQ_STATUS[0] from it, so a START right after the eighth handshake no longer loses the DONE interrupt; both configurations laid out again on release 1.9's outlines and pins; make signoff from a clean clone of 5e18564: cell_searcher SIGNOFF PASS (mutants 26 of 30, mutant 20 set aside), cell_searcher_lowcost SIGNOFF PASS; --release PASS for the lower-cost block and FAIL on mutants alone for the drive-test block, whose set-aside analysis was cut off under load, so its 'tool:' row stays (f676145); hand-offs read back at 10 ns; netlists proved equal to release 1.9 with the three changed units
+     - 1.463 and 1.384 (flow; sign-off 1.456 and 1.469)
+     - 0
+     - 0.073 and 0.064 (flow; sign-off 0.069 and 0.064)
+     - 0
+     - 0 (main rules, extra rules clean)
+     - 51.95% and 52.32%
+     - 52,658 and 58,439
